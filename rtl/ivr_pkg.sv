@@ -25,4 +25,15 @@ package ivr_pkg;
   localparam int STATUS_AXI_ERROR      = 4;
   localparam int STATUS_STREAM_ERROR   = 5;
 
+  // configuration as the core uses it: bases, strides and sizes lose the low bits that must be zero
+  typedef struct packed {
+    logic [12:3] pic_width;
+    logic [12:3] pic_height;
+    logic [39:6] luma_base;
+    logic [39:5] cb_base;
+    logic [39:5] cr_base;
+    logic [15:6] luma_stride;
+    logic [15:5] chroma_stride;
+  } config_t;
+
 endpackage

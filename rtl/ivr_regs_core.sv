@@ -1,0 +1,83 @@
+module ivr_regs_core
+  import ivr_pkg::*;
+(
+  input  logic    clk,
+  input  logic    rst_n,
+
+  output logic    req,
+  input  logic    ack,
+  input  logic    commit_pending,
+  input  config_t transfer,
+
+  input  logic    core_idle,
+  output config_t active,
+  output logic    config_valid,
+  output logic    cfg_hold,
+  output logic    cfg_apply
+);
+
+  logic ack_seen;
+  logic pending_seen;
+  logic wanted;
+  logic raise;
+  logic capture;
+
+  // handshake inputs
+  ivr_sync ack_sync (
+    .clk (clk),
+    .d   (ack),
+    .q   (ack_seen)
+  );
+
+  ivr_sync pending_sync (
+    .clk (clk),
+    .d   (commit_pending),
+    .q   (pending_seen)
+  );
+
+  // A request rises only while the ack is seen low, so an ack left over from a handshake that a
+  // core reset cut off is never taken for the answer. The ack synchronizer has no reset and shows
+  // the true ack once the minimum core reset has passed.
+  assign raise = ~req & ~ack_seen & (~config_valid | wanted) & core_idle;
+  assign capture = req & ack_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+    end else if (raise) begin
+      req <= 1'b1;
+    end else if (capture) begin
+      req <= 1'b0;
+    end
+  end
+
+  // The pending flag is followed only between handshakes. It falls at the APB answer, and its own
+  // synchronizer may show that a cycle later than the ack, which must not start a second request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wanted <= 1'b0;
+    end else if (capture) begin
+      wanted <= 1'b0;
+    end else if (~req & ~ack_seen) begin
+      wanted <= pending_seen;
+    end
+  end
+
+  // capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+      config_valid <= 1'b0;
+      cfg_apply <= 1'b0;
+    end else begin
+      cfg_apply <= capture;
+      if (capture) begin
+        active <= transfer;
+        config_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign cfg_hold = ~config_valid | wanted;
+
+endmodule
