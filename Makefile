@@ -1,0 +1,15 @@
+# ivr implementation: RTL to GDS, checks and hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+TOP := ivr
+THREADS ?= 8
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make bench | synth | floorplan | place | detail_place | model | refmodel | signoff | ci"
