@@ -1,0 +1,89 @@
+# clocks
+create_clock -name core_clk -period 888.89 [get_ports core_clk]
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test inputs
+# scan_en only selects the scan path of every flop and the test enable of every clock gate, and is low in
+# functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# design rules
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# core_clk: progress reports
+set_input_delay {*}$core -max 400 [get_ports {prog_valid[*] prog_row[*] prog_picture[*]}]
+set_input_delay {*}$core -min 0 [get_ports {prog_valid[*] prog_row[*] prog_picture[*]}]
+
+# core_clk: AXI4 read master
+set_input_delay {*}$core -max 489 [get_ports -filter "direction == input" m_axi_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" m_axi_*]
+set_output_delay {*}$core -max 489 [get_ports -filter "direction == output" m_axi_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" m_axi_*]
+
+# core_clk: tile commands
+set_input_delay {*}$core -max 311 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$core -max 311 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
+
+# core_clk: current-view stream
+set_input_delay {*}$core -max 444 [get_ports {cur_tvalid cur_tdata[*] cur_tlast}]
+set_input_delay {*}$core -min 0 [get_ports {cur_tvalid cur_tdata[*] cur_tlast}]
+set_output_delay {*}$core -max 444 [get_ports cur_tready]
+set_output_delay {*}$core -min 0 [get_ports cur_tready]
+
+# core_clk: residual stream
+set_input_delay {*}$core -max 356 [get_ports res_tready]
+set_input_delay {*}$core -min 0 [get_ports res_tready]
+set_output_delay {*}$core -max 356 [get_ports {res_tvalid res_tdata[*] res_tuser[*] res_tlast}]
+set_output_delay {*}$core -min 0 [get_ports {res_tvalid res_tdata[*] res_tuser[*] res_tlast}]
+
+# core_clk: scan ports, held to the tightest functional budget
+set_input_delay {*}$core -max 489 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 489 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# apb_clk: APB
+set_input_delay {*}$apb -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# resets
+# core_rst_n and apb_rst_n are asynchronous and reach only the clear pins of their reset synchronizers,
+# and through these the handshake outputs. Their arrival is bounded to one core_clk period with no removal
+# check, because the release is taken up by the synchronizer.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# crossings between core_clk and apb_clk
+# The two clocks are asynchronous. Every path between them ends in a two-flop synchronizer, or in a core
+# register that loads the configuration transfer register while a synchronized handshake holds it stable.
+# Their delay is bounded to one core_clk period and they have no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
