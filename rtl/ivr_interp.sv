@@ -1,0 +1,253 @@
+module ivr_interp
+  import ivr_pkg::LANES;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  input  logic                    lwin_valid,
+  input  logic [8*(LANES+7)-1:0]  lwin_data,
+  input  logic                    lwin_out,
+  input  logic [1:0]              lwin_fx,
+  input  logic [1:0]              lwin_fy,
+  input  logic [1:0]              lwin_cand,
+  input  logic [2:0]              lwin_strip,
+  input  logic [5:0]              lwin_row,
+  input  logic                    lwin_slot,
+  input  logic                    lwin_last,
+
+  input  logic                    cwin_valid,
+  input  logic [8*(LANES+3)-1:0]  cwin_data,
+  input  logic                    cwin_out,
+  input  logic [2:0]              cwin_fx,
+  input  logic [2:0]              cwin_fy,
+  input  logic [1:0]              cwin_cand,
+  input  logic                    cwin_cr,
+  input  logic [1:0]              cwin_strip,
+  input  logic [4:0]              cwin_row,
+  input  logic                    cwin_slot,
+  input  logic                    cwin_last,
+
+  output logic                    pred_valid,
+  output logic [1:0]              pred_cand,
+  output logic [1:0]              pred_plane,
+  output logic [2:0]              pred_strip,
+  output logic [5:0]              pred_row,
+  output logic                    pred_slot,
+  output logic                    pred_last,
+  output logic [8*LANES-1:0]      pred_data,
+  output logic                    interp_idle
+);
+
+  localparam int INTERP_LATENCY = 5;
+  localparam int COLUMNS = LANES + 7;
+  localparam int CHROMA_COLUMNS = LANES + 3;
+
+  // row valid, one bit a stage; the sideband leaves two stages ahead of the samples
+  logic [INTERP_LATENCY-2:0] stage_valid;
+  logic                      luma_out;
+  logic                      out_row;
+
+  assign luma_out = lwin_valid & lwin_out;
+  assign out_row = luma_out | (cwin_valid & cwin_out);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[INTERP_LATENCY-3:0], out_row};
+    end
+  end
+
+  assign pred_valid = stage_valid[INTERP_LATENCY-3];
+  assign interp_idle = ~|stage_valid;
+
+  // clock gate
+  logic gate_enable;
+  logic gclk;
+
+  assign gate_enable = rst | lwin_valid | cwin_valid | (|stage_valid);
+
+  ivr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // windows
+  logic [8*COLUMNS-1:0]        luma_window [8];
+  logic [8*CHROMA_COLUMNS-1:0] chroma_window [4];
+
+  always_ff @(posedge gclk) begin
+    if (lwin_valid) begin
+      for (int r = 0; r < 7; r++) begin
+        luma_window[r] <= luma_window[r+1];
+      end
+      luma_window[7] <= lwin_data;
+    end
+    if (cwin_valid) begin
+      for (int r = 0; r < 3; r++) begin
+        chroma_window[r] <= chroma_window[r+1];
+      end
+      chroma_window[3] <= cwin_data;
+    end
+  end
+
+  // stage 0 controls
+  logic [6:0] in_set;
+  logic       in_mirror;
+  logic       chroma_0;
+  logic [6:0] vertical_set;
+  logic       vertical_mirror;
+  logic [2:0] fx_0;
+  logic [1:0] cand_0;
+  logic [1:0] plane_0;
+  logic [2:0] strip_0;
+  logic [5:0] row_0;
+  logic       slot_0;
+  logic       last_0;
+
+  ivr_interp_decode u_vertical_decode (
+    .chroma   (~luma_out),
+    .fraction (luma_out ? {1'b0, lwin_fy} : cwin_fy),
+    .set      (in_set),
+    .mirror   (in_mirror)
+  );
+
+  always_ff @(posedge gclk) begin
+    chroma_0 <= ~luma_out;
+    vertical_set <= in_set;
+    vertical_mirror <= in_mirror;
+    if (luma_out) begin
+      fx_0 <= {1'b0, lwin_fx};
+      cand_0 <= lwin_cand;
+      plane_0 <= 2'd0;
+      strip_0 <= lwin_strip;
+      row_0 <= lwin_row;
+      slot_0 <= lwin_slot;
+      last_0 <= lwin_last;
+    end else begin
+      fx_0 <= cwin_fx;
+      cand_0 <= cwin_cand;
+      plane_0 <= cwin_cr ? 2'd2 : 2'd1;
+      strip_0 <= {1'b0, cwin_strip};
+      row_0 <= {1'b0, cwin_row};
+      slot_0 <= cwin_slot;
+      last_0 <= cwin_last;
+    end
+  end
+
+  // vertical pass
+  // Chroma rows sit on taps 2 to 5 and chroma columns on units 2 to LANES+4, so that the chroma
+  // sets, whose other taps are zero, run on the luma units.
+  logic [15:0] vertical [COLUMNS];
+
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+    logic [71:0] taps;
+    logic [15:0] column_sum;
+
+    for (genvar m = 0; m < 8; m++) begin : g_tap
+      if (j >= 2 && j <= LANES + 4 && m >= 2 && m <= 5) begin : g_shared
+        assign taps[9*m +: 9] = {1'b0, chroma_0 ? chroma_window[m-2][8*(j-2) +: 8] : luma_window[m][8*j +: 8]};
+      end else begin : g_luma
+        assign taps[9*m +: 9] = {1'b0, luma_window[m][8*j +: 8]};
+      end
+    end
+
+    ivr_interp_filter #(
+      .IN_WIDTH  (9),
+      .SUM_WIDTH (16),
+      .ROUNDING  (0)
+    ) u_filter (
+      .clk    (gclk),
+      .taps   (taps),
+      .set    (vertical_set),
+      .mirror (vertical_mirror),
+      .sum    (column_sum)
+    );
+
+    always_ff @(posedge gclk) begin
+      vertical[j] <= column_sum;
+    end
+  end
+
+  // stage 1 and 2 controls
+  logic       chroma_1;
+  logic [2:0] fx_1;
+  logic [1:0] cand_1;
+  logic [1:0] plane_1;
+  logic [2:0] strip_1;
+  logic [5:0] row_1;
+  logic       slot_1;
+  logic       last_1;
+  logic [6:0] next_set;
+  logic       next_mirror;
+  logic [6:0] horizontal_set;
+  logic       horizontal_mirror;
+
+  always_ff @(posedge gclk) begin
+    chroma_1 <= chroma_0;
+    fx_1 <= fx_0;
+    cand_1 <= cand_0;
+    plane_1 <= plane_0;
+    strip_1 <= strip_0;
+    row_1 <= row_0;
+    slot_1 <= slot_0;
+    last_1 <= last_0;
+  end
+
+  ivr_interp_decode u_horizontal_decode (
+    .chroma   (chroma_1),
+    .fraction (fx_1),
+    .set      (next_set),
+    .mirror   (next_mirror)
+  );
+
+  always_ff @(posedge gclk) begin
+    horizontal_set <= next_set;
+    horizontal_mirror <= next_mirror;
+    pred_cand <= cand_1;
+    pred_plane <= plane_1;
+    pred_strip <= strip_1;
+    pred_row <= row_1;
+    pred_slot <= slot_1;
+    pred_last <= last_1;
+  end
+
+  // horizontal pass, rounding and clip
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [127:0] taps;
+    logic [22:0]  lane_sum;
+    logic [11:0]  unused_fraction;
+
+    for (genvar k = 0; k < 8; k++) begin : g_tap
+      assign taps[16*k +: 16] = vertical[i+k];
+    end
+
+    ivr_interp_filter #(
+      .IN_WIDTH  (16),
+      .SUM_WIDTH (23),
+      .ROUNDING  (2048)
+    ) u_filter (
+      .clk    (gclk),
+      .taps   (taps),
+      .set    (horizontal_set),
+      .mirror (horizontal_mirror),
+      .sum    (lane_sum)
+    );
+
+    assign unused_fraction = lane_sum[11:0];
+
+    always_ff @(posedge gclk) begin
+      if (lane_sum[22]) begin
+        pred_data[8*i +: 8] <= 8'd0;
+      end else if (|lane_sum[21:20]) begin
+        pred_data[8*i +: 8] <= 8'd255;
+      end else begin
+        pred_data[8*i +: 8] <= lane_sum[19:12];
+      end
+    end
+  end
+
+endmodule
