@@ -290,9 +290,11 @@ Throughput
      - not yet measured
 
 The sustained figure holds within the disparity spread above, with the base rows reported,
-the residual stream not held and the current view offered ahead. With four candidates a tile
-takes 3,072 cycles, in which the next tile's new line column (10 lines of 48 beats) must
-arrive over AXI, about 16% of the read channel.
+the residual stream not held and the current view offered ahead. The testbench measures it as
+the cycles between the last residual beats of the first and the last tile of a run, divided
+by the tile-candidates of every tile after the first. With four candidates a tile takes
+3,072 cycles, in which the next tile's new line column (10 lines of 48 beats) must arrive
+over AXI, about 16% of the read channel.
 
 Critical paths
 --------------
