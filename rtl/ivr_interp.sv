@@ -98,8 +98,6 @@ module ivr_interp
   logic [6:0] in_set;
   logic       in_mirror;
   logic       chroma_0;
-  logic [6:0] vertical_set;
-  logic       vertical_mirror;
   logic [2:0] fx_0;
   logic [1:0] cand_0;
   logic [1:0] plane_0;
@@ -117,8 +115,6 @@ module ivr_interp
 
   always_ff @(posedge gclk) begin
     chroma_0 <= ~luma_out;
-    vertical_set <= in_set;
-    vertical_mirror <= in_mirror;
     if (luma_out) begin
       fx_0 <= {1'b0, lwin_fx};
       cand_0 <= lwin_cand;
@@ -140,19 +136,43 @@ module ivr_interp
 
   // vertical pass
   // Chroma rows sit on taps 2 to 5 and chroma columns on units 2 to LANES+4, so that the chroma
-  // sets, whose other taps are zero, run on the luma units.
-  logic [15:0] vertical [COLUMNS];
+  // sets, whose other taps are zero, run on the luma units. Each unit keeps its own copy of the
+  // controls to avoid a fanout tree in front of the tap select.
+  logic [15:0] column_sum [COLUMNS];
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+    logic [6:0]  column_set;
+    logic        column_mirror;
+    logic [63:0] rows;
     logic [71:0] taps;
-    logic [15:0] column_sum;
 
-    for (genvar m = 0; m < 8; m++) begin : g_tap
-      if (j >= 2 && j <= LANES + 4 && m >= 2 && m <= 5) begin : g_shared
-        assign taps[9*m +: 9] = {1'b0, chroma_0 ? chroma_window[m-2][8*(j-2) +: 8] : luma_window[m][8*j +: 8]};
-      end else begin : g_luma
-        assign taps[9*m +: 9] = {1'b0, luma_window[m][8*j +: 8]};
+    always_ff @(posedge gclk) begin
+      column_set <= in_set;
+      column_mirror <= in_mirror;
+    end
+
+    if (j >= 2 && j <= LANES + 4) begin : g_shared
+      logic column_chroma;
+
+      always_ff @(posedge gclk) begin
+        column_chroma <= ~luma_out;
       end
+
+      for (genvar m = 0; m < 8; m++) begin : g_tap
+        if (m >= 2 && m <= 5) begin : g_plane
+          assign rows[8*m +: 8] = column_chroma ? chroma_window[m-2][8*(j-2) +: 8] : luma_window[m][8*j +: 8];
+        end else begin : g_luma
+          assign rows[8*m +: 8] = luma_window[m][8*j +: 8];
+        end
+      end
+    end else begin : g_edge
+      for (genvar m = 0; m < 8; m++) begin : g_tap
+        assign rows[8*m +: 8] = luma_window[m][8*j +: 8];
+      end
+    end
+
+    for (genvar m = 0; m < 8; m++) begin : g_mirror
+      assign taps[9*m +: 9] = {1'b0, column_mirror ? rows[8*(7-m) +: 8] : rows[8*m +: 8]};
     end
 
     ivr_interp_filter #(
@@ -160,16 +180,11 @@ module ivr_interp
       .SUM_WIDTH (16),
       .ROUNDING  (0)
     ) u_filter (
-      .clk    (gclk),
-      .taps   (taps),
-      .set    (vertical_set),
-      .mirror (vertical_mirror),
-      .sum    (column_sum)
+      .clk  (gclk),
+      .taps (taps),
+      .set  (column_set),
+      .sum  (column_sum[j])
     );
-
-    always_ff @(posedge gclk) begin
-      vertical[j] <= column_sum;
-    end
   end
 
   // stage 1 and 2 controls
@@ -183,8 +198,7 @@ module ivr_interp
   logic       last_1;
   logic [6:0] next_set;
   logic       next_mirror;
-  logic [6:0] horizontal_set;
-  logic       horizontal_mirror;
+  logic       output_mirror;
 
   always_ff @(posedge gclk) begin
     chroma_1 <= chroma_0;
@@ -205,8 +219,6 @@ module ivr_interp
   );
 
   always_ff @(posedge gclk) begin
-    horizontal_set <= next_set;
-    horizontal_mirror <= next_mirror;
     pred_cand <= cand_1;
     pred_plane <= plane_1;
     pred_strip <= strip_1;
@@ -215,11 +227,30 @@ module ivr_interp
     pred_last <= last_1;
   end
 
-  // horizontal pass, rounding and clip
+  // horizontal mirror
+  // A mirrored set on lane i equals the plain set on lane LANES-1-i over the reversed row of vertical
+  // results, so the row is reversed as it is registered and the lanes are swapped back at the output.
+  logic             lane_mirror;
+  logic [15:0]      vertical [COLUMNS];
+
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < COLUMNS; j++) begin
+      vertical[j] <= next_mirror ? column_sum[COLUMNS-1-j] : column_sum[j];
+    end
+    lane_mirror <= next_mirror;
+    output_mirror <= lane_mirror;
+  end
+
+  // horizontal pass
+  logic [22:0] lane_sum [LANES];
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [6:0]   lane_set;
     logic [127:0] taps;
-    logic [22:0]  lane_sum;
-    logic [11:0]  unused_fraction;
+
+    always_ff @(posedge gclk) begin
+      lane_set <= next_set;
+    end
 
     for (genvar k = 0; k < 8; k++) begin : g_tap
       assign taps[16*k +: 16] = vertical[i+k];
@@ -230,22 +261,32 @@ module ivr_interp
       .SUM_WIDTH (23),
       .ROUNDING  (2048)
     ) u_filter (
-      .clk    (gclk),
-      .taps   (taps),
-      .set    (horizontal_set),
-      .mirror (horizontal_mirror),
-      .sum    (lane_sum)
+      .clk  (gclk),
+      .taps (taps),
+      .set  (lane_set),
+      .sum  (lane_sum[i])
     );
+  end
 
-    assign unused_fraction = lane_sum[11:0];
+  // rounding shift and clip
+  logic [10:0] rounded [LANES];
+  logic [11:0] unused_fraction [LANES];
 
-    always_ff @(posedge gclk) begin
-      if (lane_sum[22]) begin
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rounded[i] = output_mirror ? lane_sum[LANES-1-i][22:12] : lane_sum[i][22:12];
+      unused_fraction[i] = lane_sum[i][11:0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (rounded[i][10]) begin
         pred_data[8*i +: 8] <= 8'd0;
-      end else if (|lane_sum[21:20]) begin
+      end else if (|rounded[i][9:8]) begin
         pred_data[8*i +: 8] <= 8'd255;
       end else begin
-        pred_data[8*i +: 8] <= lane_sum[19:12];
+        pred_data[8*i +: 8] <= rounded[i][7:0];
       end
     end
   end

@@ -6,7 +6,6 @@ module ivr_interp_filter #(
   input  logic                  clk,
   input  logic [8*IN_WIDTH-1:0] taps,
   input  logic [6:0]            set,
-  input  logic                  mirror,
   output logic [SUM_WIDTH-1:0]  sum
 );
 
@@ -35,14 +34,12 @@ module ivr_interp_filter #(
     negate = value ^ {SUM_WIDTH{enable}};
   endfunction
 
-  // mirrored taps
-  logic [IN_WIDTH-1:0]  selected [8];
+  // taps, sign-extended
   logic [SUM_WIDTH-1:0] q [8];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      selected[k] = mirror ? taps[(7-k)*IN_WIDTH +: IN_WIDTH] : taps[k*IN_WIDTH +: IN_WIDTH];
-      q[k] = {{(SUM_WIDTH-IN_WIDTH){selected[k][IN_WIDTH-1]}}, selected[k]};
+      q[k] = {{(SUM_WIDTH-IN_WIDTH){taps[k*IN_WIDTH+IN_WIDTH-1]}}, taps[k*IN_WIDTH +: IN_WIDTH]};
     end
   end
 
@@ -91,20 +88,54 @@ module ivr_interp_filter #(
                   | ({SUM_WIDTH{chroma_4}} & SUM_WIDTH'(2)));
   end
 
-  // adder tree, two levels a stage
-  logic [SUM_WIDTH-1:0] quad [4];
-  logic [SUM_WIDTH-1:0] quad_q [4];
+  // carry-save tree, registered as sum and carry
+  function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b,
+                                                      input logic [SUM_WIDTH-1:0] c);
+    logic [SUM_WIDTH-2:0] carry;
+    carry = (a[SUM_WIDTH-2:0] & b[SUM_WIDTH-2:0]) | (a[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0])
+            | (b[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]);
+    compress = {carry, 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [SUM_WIDTH-1:0] level_1 [11];
+  logic [SUM_WIDTH-1:0] level_2 [8];
+  logic [SUM_WIDTH-1:0] level_3 [6];
+  logic [SUM_WIDTH-1:0] level_4 [4];
+  logic [SUM_WIDTH-1:0] level_5 [3];
+  logic [SUM_WIDTH-1:0] level_6 [2];
+  logic [SUM_WIDTH-1:0] saved_sum;
+  logic [SUM_WIDTH-1:2] saved_carry;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      quad[j] = (term[4*j] + term[4*j+1]) + (term[4*j+2] + term[4*j+3]);
+    for (int g = 0; g < 5; g++) begin
+      {level_1[2*g+1], level_1[2*g]} = compress(term[3*g], term[3*g+1], term[3*g+2]);
     end
+    level_1[10] = term[15];
+    for (int g = 0; g < 3; g++) begin
+      {level_2[2*g+1], level_2[2*g]} = compress(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+    end
+    level_2[6] = level_1[9];
+    level_2[7] = level_1[10];
+    for (int g = 0; g < 2; g++) begin
+      {level_3[2*g+1], level_3[2*g]} = compress(level_2[3*g], level_2[3*g+1], level_2[3*g+2]);
+    end
+    level_3[4] = level_2[6];
+    level_3[5] = level_2[7];
+    for (int g = 0; g < 2; g++) begin
+      {level_4[2*g+1], level_4[2*g]} = compress(level_3[3*g], level_3[3*g+1], level_3[3*g+2]);
+    end
+    {level_5[1], level_5[0]} = compress(level_4[0], level_4[1], level_4[2]);
+    level_5[2] = level_4[3];
+    {level_6[1], level_6[0]} = compress(level_5[0], level_5[1], level_5[2]);
   end
 
+  // The last carry vector has two low zero bits (its bit 1 is the majority of a sum and two carries),
+  // so they are not registered.
   always_ff @(posedge clk) begin
-    quad_q <= quad;
+    saved_sum <= level_6[0];
+    saved_carry <= level_6[1][SUM_WIDTH-1:2];
   end
 
-  assign sum = (quad_q[0] + quad_q[1]) + (quad_q[2] + quad_q[3]);
+  assign sum = saved_sum + {saved_carry, 2'b0};
 
 endmodule
