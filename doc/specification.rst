@@ -206,8 +206,7 @@ Line residency
    * - FILLING
      - reads issued, beats arriving
    * - VALID
-     - all 48 beats written. The slot is evictable when no queued or running strip job still
-       needs it.
+     - all 48 beats written, evictable once no queued or running strip job still needs it
 
 Every strip of every accepted tile is a job, numbered in order, and a job needs at most two
 line columns of ten line rows. An allocator walks the jobs in order ahead of the strip
@@ -263,7 +262,7 @@ order of fills and jobs, and freedom from deadlock.
    * - finding or decision
      - resolution in the design
      - test from its counterexample
-   * - no model run recorded yet
+   * - no model run is recorded yet
      -
      -
 
