@@ -1,0 +1,196 @@
+module ivr_seq_job (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        flush,
+  input  logic        in_valid,
+  input  logic        chroma,
+  input  logic [5:0]  tile_x,
+  input  logic [5:0]  tile_y,
+  input  logic [2:0]  strip,
+  input  logic [11:0] dvx_integer,
+  input  logic [7:0]  dvy_integer,
+  input  logic [12:0] luma_x_limit,
+  input  logic [12:0] luma_y_limit,
+  input  logic [12:0] chroma_x_limit,
+  input  logic [12:0] chroma_y_limit,
+  output logic        out_valid,
+  output logic [5:0]  rotate,
+  output logic [3:0]  left,
+  output logic [3:0]  right,
+  output logic [5:0]  column_low,
+  output logic [5:0]  column_high,
+  output logic [7:0]  bank_enable,
+  output logic [7:0]  bank_high,
+  output logic [14:0] row_top,
+  output logic [8:0]  line_row_low,
+  output logic [8:0]  line_row_high
+);
+
+  // stage a: window origin
+  logic signed [14:0] origin_x;
+  logic signed [14:0] origin_y;
+  logic signed [14:0] luma_x;
+  logic signed [14:0] luma_y;
+  logic signed [14:0] chroma_x;
+  logic signed [14:0] chroma_y;
+
+  assign luma_x = $signed({3'b000, tile_x, strip, 3'b000}) + 15'($signed(dvx_integer)) - 15'sd3;
+  assign luma_y = $signed({3'b000, tile_y, 6'b000000}) + 15'($signed(dvy_integer)) - 15'sd3;
+  assign chroma_x = $signed({4'b0000, tile_x, strip[1:0], 3'b000}) + 15'($signed(dvx_integer[11:1])) - 15'sd1;
+  assign chroma_y = $signed({4'b0000, tile_y, 5'b00000}) + 15'($signed(dvy_integer[7:1])) - 15'sd1;
+  assign origin_x = chroma ? chroma_x : luma_x;
+  assign origin_y = chroma ? chroma_y : luma_y;
+
+  logic               valid_a;
+  logic               chroma_a;
+  logic signed [14:0] x_a;
+  logic signed [14:0] x_end_a;
+  logic signed [14:0] x_room_a;
+  logic signed [14:0] y_a;
+  logic signed [14:0] y_end_a;
+  logic        [12:0] x_limit_a;
+  logic        [12:0] y_limit_a;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      valid_a <= 1'b0;
+    end else begin
+      valid_a <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chroma_a <= chroma;
+    x_a <= origin_x;
+    x_end_a <= origin_x + (chroma ? 15'sd10 : 15'sd14);
+    x_room_a <= $signed({2'b00, chroma ? chroma_x_limit : luma_x_limit}) - origin_x;
+    y_a <= origin_y;
+    y_end_a <= origin_y + (chroma ? 15'sd34 : 15'sd70);
+    x_limit_a <= chroma ? chroma_x_limit : luma_x_limit;
+    y_limit_a <= chroma ? chroma_y_limit : luma_y_limit;
+  end
+
+  // stage b: clamps to the picture
+  logic        [8:0] x_first;
+  logic        [8:0] x_last;
+  logic        [9:0] y_first;
+  logic        [9:0] y_last;
+  logic signed [14:0] x_left_edge;
+
+  assign x_left_edge = chroma_a ? -15'sd10 : -15'sd14;
+
+  function automatic logic [11:0] clamp_to(input logic signed [14:0] value, input logic [12:0] limit);
+    if (value < 0) begin
+      return 12'd0;
+    end else if (value > $signed({2'b00, limit})) begin
+      return 12'(limit);
+    end else begin
+      return 12'(value);
+    end
+  endfunction
+
+  // x in groups of eight, y in groups of four
+  function automatic logic [8:0] clamp_group(input logic signed [14:0] value, input logic [12:0] limit);
+    return 9'(clamp_to(value, limit) >> 3);
+  endfunction
+
+  function automatic logic [9:0] clamp_quad(input logic signed [14:0] value, input logic [12:0] limit);
+    return 10'(clamp_to(value, limit) >> 2);
+  endfunction
+
+  assign x_first = clamp_group(x_a, x_limit_a);
+  assign x_last = clamp_group(x_end_a, x_limit_a);
+  assign y_first = clamp_quad(y_a, y_limit_a);
+  assign y_last = clamp_quad(y_end_a, y_limit_a);
+
+  logic              valid_b;
+  logic              chroma_b;
+  logic        [5:0] rotate_b;
+  logic        [3:0] left_b;
+  logic        [3:0] right_b;
+  logic        [8:0] x_first_b;
+  logic        [8:0] x_last_b;
+  logic       [14:0] row_top_b;
+  logic        [9:0] y_first_b;
+  logic        [9:0] y_last_b;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      valid_b <= 1'b0;
+    end else begin
+      valid_b <= valid_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chroma_b <= chroma_a;
+    if (x_a < x_left_edge) begin
+      rotate_b <= x_left_edge[5:0];
+    end else if (x_room_a < 0) begin
+      rotate_b <= x_limit_a[5:0];
+    end else begin
+      rotate_b <= x_a[5:0];
+    end
+    if (x_a <= x_left_edge) begin
+      left_b <= chroma_a ? 4'd10 : 4'd14;
+    end else if (x_a < 0) begin
+      left_b <= 4'(-x_a);
+    end else begin
+      left_b <= 4'd0;
+    end
+    if (x_room_a <= 0) begin
+      right_b <= 4'd1;
+    end else if (x_room_a < 15'sd14) begin
+      right_b <= 4'(x_room_a) + 4'd1;
+    end else begin
+      right_b <= 4'd15;
+    end
+    x_first_b <= x_first;
+    x_last_b <= x_last;
+    row_top_b <= y_a;
+    y_first_b <= y_first;
+    y_last_b <= y_last;
+  end
+
+  // stage c: line columns, bank steering and line rows
+  logic [5:0] column_first;
+  logic [5:0] column_last;
+  logic [2:0] group_first;
+  logic [2:0] group_last;
+  logic       crossing;
+
+  assign column_first = chroma_b ? x_first_b[7:2] : x_first_b[8:3];
+  assign column_last = chroma_b ? x_last_b[7:2] : x_last_b[8:3];
+  assign group_first = chroma_b ? {2'b00, x_first_b[1]} : x_first_b[2:0];
+  assign group_last = chroma_b ? {2'b00, x_last_b[1]} : x_last_b[2:0];
+  assign crossing = column_first != column_last;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rotate <= chroma_b ? {1'b0, rotate_b[4:0]} : rotate_b;
+    left <= left_b;
+    right <= right_b;
+    column_low <= column_first;
+    column_high <= column_last;
+    for (int g = 0; g < 8; g++) begin
+      if (crossing) begin
+        bank_enable[g] <= (3'(g) >= group_first) || (3'(g) <= group_last);
+        bank_high[g] <= 3'(g) <= group_last;
+      end else begin
+        bank_enable[g] <= (3'(g) >= group_first) && (3'(g) <= group_last);
+        bank_high[g] <= 1'b0;
+      end
+    end
+    row_top <= row_top_b;
+    line_row_low <= chroma_b ? y_first_b[8:0] : y_first_b[9:1];
+    line_row_high <= chroma_b ? y_last_b[8:0] : y_last_b[9:1];
+  end
+
+endmodule
