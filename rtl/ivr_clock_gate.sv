@@ -5,7 +5,7 @@ module ivr_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R gate (
+  ICGx1_ASAP7_75t_R u_gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -37,7 +37,7 @@ module ivr_regs
   config_t active;
   logic    config_valid;
 
-  ivr_regs_apb apb (
+  ivr_regs_apb u_apb (
     .clk               (apb_clk),
     .rst_n             (apb_rst_n),
     .psel              (apb_psel),
@@ -58,7 +58,7 @@ module ivr_regs
     .core_stream_error (stream_error)
   );
 
-  ivr_regs_core core (
+  ivr_regs_core u_core (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .req            (req),

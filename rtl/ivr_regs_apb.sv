@@ -177,7 +177,7 @@ module ivr_regs_apb
   end
 
   // request from the core
-  ivr_sync req_sync (
+  ivr_sync u_req_sync (
     .clk (clk),
     .d   (req),
     .q   (req_seen)
@@ -215,31 +215,31 @@ module ivr_regs_apb
   end
 
   // status snapshot
-  ivr_sync core_reset_sync (
+  ivr_sync u_core_reset_sync (
     .clk (clk),
     .d   (core_rst_n),
     .q   (core_rst_n_seen)
   );
 
-  ivr_sync config_valid_sync (
+  ivr_sync u_config_valid_sync (
     .clk (clk),
     .d   (core_config_valid),
     .q   (config_valid_seen)
   );
 
-  ivr_sync busy_sync (
+  ivr_sync u_busy_sync (
     .clk (clk),
     .d   (core_busy),
     .q   (busy_seen)
   );
 
-  ivr_sync axi_error_sync (
+  ivr_sync u_axi_error_sync (
     .clk (clk),
     .d   (core_axi_error),
     .q   (axi_error_seen)
   );
 
-  ivr_sync stream_error_sync (
+  ivr_sync u_stream_error_sync (
     .clk (clk),
     .d   (core_stream_error),
     .q   (stream_error_seen)

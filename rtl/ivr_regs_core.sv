@@ -23,13 +23,13 @@ module ivr_regs_core
   logic capture;
 
   // handshake inputs
-  ivr_sync ack_sync (
+  ivr_sync u_ack_sync (
     .clk (clk),
     .d   (ack),
     .q   (ack_seen)
   );
 
-  ivr_sync pending_sync (
+  ivr_sync u_pending_sync (
     .clk (clk),
     .d   (commit_pending),
     .q   (pending_seen)

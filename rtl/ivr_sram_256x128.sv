@@ -7,7 +7,7 @@ module ivr_sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 ram (
+  fakeram_256x128 u_ram (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),

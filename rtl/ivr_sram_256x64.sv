@@ -7,7 +7,7 @@ module ivr_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 ram (
+  fakeram_256x64 u_ram (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
