@@ -20,64 +20,104 @@ module ivr_resid_fifo
   output logic                 fifo_empty
 );
 
-  localparam int DEPTH = 16;
+  // 15 stored beats and the head register make the 16 beats that the credits allow
+  localparam int DEPTH = 15;
 
-  logic [9*LANES-1:0] residual [DEPTH];
-  logic [18:0]        user [DEPTH];
-  logic [DEPTH-1:0]   last;
-  logic [3:0]         write_pointer;
-  logic [3:0]         read_pointer;
-  logic [4:0]         count;
-  logic [4:0]         next_count;
+  logic [9*LANES-1:0] stored_residual [DEPTH];
+  logic [18:0]        stored_user [DEPTH];
+  logic               stored_last [DEPTH];
+  logic [DEPTH-1:0]   write_pointer;
+  logic [DEPTH-1:0]   read_pointer;
+  logic [3:0]         count;
+  logic               head_free;
+  logic               from_store;
+  logic               bypass;
+  logic               store_write;
 
+  // A beat goes straight to the head when the head is free and nothing is stored. Otherwise it is
+  // stored, and the head loads from the store whenever it is free.
   assign pop = res_tvalid & res_tready;
-  assign next_count = count + {4'b0, push} - {4'b0, pop};
+  assign head_free = ~res_tvalid | pop;
+  assign from_store = head_free & (count != 4'd0);
+  assign bypass = head_free & (count == 4'd0) & push;
+  assign store_write = push & ~bypass;
+
+  // one-hot pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      if (store_write) begin
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+      end
+      if (from_store) begin
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+      end
+      count <= count + {3'b0, store_write} - {3'b0, from_store};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (store_write && write_pointer[e]) begin
+        stored_residual[e] <= push_residual;
+        stored_user[e] <= push_user;
+        stored_last[e] <= push_last;
+      end
+    end
+  end
+
+  logic [9*LANES-1:0] oldest_residual;
+  logic [18:0]        oldest_user;
+  logic               oldest_last;
+
+  always_comb begin
+    oldest_residual = '0;
+    oldest_user = '0;
+    oldest_last = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      oldest_residual = oldest_residual | ({9*LANES{read_pointer[e]}} & stored_residual[e]);
+      oldest_user = oldest_user | ({19{read_pointer[e]}} & stored_user[e]);
+      oldest_last = oldest_last | (read_pointer[e] & stored_last[e]);
+    end
+  end
+
+  // head register, the residual stream's own flops
+  logic [9*LANES-1:0] head_residual;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
       res_tvalid <= 1'b0;
-    end else begin
-      write_pointer <= write_pointer + {3'b0, push};
-      read_pointer <= read_pointer + {3'b0, pop};
-      count <= next_count;
-      res_tvalid <= next_count != 5'd0;
-    end
-  end
-
-  // storage
-  // user and last are reset so that the stream's control bits are known from reset on
-  always_ff @(posedge gclk) begin
-    if (push) begin
-      residual[write_pointer] <= push_residual;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        user[e] <= '0;
+      res_tuser <= '0;
+      res_tlast <= 1'b0;
+    end else if (head_free) begin
+      res_tvalid <= from_store | push;
+      if (from_store) begin
+        res_tuser <= oldest_user;
+        res_tlast <= oldest_last;
+      end else if (push) begin
+        res_tuser <= push_user;
+        res_tlast <= push_last;
       end
-      last <= '0;
-    end else if (push) begin
-      user[write_pointer] <= push_user;
-      last[write_pointer] <= push_last;
     end
   end
 
-  // head, residuals sign-extended to 16 bits
-  logic [9*LANES-1:0] head;
-
-  assign head = residual[read_pointer];
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (from_store) begin
+        head_residual <= oldest_residual;
+      end else if (push) begin
+        head_residual <= push_residual;
+      end
+    end
+  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    assign res_tdata[16*i +: 16] = {{7{head[9*i+8]}}, head[9*i +: 9]};
+    assign res_tdata[16*i +: 16] = {{7{head_residual[9*i+8]}}, head_residual[9*i +: 9]};
   end
 
-  assign res_tuser = user[read_pointer];
-  assign res_tlast = last[read_pointer];
-  assign fifo_empty = count == 5'd0;
+  assign fifo_empty = ~res_tvalid;
 
 endmodule
