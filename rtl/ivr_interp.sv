@@ -43,7 +43,9 @@ module ivr_interp
   localparam int COLUMNS = LANES + 7;
   localparam int CHROMA_COLUMNS = LANES + 3;
 
-  // row valid, one bit a stage; the sideband leaves two stages ahead of the samples
+  // row valid, one bit a stage
+  // The sideband leaves two stages ahead of the samples, so that the current-view read can be
+  // registered at the macros before the samples arrive.
   logic [INTERP_LATENCY-2:0] stage_valid;
   logic                      luma_out;
   logic                      out_row;
@@ -97,7 +99,6 @@ module ivr_interp
   // stage 0 controls
   logic [6:0] in_set;
   logic       in_mirror;
-  logic       chroma_0;
   logic [2:0] fx_0;
   logic [1:0] cand_0;
   logic [1:0] plane_0;
@@ -114,7 +115,6 @@ module ivr_interp
   );
 
   always_ff @(posedge gclk) begin
-    chroma_0 <= ~luma_out;
     if (luma_out) begin
       fx_0 <= {1'b0, lwin_fx};
       cand_0 <= lwin_cand;
@@ -188,7 +188,6 @@ module ivr_interp
   end
 
   // stage 1 and 2 controls
-  logic       chroma_1;
   logic [2:0] fx_1;
   logic [1:0] cand_1;
   logic [1:0] plane_1;
@@ -201,7 +200,6 @@ module ivr_interp
   logic       output_mirror;
 
   always_ff @(posedge gclk) begin
-    chroma_1 <= chroma_0;
     fx_1 <= fx_0;
     cand_1 <= cand_0;
     plane_1 <= plane_0;
@@ -212,7 +210,7 @@ module ivr_interp
   end
 
   ivr_interp_decode u_horizontal_decode (
-    .chroma   (chroma_1),
+    .chroma   (|plane_1),
     .fraction (fx_1),
     .set      (next_set),
     .mirror   (next_mirror)
@@ -230,8 +228,8 @@ module ivr_interp
   // horizontal mirror
   // A mirrored set on lane i equals the plain set on lane LANES-1-i over the reversed row of vertical
   // results, so the row is reversed as it is registered and the lanes are swapped back at the output.
-  logic             lane_mirror;
-  logic [15:0]      vertical [COLUMNS];
+  logic        lane_mirror;
+  logic [15:0] vertical [COLUMNS];
 
   always_ff @(posedge gclk) begin
     for (int j = 0; j < COLUMNS; j++) begin
