@@ -257,7 +257,8 @@ module ivr_interp
     ivr_interp_filter #(
       .IN_WIDTH  (16),
       .SUM_WIDTH (23),
-      .ROUNDING  (2048)
+      .ROUNDING  (2048),
+      .LOW_BITS  (1'b0)
     ) u_filter (
       .clk  (gclk),
       .taps (taps),

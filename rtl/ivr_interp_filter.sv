@@ -1,7 +1,8 @@
 module ivr_interp_filter #(
   parameter int IN_WIDTH = 9,
   parameter int SUM_WIDTH = 16,
-  parameter int ROUNDING = 0
+  parameter int ROUNDING = 0,
+  parameter bit LOW_BITS = 1
 ) (
   input  logic                  clk,
   input  logic [8*IN_WIDTH-1:0] taps,
@@ -103,7 +104,6 @@ module ivr_interp_filter #(
   logic [SUM_WIDTH-1:0] level_4 [4];
   logic [SUM_WIDTH-1:0] level_5 [3];
   logic [SUM_WIDTH-1:0] level_6 [2];
-  logic [SUM_WIDTH-1:0] saved_sum;
   logic [SUM_WIDTH-1:2] saved_carry;
 
   always_comb begin
@@ -132,10 +132,29 @@ module ivr_interp_filter #(
   // The last carry vector has two low zero bits (its bit 1 is the majority of a sum and two carries),
   // so they are not registered.
   always_ff @(posedge clk) begin
-    saved_sum <= level_6[0];
     saved_carry <= level_6[1][SUM_WIDTH-1:2];
   end
 
-  assign sum = saved_sum + {saved_carry, 2'b0};
+  // Result bits 1 and 0 come from the sum vector alone and carry nothing into the bits above, so a
+  // user that drops them (LOW_BITS = 0) gets zeros there and their registers are left out.
+  if (LOW_BITS) begin : g_low_bits
+    logic [SUM_WIDTH-1:0] saved_sum;
+
+    always_ff @(posedge clk) begin
+      saved_sum <= level_6[0];
+    end
+
+    assign sum = saved_sum + {saved_carry, 2'b0};
+  end else begin : g_no_low_bits
+    logic [SUM_WIDTH-1:2] saved_sum;
+    logic [1:0]           unused_low_bits;
+
+    always_ff @(posedge clk) begin
+      saved_sum <= level_6[0][SUM_WIDTH-1:2];
+    end
+
+    assign unused_low_bits = level_6[0][1:0];
+    assign sum = {saved_sum + saved_carry, 2'b0};
+  end
 
 endmodule
