@@ -1,4 +1,6 @@
-module ivr_seq_fetch (
+module ivr_seq_fetch #(
+  parameter int FILL_ENTRIES = 4
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         cfg_apply,
@@ -142,7 +144,8 @@ module ivr_seq_fetch (
   logic [4:0]  entry_slot [16];
   logic [1:0]  entry_plane [16];
   logic [2:0]  entry_row [16];
-  logic [1:0]  entry_beat [16];
+  logic [1:0]  entry_arrived [16];
+  logic [1:0]  entry_written [16];
   logic [3:0]  free_entry;
   logic        entry_free;
 
@@ -223,63 +226,147 @@ module ivr_seq_fetch (
     end
   end
 
-  // fill beats: two entries, the head writes when its banks are not read
-  logic         beat_valid [2];
-  logic [3:0]   beat_id [2];
-  logic [127:0] beat_data [2];
+  // fill beats: the oldest beat of the queue whose banks are not read drains, else the
+  // capture register's beat; a beat gets its place in its burst when it leaves the capture
+  // register, so beats of one burst may be written in any order
+  localparam int QUEUE = FILL_ENTRIES - 1;
+  localparam int COUNT_BITS = $clog2(QUEUE + 1);
+
+  logic         capture_valid;
+  logic [3:0]   capture_id;
+  logic [127:0] capture_data;
   logic         beat_accept;
-  logic         beat_drain;
-  logic [1:0]   beat_count;
-  logic [1:0]   beat_count_next;
-  logic [4:0]   head_slot;
-  logic [1:0]   head_plane;
-  logic [2:0]   head_row;
-  logic [1:0]   head_beat;
-  logic [7:0]   head_luma_banks;
-  logic [1:0]   head_chroma_banks;
-  logic         head_last;
-  logic         head_line_open;
+  logic [4:0]   capture_slot;
+  logic [1:0]   capture_plane;
+  logic [2:0]   capture_row;
+  logic [1:0]   capture_index;
+  logic [7:0]   capture_luma_banks;
+  logic [1:0]   capture_chroma_banks;
+  logic [7:0]   capture_addr;
+  logic         capture_move;
+  logic         capture_drain;
+  logic         capture_leave;
+  logic         queue_drain;
+
+  logic                  queue_valid [QUEUE];
+  logic [3:0]            queue_id [QUEUE];
+  logic [4:0]            queue_slot [QUEUE];
+  logic [7:0]            queue_luma_banks [QUEUE];
+  logic [1:0]            queue_chroma_banks [QUEUE];
+  logic [7:0]            queue_addr [QUEUE];
+  logic [127:0]          queue_data [QUEUE];
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_kept;
+  logic                  beat_drain;
+  logic [COUNT_BITS-1:0] drain_index;
+  logic [3:0]            drain_id;
+  logic [4:0]            drain_slot;
+  logic                  drain_last;
+  logic                  drain_line_open;
+
+  function automatic int above(input int k);
+    return (k + 1 < QUEUE) ? k + 1 : k;
+  endfunction
 
   assign beat_accept = m_axi_rvalid && m_axi_rready;
-  assign head_slot = entry_slot[beat_id[0]];
-  assign head_plane = entry_plane[beat_id[0]];
-  assign head_row = entry_row[beat_id[0]];
-  assign head_beat = entry_beat[beat_id[0]];
-  assign head_luma_banks = (head_plane == PLANE_LUMA) ? (8'b0000_0011 << {head_beat, 1'b0}) : 8'd0;
-  assign head_chroma_banks = (head_plane == PLANE_LUMA) ? 2'b00 : (2'b01 << head_beat[0]);
-  assign head_last = (head_plane == PLANE_LUMA) ? (head_beat == 2'd3) : head_beat[0];
-  assign beat_drain = beat_valid[0] && !(|(head_luma_banks & luma_read)) && !(|(head_chroma_banks & chroma_read));
-  assign beat_count = 2'(beat_valid[0]) + 2'(beat_valid[1]);
-  assign beat_count_next = beat_count - 2'(beat_drain) + 2'(beat_accept);
+  assign capture_slot = entry_slot[capture_id];
+  assign capture_plane = entry_plane[capture_id];
+  assign capture_row = entry_row[capture_id];
+  assign capture_index = entry_arrived[capture_id];
+  assign capture_luma_banks = (capture_plane == PLANE_LUMA) ? (8'b0000_0011 << {capture_index, 1'b0}) : 8'd0;
+  assign capture_chroma_banks = (capture_plane == PLANE_LUMA) ? 2'b00 : (2'b01 << capture_index[0]);
+  assign capture_addr = (capture_plane == PLANE_LUMA) ? {capture_slot, capture_row}
+                      : {capture_slot, capture_plane == PLANE_CR, capture_row[1:0]};
 
-  assign luma_write = beat_drain ? head_luma_banks : 8'd0;
-  assign chroma_write = beat_drain ? head_chroma_banks : 2'd0;
-  assign fill_addr = (head_plane == PLANE_LUMA) ? {head_slot, head_row} : {head_slot, head_plane == PLANE_CR, head_row[1:0]};
-  assign fill_data = beat_data[0];
+  logic [7:0]   drain_luma_banks;
+  logic [1:0]   drain_chroma_banks;
+  logic [7:0]   drain_addr;
+  logic [127:0] drain_data;
+
+  always_comb begin
+    beat_drain = 1'b0;
+    drain_index = '0;
+    drain_id = queue_id[0];
+    drain_slot = queue_slot[0];
+    drain_luma_banks = queue_luma_banks[0];
+    drain_chroma_banks = queue_chroma_banks[0];
+    drain_addr = queue_addr[0];
+    drain_data = queue_data[0];
+    for (int k = QUEUE - 1; k >= 0; k--) begin
+      if (queue_valid[k] && !(|(queue_luma_banks[k] & luma_read)) && !(|(queue_chroma_banks[k] & chroma_read))) begin
+        beat_drain = 1'b1;
+        drain_index = COUNT_BITS'(k);
+        drain_id = queue_id[k];
+        drain_slot = queue_slot[k];
+        drain_luma_banks = queue_luma_banks[k];
+        drain_chroma_banks = queue_chroma_banks[k];
+        drain_addr = queue_addr[k];
+        drain_data = queue_data[k];
+      end
+    end
+    capture_drain = !beat_drain && capture_valid && !(|(capture_luma_banks & luma_read))
+                 && !(|(capture_chroma_banks & chroma_read));
+    if (capture_drain) begin
+      beat_drain = 1'b1;
+      drain_id = capture_id;
+      drain_slot = capture_slot;
+      drain_luma_banks = capture_luma_banks;
+      drain_chroma_banks = capture_chroma_banks;
+      drain_addr = capture_addr;
+      drain_data = capture_data;
+    end
+  end
+
+  assign queue_drain = beat_drain && !capture_drain;
+  assign queue_kept = queue_count - COUNT_BITS'(queue_drain);
+  assign capture_move = capture_valid && !capture_drain && (queue_kept != COUNT_BITS'(QUEUE));
+  assign capture_leave = capture_move || capture_drain;
+  assign drain_last = (entry_plane[drain_id] == PLANE_LUMA) ? (entry_written[drain_id] == 2'd3) : entry_written[drain_id][0];
+
+  assign luma_write = beat_drain ? drain_luma_banks : 8'd0;
+  assign chroma_write = beat_drain ? drain_chroma_banks : 2'd0;
+  assign fill_addr = drain_addr;
+  assign fill_data = drain_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid[0] <= 1'b0;
-      beat_valid[1] <= 1'b0;
+      capture_valid <= 1'b0;
+      queue_count <= '0;
       m_axi_rready <= 1'b0;
+      for (int k = 0; k < QUEUE; k++) begin
+        queue_valid[k] <= 1'b0;
+      end
     end else begin
-      beat_valid[0] <= beat_count_next != 2'd0;
-      beat_valid[1] <= beat_count_next == 2'd2;
-      m_axi_rready <= beat_count_next != 2'd2;
+      capture_valid <= beat_accept || (capture_valid && !capture_leave);
+      queue_count <= queue_kept + COUNT_BITS'(capture_move);
+      for (int k = 0; k < QUEUE; k++) begin
+        queue_valid[k] <= COUNT_BITS'(k) < queue_kept + COUNT_BITS'(capture_move);
+      end
+      m_axi_rready <= !(beat_accept || (capture_valid && !capture_leave)) || (queue_kept + COUNT_BITS'(capture_move) != COUNT_BITS'(QUEUE));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_accept && (beat_count - 2'(beat_drain) == 2'd0)) begin
-      beat_id[0] <= m_axi_rid;
-      beat_data[0] <= m_axi_rdata;
-    end else if (beat_drain) begin
-      beat_id[0] <= beat_id[1];
-      beat_data[0] <= beat_data[1];
-    end
     if (beat_accept) begin
-      beat_id[1] <= m_axi_rid;
-      beat_data[1] <= m_axi_rdata;
+      capture_id <= m_axi_rid;
+      capture_data <= m_axi_rdata;
+    end
+    for (int k = 0; k < QUEUE; k++) begin
+      if (capture_move && (COUNT_BITS'(k) == queue_kept)) begin
+        queue_id[k] <= capture_id;
+        queue_slot[k] <= capture_slot;
+        queue_luma_banks[k] <= capture_luma_banks;
+        queue_chroma_banks[k] <= capture_chroma_banks;
+        queue_addr[k] <= capture_addr;
+        queue_data[k] <= capture_data;
+      end else if (queue_drain && (COUNT_BITS'(k) >= drain_index)) begin
+        queue_id[k] <= queue_id[above(k)];
+        queue_slot[k] <= queue_slot[above(k)];
+        queue_luma_banks[k] <= queue_luma_banks[above(k)];
+        queue_chroma_banks[k] <= queue_chroma_banks[above(k)];
+        queue_addr[k] <= queue_addr[above(k)];
+        queue_data[k] <= queue_data[above(k)];
+      end
     end
   end
 
@@ -291,7 +378,7 @@ module ivr_seq_fetch (
       for (int e = 0; e < 16; e++) begin
         if (issue_load && (free_entry == 4'(e))) begin
           entry_busy[e] <= 1'b1;
-        end else if (beat_drain && head_last && (beat_id[0] == 4'(e))) begin
+        end else if (beat_drain && drain_last && (drain_id == 4'(e))) begin
           entry_busy[e] <= 1'b0;
         end
       end
@@ -304,19 +391,25 @@ module ivr_seq_fetch (
         entry_slot[e] <= issue_slot;
         entry_plane[e] <= issue_plane;
         entry_row[e] <= issue_row;
-        entry_beat[e] <= 2'd0;
-      end else if (beat_drain && (beat_id[0] == 4'(e))) begin
-        entry_beat[e] <= entry_beat[e] + 2'd1;
+        entry_arrived[e] <= 2'd0;
+        entry_written[e] <= 2'd0;
+      end else begin
+        if (capture_leave && (capture_id == 4'(e))) begin
+          entry_arrived[e] <= entry_arrived[e] + 2'd1;
+        end
+        if (beat_drain && (drain_id == 4'(e))) begin
+          entry_written[e] <= entry_written[e] + 2'd1;
+        end
       end
     end
   end
 
   // a line is complete when its last read ends and none of its reads remain
   always_comb begin
-    head_line_open = issue_active && (issue_slot == head_slot);
+    drain_line_open = issue_active && (issue_slot == drain_slot);
     for (int e = 0; e < 16; e++) begin
-      if (entry_busy[e] && (beat_id[0] != 4'(e)) && (entry_slot[e] == head_slot)) begin
-        head_line_open = 1'b1;
+      if (entry_busy[e] && (drain_id != 4'(e)) && (entry_slot[e] == drain_slot)) begin
+        drain_line_open = 1'b1;
       end
     end
   end
@@ -325,12 +418,12 @@ module ivr_seq_fetch (
     if (rst) begin
       fill_done <= 1'b0;
     end else begin
-      fill_done <= beat_drain && head_last && !head_line_open;
+      fill_done <= beat_drain && drain_last && !drain_line_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_done_slot <= head_slot;
+    fill_done_slot <= drain_slot;
   end
 
   // sticky read error
@@ -347,7 +440,7 @@ module ivr_seq_fetch (
       fetch_idle <= 1'b1;
     end else begin
       fetch_idle <= (line_state == LINE_IDLE) && !pick_valid && !issue_active && !line_take && !m_axi_arvalid
-                 && (entry_busy == 16'd0) && !beat_valid[0] && !beat_accept;
+                 && (entry_busy == 16'd0) && !capture_valid && (queue_count == '0) && !beat_accept;
     end
   end
 

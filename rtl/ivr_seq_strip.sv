@@ -52,6 +52,8 @@ module ivr_seq_strip #(
 
   strip_state_t state;
   logic [8:0]   lookup_line_row;
+  logic [1:0]   lookup_picture;
+  logic [1:0]   lookup_layer;
   logic [3:0]   lookup_index;
   logic [4:0]   table_low [10];
   logic [4:0]   table_high [10];
@@ -79,10 +81,10 @@ module ivr_seq_strip #(
     found_high = '0;
     for (int s = 0; s < 32; s++) begin
       match_low[s] = slot_valid[s] && (slot_line_row[9*s +: 9] == lookup_line_row)
-                  && (slot_picture[2*s +: 2] == job_picture) && (slot_layer[2*s +: 2] == job_layer)
+                  && (slot_picture[2*s +: 2] == lookup_picture) && (slot_layer[2*s +: 2] == lookup_layer)
                   && (slot_column[6*s +: 6] == job_column_low);
       match_high[s] = slot_valid[s] && (slot_line_row[9*s +: 9] == lookup_line_row)
-                   && (slot_picture[2*s +: 2] == job_picture) && (slot_layer[2*s +: 2] == job_layer)
+                   && (slot_picture[2*s +: 2] == lookup_picture) && (slot_layer[2*s +: 2] == lookup_layer)
                    && (slot_column[6*s +: 6] == job_column_high);
       if (match_low[s]) begin
         found_low = found_low | 5'(s);
@@ -183,6 +185,8 @@ module ivr_seq_strip #(
   always_ff @(posedge clk) begin
     if (state == STRIP_IDLE) begin
       lookup_line_row <= job_line_row_low;
+      lookup_picture <= job_picture;
+      lookup_layer <= job_layer;
       lookup_index <= 4'd0;
     end else if ((state == STRIP_LOOKUP) && found) begin
       table_low[lookup_index] <= found_low;
