@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+SIDE_OF_PREFIX = {
+    "prog_": "north",
+    "m_axi_": "north",
+    "cmd_": "south",
+    "cur_": "south",
+    "res_": "east",
+    "apb_": "west",
+    "scan_": "west",
+}
+CORNER_PINS = ("core_clk", "core_rst_n", "apb_clk", "apb_rst_n")
+CORNER_REACH_UM = 10.0
+PIN_LAYER_OF_SIDE = {"north": "M5", "south": "M5", "east": "M4", "west": "M4"}
+ORIENTATIONS = {"N", "FN", "FS", "S"}
+TOP_SIGNAL_LAYER = 7
+UTILIZATION_TOLERANCE = 3.0
+CHAIN_COUNT = 8
+SUPPLY_NETS = {"VDD", "VSS"}
+TARGETS = ("utilization", "keepouts", "pins", "macros", "chains", "layers")
+
+
+def read_settings(folder):
+    settings = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(folder):
+    sizes = {}
+    classes = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        macro = None
+        with open(path) as file:
+            for line in file:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    macro = words[1]
+                elif macro and words[:1] == ["CLASS"]:
+                    classes[macro] = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes, classes
+
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "wires": []}
+    section = None
+    body = []
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                    design["die"] = numbers[:2] + numbers[-2:]
+                elif words[0] == "ROW":
+                    design["rows"].append(words)
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                    body = []
+                continue
+            if words[0] == "END" and words[1] == section:
+                parse_section(design, section, body)
+                section = None
+            else:
+                body.append(line)
+    return design
+
+
+def parse_section(design, section, body):
+    for statement in statements(body):
+        if not statement.startswith("-"):
+            continue
+        if section == "COMPONENTS":
+            name, master = statement.split()[1:3]
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            halo = re.search(r"\+ HALO (-?\d+) (-?\d+) (-?\d+) (-?\d+)", statement)
+            design["components"][name] = {
+                "master": master,
+                "x": int(place.group(1)) if place else None,
+                "y": int(place.group(2)) if place else None,
+                "orient": place.group(3) if place else None,
+                "halo": [int(value) for value in halo.groups()] if halo else None,
+            }
+        elif section == "PINS":
+            name = statement.split()[1]
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            special = "+ SPECIAL" in statement
+            design["pins"][name] = {"layer": layer, "place": place, "special": special}
+        elif section == "BLOCKAGES":
+            if "PLACEMENT" not in statement:
+                continue
+            rect = [int(value) for value in re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement).groups()]
+            partial = re.search(r"\+ PARTIAL (\S+)", statement)
+            design["blockages"].append({
+                "rect": rect,
+                "soft": "+ SOFT" in statement,
+                "density": float(partial.group(1)) if partial else None,
+            })
+        elif section in ("NETS", "SPECIALNETS"):
+            name = statement.split()[1]
+            for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d+)", statement):
+                design["wires"].append((section, name, layer))
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def expect(self, condition, target, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(f"{target}: {message}")
+
+
+def core_box(design):
+    boxes = []
+    for row in design["rows"]:
+        x, y = int(row[3]), int(row[4])
+        count = int(row[7])
+        step = int(row[11])
+        boxes.append((x, y, x + count * step, y))
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def macro_boxes(design, sizes, classes):
+    dbu = design["dbu"]
+    macros = {}
+    for name, component in design["components"].items():
+        if classes.get(component["master"]) != "BLOCK":
+            continue
+        width, height = (round(value * dbu) for value in sizes[component["master"]])
+        x, y = component["x"], component["y"]
+        macros[name] = dict(component, box=(x, y, x + width, y + height))
+    return macros
+
+
+def check_utilization(check, design, sizes, settings):
+    dbu = design["dbu"]
+    core = core_box(design)
+    row_height = max(round(sizes[row[2]][1] * dbu) for row in design["rows"])
+    area = 0.0
+    for component in design["components"].values():
+        width, height = sizes[component["master"]]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] + row_height - core[1]) / dbu / dbu
+    utilization = 100.0 * area / core_area
+    target = float(settings["target_utilization"])
+    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
+                 f"{utilization:.1f}% at the floorplan, target {target:.0f}% +-{UTILIZATION_TOLERANCE:.0f}")
+    print(f"utilization at the floorplan: {utilization:.1f}%")
+
+
+def pin_edge_east(orient):
+    return orient in ("FN", "S")
+
+
+def check_keepouts(check, design, sizes, classes, settings):
+    dbu = design["dbu"]
+    halo = round(float(settings["macro_halo"]) * dbu)
+    channel = float(settings["pin_channel"]) * dbu
+    macros = macro_boxes(design, sizes, classes)
+    for name, macro in sorted(macros.items()):
+        check.expect(macro["halo"] is not None and min(macro["halo"]) >= halo, "keepouts",
+                     f"{name} has halo {macro['halo']}, needs {halo} on every side")
+
+    channels = 0
+    for west_name, west in macros.items():
+        for east_name, east in macros.items():
+            gap = east["box"][0] - west["box"][2]
+            bottom = max(west["box"][1], east["box"][1])
+            top = min(west["box"][3], east["box"][3])
+            if not (pin_edge_east(west["orient"]) and not pin_edge_east(east["orient"])):
+                continue
+            if not (0.5 * channel <= gap <= 2 * channel and top > bottom):
+                continue
+            channels += 1
+            middle = (west["box"][2] + east["box"][0]) / 2
+            covering = [blockage for blockage in design["blockages"]
+                        if blockage["rect"][0] <= middle <= blockage["rect"][2]
+                        and blockage["rect"][1] <= bottom + (top - bottom) / 2 <= blockage["rect"][3]
+                        and (blockage["soft"] or blockage["density"] is not None)]
+            check.expect(bool(covering), "keepouts",
+                         f"channel between {west_name} and {east_name} has no partial or soft blockage")
+            for blockage in covering:
+                density = channel_density(design, sizes, blockage["rect"])
+                limit = float(settings["channel_density"])
+                check.expect(density <= limit, "keepouts",
+                             f"channel between {west_name} and {east_name} is {density:.0f}% full, limit {limit:.0f}%")
+    check.expect(channels >= 6, "keepouts", f"{channels} pin channels found between facing macros, 6 planned")
+    print(f"pin channels with blockages: {channels}")
+
+
+def channel_density(design, sizes, rect):
+    dbu = design["dbu"]
+    area = 0.0
+    for component in design["components"].values():
+        if component["x"] is None:
+            continue
+        width, height = sizes[component["master"]]
+        x = component["x"] + width * dbu / 2
+        y = component["y"] + height * dbu / 2
+        if rect[0] <= x < rect[2] and rect[1] <= y < rect[3]:
+            area += width * height
+    rect_area = (rect[2] - rect[0]) * (rect[3] - rect[1]) / dbu / dbu
+    return 100.0 * area / rect_area
+
+
+def pin_box(pin):
+    left, bottom, right, top = (int(value) for value in pin["layer"].groups()[1:])
+    x, y = int(pin["place"].group(1)), int(pin["place"].group(2))
+    return (x + left, y + bottom, x + right, y + top)
+
+
+def check_pins(check, design, settings):
+    dbu = design["dbu"]
+    die = design["die"]
+    layers = {"east": settings["horizontal_pin_layer"], "west": settings["horizontal_pin_layer"],
+              "north": settings["vertical_pin_layer"], "south": settings["vertical_pin_layer"]}
+    for side, layer in layers.items():
+        check.expect(layer == PIN_LAYER_OF_SIDE[side], "pins",
+                     f"settings put {side} pins on {layer}, the floorplan asks for {PIN_LAYER_OF_SIDE[side]}")
+    for name in CORNER_PINS:
+        check.expect(name in design["pins"], "pins", f"{name} is missing")
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"] or name in SUPPLY_NETS:
+            continue
+        if not pin["layer"] or not pin["place"]:
+            check.expect(False, "pins", f"{name} is not placed")
+            continue
+        box = pin_box(pin)
+        layer = pin["layer"].group(1)
+        touching = {side for side, touches in (
+            ("west", box[0] <= die[0]), ("east", box[2] >= die[2]),
+            ("south", box[1] <= die[1]), ("north", box[3] >= die[3])) if touches}
+        if name in CORNER_PINS:
+            x = (box[0] + box[2]) / 2 - die[0]
+            y = (box[1] + box[3]) / 2 - die[1]
+            reach = (x * x + y * y) ** 0.5 / dbu
+            check.expect(reach <= CORNER_REACH_UM, "pins",
+                         f"{name} lies {reach:.1f} um from the southwest corner, limit {CORNER_REACH_UM:.0f}")
+            check.expect(touching <= {"west", "south"} and touching and
+                         layer == PIN_LAYER_OF_SIDE[min(touching)], "pins",
+                         f"{name} on {layer} at the {' '.join(sorted(touching)) or 'inside'} edge")
+            continue
+        sides = [side for prefix, side in SIDE_OF_PREFIX.items() if name.startswith(prefix)]
+        if not sides:
+            check.expect(False, "pins", f"{name} belongs to no interface with a side")
+            continue
+        side = sides[0]
+        check.expect(touching == {side}, "pins",
+                     f"{name} lies on the {' '.join(sorted(touching)) or 'inside'} edge, expected {side}")
+        check.expect(layer == PIN_LAYER_OF_SIDE[side], "pins",
+                     f"{name} is on {layer}, expected {PIN_LAYER_OF_SIDE[side]}")
+
+
+def check_macros(check, design, sizes, classes):
+    dbu = design["dbu"]
+    core = core_box(design)
+    site = min(int(row[11]) for row in design["rows"])
+    row_height = round(min(sizes[row[2]][1] for row in design["rows"]) * dbu)
+    macros = macro_boxes(design, sizes, classes)
+    check.expect(len(macros) == 13, "macros", f"{len(macros)} macros, 13 planned")
+    for name, macro in sorted(macros.items()):
+        check.expect(macro["orient"] in ORIENTATIONS, "macros", f"{name} is turned {macro['orient']}")
+        check.expect((macro["x"] - core[0]) % site == 0 and (macro["y"] - core[1]) % row_height == 0,
+                     "macros", f"{name} at ({macro['x']}, {macro['y']}) is off the site and row grid")
+
+    # The read-data pins lie at the bottom of an unflipped bank, so the upper luma row stands
+    # upright and the lower one is flipped, both facing the rotate band.
+    luma = [macro for macro in macros.values() if macro["master"] == "fakeram_256x64"]
+    check.expect(len(luma) == 8, "macros", f"{len(luma)} luma banks, 8 planned")
+    if luma:
+        middle = (min(macro["y"] for macro in luma) + max(macro["y"] for macro in luma)) / 2
+        for name, macro in sorted(macros.items()):
+            if macro["master"] != "fakeram_256x64":
+                continue
+            expected = {"N", "FN"} if macro["y"] > middle else {"S", "FS"}
+            check.expect(macro["orient"] in expected, "macros",
+                         f"{name} is turned {macro['orient']}, so its read data does not face the rotate band")
+
+
+def check_chains(check, design, path, settings):
+    if not path or not os.path.exists(path):
+        check.expect(False, "chains", f"no chain list at {path}")
+        return
+    chains = {}
+    with open(path) as file:
+        header = file.readline().split()
+        for line in file:
+            fields = dict(zip(header, line.split()))
+            chains.setdefault(int(fields["chain"]), []).append(fields)
+    lockup_master = settings["lockup_master"]
+    check.expect(sorted(chains) == list(range(CHAIN_COUNT)), "chains",
+                 f"chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    lengths = {}
+    components = {name.replace("\\", ""): component for name, component in design["components"].items()}
+    for chain, cells in sorted(chains.items()):
+        flops = [cell for cell in cells if cell["master"] != lockup_master]
+        lengths[chain] = len(flops)
+        missing = [cell["instance"] for cell in cells if cell["instance"] not in components]
+        check.expect(not missing, "chains", f"chain {chain} names {len(missing)} cells not in the layout")
+        clocks = [cell["clock"] for cell in flops]
+        if len(set(clocks)) > 1:
+            switch = next(index for index, clock in enumerate(clocks) if clock != clocks[0])
+            check.expect(clocks[0] == "core_clk" and set(clocks[switch:]) == {clocks[switch]}, "chains",
+                         f"chain {chain} changes clock more than once or starts on {clocks[0]}")
+            latch = cells[[cell["instance"] for cell in cells].index(flops[switch]["instance"]) - 1]
+            check.expect(latch["master"] == lockup_master, "chains",
+                         f"chain {chain} changes clock without a lockup latch")
+    if lengths:
+        print("flops by chain: " + " ".join(str(lengths[chain]) for chain in sorted(lengths)))
+        check.expect(max(lengths.values()) - min(lengths.values()) <= 1, "chains",
+                     f"chain lengths {min(lengths.values())} to {max(lengths.values())} differ by more than one")
+    scan_flops = sum(1 for component in design["components"].values()
+                     if component["master"].startswith("SDFH"))
+    check.expect(scan_flops == sum(lengths.values()), "chains",
+                 f"{scan_flops} scan flops in the layout, {sum(lengths.values())} in the chains")
+
+
+def check_layers(check, design, settings):
+    for key in ("signal_layers", "clock_layers"):
+        low, high = (int(layer[1:]) for layer in settings[key].split("-"))
+        check.expect(1 <= low <= high <= TOP_SIGNAL_LAYER, "layers",
+                     f"{key} {settings[key]} reach beyond M1 to M{TOP_SIGNAL_LAYER}")
+    high_wires = {name for section, name, layer in design["wires"]
+                  if int(layer[1:]) > TOP_SIGNAL_LAYER and name not in SUPPLY_NETS}
+    check.expect(not high_wires, "layers", f"{len(high_wires)} signal nets routed above M{TOP_SIGNAL_LAYER}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--only", default=",".join(TARGETS))
+    arguments = parser.parse_args()
+
+    targets = arguments.only.split(",")
+    settings = read_settings(arguments.settings)
+    sizes, classes = read_lef_sizes(arguments.lef_dir)
+    design = read_def(arguments.placed)
+    check = Check()
+    if "utilization" in targets:
+        if arguments.floorplan and os.path.exists(arguments.floorplan):
+            check_utilization(check, read_def(arguments.floorplan), sizes, settings)
+        else:
+            check.expect(False, "utilization", "no floorplan DEF given")
+    if "keepouts" in targets:
+        check_keepouts(check, design, sizes, classes, settings)
+    if "pins" in targets:
+        check_pins(check, design, settings)
+    if "macros" in targets:
+        check_macros(check, design, sizes, classes)
+    if "chains" in targets:
+        check_chains(check, design, arguments.chains, settings)
+    if "layers" in targets:
+        check_layers(check, design, settings)
+
+    for failure in check.failures:
+        print(f"FAIL {failure}")
+    print(f"floorplan check ({', '.join(targets)}): {check.passed} passed, {len(check.failures)} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

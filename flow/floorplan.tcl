@@ -1,0 +1,158 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings floorplan.tcl]
+
+read_physical
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $top
+read_sdc $::env(SDC)
+flow_hook floorplan_setup
+
+# outline
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# macro lookup
+proc find_macros {group count} {
+  lassign $group master pattern
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count instances of $master matching $pattern, found [llength $found]"
+  }
+  return [lsort -dictionary $found]
+}
+
+set luma [find_macros $luma_banks 8]
+set chroma [find_macros $chroma_banks 2]
+set view [find_macros $view_banks 3]
+set luma_master [[ord::get_db] findMaster [lindex $luma_banks 0]]
+set wide_master [[ord::get_db] findMaster [lindex $chroma_banks 0]]
+set luma_width [ord::dbu_to_microns [$luma_master getWidth]]
+set luma_height [ord::dbu_to_microns [$luma_master getHeight]]
+set wide_width [ord::dbu_to_microns [$wide_master getWidth]]
+set wide_height [ord::dbu_to_microns [$wide_master getHeight]]
+
+# snap a core offset down onto the site and row grid
+proc snap {offset pitch} {
+  return [expr {floor($offset / $pitch + 1e-6) * $pitch}]
+}
+
+proc put_macro {name x y orientation} {
+  set x [expr {$::core_margin + [snap $x $::site_width]}]
+  set y [expr {$::core_margin + [snap $y $::row_height]}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [[ord::get_db_block] findInst $name]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  $inst setHalo $halo $halo $halo $halo
+}
+
+# luma banks
+# Both rows turn their read-data pins (bottom of an unflipped bank) toward the rotate band between them.
+set upper_y [expr {$core_height - $luma_height}]
+set lower_y [expr {$upper_y - $rotate_band - $luma_height}]
+set luma_x {}
+set x $seq_width
+foreach step [list $pin_channel $back_gap $pin_channel 0] {
+  lappend luma_x $x
+  set x [expr {$x + $luma_width + $step}]
+}
+set luma_east $x
+foreach index {0 1 2 3} orientation {MY R0 MY R0} {
+  put_macro [lindex $luma $index] [lindex $luma_x $index] $upper_y $orientation
+}
+foreach index {4 5 6 7} orientation {R180 MX R180 MX} {
+  put_macro [lindex $luma $index] [lindex $luma_x [expr {$index - 4}]] $lower_y $orientation
+}
+
+# chroma banks
+set chroma_x [expr {$luma_east + $luma_chroma_gap}]
+set chroma_y [expr {$core_height - $wide_height}]
+put_macro [lindex $chroma 0] $chroma_x $chroma_y MY
+put_macro [lindex $chroma 1] [expr {$chroma_x + $wide_width + $pin_channel}] $chroma_y R0
+set chroma_east [expr {$chroma_x + 2 * $wide_width + $pin_channel}]
+
+# current-view banks
+set view2_x [expr {$core_width - $wide_width}]
+set view1_x [expr {$view2_x - $pin_channel - $wide_width}]
+set view0_x [expr {$view1_x - $back_gap - $wide_width}]
+if {$view0_x < $chroma_east + 2 * $macro_halo} {
+  error "current-view banks overlap the chroma column ([format %.2f $view0_x] < [format %.2f $chroma_east])"
+}
+# A strip of rows under the banks keeps their channel open at both ends, for the current-view
+# write logic next to the south pins. The banks are flipped to bring the read-data pins north,
+# next to the residual unit.
+put_macro [lindex $view 0] $view0_x $view_lift MX
+put_macro [lindex $view 1] $view1_x $view_lift R180
+put_macro [lindex $view 2] $view2_x $view_lift MX
+set view_top [expr {$view_lift + $wide_height}]
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# channel blockages
+# Cells in the pin channels are capped so that hold and slew buffers of later repairs still find room there.
+# Each blockage stops short of the end caps at the row ends, which are fixed cells, and of the
+# site that the rows may start beyond the halo.
+set end_cap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_master] getWidth]]
+proc block_channel {west east} {
+  set west_box [[[ord::get_db_block] findInst $west] getBBox]
+  set east_box [[[ord::get_db_block] findInst $east] getBBox]
+  set inset [expr {$::macro_halo + $::end_cap_width + $::site_width}]
+  set x1 [expr {[ord::dbu_to_microns [$west_box xMax]] + $inset}]
+  set x2 [expr {[ord::dbu_to_microns [$east_box xMin]] - $inset}]
+  set y1 [ord::dbu_to_microns [$west_box yMin]]
+  set y2 [ord::dbu_to_microns [$west_box yMax]]
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::channel_density
+}
+foreach {west east} {0 1 2 3 4 5 6 7} {
+  block_channel [lindex $luma $west] [lindex $luma $east]
+}
+block_channel [lindex $chroma 0] [lindex $chroma 1]
+block_channel [lindex $view 1] [lindex $view 2]
+
+# clock and reset pins at the southwest corner
+set pin_depth 0.2
+foreach {port offset} [list core_clk $corner_pin_offset core_rst_n [expr {2 * $corner_pin_offset}]] {
+  place_pin -pin_name $port -layer $vertical_pin_layer -location [list $offset [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+}
+foreach {port offset} [list apb_clk $corner_pin_offset apb_rst_n [expr {2 * $corner_pin_offset}]] {
+  place_pin -pin_name $port -layer $horizontal_pin_layer -location [list [expr {$pin_depth / 2}] $offset] -pin_size [list $pin_depth 0.024]
+}
+
+# interface pins by side
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set north_split [expr {$core_margin + $seq_width}]
+set south_split [expr {$core_margin + $view0_x / 2}]
+set east_start [expr {$core_margin + $view_top + $macro_halo + 2}]
+set_io_pin_constraint -pin_names [port_names {prog_*}] -region top:0-$north_split
+set_io_pin_constraint -pin_names [port_names {m_axi_*}] -region top:$north_split-[expr {$core_margin + $chroma_east}]
+set_io_pin_constraint -pin_names [port_names {cmd_*}] -region bottom:0-$south_split
+set_io_pin_constraint -pin_names [port_names {cur_*}] -region bottom:$south_split-$die_width
+set_io_pin_constraint -pin_names [port_names {res_*}] -region right:$east_start-$die_height
+set_io_pin_constraint -pin_names [port_names {apb_p* scan_*}] -region left:*
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_avoidance
+
+flow_hook floorplan_done
+report_design_area
+save_stage floorplan

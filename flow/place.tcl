@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings floorplan.tcl]
+source [file join [file dirname [info script]] settings place.tcl]
+source [file join [file dirname [info script]] settings scan.tcl]
+
+# scan_en is held low and left untouched through global placement, whose timing repairs would
+# string the enable's thousands of loads into long chains of buffers. Its tree is built with the
+# scan chains.
+set ::flow_scan_free 0
+open_stage scan_swap
+set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook place_setup
+
+global_placement -timing_driven -density $place_density
+
+flow_hook place_done
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+save_stage place
+write_verilog $build_dir/place/$top.v

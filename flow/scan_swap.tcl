@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings scan.tcl]
+
+open_stage pdn
+flow_hook scan_swap_setup
+
+# Scan cells have two more pins than the plain flops, so each flop is rebuilt under its own name
+# rather than swapped in place.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set swapped {}
+set kept {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp $scan_flop_pattern $master_name -> drive vt]} {
+    if {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"
+        && ![string match $clock_gate_masters $master_name]} {
+      lappend kept "[$inst getName] $master_name"
+    }
+    continue
+  }
+  set name [$inst getName]
+  if {[string match $excluded_flops $name]} {
+    lappend kept "$name $master_name"
+    continue
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set scan_master [[ord::get_db] findMaster [format $scan_master_format $drive $vt]]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm $scan_enable_pin] connect $scan_enable
+
+  # SI is tied to the flop's own output until the chains are stitched after placement, so that it
+  # draws the flop nowhere and adds no high-fanout net.
+  set output_net [[$inst findITerm $scan_output_pin] getNet]
+  if {$output_net eq "NULL"} {
+    set output_net [odb::dbNet_create $block ${name}_scan_tie]
+    [$inst findITerm $scan_output_pin] connect $output_net
+  }
+  [$inst findITerm $scan_data_pin] connect $output_net
+  dict incr swapped [$scan_master getName]
+}
+global_connect
+
+# swap record
+set total 0
+set report [open $build_dir/scan_swap/scan_swap.rpt w]
+dict for {master count} $swapped {
+  puts $report "$master $count"
+  incr total $count
+}
+puts $report "scan flops $total"
+puts $report "flops left out [llength $kept]"
+foreach line [lsort $kept] {
+  puts $report "  $line"
+}
+close $report
+puts "scan flops: $total, flops left out: [llength $kept]"
+
+flow_hook scan_swap_done
+save_stage scan_swap

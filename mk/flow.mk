@@ -1,0 +1,66 @@
+BUILD ?= build
+TOP ?= ivr
+FLOW_BUILD := $(BUILD)/$(TOP)
+NETLIST ?= $(FLOW_BUILD)/synth/$(TOP).v
+SDC ?= constraints/$(TOP)_func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PNR_HOOKS ?= tools/pnr_hooks
+PNR_THREADS := 8
+
+FLOW_ENV = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+
+FLOW_COMMON := flow/common.tcl
+floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(NETLIST) $(SDC)
+pdn_inputs := flow/pdn.tcl flow/settings/pdn.tcl $(FLOW_BUILD)/floorplan/$(TOP).odb
+scan_swap_inputs := flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/pdn/$(TOP).odb $(SDC)
+place_inputs := flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/scan_swap/$(TOP).odb $(SDC)
+stitch_inputs := flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_BUILD)/place/$(TOP).odb $(SDC)
+detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FLOW_BUILD)/stitch/$(TOP).odb $(SDC)
+
+floorplan_script := flow/floorplan.tcl
+pdn_script := flow/pdn.tcl
+scan_swap_script := flow/scan_swap.tcl
+place_script := flow/place.tcl
+stitch_script := flow/scan_stitch.tcl
+detail_place_script := flow/detail_place.tcl
+
+FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place
+
+.PHONY: $(FLOW_STAGES) flow_picture floorplan_check floorplan_check_fails FORCE
+
+# A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
+# restarts nothing.
+define stage_rules
+$(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_COMMON) $$($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(PNR) $(PNR_THREADS) $(NETLIST) $(SDC)"; \
+	   sha256sum $(FLOW_COMMON) $$($(1)_inputs) $$(wildcard $(PNR_HOOKS)/$(1)_*.tcl); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+
+$(FLOW_BUILD)/$(1)/$(TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
+	set -o pipefail; $(FLOW_ENV) $(PNR) -no_init -exit $$($(1)_script) 2>&1 | tee $(FLOW_BUILD)/$(1)/$(1).log
+
+$(1): $(FLOW_BUILD)/$(1)/$(TOP).odb
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(stage))))
+
+$(FLOW_BUILD)/stitch/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/stitch/$(TOP).odb
+
+flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/detail_place/$(TOP).def \
+	  PICTURE=doc/layout_placed.png PICTURE_WIDTH=800 $(OPENROAD) -no_init -exit flow/picture.tcl
+
+floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
+	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \
+	  --floorplan $(FLOW_BUILD)/floorplan/$(TOP).def --settings flow/settings \
+	  --chains $(FLOW_BUILD)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
+
+# The check must reject a layout with a pin on the wrong side.
+floorplan_check_fails:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 checks/floorplan_check.py --def tests/cases/pin_wrong_side.def --settings flow/settings \
+	  --lef-dir $(PLATFORM_DIR)/lef --only pins > $(FLOW_BUILD)/pin_wrong_side.log; \
+	  status=$$?; cat $(FLOW_BUILD)/pin_wrong_side.log; \
+	  test $$status -ne 0 && grep -q 'res_tdata\[0\] lies on the west edge' $(FLOW_BUILD)/pin_wrong_side.log
