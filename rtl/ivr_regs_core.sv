@@ -16,11 +16,12 @@ module ivr_regs_core
   output logic    cfg_apply
 );
 
-  logic ack_seen;
-  logic pending_seen;
-  logic wanted;
-  logic raise;
-  logic capture;
+  logic       ack_seen;
+  logic       pending_seen;
+  logic       wanted;
+  logic [1:0] held_back;
+  logic       raise;
+  logic       capture;
 
   // handshake inputs
   ivr_sync u_ack_sync (
@@ -38,7 +39,7 @@ module ivr_regs_core
   // A request rises only while the ack is seen low, so an ack left over from a handshake that a
   // core reset cut off is never taken for the answer. The ack synchronizer has no reset and shows
   // the true ack once the minimum core reset has passed.
-  assign raise = ~req & ~ack_seen & (~config_valid | wanted) & core_idle;
+  assign raise = ~req & ~ack_seen & (~config_valid | wanted) & (&held_back) & core_idle;
   assign capture = req & ack_seen;
 
   always_ff @(posedge clk) begin
@@ -53,13 +54,25 @@ module ivr_regs_core
 
   // The pending flag is followed only between handshakes. It falls at the APB answer, and its own
   // synchronizer may show that a cycle later than the ack, which must not start a second request.
+  // Once the request rises the hold stays up until the capture, even if an APB reset clears the flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wanted <= 1'b0;
     end else if (capture) begin
       wanted <= 1'b0;
-    end else if (~req & ~ack_seen) begin
+    end else if (~req & ~ack_seen & ~raise) begin
       wanted <= pending_seen;
+    end
+  end
+
+  // The sequencer's cmd_ready follows cfg_hold one cycle late, and its core_idle follows an
+  // accepted command one cycle late. core_idle is trusted only once cfg_hold has been high for
+  // the two cycles before, so that a command taken as cfg_hold rose keeps the request down.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_back <= '0;
+    end else begin
+      held_back <= {held_back[0], cfg_hold};
     end
   end
 
