@@ -408,7 +408,7 @@ module ivr (
   assign res_tvalid = resid_res_tvalid & core_reset_n;
   assign apb_pready = apb_reset_n;
 
-  // fixed read burst: 16-byte beats, incrementing
+  // fixed burst of 16-byte beats, incrementing
   assign m_axi_arsize = 3'd4;
   assign m_axi_arburst = 2'b01;
 

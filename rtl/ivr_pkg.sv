@@ -25,7 +25,7 @@ package ivr_pkg;
   localparam int STATUS_AXI_ERROR      = 4;
   localparam int STATUS_STREAM_ERROR   = 5;
 
-  // configuration as the core uses it: bases, strides and sizes lose the low bits that must be zero
+  // configuration as the core uses it, without the low bits that must be zero
   typedef struct packed {
     logic [12:3] pic_width;
     logic [12:3] pic_height;

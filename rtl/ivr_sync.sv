@@ -6,7 +6,7 @@ module ivr_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  // no reset: the first stage must see only the foreign signal
+  // no reset, so that the first stage sees only the foreign signal
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
