@@ -28,7 +28,7 @@ detail_place_script := flow/detail_place.tcl
 
 FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place
 
-.PHONY: $(FLOW_STAGES) flow_picture floorplan_check floorplan_check_fails FORCE
+.PHONY: $(FLOW_STAGES) flow_checks flow_picture floorplan_check floorplan_check_fails FORCE
 
 # A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
 # restarts nothing.
@@ -47,6 +47,12 @@ endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(stage))))
 
 $(FLOW_BUILD)/stitch/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/stitch/$(TOP).odb
+
+# The placed database fails on unconstrained endpoints, constraints that match nothing, illegal
+# macros and unconnected supplies.
+flow_checks: $(FLOW_BUILD)/place/$(TOP).odb
+	set -o pipefail; $(FLOW_ENV) $(PNR) -no_init -exit flow/place_checks.tcl 2>&1 | tee $(FLOW_BUILD)/place/flow_checks.log
+	@! grep -E 'STA-036[0-9]|not found|matches nothing' $(FLOW_BUILD)/place/flow_checks.log
 
 flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/detail_place/$(TOP).def \
