@@ -8,9 +8,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# scan_en only selects the scan path of every flop and the test enable of every clock gate, and is low in
-# functional operation.
-set_case_analysis 0 [get_ports scan_en]
+# The layout sets flow_scan_free, so that the scan paths get their hold repair in this mode too.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    # scan_en selects the scan path of every flop and the test enable of every clock gate, and is low in
+    # functional operation.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # variation
 set_timing_derate -early 0.95 -cell_delay

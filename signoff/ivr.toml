@@ -1,0 +1,79 @@
+include = "signoff/ivr.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/ivr/detail_place/ivr.def"
+
+[files]
+synth = "build/ivr/synth/ivr.v"
+def = "$layout"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ivr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ivr_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[power]
+# The specification gives 2.8 mW for each 256x128 at 1.125 GHz, and its Liberty already accounts for
+# about 1.6 mW (1.345 pJ a clock edge and 129 uW of leakage), so only the difference is added.
+macro_mw.fakeram_256x128 = 1.2
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latch are inserted after the floorplan, and scan_en is low in functional operation"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize", "m_axi_arburst"]
+reason = "every read is an INCR burst of full 16-byte beats"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+         "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]",
+         "cmd_data[126]", "cmd_data[127]", "m_axi_rlast"]
+reason = "command bits 127 to 114 are reserved and ignored, and the fill counts the beats of each read itself"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset asserts at once through the clear pins of its synchronizer and is released on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func"]
+reason = "the APB reset asserts at once through the clear pins of its synchronizer and is released on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.ack", "u_regs.u_apb.commit_pending"]
+reason = "the handshake acknowledge and the commit flag reach core_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.req", "u_regs.u_core.config_valid", "u_core_reset_sync.stage2", "u_seq.busy",
+        "u_seq.u_fetch.axi_error", "u_resid.u_store.stream_error"]
+reason = "the handshake request and the status bits reach apb_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.transfer"]
+to = ["u_regs.u_core.active"]
+reason = "the transfer register is loaded at the APB answer and held until the request falls, and the core loads it only while its synchronized acknowledge is high"
