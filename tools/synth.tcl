@@ -66,6 +66,10 @@ if {[llength $gates]} {
 # constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Port budgets count from the mean clock arrival at the registers, so the clock reaches every register
+# at its source time here, in place of an estimated tree that would shift the budgets.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out_dir/stages
 
 # reports
