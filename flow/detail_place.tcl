@@ -55,3 +55,13 @@ puts [read [open $report_dir/metrics.txt]]
 
 save_stage detail_place
 write_verilog $build_dir/detail_place/$top.v
+
+# congestion and static drop, estimated on the saved placement
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
+# The kit gives M8 and M9 no resistance, which stops the drop analysis, so the extraction rules'
+# values are set here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $report_dir/[string tolower $net]_drop.csv
+}
