@@ -5,6 +5,7 @@ NETLIST ?= $(FLOW_BUILD)/synth/$(TOP).v
 SDC ?= constraints/$(TOP)_func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+IMAGE_CONVERT ?= convert
 PNR_HOOKS ?= tools/pnr_hooks
 PNR_THREADS := 8
 
@@ -54,9 +55,12 @@ flow_checks: $(FLOW_BUILD)/place/$(TOP).odb
 	set -o pipefail; $(FLOW_ENV) $(PNR) -no_init -exit flow/place_checks.tcl 2>&1 | tee $(FLOW_BUILD)/place/flow_checks.log
 	@! grep -E 'STA-036[0-9]|not found|matches nothing' $(FLOW_BUILD)/place/flow_checks.log
 
+# Cells narrower than a pixel are not drawn, so the picture is drawn large and then scaled down.
 flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/detail_place/$(TOP).def \
-	  PICTURE=doc/layout_placed.png PICTURE_WIDTH=800 $(OPENROAD) -no_init -exit flow/picture.tcl
+	  PICTURE=$(FLOW_BUILD)/detail_place/layout.png PICTURE_WIDTH=1600 $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(IMAGE_CONVERT) $(FLOW_BUILD)/detail_place/layout.png -resize 800x -colors 64 \
+	  -set comment "placed layout of $(TOP), drawn by make flow_picture (flow/picture.tcl)" doc/layout_placed.png
 
 floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \

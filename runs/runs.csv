@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,notes
+stub_channels,2026-12-22,uncommitted,detail_place,-262.9,-544830,30.9,,,9724.5,79847,stand-in netlist; partial channel blockages emptied by legalization (max displacement 53 um; HPWL +11%)
+stub_channels_soft,2026-12-22,uncommitted,detail_place,-177.8,-226307,31.2,,,9683.1,79740,stand-in netlist; blockages soft before legalization (21 um; +2%); SE paths worst
+stub_enable_chained,2026-12-22,uncommitted,detail_place,-121.6,-172632,-4.4,,,9609.9,78064,stand-in netlist; functional SDC with scan_en free; enable chained by placement repairs (430 ps)
+stub_scan_enable,2026-12-22,uncommitted,detail_place,-33.2,-91.3,-3.6,,,9571.1,77462,stand-in netlist; scan_en held in placement; clustered enable tree at stitching
+place_baseline,2026-12-22,81c8b27,detail_place,-55.4,-1231.6,1.2,0,,10657.7,84810,trial netlist 727a238eeca2 at 241 x 151 um (59.4%); interpolator lanes worst
+place_outline_52,2026-12-22,96736d1,detail_place,-63.2,-988.3,3.5,,,10619.5,84459,die 257 x 161 um (52.0%); timing unchanged within the placer's spread
+place_repair_overflow,2026-12-22,96736d1,detail_place,-177.7,-66655.9,3.5,,,9751.3,67597,-keep_resize_below_overflow 0.10: no repair during placement; default kept
+place_density_070,2026-12-22,96736d1,detail_place,-127.2,-2666.1,-2.3,,,10644.1,84621,density 0.70; worse; 0.60 kept
+pdn_drop,2026-12-22,81c8b27,detail_place,-55.4,-1231.6,1.2,0,,10657.7,84810,M5 straps 2.7 um and M8/M9 10.8 um: drop VDD 1.71 to 1.04%; VSS 1.94 to 1.29%
