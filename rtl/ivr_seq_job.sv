@@ -26,20 +26,18 @@ module ivr_seq_job (
   output logic [8:0]  line_row_high
 );
 
-  // stage a: window origin
-  logic signed [14:0] origin_x;
-  logic signed [14:0] origin_y;
-  logic signed [14:0] luma_x;
-  logic signed [14:0] luma_y;
-  logic signed [14:0] chroma_x;
-  logic signed [14:0] chroma_y;
+  // stage a: window origin and ends, each a sum of the tile position, the vector and a constant
+  logic signed [14:0] base_x;
+  logic signed [14:0] base_y;
+  logic signed [14:0] step_x;
+  logic signed [14:0] step_y;
+  logic        [12:0] x_limit;
 
-  assign luma_x = $signed({3'b000, tile_x, strip, 3'b000}) + 15'($signed(dvx_integer)) - 15'sd3;
-  assign luma_y = $signed({3'b000, tile_y, 6'b000000}) + 15'($signed(dvy_integer)) - 15'sd3;
-  assign chroma_x = $signed({4'b0000, tile_x, strip[1:0], 3'b000}) + 15'($signed(dvx_integer[11:1])) - 15'sd1;
-  assign chroma_y = $signed({4'b0000, tile_y, 5'b00000}) + 15'($signed(dvy_integer[7:1])) - 15'sd1;
-  assign origin_x = chroma ? chroma_x : luma_x;
-  assign origin_y = chroma ? chroma_y : luma_y;
+  assign base_x = chroma ? $signed({4'b0000, tile_x, strip[1:0], 3'b000}) : $signed({3'b000, tile_x, strip, 3'b000});
+  assign base_y = chroma ? $signed({4'b0000, tile_y, 5'b00000}) : $signed({3'b000, tile_y, 6'b000000});
+  assign step_x = chroma ? 15'($signed(dvx_integer[11:1])) : 15'($signed(dvx_integer));
+  assign step_y = chroma ? 15'($signed(dvy_integer[7:1])) : 15'($signed(dvy_integer));
+  assign x_limit = chroma ? chroma_x_limit : luma_x_limit;
 
   logic               valid_a;
   logic               chroma_a;
@@ -61,12 +59,12 @@ module ivr_seq_job (
 
   always_ff @(posedge clk) begin
     chroma_a <= chroma;
-    x_a <= origin_x;
-    x_end_a <= origin_x + (chroma ? 15'sd10 : 15'sd14);
-    x_room_a <= $signed({2'b00, chroma ? chroma_x_limit : luma_x_limit}) - origin_x;
-    y_a <= origin_y;
-    y_end_a <= origin_y + (chroma ? 15'sd34 : 15'sd70);
-    x_limit_a <= chroma ? chroma_x_limit : luma_x_limit;
+    x_a <= base_x + step_x - (chroma ? 15'sd1 : 15'sd3);
+    x_end_a <= base_x + step_x + (chroma ? 15'sd9 : 15'sd11);
+    x_room_a <= $signed({2'b00, x_limit}) - base_x - step_x + (chroma ? 15'sd1 : 15'sd3);
+    y_a <= base_y + step_y - (chroma ? 15'sd1 : 15'sd3);
+    y_end_a <= base_y + step_y + (chroma ? 15'sd33 : 15'sd67);
+    x_limit_a <= x_limit;
     y_limit_a <= chroma ? chroma_y_limit : luma_y_limit;
   end
 
