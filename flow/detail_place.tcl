@@ -19,7 +19,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
 check_placement -verbose
 flow_hook detail_place_done

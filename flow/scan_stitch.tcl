@@ -306,6 +306,14 @@ foreach {size master_name} $enable_tree {
     break
   }
 }
+
+# The root stands next to the port, so that the port drives a short wire.
+set root [[lindex $loads 0 2] getInst]
+set pin_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {max([$core xMin], min([$core xMax] - [[$root getMaster] getWidth], [$pin_box xMin]))}]
+set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], [$pin_box yMin]))}]
+$root setLocation $x $y
 close $report
 
 global_connect

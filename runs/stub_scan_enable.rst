@@ -38,6 +38,7 @@ TNS                         -172,632 ps   -91 ps
 enable tree, port to SE     430 ps        not timed
 ==========================  ============  ===========
 
-With ``scan_en`` free, the placed tree of the design's netlist takes 353 ps from the port, which
-the 489 ps input budget cannot hold (SE slack -59 ps). The path cannot occur, because the enable is
+With ``scan_en`` free, the placed tree of the design's netlist reaches its farthest SE pins 460 ps
+after the port, which does not fit in what the 489 ps input delay leaves of the period (SE slack
+-176 ps). The path cannot occur, because the enable is
 static in functional operation; the stages after the clock tree need it timed for hold only.
