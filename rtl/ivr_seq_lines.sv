@@ -203,6 +203,10 @@ module ivr_seq_lines (
     end
   end
 
+  // The release is kept as a flag, because a last-use number left behind would wrap around the
+  // oldest job. A slot is released while the last row request of its last job may still be in
+  // the bank address flops; a refill writes it at the earliest after an address and read round
+  // trip, long after that read.
   always_ff @(posedge clk) begin
     if (rst) begin
       released <= '0;
