@@ -2,6 +2,7 @@ set top ivr
 set out_dir build/ivr/synth
 set sdc_file constraints/ivr_func.sdc
 set threads 1
+set effort medium
 set rtl_files {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -10,6 +11,7 @@ while {[llength $argv]} {
         -out { set argv [lassign $argv out_dir] }
         -sdc { set argv [lassign $argv sdc_file] }
         -threads { set argv [lassign $argv threads] }
+        -effort { set argv [lassign $argv effort] }
         default { lappend rtl_files $word }
     }
 }
@@ -70,7 +72,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # at its source time here, in place of an estimated tree that would shift the budgets.
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 
 # reports
 report_results > $out_dir/results.rpt
