@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings detail_place.tcl]
 set ::flow_scan_free 0
 open_stage stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 flow_hook detail_place_setup
 
 # The legalizer takes a partial blockage for a full one and would empty the channels, moving

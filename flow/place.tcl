@@ -10,6 +10,7 @@ set ::flow_scan_free 0
 open_stage scan_swap
 set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 flow_hook place_setup
 
 global_placement -timing_driven -density $place_density

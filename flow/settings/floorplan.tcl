@@ -34,3 +34,4 @@ set tap_distance 25
 
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25
