@@ -132,6 +132,19 @@ foreach {port offset} [list apb_clk $corner_pin_offset apb_rst_n [expr {2 * $cor
   place_pin -pin_name $port -layer $horizontal_pin_layer -location [list [expr {$pin_depth / 2}] $offset] -pin_size [list $pin_depth 0.024]
 }
 
+# scan pins
+# The stitching gives chain i the i-th band of flops from the south, so its pins stand beside it.
+set chains [llength [get_ports scan_in*]]
+set track_offset 0.012
+set track_pitch 0.048
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach {port share} [list scan_in\[$chain\] 0.4 scan_out\[$chain\] 0.6] {
+    set y [expr {$core_margin + ($chain + $share) * $core_height / $chains}]
+    set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $port -layer $horizontal_pin_layer -location [list [expr {$pin_depth / 2}] $y] -pin_size [list $pin_depth 0.024]
+  }
+}
+
 # interface pins by side
 proc port_names {patterns} {
   set names {}
@@ -150,7 +163,7 @@ set_io_pin_constraint -pin_names [port_names {m_axi_*}] -region top:$north_split
 set_io_pin_constraint -pin_names [port_names {cmd_*}] -region bottom:0-$south_split
 set_io_pin_constraint -pin_names [port_names {cur_*}] -region bottom:$south_split-$die_width
 set_io_pin_constraint -pin_names [port_names {res_*}] -region right:$east_start-$die_height
-set_io_pin_constraint -pin_names [port_names {apb_p* scan_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {apb_p* scan_en}] -region left:*
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_avoidance
 
 flow_hook floorplan_done

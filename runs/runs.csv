@@ -9,5 +9,5 @@ place_repair_overflow,2026-12-22,96736d1,detail_place,-177.7,-66655.9,3.5,,,9751
 place_density_070,2026-12-22,96736d1,detail_place,-127.2,-2666.1,-2.3,,,10644.1,84621,density 0.70; worse; 0.60 kept
 pdn_drop,2026-12-22,81c8b27,detail_place,-55.4,-1231.6,1.2,0,,10657.7,84810,M5 straps 2.7 um and M8/M9 10.8 um: drop VDD 1.71 to 1.04%; VSS 1.94 to 1.29%
 synth_trial,2026-12-22,cad8e21,synthesis,3,0,,,,8253.3,58887,whole block at 888.89 ps; slack by the layout estimate (-143.0 ps as written with unbuffered fan-out); SLVT 7.8%; macros 12383.5 um2 not counted
-place_layer_adjustment,2026-12-22,26ca68f,detail_place,-81.7,-1235.5,-4.4,9,,10660.5,85101,layer adjustment 0.25 at 241 x 151 um; 9 edges over in M4 and M6 above the luma banks
-place_layer_adjustment_52,2026-12-22,26ca68f,detail_place,-75.8,-545.6,5.6,0,,10604.4,84475,layer adjustment 0.25 at 257 x 161 um (52%); no overflow; res_tvalid worst
+place_layer_adjustment,2026-12-22,62ef825,detail_place,-81.7,-1235.5,-4.4,9,,10660.5,85101,layer adjustment 0.25 at 241 x 151 um; 9 edges over in M4 and M6 above the luma banks
+place_layer_adjustment_52,2026-12-22,62ef825,detail_place,-75.8,-545.6,5.6,0,,10604.4,84475,layer adjustment 0.25 at 257 x 161 um (52%); no overflow; res_tvalid worst
