@@ -19,9 +19,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-detailed_placement
+# Legalization lengthens some wires, so a second repair takes up the slews that it breaks.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+  detailed_placement
+}
 check_placement -verbose
 flow_hook detail_place_done
 

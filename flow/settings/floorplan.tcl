@@ -1,6 +1,6 @@
 # outline
-set die_width 241.0
-set die_height 151.0
+set die_width 257.094
+set die_height 161.730
 set core_margin 1.08
 set target_utilization 52.0
 
