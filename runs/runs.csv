@@ -11,3 +11,4 @@ pdn_drop,2026-12-22,81c8b27,detail_place,-55.4,-1231.6,1.2,0,,10657.7,84810,M5 s
 synth_trial,2026-12-22,cad8e21,synthesis,3,0,,,,8253.3,58887,whole block at 888.89 ps; slack by the layout estimate (-143.0 ps as written with unbuffered fan-out); SLVT 7.8%; macros 12383.5 um2 not counted
 place_layer_adjustment,2026-12-22,62ef825,detail_place,-81.7,-1235.5,-4.4,9,,10660.5,85101,layer adjustment 0.25 at 241 x 151 um; 9 edges over in M4 and M6 above the luma banks
 place_layer_adjustment_52,2026-12-22,62ef825,detail_place,-75.8,-545.6,5.6,0,,10604.4,84475,layer adjustment 0.25 at 257 x 161 um (52%); no overflow; res_tvalid worst
+place_outline,2026-12-22,8ad31db,detail_place,-41.9,-358.8,0.0,4,,10607.9,84527,trial netlist efacb65879d5 on the 52% outline (257.094 x 161.730 um); second repair after legalization; no slew violation
