@@ -261,8 +261,11 @@ module ivr_seq_fetch #(
   logic [COUNT_BITS-1:0] drain_index;
   logic [3:0]            drain_id;
   logic [4:0]            drain_slot;
-  logic                  drain_last;
-  logic                  drain_line_open;
+  logic                  written_valid;
+  logic [3:0]            written_id;
+  logic [4:0]            written_slot;
+  logic                  written_last;
+  logic                  written_line_open;
 
   function automatic int above(input int k);
     return (k + 1 < QUEUE) ? k + 1 : k;
@@ -321,7 +324,23 @@ module ivr_seq_fetch #(
   assign queue_kept = queue_count - COUNT_BITS'(queue_drain);
   assign capture_move = capture_valid && !capture_drain && (queue_kept != COUNT_BITS'(QUEUE));
   assign capture_leave = capture_move || capture_drain;
-  assign drain_last = (entry_plane[drain_id] == PLANE_LUMA) ? (entry_written[drain_id] == 2'd3) : entry_written[drain_id][0];
+  // the tracker counts a written beat in the cycle after its write, which keeps the tracker
+  // out of the bank conflict path; one beat is counted a cycle, in write order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= beat_drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_id <= drain_id;
+    written_slot <= drain_slot;
+  end
+
+  assign written_last = (entry_plane[written_id] == PLANE_LUMA) ? (entry_written[written_id] == 2'd3)
+                      : entry_written[written_id][0];
 
   assign luma_write = beat_drain ? drain_luma_banks : 8'd0;
   assign chroma_write = beat_drain ? drain_chroma_banks : 2'd0;
@@ -378,7 +397,7 @@ module ivr_seq_fetch #(
       for (int e = 0; e < 16; e++) begin
         if (issue_load && (free_entry == 4'(e))) begin
           entry_busy[e] <= 1'b1;
-        end else if (beat_drain && drain_last && (drain_id == 4'(e))) begin
+        end else if (written_valid && written_last && (written_id == 4'(e))) begin
           entry_busy[e] <= 1'b0;
         end
       end
@@ -397,7 +416,7 @@ module ivr_seq_fetch #(
         if (capture_leave && (capture_id == 4'(e))) begin
           entry_arrived[e] <= entry_arrived[e] + 2'd1;
         end
-        if (beat_drain && (drain_id == 4'(e))) begin
+        if (written_valid && (written_id == 4'(e))) begin
           entry_written[e] <= entry_written[e] + 2'd1;
         end
       end
@@ -406,10 +425,10 @@ module ivr_seq_fetch #(
 
   // a line is complete when its last read ends and none of its reads remain
   always_comb begin
-    drain_line_open = issue_active && (issue_slot == drain_slot);
+    written_line_open = issue_active && (issue_slot == written_slot);
     for (int e = 0; e < 16; e++) begin
-      if (entry_busy[e] && (drain_id != 4'(e)) && (entry_slot[e] == drain_slot)) begin
-        drain_line_open = 1'b1;
+      if (entry_busy[e] && (written_id != 4'(e)) && (entry_slot[e] == written_slot)) begin
+        written_line_open = 1'b1;
       end
     end
   end
@@ -418,12 +437,12 @@ module ivr_seq_fetch #(
     if (rst) begin
       fill_done <= 1'b0;
     end else begin
-      fill_done <= beat_drain && drain_last && !drain_line_open;
+      fill_done <= written_valid && written_last && !written_line_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_done_slot <= drain_slot;
+    fill_done_slot <= written_slot;
   end
 
   // sticky read error
@@ -440,7 +459,7 @@ module ivr_seq_fetch #(
       fetch_idle <= 1'b1;
     end else begin
       fetch_idle <= (line_state == LINE_IDLE) && !pick_valid && !issue_active && !line_take && !m_axi_arvalid
-                 && (entry_busy == 16'd0) && !capture_valid && (queue_count == '0) && !beat_accept;
+                 && (entry_busy == 16'd0) && !capture_valid && (queue_count == '0) && !beat_accept && !written_valid;
     end
   end
 

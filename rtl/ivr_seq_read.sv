@@ -93,6 +93,8 @@ module ivr_seq_read (
   // output turn and residual credits
   logic       chroma_turn;
   logic [4:0] credits;
+  logic [4:0] credits_next;
+  logic       credit_available;
   logic       luma_out_allowed;
   logic       chroma_out_allowed;
   logic       luma_request;
@@ -107,22 +109,25 @@ module ivr_seq_read (
   logic       luma_idle;
   logic       chroma_idle;
 
-  assign luma_out_allowed = !chroma_turn && (credits != 5'd0);
-  assign chroma_out_allowed = chroma_turn && (credits != 5'd0);
+  assign luma_out_allowed = !chroma_turn && credit_available;
+  assign chroma_out_allowed = chroma_turn && credit_available;
+  assign credits_next = credits - 5'(out_issued) + 5'(credit_return);
   assign out_issued = (luma_request && luma_request_out) || (chroma_request && chroma_request_out);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chroma_turn <= 1'b0;
       credits <= 5'd16;
+      credit_available <= 1'b1;
       credits_full <= 1'b1;
       read_idle <= 1'b1;
     end else begin
       if ((luma_request && luma_request_last) || (chroma_request && chroma_request_last)) begin
         chroma_turn <= !chroma_turn;
       end
-      credits <= credits - 5'(out_issued) + 5'(credit_return);
-      credits_full <= (credits - 5'(out_issued) + 5'(credit_return)) == 5'd16;
+      credits <= credits_next;
+      credit_available <= credits_next != 5'd0;
+      credits_full <= credits_next == 5'd16;
       read_idle <= luma_idle && chroma_idle;
     end
   end

@@ -133,8 +133,6 @@ module ivr_seq_strip #(
   logic margin_row;
   logic last_row;
 
-  assign margin_row = row_count < 7'(MARGIN_ROWS);
-  assign last_row = row_count == 7'(WINDOW_ROWS - 1);
   assign request = (state == STRIP_RUN) && (margin_row || out_allowed);
   assign request_out = !margin_row;
   assign request_last_out = last_row;
@@ -197,6 +195,8 @@ module ivr_seq_strip #(
     if (state == STRIP_LOOKUP) begin
       next_y <= job_row_top;
       row_count <= 7'd0;
+      margin_row <= 1'b1;
+      last_row <= 1'b0;
     end
     if (((state == STRIP_START) && cur_ready[job_slot]) || request) begin
       row_slot_low <= line_slot_low;
@@ -206,6 +206,8 @@ module ivr_seq_strip #(
     end
     if (request) begin
       row_count <= row_count + 7'd1;
+      margin_row <= row_count < 7'(MARGIN_ROWS - 1);
+      last_row <= row_count == 7'(WINDOW_ROWS - 2);
     end
   end
 
