@@ -71,6 +71,7 @@ module ivr_seq_lines (
 
   // compare-and-grant, every waiting slot in parallel
   logic [31:0] grant;
+  logic [31:0] behind_report;
 
   always_comb begin
     for (int s = 0; s < 32; s++) begin
@@ -101,6 +102,7 @@ module ivr_seq_lines (
       covered = (layer_picture == picture) && (layer_row > slot_line_row[9*s + 3 +: 6]);
       ahead = layer_picture == picture + 2'd1;
       grant[s] = (state[s] == SLOT_WAIT) && layer_valid && (covered || ahead);
+      behind_report[s] = layer_valid && (layer_picture == picture + 2'd2);
     end
   end
 
@@ -174,6 +176,19 @@ module ivr_seq_lines (
     end
   end
 
+  // A line two pictures behind its layer's report or a new command of its layer is never
+  // needed again. It is dropped, because with two-bit tags it would otherwise be hit by the
+  // picture four later.
+  logic [31:0] stale;
+
+  always_comb begin
+    for (int s = 0; s < 32; s++) begin
+      stale[s] = (state[s] == SLOT_VALID) && released[s]
+              && (behind_report[s] || (walk_active && (slot_layer[2*s +: 2] == walk_layer)
+                                       && (walk_picture == slot_picture[2*s +: 2] + 2'd2)));
+    end
+  end
+
   // slot updates
   logic [31:0] touched;
 
@@ -198,6 +213,8 @@ module ivr_seq_lines (
           state[s] <= SLOT_FILLING;
         end else if (fill_done && (fill_done_slot == 5'(s)) && (state[s] == SLOT_FILLING)) begin
           state[s] <= SLOT_VALID;
+        end else if (stale[s] && !touched[s]) begin
+          state[s] <= SLOT_FREE;
         end
       end
     end
