@@ -75,6 +75,11 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
+# apb_clk: scan outputs
+# One chain ends on the apb_clk flops, so the scan outputs are timed against both clocks.
+set_output_delay {*}$apb -max 489 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$apb -min 0 -add_delay [get_ports {scan_out[*]}]
+
 # resets
 # core_rst_n and apb_rst_n are asynchronous and reach only the clear pins of their reset synchronizers,
 # and through these the handshake outputs. Their arrival is bounded to one core_clk period with no removal

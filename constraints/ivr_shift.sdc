@@ -55,10 +55,17 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 3000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
+# apb_clk: scan outputs
+# One chain ends on the apb_clk flops, so the scan outputs are timed against both clocks.
+set_output_delay {*}$apb -max 3000 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$apb -min 0 -add_delay [get_ports {scan_out[*]}]
+
 # crossings from apb_clk to core_clk
-# No chain passes from apb_clk to core_clk, so these paths are the functional crossings alone, which end in
-# synchronizers or in registers loaded under a synchronized handshake. Their delay is bounded to one core_clk
-# period of the functional mode and they have no hold check. From core_clk to apb_clk the chain needs its
-# hold check across the lockup latch, so those paths stay timed as in one domain.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set core_registers [all_registers -clock core_clk]
+# No chain passes from apb_clk to core_clk, so the paths into core registers are the functional
+# crossings alone, which end in synchronizers or in registers loaded under a synchronized handshake. Their
+# delay is bounded to one core_clk period of the functional mode and they have no hold check. The chain
+# that ends on the apb_clk flops keeps its port budget against core_clk. From core_clk to apb_clk the chain
+# needs its hold check across the lockup latch, so those paths stay timed as in one domain.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_registers
+set_false_path -hold -from [get_clocks apb_clk] -to $core_registers

@@ -77,3 +77,8 @@ scheme = "qualified"
 from = ["u_regs.u_apb.transfer"]
 to = ["u_regs.u_core.active"]
 reason = "the transfer register is loaded at the APB answer and held until the request falls, and the core loads it only while its synchronized acknowledge is high"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "the lockup latch carries the scan chain from the core_clk flops to the apb_clk flops"
