@@ -1,1 +1,2 @@
 set place_density 0.60
+set place_seed 1
