@@ -56,3 +56,6 @@ handshake outputs (worst         +84.1 ps
 
 The placed WNS is within the -44 ps expected at this stage. The lanes still need a register after
 the third FA level, or fewer levels, to leave margin for the clock tree and extraction.
+
+This is one draw of the placer. With the scan outputs also timed against ``apb_clk``, the same
+seed gave -65.8 ps, and five seeds gave -11 to -66 ps ("Placement spread over seeds").

@@ -38,3 +38,5 @@ routing estimate, top 5%  0.71 / 0.71     0.74 / 0.78
 
 The worst path moved to the interpolator's vertical columns (``g_column[14]``), and the lanes did
 not get shorter fan-out. The density stays at 0.60.
+A single draw is within the placer's spread; five draws at each density later confirmed 0.60
+("Placement spread over seeds").
