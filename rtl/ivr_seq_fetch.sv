@@ -119,16 +119,22 @@ module ivr_seq_fetch #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst || (line_state == LINE_IDLE)) begin
+      line_step <= 2'd0;
+    end else if (line_state == LINE_MULTIPLY) begin
+      line_step <= line_step + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (line_state == LINE_IDLE) begin
       line_slot <= pick_slot;
       line_column <= slot_column[6*pick_slot +: 6];
       line_row <= slot_line_row[9*pick_slot +: 9];
-      line_step <= 2'd0;
       luma_product <= '0;
       chroma_product <= '0;
     end
     if (line_state == LINE_MULTIPLY) begin
-      line_step <= line_step + 2'd1;
       luma_product <= {luma_product[21:0], 3'b000} + 25'(luma_partial);
       chroma_product <= {chroma_product[21:0], 3'b000} + 25'(chroma_partial);
     end
@@ -410,6 +416,13 @@ module ivr_seq_fetch #(
         entry_slot[e] <= issue_slot;
         entry_plane[e] <= issue_plane;
         entry_row[e] <= issue_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (rst || (issue_load && (free_entry == 4'(e)))) begin
         entry_arrived[e] <= 2'd0;
         entry_written[e] <= 2'd0;
       end else begin

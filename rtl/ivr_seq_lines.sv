@@ -159,15 +159,21 @@ module ivr_seq_lines (
   end
 
   always_ff @(posedge clk) begin
-    if (!walk_active) begin
+    if (rst || !walk_active) begin
       walk_second <= 1'b0;
+    end else if (walk_step && walk_row_end) begin
+      walk_second <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!walk_active) begin
       walk_column <= alloc_column_low;
       walk_line_row <= alloc_line_row_low;
       walk_picture <= alloc_picture;
       walk_layer <= alloc_layer;
     end else if (walk_step) begin
       if (walk_row_end) begin
-        walk_second <= 1'b1;
         walk_column <= alloc_column_high;
         walk_line_row <= alloc_line_row_low;
       end else begin

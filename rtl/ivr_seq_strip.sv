@@ -181,33 +181,47 @@ module ivr_seq_strip #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_index <= 4'd0;
+      row_count <= 7'd0;
+      margin_row <= 1'b1;
+      last_row <= 1'b0;
+    end else begin
+      if (state == STRIP_IDLE) begin
+        lookup_index <= 4'd0;
+      end else if ((state == STRIP_LOOKUP) && found) begin
+        lookup_index <= lookup_index + 4'd1;
+      end
+      if (state == STRIP_LOOKUP) begin
+        row_count <= 7'd0;
+        margin_row <= 1'b1;
+        last_row <= 1'b0;
+      end else if (request) begin
+        row_count <= row_count + 7'd1;
+        margin_row <= row_count < 7'(MARGIN_ROWS - 1);
+        last_row <= row_count == 7'(WINDOW_ROWS - 2);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == STRIP_IDLE) begin
       lookup_line_row <= job_line_row_low;
       lookup_picture <= job_picture;
       lookup_layer <= job_layer;
-      lookup_index <= 4'd0;
     end else if ((state == STRIP_LOOKUP) && found) begin
       table_low[lookup_index] <= found_low;
       table_high[lookup_index] <= found_high;
       lookup_line_row <= lookup_line_row + 9'd1;
-      lookup_index <= lookup_index + 4'd1;
     end
     if (state == STRIP_LOOKUP) begin
       next_y <= job_row_top;
-      row_count <= 7'd0;
-      margin_row <= 1'b1;
-      last_row <= 1'b0;
     end
     if (((state == STRIP_START) && cur_ready[job_slot]) || request) begin
       row_slot_low <= line_slot_low;
       row_slot_high <= line_slot_high;
       row_in_line <= CHROMA ? {1'b0, clamped_y[1:0]} : clamped_y[2:0];
       next_y <= next_y + 15'd1;
-    end
-    if (request) begin
-      row_count <= row_count + 7'd1;
-      margin_row <= row_count < 7'(MARGIN_ROWS - 1);
-      last_row <= row_count == 7'(WINDOW_ROWS - 2);
     end
   end
 
