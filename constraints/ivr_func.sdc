@@ -13,6 +13,10 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     # scan_en selects the scan path of every flop and the test enable of every clock gate, and is low in
     # functional operation.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is static in functional operation and its setup is timed in the shift mode, so here its
+    # tree is held to hold alone and repair does not size it for the functional period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # variation

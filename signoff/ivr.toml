@@ -25,9 +25,9 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 [power]
-# The specification gives 2.8 mW for each 256x128 at 1.125 GHz, and its Liberty already accounts for
-# about 1.6 mW (1.345 pJ a clock edge and 129 uW of leakage), so only the difference is added.
-macro_mw.fakeram_256x128 = 1.2
+# No macro power is added. The kit's Liberty gives each macro 1.345 pJ on each clock edge and 129 uW of
+# leakage, about 3.2 mW at 1.125 GHz, which is above the specification's 1.6 mW for a 256x64 and
+# 2.8 mW for a 256x128.
 
 [[inserted]]
 hold = { scan_en = 0 }
