@@ -8,6 +8,11 @@ PNR := laypnr
 
 # simulation
 SIM := poppy
+SIM_THREADS ?= 4
+# four-state run of a file list: $(call SIM_RUN,FILES.f,TOP)
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -f $(1) --top $(2)
+# netlists with the kit's cell models, whose specify blocks are left out
+SIM_NETLIST_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -f $(1) --top $(2)
 VERILATOR := verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal
 
