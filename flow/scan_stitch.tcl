@@ -278,9 +278,8 @@ foreach {size master_name} $enable_tree {
   set next {}
   set index 0
   foreach group [split_loads $loads $count] {
-    set name scan_enable_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0

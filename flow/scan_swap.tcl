@@ -20,7 +20,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match $excluded_flops $name]} {
+  set excluded 0
+  foreach pattern $excluded_flops {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
     lappend kept "$name $master_name"
     continue
   }

@@ -4,7 +4,8 @@ set scan_master_format SDFHx%s_ASAP7_75t_%s
 set scan_data_pin SI
 set scan_enable_pin SE
 set scan_output_pin QN
-set excluded_flops {*reset_sync*}
+# reset and crossing synchronizers stay out of the chains
+set excluded_flops {*reset_sync* *_sync.stage*}
 set clock_gate_masters ICG*
 
 # chains
