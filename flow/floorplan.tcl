@@ -102,26 +102,6 @@ set view_top [expr {$view_lift + $wide_height}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# core reset synchronizer
-# Its output is the synchronous reset of every core register and gates the handshake outputs on
-# three edges, so it stands at the middle of the core's width, south of the luma block, rather
-# than at its pin. Its asynchronous input has a whole period to cross from the corner.
-set x [expr {$core_margin + [snap [expr {$core_width / 2}] $site_width]}]
-set y [expr {$core_margin + [snap [expr {$lower_y - $macro_halo - $reset_sync_drop}] $row_height]}]
-foreach row [[ord::get_db_block] getRows] {
-  if {[[$row getBBox] yMin] == [ord::microns_to_dbu $y]} {
-    set orientation [$row getOrient]
-  }
-}
-foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match $core_reset_sync [$inst getName]] ? [$inst getName] : [continue]}}]] {
-  set inst [[ord::get_db_block] findInst $inst]
-  $inst setOrient $orientation
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $site_width}]
-}
-
 # channel blockages
 # Cells in the pin channels are capped so that hold and slew buffers of later repairs still find room there.
 # Each blockage stops short of the end caps at the row ends, which are fixed cells, and of the

@@ -8,7 +8,6 @@ set target_utilization 52.0
 set luma_banks {fakeram_256x64 *}
 set chroma_banks {fakeram_256x128 *cache*}
 set view_banks {fakeram_256x128 *resid*}
-set core_reset_sync {u_core_reset_sync.*}
 
 # macro spacing in um
 set macro_halo 2.0
@@ -18,7 +17,6 @@ set rotate_band 16.0
 set seq_width 28.0
 set luma_chroma_gap 6.0
 set view_lift 8.0
-set reset_sync_drop 4.0
 
 # channel blockages, percent of the channel's area
 set channel_density 25
