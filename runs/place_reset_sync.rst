@@ -4,41 +4,46 @@ Core reset synchronizer at the centre
 Run
 ---
 
-``make detail_place`` on the 52% outline with the trial netlist efacb65879d5, over placer seeds 1 to
-10, first with the core reset synchronizer where the placer puts it (at its pin, in the southwest
-corner), then with its two flops fixed at the middle of the core's width, just south of the luma
-block.
+``make detail_place`` on the 52% outline over placer seeds 1 to 10, with the core reset
+synchronizer where the placer puts it (at its pin, in the southwest corner) and with its two flops
+fixed at the middle of the core's width, just south of the luma block.
 
-Diagnosis
----------
+Why it was tried
+----------------
 
 The synchronizer's output is the synchronous reset of every core register and also gates the
-handshake outputs on three edges, whose budgets leave 373 to 551 ps from the clock. Its tree is
-built by the repairs during placement, and from the southwest corner ``res_tvalid`` on the east edge
-lay 14 to 17 buffers away: the worst endpoint of seed 1 (-65.8 ps), and within 27 ps of failing in
-three other draws. Its asynchronous input has a whole period (888 ps) to cross the die, so the
-synchronizer can stand anywhere.
+handshake outputs on three edges, whose budgets leave 373 to 551 ps after the clock. On the trial
+netlist efacb65879d5, seed 1 failed at ``res_tvalid`` by 65.8 ps: from the southwest corner the
+reset reached the east port through 14 to 17 buffers of the tree that placement builds. Its
+asynchronous input has a whole period to cross the die, so the synchronizer could stand anywhere.
 
-Fix
----
+First comparison, withdrawn
+---------------------------
 
-The synchronizer's flops are placed by name query (``u_core_reset_sync.*``) at the middle of the
-core, 4 um below the lower luma row's halo, fixed before global placement.
+The first series compared seeds 1 to 5 at the pin with seeds 1 to 10 at the centre, and found the
+same median WNS and a better median TNS. The synthesis netlist was rebuilt during the series
+(efacb65879d5 to e5bdbdc818df, 58,887 to 59,217 cells), so the two arms did not see the same
+design, and the change was committed on that evidence.
+
+Comparison on one netlist
+-------------------------
+
+Both arms again, on a frozen copy of e5bdbdc818df and the flow of commit fc1606c:
 
 =====================  ============================  ============================
 figure, seeds 1 to 10  at its pin                    at the centre
 =====================  ============================  ============================
-WNS, each seed         -65.8 -20.6 -16.1 -11.3       -31.7 -29.5 -15.1 -11.3
-                       -14.5 -39.4 -56.1 -50.8       -46.4 -37.8 -69.5 -47.3
-                       -61.5 -28.3 ps                -21.2 -35.5 ps
-WNS, median            -33.9 ps                      -33.6 ps
-TNS, median            -268 ps                       -177 ps
-draws worse than -44   4                             3
+WNS, each seed         -43.2 -42.4 -26.7 -86.2       -72.1 -39.2 -48.1 -10.0
+                       -56.5 -39.0 -35.2 -38.5       -62.1 -29.6 -66.0 -21.3
+                       -19.4 -87.1 ps                -42.9 -60.4 ps
+WNS, median            -40.7 ps                      -45.5 ps
+TNS, median            -237 ps                       -262 ps
+draws worse than -44   3                             5
+worst endpoints        interpolator in all 10        interpolator in 9,
+                                                     ``u_cache.chroma_addr`` in 1
 =====================  ============================  ============================
 
-``res_tvalid`` keeps at least 55 ps in every draw. The spread of the draws is unchanged, and the
-worst draws now end in the interpolator lanes, in ``u_cache.chroma_addr`` (seed 7, a 28-cell cone
-from ``u_seq.u_read.u_chroma.margin_row``) and, once, at ``m_axi_arvalid`` (seed 8, -47 ps), which
-the reset now reaches from the centre over the luma banks. The handshake outputs stay tied to one
-synchronizer in the RTL; a copy of its last stage for each group of outputs would free them from
-the tree.
+No handshake output failed in either arm on this netlist. The centre brings no gain that the
+placer's spread can show, so the synchronizer is left to the placer again. The handshake outputs
+still hang on the reset tree, and a copy of the last synchronizer stage for each group of outputs
+is the RTL's way to take them off it.

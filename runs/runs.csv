@@ -14,4 +14,6 @@ place_layer_adjustment_52,2026-12-22,62ef825,detail_place,-75.8,-545.6,5.6,0,,10
 place_outline,2026-12-22,8ad31db,detail_place,-41.9,-358.8,0.0,4,,10607.9,84527,trial netlist efacb65879d5 on the 52% outline (257.094 x 161.730 um); second repair after legalization; no slew violation
 place_seeds_060,2026-12-22,9335d02,detail_place,-16.1,-68.2,0.4,2,,10608.0,84478,density 0.60 over seeds 1-5 (median shown); WNS -65.8 -20.6 -16.1 -11.3 -14.5; seed 1 worst at res_tvalid
 place_seeds_070,2026-12-22,9335d02,detail_place,-57.8,-433.3,3.6,,,10565.6,84086,density 0.70 over seeds 1-5 (median shown); WNS -31.7 -61.6 -33.3 -57.8 -99.1; 0.60 kept
-place_reset_sync,2026-12-22,dbbf65a,detail_place,-31.7,-236.6,0.6,,,10615.8,84368,core reset synchronizer fixed at the centre; seed 1 shown; medians over seeds 1-10 -33.6 ps and -177 ps (at its pin -33.9 and -268)
+place_reset_sync,2026-12-22,dbbf65a,detail_place,-31.7,-236.6,0.6,,,10615.8,84368,core reset synchronizer fixed at the centre; seed 1 shown; its comparison mixed two netlists and was withdrawn
+place_reset_sync_pin,2026-12-22,fc1606c,detail_place,-40.7,-236.5,,,,,,netlist e5bdbdc818df frozen; synchronizer at its pin; medians over seeds 1-10; worst draw -87.1
+place_reset_sync_centre,2026-12-22,fc1606c,detail_place,-45.5,-261.8,,,,,,same with the synchronizer fixed at the centre; no gain; removed
