@@ -8,7 +8,9 @@ Run
 of each layer's tracks kept back for detailed routing), now a setting of the floorplan stage that
 placement and the congestion estimate both apply. Without it, the estimate counted every track and
 read no overflow at all. The run was made at the first outline (241 x 151 um) and at the 52% outline
-(257 x 161 um).
+(257 x 161 um), on the netlist efacb65879d5 (58,887 cells); the column without adjustment is the
+baseline run on the earlier netlist 727a238eeca2 (59,444 cells), so its timing is not a like
+comparison, while the routing figures are.
 
 Results
 -------
