@@ -1,0 +1,31 @@
+# Murphi models of the sequencer's line states, and the Python reference model
+
+MODEL_BUILD := $(BUILD)/model
+MURPHI := model/murphi
+MURPHI_CHECK := $(MURPHI)/check.sh $(MODEL_BUILD)
+PYTHON ?= python3
+
+export MODEL_THREADS ?= 4
+export MODEL_TIMEOUT ?= 300
+
+.PHONY: model model_lines model_pipeline model_counterexamples refmodel
+
+model: model_lines model_pipeline model_counterexamples
+
+model_lines:
+	$(MURPHI_CHECK) lines_two_layers $(MURPHI)/seq_lines.m pass
+	$(MURPHI_CHECK) lines_one_layer $(MURPHI)/seq_lines.m pass LAYERS=1 LINES=3 PAIRS=3
+
+model_pipeline:
+	$(MURPHI_CHECK) pipeline $(MURPHI)/seq_pipeline.m pass
+
+# each rule that the models made necessary, taken out again, must give its
+# counterexample
+model_counterexamples:
+	$(MURPHI_CHECK) lines_no_stale_flush $(MURPHI)/seq_lines.m "another picture" STALE_FLUSH=false
+	$(MURPHI_CHECK) lines_last_use_compare $(MURPHI)/seq_lines.m "flushed line in use" USE_PIN=false
+	$(MURPHI_CHECK) lines_partner_keeps_reads $(MURPHI)/seq_lines.m "idle tracker entry" PARTNER_ABANDONS=false
+	$(MURPHI_CHECK) lines_no_grant_ahead $(MURPHI)/seq_lines.m "deadlock" GRANT_AHEAD=false
+	$(MURPHI_CHECK) pipeline_valid_on_arrival $(MURPHI)/seq_pipeline.m "before its last fill write" VALID_WHEN_WRITTEN=false
+	$(MURPHI_CHECK) pipeline_release_wins $(MURPHI)/seq_pipeline.m "stay with their job" PIN_SET_WINS=false
+	$(MURPHI_CHECK) pipeline_flush_wins $(MURPHI)/seq_pipeline.m "stay with their job" ALLOCATION_WINS=false
