@@ -1,3 +1,6 @@
-set report_path_count 20
+# repair margins, percent of the limits
 set slew_margin 10
 set capacitance_margin 0
+
+# reports
+set report_path_count 20
