@@ -1,0 +1,71 @@
+// The clock checks must reject this block: one register, which also captures a port, hangs
+// 24 buffers below the others, so its insertion delay, the skew and its offset from the mean
+// arrival are all far over their limits.
+module ivr (core_clk, apb_clk, cmd_valid, cmd_ready);
+ input core_clk;
+ input apb_clk;
+ input cmd_valid;
+ output cmd_ready;
+
+ wire branch_1;
+ wire branch_2;
+ wire branch_3;
+ wire branch_4;
+ wire branch_5;
+ wire branch_6;
+ wire branch_7;
+ wire branch_8;
+ wire branch_9;
+ wire branch_10;
+ wire branch_11;
+ wire branch_12;
+ wire branch_13;
+ wire branch_14;
+ wire branch_15;
+ wire branch_16;
+ wire branch_17;
+ wire branch_18;
+ wire branch_19;
+ wire branch_20;
+ wire branch_21;
+ wire branch_22;
+ wire branch_23;
+ wire branch_24;
+ wire trunk;
+ wire [3:0] held;
+ wire late_q;
+ wire apb_q;
+
+ BUFx4_ASAP7_75t_R root (.A(core_clk), .Y(trunk));
+ DFFHQNx1_ASAP7_75t_R early_0 (.CLK(trunk), .D(held[3]), .QN(held[0]));
+ DFFHQNx1_ASAP7_75t_R early_1 (.CLK(trunk), .D(held[0]), .QN(held[1]));
+ DFFHQNx1_ASAP7_75t_R early_2 (.CLK(trunk), .D(held[1]), .QN(held[2]));
+ DFFHQNx1_ASAP7_75t_R early_3 (.CLK(trunk), .D(held[2]), .QN(held[3]));
+ BUFx2_ASAP7_75t_R delay_1 (.A(trunk), .Y(branch_1));
+ BUFx2_ASAP7_75t_R delay_2 (.A(branch_1), .Y(branch_2));
+ BUFx2_ASAP7_75t_R delay_3 (.A(branch_2), .Y(branch_3));
+ BUFx2_ASAP7_75t_R delay_4 (.A(branch_3), .Y(branch_4));
+ BUFx2_ASAP7_75t_R delay_5 (.A(branch_4), .Y(branch_5));
+ BUFx2_ASAP7_75t_R delay_6 (.A(branch_5), .Y(branch_6));
+ BUFx2_ASAP7_75t_R delay_7 (.A(branch_6), .Y(branch_7));
+ BUFx2_ASAP7_75t_R delay_8 (.A(branch_7), .Y(branch_8));
+ BUFx2_ASAP7_75t_R delay_9 (.A(branch_8), .Y(branch_9));
+ BUFx2_ASAP7_75t_R delay_10 (.A(branch_9), .Y(branch_10));
+ BUFx2_ASAP7_75t_R delay_11 (.A(branch_10), .Y(branch_11));
+ BUFx2_ASAP7_75t_R delay_12 (.A(branch_11), .Y(branch_12));
+ BUFx2_ASAP7_75t_R delay_13 (.A(branch_12), .Y(branch_13));
+ BUFx2_ASAP7_75t_R delay_14 (.A(branch_13), .Y(branch_14));
+ BUFx2_ASAP7_75t_R delay_15 (.A(branch_14), .Y(branch_15));
+ BUFx2_ASAP7_75t_R delay_16 (.A(branch_15), .Y(branch_16));
+ BUFx2_ASAP7_75t_R delay_17 (.A(branch_16), .Y(branch_17));
+ BUFx2_ASAP7_75t_R delay_18 (.A(branch_17), .Y(branch_18));
+ BUFx2_ASAP7_75t_R delay_19 (.A(branch_18), .Y(branch_19));
+ BUFx2_ASAP7_75t_R delay_20 (.A(branch_19), .Y(branch_20));
+ BUFx2_ASAP7_75t_R delay_21 (.A(branch_20), .Y(branch_21));
+ BUFx2_ASAP7_75t_R delay_22 (.A(branch_21), .Y(branch_22));
+ BUFx2_ASAP7_75t_R delay_23 (.A(branch_22), .Y(branch_23));
+ BUFx2_ASAP7_75t_R delay_24 (.A(branch_23), .Y(branch_24));
+ DFFHQNx1_ASAP7_75t_R late (.CLK(branch_24), .D(cmd_valid), .QN(late_q));
+ INVx2_ASAP7_75t_R ready_driver (.A(late_q), .Y(cmd_ready));
+ DFFHQNx1_ASAP7_75t_R apb_flop (.CLK(apb_clk), .D(apb_q), .QN(apb_q));
+endmodule
