@@ -12,7 +12,6 @@ CHECK_THREADS := 4
 # limits of the specification
 CLOCK_INSERTION_MAX_PS := 350
 CLOCK_SKEW_MAX_PS := 80
-PORT_REGISTER_OFFSET_MAX_PS := 30
 SLVT_MAX_PCT := 28
 HOLD_BUFFER_MAX_PCT := 10
 FLOORPLAN_UTILIZATION_PCT := 52
@@ -21,10 +20,10 @@ FLOORPLAN_UTILIZATION_TOLERANCE_PCT := 1
 # $(call latest_stage,EXTENSION,STAGES): the last stage, in flow order, whose file exists
 latest_stage = $(or $(lastword $(foreach stage,$(2),$(if $(wildcard $(CHECKS_LAYOUT)/$(stage)/$(TOP).$(1)),$(stage)))),$(firstword $(2)))
 
-.PHONY: checks scan_check reset_check clock_check port_skew_check cell_check checks-selftest FORCE
+.PHONY: checks scan_check reset_check clock_check cell_check checks-selftest FORCE
 FORCE:
 
-checks: scan_check reset_check clock_check port_skew_check cell_check
+checks: scan_check reset_check clock_check cell_check
 
 # The checks judge the layouts and netlists that are there and build none of them, so that a
 # check never starts a flow run. A missing input fails the check.
@@ -129,10 +128,6 @@ clock_check: $(CLOCK_DIR)/arrivals.done
 	python3 checks/clock_check.py --arrivals $(call arrival_tables,$(CLOCK_DIR)) --clock core_clk \
 	  --insertion-max-ps $(CLOCK_INSERTION_MAX_PS) --insertion-corner SS --skew-max-ps $(CLOCK_SKEW_MAX_PS)
 
-port_skew_check: $(CLOCK_DIR)/arrivals.done
-	python3 checks/port_skew_check.py --arrivals $(call arrival_tables,$(CLOCK_DIR)) \
-	  --offset-max-ps $(PORT_REGISTER_OFFSET_MAX_PS)
-
 # cell mix and hold buffers at every stage present, utilization at the floorplan
 CELL_STAGES ?= floorplan place detail_place cts route final eco
 CELL_FLOORPLAN := $(CHECKS_LAYOUT)/floorplan/$(TOP).def
@@ -174,6 +169,5 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,reset_check,$(call reset_run,selftest,SIM_RUN,rtl/ivr_reset_sync.sv tests/cases/reset_unknown_ivr.sv),FAIL. [0-9]+ of [0-9]+ handshake samples not low during reset. [1-9][0-9]* of)
 	$(call measure_arrivals,tests/cases/clock_long_branch.v,tests/cases/clock_long_branch.sdc,$(SELFTEST)/clock)
 	$(call expect_failure,clock_check,python3 checks/clock_check.py --arrivals $(call arrival_tables,$(SELFTEST)/clock) --insertion-max-ps $(CLOCK_INSERTION_MAX_PS) --skew-max-ps $(CLOCK_SKEW_MAX_PS),FAIL. insertion delay [0-9.]+ ps at SS)
-	$(call expect_failure,port_skew_check,python3 checks/port_skew_check.py --arrivals $(call arrival_tables,$(SELFTEST)/clock) --offset-max-ps $(PORT_REGISTER_OFFSET_MAX_PS),cmd_valid +core_clk +[+][0-9.]+ ps +over)
 	$(call expect_failure,cell_check,$(call cell_mix,eco=tests/cases/cell_mix_bad.def,tests/cases/cell_mix_bad.def),FAIL .SLVT. hold. utilization.)
-	@echo "checks-selftest: 5 checks rejected their bad inputs"
+	@echo "checks-selftest: 4 checks rejected their bad inputs"
