@@ -17,3 +17,5 @@ place_seeds_070,2026-12-22,9335d02,detail_place,-57.8,-433.3,3.6,,,10565.6,84086
 place_reset_sync,2026-12-22,dbbf65a,detail_place,-31.7,-236.6,0.6,,,10615.8,84368,core reset synchronizer fixed at the centre; seed 1 shown; its comparison mixed two netlists and was withdrawn
 place_reset_sync_pin,2026-12-22,fc1606c,detail_place,-40.7,-236.5,,,,,,netlist e5bdbdc818df frozen; synchronizer at its pin; medians over seeds 1-10; worst draw -87.1
 place_reset_sync_centre,2026-12-22,fc1606c,detail_place,-45.5,-261.8,,,,,,same with the synchronizer fixed at the centre; no gain; removed
+place_current,2026-12-22,c888ec8,detail_place,-38.2,-261,,,,,,netlist bb2180fdecea frozen; medians over seeds 1-10 (-22.6 to -124.2); seed 1: -22.6 ps; 10617.2 um2; 84408 instances
+place_current_repair_trial,2026-12-22,c888ec8,detail_place,28.2,0,,,,,,seed 3 with repair_timing -setup -skip_pin_swap outside the flow; from -124.2 ps; SLVT 7.5%
