@@ -49,7 +49,7 @@ spread out; on the final placement each drives under 2 fF and costs about 38 ps.
 =============================================  =============  ==========================
 trial on seed 3                                WNS            SLVT share of cells
 =============================================  =============  ==========================
-as placed                                      -124.2 ps      7.5%
+as placed                                      -124.2 ps      6.1%
 ``repair_timing -setup``                       +34.1 ps       not counted
 ``repair_timing -setup -skip_pin_swap``        +28.2 ps       7.5%
 =============================================  =============  ==========================
