@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -30,7 +31,7 @@ def read_settings(folder):
     for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
         with open(path) as file:
             for line in file:
-                match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+                match = re.match(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
                 if match:
                     settings[match.group(1)] = match.group(2)
     return settings
@@ -338,6 +339,12 @@ def check_chains(check, design, path, settings):
             latch = cells[[cell["instance"] for cell in cells].index(flops[switch]["instance"]) - 1]
             check.expect(latch["master"] == lockup_master, "chains",
                          f"chain {chain} changes clock without a lockup latch")
+    excluded = settings["excluded_flops"].strip("{}").split()
+    for chain, cells in sorted(chains.items()):
+        synchronizers = [cell["instance"] for cell in cells
+                         if any(fnmatch.fnmatchcase(cell["instance"], pattern) for pattern in excluded)]
+        check.expect(not synchronizers, "chains",
+                     f"chain {chain} passes {len(synchronizers)} synchronizer flops, such as {synchronizers[:1]}")
     if lengths:
         print("flops by chain: " + " ".join(str(lengths[chain]) for chain in sorted(lengths)))
         check.expect(max(lengths.values()) - min(lengths.values()) <= 1, "chains",
