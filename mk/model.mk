@@ -29,3 +29,24 @@ model_counterexamples:
 	$(MURPHI_CHECK) pipeline_valid_on_arrival $(MURPHI)/seq_pipeline.m "before its last fill write" VALID_WHEN_WRITTEN=false
 	$(MURPHI_CHECK) pipeline_release_wins $(MURPHI)/seq_pipeline.m "stay with their job" PIN_SET_WINS=false
 	$(MURPHI_CHECK) pipeline_flush_wins $(MURPHI)/seq_pipeline.m "stay with their job" ALLOCATION_WINS=false
+
+REFMODEL_LOG := $(MODEL_BUILD)/refmodel
+
+# a check passes its bad input only by failing on it
+define refmodel_fails
+	cd model && if $(PYTHON) $(1) > $(abspath $(REFMODEL_LOG))/$(2).log 2>&1; then \
+	  echo "$(1): FAIL, passed a bad input"; exit 1; \
+	else \
+	  echo "$(1): fails as it must ($$(grep -m1 -E 'FAIL' $(abspath $(REFMODEL_LOG))/$(2).log))"; \
+	fi
+endef
+
+refmodel:
+	mkdir -p $(REFMODEL_LOG)
+	cd model && $(PYTHON) h265_check.py
+	cd model && $(PYTHON) tile_check.py
+	cd model && $(PYTHON) strip_schedule.py
+	$(call refmodel_fails,h265_check.py --tap-error,h265_tap_error)
+	$(call refmodel_fails,tile_check.py --tap-error,tile_tap_error)
+	$(call refmodel_fails,tile_check.py --swap-beats,tile_swap_beats)
+	$(call refmodel_fails,strip_schedule.py --margin-in-strip --tiles 4,schedule_margin_in_strip)
