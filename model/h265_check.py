@@ -1,5 +1,3 @@
-"""Vertical-first prediction against H.265 uni-prediction, horizontal first, for 8-bit video."""
-
 import argparse
 import sys
 
@@ -16,7 +14,7 @@ WEIGHT_OFFSET = 1 << (WEIGHT_SHIFT - 1)
 
 
 def h265_prediction(window, fx, fy, taps):
-    """Fractional sample interpolation and default weighted prediction, as the standard orders it."""
+    # fractional sample interpolation, then default weighted prediction
     count = taps.shape[1]
     before = count // 2 - 1
     size = window.shape[-1] - count + 1
@@ -38,7 +36,6 @@ def h265_prediction(window, fx, fy, taps):
 
 
 def test_windows(rng, taps, fx, fy, size, count):
-    """Random windows, flat and checkerboard ones, and the extremes of this fraction pair."""
     side = size + taps.shape[1] - 1
     windows = [rng.integers(0, 256, (count, side, side))]
     windows.append(np.full((1, side, side), 0))

@@ -1,5 +1,3 @@
-"""Bit-exact reference of the inter-view prediction, residuals, SADs and output beats."""
-
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -66,7 +64,6 @@ def random_picture(rng, width, height):
 
 
 def vertical_first(window, fx, fy, taps):
-    """Filter windows (..., n + taps - 1, n + taps - 1) into n x n predictions."""
     count = taps.shape[1]
     size = window.shape[-1] - count + 1
     vertical = sum(taps[fy][k] * window[..., k:k + size, :] for k in range(count))
@@ -75,7 +72,6 @@ def vertical_first(window, fx, fy, taps):
 
 
 def filter_block(plane, x, y, size, shift, taps, vector_x, vector_y):
-    """Predict a size x size block at (x, y) of a plane."""
     height, width = plane.shape
     count = taps.shape[1]
     before = count // 2 - 1
@@ -92,7 +88,6 @@ def filter_block(plane, x, y, size, shift, taps, vector_x, vector_y):
 
 def predict(picture, tile_x, tile_y, vector_x, vector_y, luma_taps=LUMA_TAPS,
             chroma_taps=CHROMA_TAPS):
-    """Luma, Cb and Cr prediction of one tile and candidate."""
     luma = filter_block(picture.luma, TILE * tile_x, TILE * tile_y, TILE, 2, luma_taps,
                         vector_x, vector_y)
     cb = filter_block(picture.cb, TILE // 2 * tile_x, TILE // 2 * tile_y, TILE // 2, 3,
@@ -104,7 +99,7 @@ def predict(picture, tile_x, tile_y, vector_x, vector_y, luma_taps=LUMA_TAPS,
 
 def predict_sample_direct(picture, plane, x, y, vector_x, vector_y, luma_taps=LUMA_TAPS,
                           chroma_taps=CHROMA_TAPS):
-    """One predicted sample written straight from the formula, for cross-checks."""
+    # one sample straight from the formula, for cross-checks
     samples = picture.plane(plane)
     height, width = samples.shape
     if plane == LUMA:
@@ -129,10 +124,7 @@ def predict_sample_direct(picture, plane, x, y, vector_x, vector_y, luma_taps=LU
 
 
 def tile_beats(picture, tile, current, luma_taps=LUMA_TAPS, chroma_taps=CHROMA_TAPS):
-    """Residual beats of a tile in output order: (data, user, last) tuples.
-
-    current holds the tile's current-view samples as arrays: 'luma' 64x64, 'cb' and 'cr' 32x32.
-    """
+    # current holds the tile's current-view samples: 'luma' 64x64, 'cb' and 'cr' 32x32
     predictions = [predict(picture, tile.tile_x, tile.tile_y, vx, vy, luma_taps, chroma_taps)
                    for vx, vy in tile.candidates]
     currents = (current['luma'], current['cb'], current['cr'])
@@ -163,7 +155,6 @@ def tile_beats(picture, tile, current, luma_taps=LUMA_TAPS, chroma_taps=CHROMA_T
 
 
 def current_beats(current):
-    """Current-view stream of one tile: 384 beats of 16 samples, last flag on the final one."""
     beats = []
     for plane, words in (('luma', 4), ('cb', 2), ('cr', 2)):
         samples = current[plane]
@@ -186,7 +177,6 @@ def decode_residuals(data):
 
 
 def command_word(tile):
-    """128-bit tile command of the interface."""
     word = 0
     for index, (vector_x, vector_y) in enumerate(tile.candidates):
         word |= ((vector_x & 0x3FFF) | ((vector_y & 0x3FF) << 14)) << (24 * index)

@@ -1,5 +1,3 @@
-"""Cycle model of the strip schedule: line residency, fills, margin rows and output rows."""
-
 import argparse
 import sys
 from dataclasses import dataclass
@@ -27,7 +25,6 @@ class Job:
 
 
 def strip_jobs(tiles, candidates, width, height, tile_y):
-    """Every strip of a row of tiles in processing order, with the lines that it reads."""
     jobs = []
     for tile_x in range(tiles):
         for strip in range(8):
@@ -134,7 +131,7 @@ class Schedule:
         return len(slots) == len(job.lines) and all(self.valid[s] for s in slots)
 
     def read(self):
-        """One output row a cycle; the next job's margin rows on the other plane's bus."""
+        # one output row a cycle, and the next job's margin rows on the other plane's bus
         busy = [False, False]
         index = self.output_job
         if index >= len(self.jobs):
@@ -179,8 +176,7 @@ class Schedule:
 
 
 def candidate_vectors(count, spread, base):
-    """Horizontal offsets spread evenly over spread pixels from base, equal integer vertical
-    offset, and a different fraction for each candidate."""
+    # offsets spread evenly from base, one integer vertical offset, a fraction each
     vectors = []
     for k in range(count):
         offset = 0 if count == 1 else round(k * spread / (count - 1))

@@ -1,5 +1,3 @@
-"""Self-checks of the reference: prediction at picture edges and the residual beat stream."""
-
 import argparse
 import sys
 
@@ -12,7 +10,6 @@ HEIGHT = 136
 
 
 def edge_tiles(rng):
-    """Tiles at the four corners and edges, with vectors that reach outside the picture."""
     last_x = (WIDTH - 1) // 64
     last_y = (HEIGHT - 1) // 64
     tiles = []
@@ -27,8 +24,7 @@ def edge_tiles(rng):
 
 
 def check_prediction(picture, tiles, luma_taps, chroma_taps, rng):
-    """The block filter against the formula written sample by sample (every luma and chroma sample
-    of one candidate a tile, and 64 random samples of each plane for the others)."""
+    # every sample of the first candidate, 64 a plane of the others
     failures = 0
     checked = 0
     for tile in tiles:
@@ -63,7 +59,6 @@ def expected_order(count):
 
 
 def check_beats(picture, tile, current, beats):
-    """Order, residuals, block ends, SADs and last flag of one tile's beats."""
     count = len(tile.candidates)
     problems = []
     if len(beats) != 96 * 8 * count:

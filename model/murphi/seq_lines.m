@@ -1,10 +1,7 @@
--- Line-state protocol of the sequencer at message level.  Fields that a state
--- does not use are left undefined, so that equal states compare equal.
--- Pictures are kept as ages relative to the base picture of their layer,
--- tags relative to the base's tag (the base's own tag reads 0), and job
--- numbers relative to the oldest unfinished job.  The protocol only compares
--- tags and numbers modulo their range, so this changes no behaviour and
--- closes the state space.
+-- Pictures are stored as ages relative to their layer's base picture, tags
+-- relative to the base's tag, and job numbers relative to the oldest job.
+-- The protocol compares them only modulo their range, so the behaviour is the
+-- same and the state space closes.  Unused fields are left undefined.
 
 const
   SLOTS: 3;
@@ -18,13 +15,11 @@ const
   ENTRIES: 2;
   PAIRS: 1;
 
-  -- rules that the first runs showed to be needed; false brings back the
-  -- counterexample
+  -- each set false gives its rule's counterexample
   STALE_FLUSH: true;
   USE_PIN: true;
   PARTNER_ABANDONS: true;
 
-  -- rule of the design: a report one picture ahead grants every line
   GRANT_AHEAD: true;
 
   -- picture ages: 0 is the picture after the base's, 1 the base's own
@@ -368,9 +363,9 @@ ruleset l: layer_t; age: job_age_t; pair: pair_t do
   end;
 endruleset;
 
--- allocator, ahead of the reader, in job order; the slot that a miss takes
--- is left free here (the RTL takes the lowest index), so that slots are
--- symmetric
+-- allocator, in job order ahead of the reader
+-- A miss may take any evictable slot here, not only the lowest, so that
+-- slots are symmetric.
 
 procedure allocated_to(s: slot_t);
 var k: need_t;

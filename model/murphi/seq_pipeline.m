@@ -1,11 +1,7 @@
--- Sequencer pipeline cycle by cycle: registered progress, parallel
--- compare-and-grant, AR pick and AR register, tracker, R beats with the fill
--- holding register behind strip reads, in-order allocator with last-use job
--- numbers, and strip jobs that start when their lines are VALID.  One rule
--- firing is one core_clk cycle; its ruleset parameters are that cycle's
--- inputs.  Every unit reads the registers as they stand at the start of the
--- cycle and its writes take effect together at the end.  Pictures, tags and
--- job numbers are kept relative as in the message-level model.
+-- One firing of "cycle" is one core_clk cycle, and its parameters are that
+-- cycle's inputs.  Every unit reads the state as it stands at the start of the
+-- cycle, and all writes take effect at its end.  Pictures, tags and job
+-- numbers are relative as in seq_lines.m.
 
 const
   SLOTS: 3;
@@ -19,8 +15,7 @@ const
   PAIRS: 2;
   STRIP: 2;
 
-  -- rules that the first runs showed to be needed; false brings back the
-  -- counterexample
+  -- each set false gives its rule's counterexample
   VALID_WHEN_WRITTEN: true;
   PIN_SET_WINS: true;
   ALLOCATION_WINS: true;
@@ -370,7 +365,7 @@ begin
     undefine next_ar.entry;
   endif;
 
-  -- AR pick: lowest granted slot, lowest free tracker entry
+  -- AR pick, lowest slot and entry
   if !ar.valid | arready then
     pick := SLOTS;
     for i: slot_t do
@@ -415,8 +410,9 @@ begin
     next_hold.full := false;
   endif;
 
-  -- R beat; the holding register carries its own destination, so the
-  -- tracker entry may be reused as soon as the last beat has arrived
+  -- R beat
+  -- The holding register carries its own destination, so the tracker entry
+  -- can be reused as soon as the last beat has arrived.
   if beat != ENTRIES then
     e := beat;
     next_in_flight[e] := in_flight[e] - 1;
@@ -476,7 +472,7 @@ begin
     endif;
   endif;
 
-  -- allocator: one line a cycle, lookup and write in the same cycle
+  -- allocator, one line a cycle
   allocated_slot := SLOTS;
   if allocating < depth then
     k := jobs[allocating].allocated;
@@ -521,8 +517,8 @@ begin
     endif;
   endif;
 
-  -- job finish: unpin by equality with the finishing job (number 0 here),
-  -- then renumber from the next oldest
+  -- job finish
+  -- The finishing job is number 0, so the others are renumbered from 0.
   if finishing then
     for i: slot_t do
       if slots[i].state != FREE & !isundefined(slots[i].pinned) then
