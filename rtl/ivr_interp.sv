@@ -137,17 +137,15 @@ module ivr_interp
   // vertical pass
   // Chroma rows sit on taps 2 to 5 and chroma columns on units 2 to LANES+4, so that the chroma
   // sets, whose other taps are zero, run on the luma units. Each unit keeps its own copy of the
-  // controls to avoid a fanout tree in front of the tap select.
+  // tap selects and registers its own filter enables, to avoid fanout trees in front of the taps.
   logic [15:0] column_sum [COLUMNS];
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_column
-    logic [6:0]  column_set;
     logic        column_mirror;
     logic [63:0] rows;
-    logic [71:0] taps;
+    logic [63:0] taps;
 
     always_ff @(posedge gclk) begin
-      column_set <= in_set;
       column_mirror <= in_mirror;
     end
 
@@ -172,18 +170,19 @@ module ivr_interp
     end
 
     for (genvar m = 0; m < 8; m++) begin : g_mirror
-      assign taps[9*m +: 9] = {1'b0, column_mirror ? rows[8*(7-m) +: 8] : rows[8*m +: 8]};
+      assign taps[8*m +: 8] = column_mirror ? rows[8*(7-m) +: 8] : rows[8*m +: 8];
     end
 
     ivr_interp_filter #(
-      .IN_WIDTH  (9),
-      .SUM_WIDTH (16),
-      .ROUNDING  (0)
+      .IN_WIDTH    (8),
+      .SIGNED_TAPS (1'b0),
+      .SUM_WIDTH   (16),
+      .ROUNDING    (0)
     ) u_filter (
-      .clk  (gclk),
-      .taps (taps),
-      .set  (column_set),
-      .sum  (column_sum[j])
+      .clk      (gclk),
+      .next_set (in_set),
+      .taps     (taps),
+      .sum      (column_sum[j])
     );
   end
 
@@ -243,27 +242,22 @@ module ivr_interp
   logic [22:0] lane_sum [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [6:0]   lane_set;
     logic [127:0] taps;
-
-    always_ff @(posedge gclk) begin
-      lane_set <= next_set;
-    end
 
     for (genvar k = 0; k < 8; k++) begin : g_tap
       assign taps[16*k +: 16] = vertical[i+k];
     end
 
     ivr_interp_filter #(
-      .IN_WIDTH  (16),
-      .SUM_WIDTH (23),
-      .ROUNDING  (2048),
-      .LOW_BITS  (1'b0)
+      .IN_WIDTH    (16),
+      .SIGNED_TAPS (1'b1),
+      .SUM_WIDTH   (23),
+      .ROUNDING    (2048)
     ) u_filter (
-      .clk  (gclk),
-      .taps (taps),
-      .set  (lane_set),
-      .sum  (lane_sum[i])
+      .clk      (gclk),
+      .next_set (next_set),
+      .taps     (taps),
+      .sum      (lane_sum[i])
     );
   end
 

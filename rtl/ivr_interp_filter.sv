@@ -1,160 +1,221 @@
 module ivr_interp_filter #(
-  parameter int IN_WIDTH = 9,
+  parameter int IN_WIDTH = 8,
+  parameter bit SIGNED_TAPS = 1'b0,
   parameter int SUM_WIDTH = 16,
-  parameter int ROUNDING = 0,
-  parameter bit LOW_BITS = 1
+  parameter int ROUNDING = 0
 ) (
   input  logic                  clk,
+  input  logic [6:0]            next_set,
   input  logic [8*IN_WIDTH-1:0] taps,
-  input  logic [6:0]            set,
   output logic [SUM_WIDTH-1:0]  sum
 );
 
-  logic integer_set;
-  logic luma_quarter;
-  logic luma_half;
-  logic chroma_1;
-  logic chroma_2;
-  logic chroma_3;
-  logic chroma_4;
+  // enables
+  // Set bits are 0 integer, 1 luma quarter, 2 luma half and 3 to 6 chroma eighths 1 to 4. An enable is
+  // on for the sets in its mask, and the first seven enables are the sets themselves.
+  localparam int ENABLES = 19;
+  localparam logic [6:0] ENABLE_SETS [ENABLES] = '{
+    7'b0000001, 7'b0000010, 7'b0000100, 7'b0001000, 7'b0010000, 7'b0100000, 7'b1000000,
+    7'b0000110, 7'b1110000, 7'b0100110, 7'b0111011, 7'b1000100, 7'b0011010, 7'b0001010,
+    7'b0110000, 7'b0010010, 7'b1100100, 7'b1100010, 7'b0011000
+  };
 
-  assign integer_set = set[0];
-  assign luma_quarter = set[1];
-  assign luma_half = set[2];
-  assign chroma_1 = set[3];
-  assign chroma_2 = set[4];
-  assign chroma_3 = set[5];
-  assign chroma_4 = set[6];
+  // coefficient digits
+  // A digit adds or subtracts a tap shifted by a power of two. The digits of one term never share a
+  // set, so a term is the OR of its digits.
+  localparam int TERMS = 15;
+  localparam int DIGITS = 32;
+  localparam int DIGIT_TERM [DIGITS] = '{
+    0, 1, 2, 2, 2, 3, 4, 5, 5, 6, 6, 6, 6, 7, 7, 8, 8, 8, 9, 9, 9, 9, 9, 10, 10, 10, 11, 11, 12, 13, 13, 14
+  };
+  localparam int DIGIT_TAP [DIGITS] = '{
+    0, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4, 4, 4, 5, 5, 5, 5, 5, 5, 6, 6, 7
+  };
+  localparam int DIGIT_SHIFT [DIGITS] = '{
+    0, 2, 3, 1, 2, 1, 0, 6, 5, 3, 3, 4, 2, 1, 1, 4, 5, 3, 0, 3, 1, 2, 2, 2, 3, 1, 0, 1, 0, 0, 2, 0
+  };
+  localparam bit DIGIT_NEGATIVE [DIGITS] = '{
+    1, 0, 1, 1, 1, 1, 1, 0, 0, 1, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 1
+  };
+  localparam int DIGIT_ENABLE [DIGITS] = '{
+    7, 7, 7, 3, 8, 9, 2, 10, 11, 12, 2, 5, 6, 13, 14, 15, 16, 3, 1, 2, 3, 5, 6, 17, 2, 18, 1, 2, 2, 1, 2, 2
+  };
 
-  function automatic logic [SUM_WIDTH-1:0] pick(input logic [SUM_WIDTH-1:0] value, input logic enable,
-                                                input int shift);
-    pick = enable ? value << shift : '0;
+  // A digit carries its tap as an unsigned field of IN_WIDTH bits (sign bit inverted where taps are
+  // signed), inverted where the digit is negative, and nothing above the field. The constant term of
+  // each set makes up for the sign offsets, the inversions and the rounding, so no digit needs sign
+  // extension or a carry of its own.
+  function automatic logic [SUM_WIDTH-1:0] set_constant(input logic [6:0] set_mask);
+    longint value;
+    value = longint'(ROUNDING);
+    for (int d = 0; d < DIGITS; d++) begin
+      if (|(ENABLE_SETS[DIGIT_ENABLE[d]] & set_mask)) begin
+        if (DIGIT_NEGATIVE[d]) begin
+          value = value - (((longint'(1) << IN_WIDTH) - 1) << DIGIT_SHIFT[d]);
+        end
+        if (SIGNED_TAPS) begin
+          value = value + (DIGIT_NEGATIVE[d] ? 1 : -1) * (longint'(1) << (DIGIT_SHIFT[d] + IN_WIDTH - 1));
+        end
+      end
+    end
+    set_constant = SUM_WIDTH'(value);
   endfunction
 
-  function automatic logic [SUM_WIDTH-1:0] negate(input logic [SUM_WIDTH-1:0] value, input logic enable);
-    negate = value ^ {SUM_WIDTH{enable}};
+  function automatic logic [SUM_WIDTH-1:0] digit(input logic [IN_WIDTH-1:0] value, input logic on, input int shift,
+                                                 input bit negative);
+    logic [IN_WIDTH-1:0] bits;
+    bits = {IN_WIDTH{on}} & (value ^ {IN_WIDTH{negative}});
+    digit = SUM_WIDTH'(bits) << shift;
   endfunction
 
-  // taps, sign-extended
-  logic [SUM_WIDTH-1:0] q [8];
+  // enable registers
+  // Enables are registered already decoded, so that no gate stands between a register and the partial
+  // products. An enable that no digit reads and whose set has a zero constant is left out.
+  function automatic bit enable_read(input int index);
+    enable_read = index < 7 && set_constant(7'(1) << index) != '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      if (DIGIT_ENABLE[d] == index) begin
+        enable_read = 1'b1;
+      end
+    end
+  endfunction
+
+  logic [ENABLES-1:0] enable;
+
+  for (genvar e = 0; e < ENABLES; e++) begin : g_enable
+    if (enable_read(e)) begin : g_read
+      logic enable_bit;
+
+      always_ff @(posedge clk) begin
+        enable_bit <= |(next_set & ENABLE_SETS[e]);
+      end
+
+      assign enable[e] = enable_bit;
+    end else begin : g_unread
+      assign enable[e] = 1'b0;
+    end
+  end
+
+  // partial products, constant term first
+  logic [IN_WIDTH-1:0]            field [8];
+  logic [(TERMS+1)*SUM_WIDTH-1:0] terms;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      q[k] = {{(SUM_WIDTH-IN_WIDTH){taps[k*IN_WIDTH+IN_WIDTH-1]}}, taps[k*IN_WIDTH +: IN_WIDTH]};
+      field[k] = taps[k*IN_WIDTH +: IN_WIDTH] ^ (IN_WIDTH'(SIGNED_TAPS) << (IN_WIDTH - 1));
+    end
+    terms = '0;
+    for (int s = 0; s < 7; s++) begin
+      terms[SUM_WIDTH-1:0] = terms[SUM_WIDTH-1:0] | ({SUM_WIDTH{enable[s]}} & set_constant(7'(1) << s));
+    end
+    for (int d = 0; d < DIGITS; d++) begin
+      terms[(DIGIT_TERM[d]+1)*SUM_WIDTH +: SUM_WIDTH] = terms[(DIGIT_TERM[d]+1)*SUM_WIDTH +: SUM_WIDTH]
+        | digit(field[DIGIT_TAP[d]], enable[DIGIT_ENABLE[d]], DIGIT_SHIFT[d], DIGIT_NEGATIVE[d]);
     end
   end
 
-  // partial products
-  // Negative terms are inverted only, and the missing ones are added back in term 15 together with
-  // the rounding constant, so no term needs its own carry chain.
-  logic [SUM_WIDTH-1:0] term [16];
-
-  always_comb begin
-    term[0] = negate(pick(q[0], luma_quarter | luma_half, 0), luma_quarter | luma_half);
-    term[1] = pick(q[1], luma_quarter | luma_half, 2);
-
-    term[2] = negate(pick(q[2], luma_quarter | luma_half, 3) | pick(q[2], chroma_1, 1)
-                     | pick(q[2], chroma_2 | chroma_3 | chroma_4, 2),
-                     ~integer_set);
-    term[3] = negate(pick(q[2], luma_quarter | luma_half | chroma_3, 1), luma_quarter | luma_half | chroma_3);
-    term[4] = negate(pick(q[2], luma_half, 0), luma_half);
-
-    term[5] = pick(q[3], integer_set | luma_quarter | chroma_1 | chroma_2 | chroma_3, 6)
-              | pick(q[3], luma_half | chroma_4, 5);
-    term[6] = negate(pick(q[3], luma_quarter | luma_half | chroma_1 | chroma_2, 3) | pick(q[3], chroma_3, 4)
-                     | pick(q[3], chroma_4, 2),
-                     luma_quarter | chroma_1 | chroma_2 | chroma_3);
-    term[7] = negate(pick(q[3], luma_quarter | chroma_1 | chroma_2 | chroma_3, 1), chroma_2 | chroma_3);
-
-    term[8] = pick(q[4], luma_quarter | chroma_2, 4) | pick(q[4], luma_half | chroma_3 | chroma_4, 5)
-              | pick(q[4], chroma_1, 3);
-    term[9] = negate(pick(q[4], luma_quarter, 0) | pick(q[4], luma_half, 3) | pick(q[4], chroma_1, 1)
-                     | pick(q[4], chroma_3 | chroma_4, 2),
-                     chroma_3);
-
-    term[10] = negate(pick(q[5], luma_quarter | chroma_3 | chroma_4, 2) | pick(q[5], luma_half, 3)
-                      | pick(q[5], chroma_1 | chroma_2, 1),
-                      ~integer_set);
-    term[11] = negate(pick(q[5], luma_quarter, 0) | pick(q[5], luma_half, 1), luma_quarter | luma_half);
-    term[12] = negate(pick(q[5], luma_half, 0), luma_half);
-
-    term[13] = pick(q[6], luma_quarter, 0) | pick(q[6], luma_half, 2);
-    term[14] = negate(pick(q[7], luma_half, 0), luma_half);
-
-    term[15] = SUM_WIDTH'(ROUNDING)
-               + (({SUM_WIDTH{luma_quarter | chroma_3}} & SUM_WIDTH'(6))
-                  | ({SUM_WIDTH{luma_half}} & SUM_WIDTH'(8))
-                  | ({SUM_WIDTH{chroma_1}} & SUM_WIDTH'(3))
-                  | ({SUM_WIDTH{chroma_2}} & SUM_WIDTH'(4))
-                  | ({SUM_WIDTH{chroma_4}} & SUM_WIDTH'(2)));
-  end
-
-  // carry-save tree, registered as sum and carry
+  // carry-save tree
+  // Run on masks with OR in place of the sum, the same tree gives at elaboration the bits of each
+  // vector that can ever be one.
   function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b,
-                                                      input logic [SUM_WIDTH-1:0] c);
+                                                      input logic [SUM_WIDTH-1:0] c, input bit live);
     logic [SUM_WIDTH-2:0] carry;
     carry = (a[SUM_WIDTH-2:0] & b[SUM_WIDTH-2:0]) | (a[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0])
             | (b[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]);
-    compress = {carry, 1'b0, a ^ b ^ c};
+    compress = {carry, 1'b0, live ? a | b | c : a ^ b ^ c};
   endfunction
 
-  logic [SUM_WIDTH-1:0] level_1 [11];
-  logic [SUM_WIDTH-1:0] level_2 [8];
-  logic [SUM_WIDTH-1:0] level_3 [6];
-  logic [SUM_WIDTH-1:0] level_4 [4];
-  logic [SUM_WIDTH-1:0] level_5 [3];
-  logic [SUM_WIDTH-1:0] level_6 [2];
-  logic [SUM_WIDTH-1:2] saved_carry;
+  function automatic logic [4*SUM_WIDTH-1:0] reduce(input logic [(TERMS+1)*SUM_WIDTH-1:0] inputs, input bit live);
+    logic [SUM_WIDTH-1:0] level_1 [11];
+    logic [SUM_WIDTH-1:0] level_2 [8];
+    logic [SUM_WIDTH-1:0] level_3 [6];
+    logic [SUM_WIDTH-1:0] level_4 [4];
 
-  always_comb begin
     for (int g = 0; g < 5; g++) begin
-      {level_1[2*g+1], level_1[2*g]} = compress(term[3*g], term[3*g+1], term[3*g+2]);
+      {level_1[2*g+1], level_1[2*g]} = compress(inputs[3*g*SUM_WIDTH +: SUM_WIDTH], inputs[(3*g+1)*SUM_WIDTH +: SUM_WIDTH],
+                                                inputs[(3*g+2)*SUM_WIDTH +: SUM_WIDTH], live);
     end
-    level_1[10] = term[15];
+    level_1[10] = inputs[15*SUM_WIDTH +: SUM_WIDTH];
     for (int g = 0; g < 3; g++) begin
-      {level_2[2*g+1], level_2[2*g]} = compress(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+      {level_2[2*g+1], level_2[2*g]} = compress(level_1[3*g], level_1[3*g+1], level_1[3*g+2], live);
     end
     level_2[6] = level_1[9];
     level_2[7] = level_1[10];
     for (int g = 0; g < 2; g++) begin
-      {level_3[2*g+1], level_3[2*g]} = compress(level_2[3*g], level_2[3*g+1], level_2[3*g+2]);
+      {level_3[2*g+1], level_3[2*g]} = compress(level_2[3*g], level_2[3*g+1], level_2[3*g+2], live);
     end
     level_3[4] = level_2[6];
     level_3[5] = level_2[7];
     for (int g = 0; g < 2; g++) begin
-      {level_4[2*g+1], level_4[2*g]} = compress(level_3[3*g], level_3[3*g+1], level_3[3*g+2]);
+      {level_4[2*g+1], level_4[2*g]} = compress(level_3[3*g], level_3[3*g+1], level_3[3*g+2], live);
     end
-    {level_5[1], level_5[0]} = compress(level_4[0], level_4[1], level_4[2]);
-    level_5[2] = level_4[3];
-    {level_6[1], level_6[0]} = compress(level_5[0], level_5[1], level_5[2]);
-  end
+    reduce = {level_4[3], level_4[2], level_4[1], level_4[0]};
+  endfunction
 
-  // The last carry vector has two low zero bits (its bit 1 is the majority of a sum and two carries),
-  // so they are not registered.
-  always_ff @(posedge clk) begin
-    saved_carry <= level_6[1][SUM_WIDTH-1:2];
-  end
+  function automatic logic [(TERMS+1)*SUM_WIDTH-1:0] term_masks();
+    term_masks = '0;
+    for (int s = 0; s < 7; s++) begin
+      term_masks[SUM_WIDTH-1:0] = term_masks[SUM_WIDTH-1:0] | set_constant(7'(1) << s);
+    end
+    for (int d = 0; d < DIGITS; d++) begin
+      term_masks[(DIGIT_TERM[d]+1)*SUM_WIDTH +: SUM_WIDTH] = term_masks[(DIGIT_TERM[d]+1)*SUM_WIDTH +: SUM_WIDTH]
+                                                             | (SUM_WIDTH'({IN_WIDTH{1'b1}}) << DIGIT_SHIFT[d]);
+    end
+  endfunction
 
-  // Result bits 1 and 0 come from the sum vector alone and carry nothing into the bits above, so a
-  // user that drops them (LOW_BITS = 0) gets zeros there and their registers are left out.
-  if (LOW_BITS) begin : g_low_bits
-    logic [SUM_WIDTH-1:0] saved_sum;
+  function automatic int lowest(input logic [SUM_WIDTH-1:0] mask);
+    lowest = SUM_WIDTH - 1;
+    for (int b = SUM_WIDTH - 1; b >= 0; b--) begin
+      if (mask[b]) begin
+        lowest = b;
+      end
+    end
+  endfunction
+
+  function automatic int highest(input logic [SUM_WIDTH-1:0] mask);
+    highest = 0;
+    for (int b = 0; b < SUM_WIDTH; b++) begin
+      if (mask[b]) begin
+        highest = b;
+      end
+    end
+  endfunction
+
+  // four vectors registered after level 4
+  // Each vector is registered from its lowest to its highest bit that can be one.
+  localparam logic [4*SUM_WIDTH-1:0] LIVE = reduce(term_masks(), 1'b1);
+
+  logic [4*SUM_WIDTH-1:0] tree;
+  logic [4*SUM_WIDTH-1:0] unused_tree;
+  logic [4*SUM_WIDTH-1:0] saved;
+
+  assign tree = reduce(terms, 1'b0);
+  assign unused_tree = tree;
+
+  for (genvar v = 0; v < 4; v++) begin : g_saved
+    localparam int LOW = lowest(LIVE[v*SUM_WIDTH +: SUM_WIDTH]);
+    localparam int HIGH = highest(LIVE[v*SUM_WIDTH +: SUM_WIDTH]);
+
+    logic [HIGH:LOW] vector;
 
     always_ff @(posedge clk) begin
-      saved_sum <= level_6[0];
+      vector <= tree[v*SUM_WIDTH+LOW +: HIGH-LOW+1];
     end
 
-    assign sum = saved_sum + {saved_carry, 2'b0};
-  end else begin : g_no_low_bits
-    logic [SUM_WIDTH-1:2] saved_sum;
-    logic [1:0]           unused_low_bits;
-
-    always_ff @(posedge clk) begin
-      saved_sum <= level_6[0][SUM_WIDTH-1:2];
-    end
-
-    assign unused_low_bits = level_6[0][1:0];
-    assign sum = {saved_sum + saved_carry, 2'b0};
+    assign saved[v*SUM_WIDTH +: SUM_WIDTH] = SUM_WIDTH'(vector) << LOW;
   end
+
+  // levels 5 and 6, carry-propagate add
+  logic [SUM_WIDTH-1:0] level_5 [3];
+  logic [SUM_WIDTH-1:0] level_6 [2];
+
+  always_comb begin
+    {level_5[1], level_5[0]} = compress(saved[0 +: SUM_WIDTH], saved[SUM_WIDTH +: SUM_WIDTH], saved[2*SUM_WIDTH +: SUM_WIDTH],
+                                        1'b0);
+    level_5[2] = saved[3*SUM_WIDTH +: SUM_WIDTH];
+    {level_6[1], level_6[0]} = compress(level_5[0], level_5[1], level_5[2], 1'b0);
+  end
+
+  assign sum = level_6[0] + level_6[1];
 
 endmodule
