@@ -224,41 +224,47 @@ module ivr_interp
     pred_last <= last_1;
   end
 
-  // horizontal mirror
-  // A mirrored set on lane i equals the plain set on lane LANES-1-i over the reversed row of vertical
-  // results, so the row is reversed as it is registered and the lanes are swapped back at the output.
+  // horizontal pass
+  // Each lane pair registers its own copy of the nine vertical results that it reads, so that no
+  // register drives taps all across the lanes. A mirrored set on lane i equals the plain set on lane
+  // LANES-1-i over the reversed row of vertical results, so the row is reversed as it is copied and
+  // the lanes are swapped back at the output.
   logic        lane_mirror;
-  logic [15:0] vertical [COLUMNS];
+  logic [22:0] lane_sum [LANES];
 
   always_ff @(posedge gclk) begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      vertical[j] <= next_mirror ? column_sum[COLUMNS-1-j] : column_sum[j];
-    end
     lane_mirror <= next_mirror;
     output_mirror <= lane_mirror;
   end
 
-  // horizontal pass
-  logic [22:0] lane_sum [LANES];
+  for (genvar p = 0; p < LANES / 2; p++) begin : g_pair
+    logic [15:0] vertical [9];
 
-  for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [127:0] taps;
-
-    for (genvar k = 0; k < 8; k++) begin : g_tap
-      assign taps[16*k +: 16] = vertical[i+k];
+    always_ff @(posedge gclk) begin
+      for (int k = 0; k < 9; k++) begin
+        vertical[k] <= next_mirror ? column_sum[COLUMNS-1-2*p-k] : column_sum[2*p+k];
+      end
     end
 
-    ivr_interp_filter #(
-      .IN_WIDTH    (16),
-      .SIGNED_TAPS (1'b1),
-      .SUM_WIDTH   (23),
-      .ROUNDING    (2048)
-    ) u_filter (
-      .clk      (gclk),
-      .next_set (next_set),
-      .taps     (taps),
-      .sum      (lane_sum[i])
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_lane
+      logic [127:0] taps;
+
+      for (genvar k = 0; k < 8; k++) begin : g_tap
+        assign taps[16*k +: 16] = vertical[h+k];
+      end
+
+      ivr_interp_filter #(
+        .IN_WIDTH    (16),
+        .SIGNED_TAPS (1'b1),
+        .SUM_WIDTH   (23),
+        .ROUNDING    (2048)
+      ) u_filter (
+        .clk      (gclk),
+        .next_set (next_set),
+        .taps     (taps),
+        .sum      (lane_sum[2*p+h])
+      );
+    end
   end
 
   // rounding shift and clip
