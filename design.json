@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ivr_model.py",
+  "model": "model/ivr_ref.py",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"
