@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# continuous-integration steps: each step runs, its log is kept, and the summary counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "ci: $name ..."
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log"
+    fi
+}
+
+# specification, testbench, coverage and mutants
+step signoff_function signoff run signoff/ivr.toml -j "$threads" --out build/signoff/ci-function \
+    --only lock,design,bench,coverage,mutants
+
+# flow through global placement, with its own checks
+step flow make THREADS="$threads" place flow_checks
+
+# last netlist of that flow against the RTL
+step equivalence make THREADS="$threads" equiv_place
+
+# constraints and taps on the placed design
+step signoff_early signoff run signoff/ivr.toml -j "$threads" --early build/ivr/place/ivr.def
+
+# floorplan and scan targets, and the project's own checks on bad inputs
+step floorplan_check make floorplan_check
+step checks_selftest make checks-selftest
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed steps: ${failed_steps[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
