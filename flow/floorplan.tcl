@@ -49,11 +49,54 @@ proc snap {offset pitch} {
   return [expr {floor($offset / $pitch + 1e-6) * $pitch}]
 }
 
+# macro pin tracks
+# The macro pins are single-track squares on M4, so the router reaches them only if they lie on
+# an M4 track. Rows and tracks meet every eight rows, so a macro is lowered by up to seven rows
+# until its pins are on track.
+set pin_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $horizontal_pin_layer]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_pitch
+set track_origin [ord::dbu_to_microns $track_origin]
+set track_pitch [ord::dbu_to_microns $track_pitch]
+
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $::horizontal_pin_layer} {
+          return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no pin on $::horizontal_pin_layer"
+}
+
+proc on_track {y} {
+  set steps [expr {($y - $::track_origin) / $::track_pitch}]
+  return [expr {abs($steps - round($steps)) < 1e-3}]
+}
+
 proc put_macro {name x y orientation} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [$inst getMaster]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set offset [pin_offset $master]
   set x [expr {$::core_margin + [snap $x $::site_width]}]
   set y [expr {$::core_margin + [snap $y $::row_height]}]
+  for {set rows 0} {$rows < 8} {incr rows} {
+    set pin_y [expr {$orientation in {MX R180} ? $y + $height - $offset : $y + $offset}]
+    if {[on_track $pin_y]} {
+      break
+    }
+    set y [expr {$y - $::row_height}]
+  }
+  if {$rows == 8} {
+    error "no row puts the pins of $name on $::horizontal_pin_layer tracks"
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  set inst [[ord::get_db_block] findInst $name]
   set halo [ord::microns_to_dbu $::macro_halo]
   $inst setHalo $halo $halo $halo $halo
 }
@@ -124,11 +167,13 @@ block_channel [lindex $chroma 0] [lindex $chroma 1]
 block_channel [lindex $view 1] [lindex $view 2]
 
 # clock and reset pins at the southwest corner
+# The pins stand on tracks of their layer, which have the same origin and pitch on M4 and M5.
 set pin_depth 0.2
-foreach {port offset} [list core_clk $corner_pin_offset core_rst_n [expr {2 * $corner_pin_offset}]] {
+set corner_pin_offset [expr {$track_origin + round(($corner_pin_offset - $track_origin) / $track_pitch) * $track_pitch}]
+foreach {port offset} [list core_clk $corner_pin_offset core_rst_n [expr {2 * $corner_pin_offset - $track_origin}]] {
   place_pin -pin_name $port -layer $vertical_pin_layer -location [list $offset [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
 }
-foreach {port offset} [list apb_clk $corner_pin_offset apb_rst_n [expr {2 * $corner_pin_offset}]] {
+foreach {port offset} [list apb_clk $corner_pin_offset apb_rst_n [expr {2 * $corner_pin_offset - $track_origin}]] {
   place_pin -pin_name $port -layer $horizontal_pin_layer -location [list [expr {$pin_depth / 2}] $offset] -pin_size [list $pin_depth 0.024]
 }
 
