@@ -18,16 +18,24 @@ proc flow_hook {name} {
   }
 }
 
-proc read_libraries {} {
+# With no corners given, the slow libraries alone are read, as the placement stages time.
+proc read_libraries {{corners {}}} {
   set lib_dir $::platform_dir/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                    SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $family $vt]
-    }
+  if {[llength $corners]} {
+    define_corners {*}$corners
   }
-  foreach macro {fakeram_256x64 fakeram_256x128} {
-    read_liberty $lib_dir/$macro.lib
+  foreach corner [expr {[llength $corners] ? $corners : {SS}}] {
+    set options [expr {[llength $corners] ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                      SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty {*}$options $lib_dir/asap7sc7p5t_[format $family $vt $corner]
+      }
+    }
+    # the macros have a typical view only, which the constraints derate
+    foreach macro {fakeram_256x64 fakeram_256x128} {
+      read_liberty {*}$options $lib_dir/$macro.lib
+    }
   }
   # fractional drives are barred, as in the kit's own flow: their pins are hard to reach
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
@@ -45,8 +53,8 @@ proc read_physical {} {
 }
 
 # stage databases
-proc open_stage {stage} {
-  read_libraries
+proc open_stage {stage {corners {}}} {
+  read_libraries $corners
   read_db $::build_dir/$stage/$::top.odb
   read_sdc $::env(SDC)
   source $::platform_dir/setRC.tcl
@@ -56,4 +64,36 @@ proc save_stage {stage} {
   file mkdir $::build_dir/$stage
   write_db $::build_dir/$stage/$::top.odb
   write_def $::build_dir/$stage/$::top.def
+}
+
+# slack at each corner, cell area and paths
+proc write_stage_reports {report_dir corners} {
+  report_checks -path_delay max -group_path_count $::report_path_count -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $report_dir/setup_paths.rpt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $report_dir/setup_ends.rpt
+  report_checks -path_delay min -group_path_count $::report_path_count -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $report_dir/hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+  set cell_area 0.0
+  set instances 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr instances
+    }
+  }
+  set metrics [open $report_dir/metrics.txt w]
+  foreach corner $corners {
+    set name [string tolower $corner]
+    puts $metrics "setup_${name}_ps [format %.1f [worst_slack -max -corner $corner]]"
+    puts $metrics "wns_${name}_ps [format %.1f [expr {min(0.0, [worst_slack -max -corner $corner])}]]"
+    puts $metrics "tns_${name}_ps [format %.1f [total_negative_slack -max -corner $corner]]"
+    puts $metrics "hold_${name}_ps [format %.1f [worst_slack -min -corner $corner]]"
+  }
+  puts $metrics "cell_area_um2 [format %.1f $cell_area]"
+  puts $metrics "instances $instances"
+  close $metrics
+  puts [read [open $report_dir/metrics.txt]]
 }

@@ -19,6 +19,9 @@ scan_swap_inputs := flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/pdn/
 place_inputs := flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/scan_swap/$(TOP).odb $(SDC)
 stitch_inputs := flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_BUILD)/place/$(TOP).odb $(SDC)
 detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FLOW_BUILD)/stitch/$(TOP).odb $(SDC)
+cts_inputs := flow/cts.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/detail_place/$(TOP).odb $(SDC)
+route_inputs := flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/cts/$(TOP).odb $(SDC)
+final_inputs := flow/final.tcl flow/settings/final.tcl flow/settings/route.tcl $(FLOW_BUILD)/route/$(TOP).odb $(SDC)
 
 floorplan_script := flow/floorplan.tcl
 pdn_script := flow/pdn.tcl
@@ -26,10 +29,13 @@ scan_swap_script := flow/scan_swap.tcl
 place_script := flow/place.tcl
 stitch_script := flow/scan_stitch.tcl
 detail_place_script := flow/detail_place.tcl
+cts_script := flow/cts.tcl
+route_script := flow/route.tcl
+final_script := flow/final.tcl
 
-FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place
+FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place cts route final
 
-.PHONY: $(FLOW_STAGES) flow_checks flow_picture floorplan_check floorplan_check_fails FORCE
+.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture floorplan_check floorplan_check_fails FORCE
 
 # A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
 # restarts nothing.
@@ -74,3 +80,31 @@ floorplan_check_fails:
 	  --lef-dir $(PLATFORM_DIR)/lef --only pins > $(FLOW_BUILD)/pin_wrong_side.log; \
 	  status=$$?; cat $(FLOW_BUILD)/pin_wrong_side.log; \
 	  test $$status -ne 0 && grep -q 'res_tdata\[0\] lies on the west edge' $(FLOW_BUILD)/pin_wrong_side.log
+
+# hand-off views
+KLAYOUT ?= klayout
+FINAL_DIR := $(FLOW_BUILD)/final
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+# the kit ships these macros without a layout, so they stay empty cells in the GDS
+ABSTRACT_MACROS := fakeram_256x64 fakeram_256x128
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+
+$(addprefix $(FINAL_DIR)/$(TOP).,def v lef spef sdc): $(FINAL_DIR)/$(TOP).odb
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb flow/gds_merge.py
+	set -o pipefail; $(KLAYOUT) -zz -rd design=$(FINAL_DIR)/$(TOP).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd top=$(TOP) -rd abstract="$(ABSTRACT_MACROS)" -r flow/gds_merge.py 2>&1 | tee $(FINAL_DIR)/gds_merge.log
+
+# The timing views are written from constraints without port drivers, which the model would
+# otherwise count into every arc.
+$(FINAL_DIR)/$(TOP)_views.sdc: $(SDC) $(FINAL_DIR)/$(TOP).odb
+	sed '/set_driving_cell/d' $(SDC) > $@
+
+$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP)_views.sdc flow/timing_model.tcl
+	set -o pipefail; $(FLOW_ENV) CORNER=$* VIEW_SDC=$(FINAL_DIR)/$(TOP)_views.sdc \
+	  $(PNR) -no_init -exit flow/timing_model.tcl 2>&1 | tee $(FINAL_DIR)/timing_model_$*.log
+
+handoff: $(addprefix $(FINAL_DIR)/,$(HANDOFF_FILES))
+	mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/

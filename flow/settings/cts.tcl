@@ -1,0 +1,36 @@
+# timing corners of the repair
+set repair_corners {SS FF}
+
+# clock cells
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_pattern {^ICGx([0-9]+)_ASAP7_75t_(R|L)$}
+set clock_gate_format ICGx%s_ASAP7_75t_SL
+set clock_fix_buffer BUFx4f_ASAP7_75t_SL
+
+# tree targets in ps
+set clock_max_skew 40
+set clock_max_slew 50
+set clock_wire_layer M5
+
+# trunk from the clock pin to the register centroid
+set trunk_clock_port core_clk
+set trunk_rule clock_trunk
+set trunk_layers M6-M7
+# The kit's width table allows no width between the least and five times it on M6 and M7, so
+# the router writes a double-width rule as taper and drops its spacing too. The trunk keeps the
+# least width and takes double spacing.
+set trunk_width_factor 1
+set trunk_spacing_factor 2
+
+# A clock whose port drives this many sinks or fewer gets one buffer by hand.
+set small_clock_sinks 10
+
+# repair margins: hold in ps, slew and capacitance in percent of the limits
+set setup_margin 0
+set hold_margin 10
+set slew_margin 10
+set capacitance_margin 0
+
+# reports
+set report_path_count 20

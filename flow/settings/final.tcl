@@ -1,0 +1,2 @@
+# extraction
+set extraction_rules rcx_patterns.rules

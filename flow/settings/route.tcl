@@ -1,0 +1,22 @@
+# timing corners of the repair
+set repair_corners {SS FF}
+
+# repair margins: setup and hold in ps, slew and capacitance in percent of the limits
+set setup_margin 0
+set hold_margin 10
+set slew_margin 10
+set capacitance_margin 0
+
+# clock trunk, as the tree stage named and ruled it
+set trunk_rule clock_trunk
+set trunk_layers M6-M7
+
+# fill every row around the taps
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# extraction
+set extraction_rules rcx_patterns.rules
+
+# reports
+set report_path_count 20
