@@ -2,11 +2,12 @@ include = "signoff/ivr.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/ivr/detail_place/ivr.def"
+layout = "build/ivr/final/ivr.def"
 
 [files]
 synth = "build/ivr/synth/ivr.v"
 def = "$layout"
+gds = "build/ivr/final/ivr.gds"
 
 [[mode]]
 name = "func"
