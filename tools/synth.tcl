@@ -72,6 +72,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # at its source time here, in place of an estimated tree that would shift the budgets.
 set_clock_latency 0 [all_clocks]
 
+# The scan flops that replace the DFFHQN after the floorplan need about 15 ps more setup, and the
+# layout loses more than the estimate holds, so synthesis aims 15 ps early at every register and
+# times the cells 10% late, 5% over the sign-off derate.
+set_path_margin -setup 15 -to [all_registers -data_pins]
+set_timing_derate -late 1.10 -cell_delay
+
 synthesize -effort $effort -stages $out_dir/stages
 
 # reports
