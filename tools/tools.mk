@@ -18,3 +18,5 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal
 
 # equivalence
 EQUIV := eqcheck
+# one netlist against the RTL, ending on a PASS or FAIL line (tools/equiv.py --help)
+EQUIV_RUN = python3 tools/equiv.py --checker $(EQUIV) --synthesis $(SYNTH)
