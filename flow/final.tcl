@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] settings final.tcl]
 
 set ::clock_tree_built 1
-open_stage route
+open_stage route_eco
 flow_hook final_setup
 
 # views of the routed block

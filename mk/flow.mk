@@ -21,7 +21,9 @@ stitch_inputs := flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_BUILD)/place
 detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FLOW_BUILD)/stitch/$(TOP).odb $(SDC)
 cts_inputs := flow/cts.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/detail_place/$(TOP).odb $(SDC)
 route_inputs := flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/cts/$(TOP).odb $(SDC)
-final_inputs := flow/final.tcl flow/settings/final.tcl flow/settings/route.tcl $(FLOW_BUILD)/route/$(TOP).odb $(SDC)
+route_eco_inputs := flow/route_eco.tcl flow/settings/route_eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
+  $(FLOW_BUILD)/route/$(TOP).odb $(SDC)
+final_inputs := flow/final.tcl flow/settings/final.tcl flow/settings/route.tcl $(FLOW_BUILD)/route_eco/$(TOP).odb $(SDC)
 
 floorplan_script := flow/floorplan.tcl
 pdn_script := flow/pdn.tcl
@@ -31,9 +33,10 @@ stitch_script := flow/scan_stitch.tcl
 detail_place_script := flow/detail_place.tcl
 cts_script := flow/cts.tcl
 route_script := flow/route.tcl
+route_eco_script := flow/route_eco.tcl
 final_script := flow/final.tcl
 
-FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place cts route final
+FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place cts route route_eco final
 
 .PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture floorplan_check floorplan_check_fails FORCE
 

@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings floorplan.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] settings route_eco.tcl]
+
+set ::clock_tree_built 1
+open_stage route $repair_corners
+read_spef $build_dir/route/$top.spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set block [ord::get_db_block]
+set report_dir $build_dir/route_eco
+file mkdir $report_dir
+
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} {
+    lappend trunk_nets [$net getName]
+  }
+}
+flow_hook route_eco_setup
+
+remove_fillers
+global_route -start_incremental
+
+# port buffers
+# Every port meets a buffer alone. An input gets one in front of its loads; an output gets one
+# behind its driver, and the driver keeps its other loads.
+set port_report [open $report_dir/port_buffers.rpt w]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_$index -net_name port_net_$index]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver_net [[$buffer findITerm A] getNet]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+  }
+  puts $port_report "[$bterm getName] [$bterm getIoType] [$buffer getName]"
+  incr index
+}
+close $port_report
+puts "port buffers: $index"
+
+# repair of what the buffers moved
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+flow_hook route_eco_done
+
+# fill
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+save_stage route_eco
+write_verilog -remove_cells $filler_masters $build_dir/route_eco/$top.v
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $build_dir/route_eco/$top.spef
+read_spef $build_dir/route_eco/$top.spef
+write_stage_reports $report_dir $repair_corners
