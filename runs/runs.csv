@@ -19,3 +19,5 @@ place_reset_sync_pin,2026-12-22,fc1606c,detail_place,-40.7,-236.5,,,,,,netlist e
 place_reset_sync_centre,2026-12-22,fc1606c,detail_place,-45.5,-261.8,,,,,,same with the synchronizer fixed at the centre; no gain; removed
 place_current,2026-12-22,c888ec8,detail_place,-38.2,-261,,,,,,netlist bb2180fdecea frozen; medians over seeds 1-10 (-22.6 to -124.2); seed 1: -22.6 ps; 10617.2 um2; 84408 instances
 place_current_repair_trial,2026-12-22,c888ec8,detail_place,28.2,0,,,,,,seed 3 with repair_timing -setup -skip_pin_swap outside the flow; from -124.2 ps; SLVT 7.5%
+equiv_synth,2026-12-23,e244c14,synthesis,,,,,,,,netlist 08c0be7a32d2 proved equal to the RTL: 1553 points (252 outputs; 1295 macro pins; 6 clock-gate inputs) in 8.3 s on 8 threads; none open
+equiv_place,2026-12-23,e244c14,place,,,,,,,,netlist 99ef2f8a22a9 proved equal with scan_en low and scan_out off: 1545 points in 9.1 s on 8 threads; none open; one inverted XOR rejected in 321 s
