@@ -11,6 +11,8 @@ Run
 ``make equiv_synth``, ``make equiv_place``, ``make equiv_route`` and ``make equiv STAGE=cts`` with
 eight threads and a wall budget of 240 s, on frozen copies of the synthesized netlist 08c0be7a32d2
 (RTL of commit aa6a387) and of the layout netlists that the flow of commit e244c14 made from it.
+The same targets passed later on the netlist ab33cfe19f96 of commit b9ee87c and on its placed,
+routed, routed ECO and final netlists, with the same points in 10 to 12 s.
 
 Results
 -------
