@@ -21,3 +21,7 @@ place_current,2026-12-22,c888ec8,detail_place,-38.2,-261,,,,,,netlist bb2180fdec
 place_current_repair_trial,2026-12-22,c888ec8,detail_place,28.2,0,,,,,,seed 3 with repair_timing -setup -skip_pin_swap outside the flow; from -124.2 ps; SLVT 7.5%
 equiv_synth,2026-12-23,e244c14,synthesis,,,,,,,,netlist 08c0be7a32d2 proved equal to the RTL: 1553 points (252 outputs; 1295 macro pins; 6 clock-gate inputs) in 8.3 s on 8 threads; none open
 equiv_place,2026-12-23,e244c14,place,,,,,,,,netlist 99ef2f8a22a9 proved equal with scan_en low and scan_out off: 1545 points in 9.1 s on 8 threads; none open; one inverted XOR rejected in 321 s
+cts_macro_clocks,2026-12-22,uncommitted,cts,,,,,,,,netlist bb2180fdecea; macro clock pins hung on the nearest free leaf after the tree reach 316 ps against registers at 232-251 ps; kept on the clock they sit at 240-250 ps; kept on the clock
+route_pin_access,2026-12-22,uncommitted,route,,,,0,,,,netlist 08c0be7a32d2; DRT-0073 on all 2447 macro pins (off the M4 tracks); then 4 router violations at the corner pins; both moved onto tracks in 06478ed; trunk rule at double spacing only (M6/M7 width table)
+route_first,2026-12-22,e244c14,route,11.5,0,12.1,0,0,11086.8,86847,netlist 08c0be7a32d2; sign-off slack and clocks pass (setup SS +11.5 ps; hold FF +12.1 ps); electrical fails: 59 ports meet logic unbuffered
+route_eco_ports,2026-12-23,241599b,route_eco,7.7,0,12.1,0,0,11091.7,86008,netlist ab33cfe19f96; 163 port buffers; sign-off slack and electrical pass; insertion 234.6 ps and skew 24.9 ps at SS (extracted); SLVT 3.8%; hold buffers 1.61%
