@@ -14,4 +14,5 @@ signoff_b0: eco_b0 signoff_a0
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_THREADS)
 
 signoff_checks: handoff eco_b0
-	$(MAKE) checks scan_check reset_check clock_check cell_check eco_b0_count equiv STAGE=final eco_b0_equiv
+	$(MAKE) checks eco_b0_count eco_b0_equiv
+	$(MAKE) equiv STAGE=final

@@ -12,11 +12,26 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-STATUS_PARAGRAPH
+Not signed off. The RTL, testbench, constraints and the flow to GDS exist, and the routed A0
+database meets setup, hold, slew and clock targets in a partial sign-off run (below). Open items
+are listed with their figures in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures from the partial sign-off run `--only slack,electrical,clocks` on the routed A0 database of
+commit e244c14 (run `route-timing`, recorded in runs/).
+
+| target | limit | A0 measured |
+|---|---|---|
+| setup WNS at SS, 27 ps uncertainty | >= 0 | +7.7 ps |
+| hold at FF, 5 ps uncertainty | >= 0 | +12.1 ps |
+| max transition, data / clock | 100 / 60 ps | 77.7 ps worst data / 38.0 ps clock (TT) |
+| core_clk insertion delay at SS | <= 350 ps | 223 ps |
+| core_clk skew | <= 80 ps | 13.8 ps |
+| cycles a tile-candidate (four candidates) | <= 768 | 768.00 (testbench workload run) |
+| SLVT share | <= 28% | not yet measured on the routed design |
+| static IR drop | <= 2% per rail | not yet measured by sign-off |
+| B0 hold (10 ps), transition 80 / 50 ps | | ECO in progress |
 
 ## Building
 
