@@ -23,9 +23,6 @@ set trunk_layers M6-M7
 set trunk_width_factor 1
 set trunk_spacing_factor 2
 
-# A clock whose port drives this many sinks or fewer gets one buffer by hand.
-set small_clock_sinks 10
-
 # repair margins: hold in ps, slew and capacitance in percent of the limits
 set setup_margin 0
 set hold_margin 10
