@@ -219,7 +219,7 @@ module ivr_seq_cmd (
   logic [7:0]  alloc_bank_high_unused;
   logic [14:0] alloc_row_top_unused;
 
-  ivr_seq_job u_alloc_job (
+  ivr_seq_job #(.WINDOW(1'b0)) u_alloc_job (
     .clk            (clk),
     .rst            (rst),
     .flush          (alloc_next),
@@ -301,11 +301,7 @@ module ivr_seq_cmd (
   assign chroma_fy = chroma_vector[16:14];
 
   // chroma windows rotate by x0 mod 32 and touch banks 0 and 1 only
-  logic       chroma_rotate_unused;
-  logic [5:0] chroma_bank_enable_unused;
-  logic [5:0] chroma_bank_high_unused;
-
-  ivr_seq_job u_chroma_job (
+  ivr_seq_job #(.BANKS(2), .ROTATE_BITS(5)) u_chroma_job (
     .clk            (clk),
     .rst            (rst),
     .flush          (chroma_next),
@@ -321,13 +317,13 @@ module ivr_seq_cmd (
     .chroma_x_limit (chroma_x_limit),
     .chroma_y_limit (chroma_y_limit),
     .out_valid      (chroma_valid),
-    .rotate         ({chroma_rotate_unused, chroma_rotate}),
+    .rotate         (chroma_rotate),
     .left           (chroma_left),
     .right          (chroma_right),
     .column_low     (chroma_column_low),
     .column_high    (chroma_column_high),
-    .bank_enable    ({chroma_bank_enable_unused, chroma_bank_enable}),
-    .bank_high      ({chroma_bank_high_unused, chroma_bank_high}),
+    .bank_enable    (chroma_bank_enable),
+    .bank_high      (chroma_bank_high),
     .row_top        (chroma_row_top),
     .line_row_low   (chroma_line_row_low),
     .line_row_high  (chroma_line_row_high)

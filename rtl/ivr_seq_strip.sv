@@ -42,6 +42,7 @@ module ivr_seq_strip #(
 
   localparam int MARGIN_ROWS = CHROMA ? 3 : 7;
   localparam int WINDOW_ROWS = CHROMA ? 35 : 71;
+  localparam int LINE_ROW_BITS = CHROMA ? 2 : 3;
 
   typedef enum logic [1:0] {
     STRIP_IDLE,
@@ -61,7 +62,7 @@ module ivr_seq_strip #(
   logic [14:0]  next_y;
   logic [4:0]   row_slot_low;
   logic [4:0]   row_slot_high;
-  logic [2:0]   row_in_line;
+  logic [LINE_ROW_BITS-1:0] row_in_line;
 
   function automatic logic job_older(input logic [9:0] first, input logic [9:0] second);
     logic [9:0] distance;
@@ -144,9 +145,9 @@ module ivr_seq_strip #(
     for (int g = 0; g < BANKS; g++) begin
       bank_read[g] = request && job_bank_enable[g];
       if (CHROMA) begin
-        bank_addr[8*g +: 8] = {job_bank_high[g] ? row_slot_high : row_slot_low, job_cr, row_in_line[1:0]};
+        bank_addr[8*g +: 8] = {job_bank_high[g] ? row_slot_high : row_slot_low, job_cr, 2'(row_in_line)};
       end else begin
-        bank_addr[8*g +: 8] = {job_bank_high[g] ? row_slot_high : row_slot_low, row_in_line};
+        bank_addr[8*g +: 8] = {job_bank_high[g] ? row_slot_high : row_slot_low, 3'(row_in_line)};
       end
     end
   end
@@ -220,7 +221,7 @@ module ivr_seq_strip #(
     if (((state == STRIP_START) && cur_ready[job_slot]) || request) begin
       row_slot_low <= line_slot_low;
       row_slot_high <= line_slot_high;
-      row_in_line <= CHROMA ? {1'b0, clamped_y[1:0]} : clamped_y[2:0];
+      row_in_line <= clamped_y[LINE_ROW_BITS-1:0];
       next_y <= next_y + 15'd1;
     end
   end
