@@ -411,6 +411,10 @@ module ivr_tb;
   end
 
   // progress reports as the core may have sampled them since its reset
+  // A report sampled at one edge may grant a read that starts after the next edge, so the
+  // reads checked at an edge are judged on the reports up to two edges before.
+  logic [26:0] report_sampled;
+  bit report_held = 1'b0;
   int progress_max [3][4];
   bit progress_seen [3][4];
   int progress_tag [3];
@@ -427,11 +431,6 @@ module ivr_tb;
   endfunction
 
   initial clear_progress();
-
-  // A report sampled at one edge may grant a read that starts after the next edge, so the
-  // reads checked at an edge are judged on the reports up to two edges before.
-  logic [26:0] report_sampled;
-  bit report_held = 1'b0;
 
   function automatic void sample_progress();
     int tag;
