@@ -84,4 +84,9 @@ The second sign-off run::
     PASS  clocks       16 of 16 items passed, 843 s
     figures: period_ns=0.88889 setup_slack_ns=0.007719 hold_slack_ns=0.012098
 
-Not run here: the other sign-off groups (drc, lvs, routing, power and the rest) on this layout.
+``signoff run signoff/ivr.toml --only placement,macros,grid,routing,antenna`` on the same layout
+passed placement, grid, macros and routing (no router marker, 471,450 um of signal wire), with
+antenna not applicable, since the kit has no antenna rules. The routing check held the trunk to the
+LEF's spacing, not to its rule's.
+
+Not run on this layout: drc, lvs, power, ir and the groups of the logic and the bench.
