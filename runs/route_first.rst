@@ -89,4 +89,8 @@ passed placement, grid, macros and routing (no router marker, 471,450 um of sign
 antenna not applicable, since the kit has no antenna rules. The routing check held the trunk to the
 LEF's spacing, not to its rule's.
 
-Not run on this layout: drc, lvs, power, ir and the groups of the logic and the bench.
+``signoff run signoff/ivr.toml --only drc,lvs`` on its GDS passed both. The deck ran on 89 of the
+die's 442 windows, and 74,347 markers lay in the 14 rules that stock blocks break too. The macros
+were black boxes, taken as their LEF pins, since the kit has no layout for them.
+
+Not run on this layout: power, ir and the groups of the logic and the bench.
