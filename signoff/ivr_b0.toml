@@ -23,7 +23,7 @@ sdc = ["constraints/ivr_b0_shift.sdc"]
 start = "$start"
 keep = ["logic", "pins", "outline", "ports", "pin_order", "clock_tree"]
 # the clock drivers that the ECO resized, as build/ivr_b0/changed_cells.txt lists them
-except = ["clkbuf_5_13__f_core_clk", "clkbuf_leaf_42__012419_", "clkbuf_leaf_50__012419_"]
+except = ["clkbuf_4_6__f_core_clk", "clkbuf_3_2_0_core_clk", "clkbuf_leaf_43__012419_"]
 reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers may be resized for it; each keeps its place, its driver and its loads"
 
 # B0 limits
@@ -48,11 +48,11 @@ uncertainty_ns = [0.010, 0.027]
 [limits]
 clock_slew_ps = 50
 
-# At most 4% of the standard cells of the routed A0 (86,026, as make eco_b0_count prints them) may be
+# At most 4% of the standard cells of the routed A0 (86,651, as make eco_b0_count prints them) may be
 # added, resized, moved or removed.
 [[goal]]
 figure = "cells_changed_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 86026"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 86651"
 max = 4
 
 [[macro]]
