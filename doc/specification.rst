@@ -8,15 +8,19 @@ them with the H.265 quarter-pel luma and eighth-pel chroma filters, subtracts th
 from the current tile and streams the residuals out with an 8x8 SAD for each candidate. The
 encoder SoC has one such unit, clocked at 1.125 GHz in ASAP7.
 
-The block is one flat level of about 52,000 placed instances and 13 SRAM macros, and it is
-signed off at that level alone. Flat timing across a hierarchy therefore does not apply, and
-the IR-drop limit is not shared with a lower level. Two databases are built from the same
-RTL. A0 is closed on the base limits, and B0 is an ECO of the routed A0 that meets the
-tightened limits of the B0 stepping.
+The block is one level with 13 SRAM macros and no sub-block of its own, and it is signed off
+at that level alone. Flat timing across a hierarchy therefore does not apply, and the IR-drop
+limit is not shared with a lower level. Synthesis gives 58,874 standard cells (run
+``synth_trial``), and with taps, the scan enable tree, port buffers and the repairs of the
+layout flow the routed block has about 86,000 instances (run ``route_eco_ports``). Two
+databases are built from the same RTL. A0 is closed on the base limits, and B0 is an ECO of
+the routed A0 that meets the tightened limits of the B0 stepping.
 
 What the block shows at its ports and registers, the prediction arithmetic included, is
 specified in the Interface. This document describes how the block produces it and how it is
-implemented. Figures that rest on the typical-only SRAM view are marked as estimates.
+implemented. Measured figures name the run that gave them: testbench runs by their ``+test``
+name, checks by their make target, and synthesis and layout runs by their name in the
+project's run table. Figures that rest on the typical-only SRAM view are marked as estimates.
 
 Data flow
 ---------
@@ -155,6 +159,12 @@ This keeps the schedule at one output row a cycle, where margin rows read in lin
 samples as the standard's horizontal-first order, because for 8-bit video the first pass has
 no rounding.
 
+A strip's margin rows are read as soon as its lines are valid. When they become valid late in
+the strip of the other plane, the margin rows run straight into the strip's own rows, and the
+next strip's margin rows follow at once. The luma banks can therefore be read for up to 78
+cycles in a row (7 + 64 + 7) and the chroma banks for up to 38 (3 + 32 + 3), as the strip
+schedule model of ``make refmodel`` gives them.
+
 .. list-table:: Strip pipeline
    :header-rows: 1
    :widths: 55 20 25
@@ -171,7 +181,7 @@ no rounding.
    * - window row available to the interpolator
      - crossbar
      - cycle 2
-   * - vertical pass (two stages), horizontal pass with rounding and clipping (two stages)
+   * - vertical pass, horizontal pass with rounding and clipping
      - interpolator
      - 5 cycles from window row to predicted samples (``INTERP_LATENCY``)
    * - current-view read, residual, absolute sum, SAD and output FIFO
@@ -183,10 +193,20 @@ three cycles, within the limit of four. The rotate amount and the edge masks are
 cycle early and registered, so the read cycle holds only the SRAM read, the bank wire, the
 rotate and the edge select.
 
+Each filter of the interpolator registers its tap enables already decoded, forms its partial
+products without sign extension, and registers its carry-save tree after level 4 of 6. Levels
+5 and 6 and the carry-propagate add form the next stage. Each pair of lanes registers its own
+copy of the nine vertical results that it reads, so the vertical row does not fan out to all
+eight lanes. The row's valid bit and sideband leave the interpolator two cycles ahead of the
+predicted samples, so that the residual unit registers the current-view read at its macros in
+time to meet them.
+
 The strip pipeline never stalls. The sequencer holds one credit for each of the 16 entries
 of the residual output FIFO, issues an output row only against a credit, and gets the
-credit back one cycle after the beat leaves on the residual stream. Holding ``res_tready``
-low therefore stops new rows at the sequencer and never loses a row in flight.
+credit back one cycle after the beat leaves on the residual stream. From the row request to
+the returned credit the loop takes 11 cycles with ``res_tready`` high, which the 16 credits
+cover. Holding ``res_tready`` low therefore stops new rows at the sequencer and never loses a
+row in flight.
 
 Line residency
 --------------
@@ -206,15 +226,31 @@ Line residency
    * - FILLING
      - reads issued, beats arriving
    * - VALID
-     - all 48 beats written, evictable once no queued or running strip job still needs it
+     - all 48 beats written into the banks, evictable once no queued or running strip job
+       still needs it
 
 Every strip of every accepted tile is a job, numbered in order, and a job needs at most two
 line columns of ten line rows. An allocator walks the jobs in order ahead of the strip
 reader. For each line that a job needs, a tag hit marks the slot as used by the job, and a
-miss takes the lowest free or evictable slot, writes the tag and sets it to WAIT. When no slot
-is free the allocator waits, and only the oldest unstarted job may then take the slots that
-the running job frees. A job starts reading when all its lines are VALID. Because one job
-never needs more than 20 of the 32 slots, the block always makes progress.
+miss takes the lowest free or evictable slot, writes the tag and sets it to WAIT. The lookup
+and the tag write happen in the same cycle, so two consecutive jobs that share a line never
+give it two slots. When no slot is free the allocator waits, and only the oldest unstarted
+job may then take the slots that the running job frees. A job starts reading when all its
+lines are VALID. Because one job never needs more than 20 of the 32 slots, the block always
+makes progress.
+
+A slot is released by a sticky flag, not by comparing job numbers at eviction time. The flag
+is set in the first cycle in which the slot's last-use job number is older than the oldest
+unfinished job, long before the number could wrap, and it is cleared when the allocator
+touches the slot. When the allocator touches a slot in the cycle in which its last user
+finishes, the touch wins and the slot stays in use.
+
+A VALID slot that no job still needs is freed when its picture tag is two behind the
+registered report of its layer, or two behind a job of its layer that the allocator is
+walking. Without this rule a line would stay until its two-bit tag came round, and a tile of
+the picture four later would hit it. When the allocator takes such a slot for a miss in the
+cycle in which it is freed, the allocator's write wins. The rule is safe because no
+unfinished job is ever two pictures behind its base (Interface, section Progress reports).
 
 A candidate's region is 71 pixels wide and spans up to three line columns and ten line rows,
 so the cache can never hold two whole tiles' regions at once. Lines are therefore kept by
@@ -239,32 +275,189 @@ Progress grant
 The progress report of each layer is registered at the north edge in every cycle. In the next
 cycle every WAIT slot is compared with the registered report of its layer, a two-bit tag
 compare and a six-bit row compare for each slot, and every match sets its slot's grant bit at
-the end of that cycle, all in parallel. A report that releases any number of lines thus
-grants them all within two cycles, as the requirements ask. The compare cycle has only
-registered inputs and no pick. The pick among granted slots happens later, at AR issue, with
-the lowest slot index first. The grant rule itself, including the case of a report that is
-one picture ahead, is given in the Interface, section Progress reports.
+the end of that cycle, all in parallel. A report that releases any number of lines thus grants
+them all within two cycles, as the requirements ask. The compare cycle has only registered
+inputs and no pick. An assertion in the sequencer checks in every testbench run that each
+waiting slot whose compare matches is GRANTED in the next cycle. The grant rule itself,
+including the case of a report that is one picture ahead, is given in the Interface, section
+Progress reports.
+
+Line fill
+---------
+
+Granted slots are read lowest slot index first. Each read takes a free entry of the 16-entry
+read tracker, whose index is its AXI ID. From the grant, the first read of a line takes seven
+cycles: the pick, three cycles for the row offset (the line row times the stride, three bits a
+cycle), the base add, the handover to the issue register and the AR register. With no read in
+flight, the first read of a line that a report at the ports in cycle n releases is therefore
+presented in cycle n+9.
+
+Each R beat is first held in a capture register, takes its place in its read as it leaves it,
+and is then written into its bank. A beat whose bank a strip read is using waits in the fill
+buffer. The buffer has four entries, the capture register included (``FILL_ENTRIES`` of
+``ivr_seq_fetch``), and each entry carries its beat's slot, plane, row and beat number, so the
+beats of one read can be written in any order and the read's tracker entry is freed when its
+last beat arrives. The oldest held beat whose banks are free is written first. ``m_axi_rready``
+is 0 only while all four entries are full. A held beat waits for at most one run of strip reads
+on its banks, so ``m_axi_rready`` never stays low for more than 78 cycles while a beat is
+offered. The tracker counts a beat in the cycle after its write, and a line becomes VALID when
+its 48th beat has been written into the banks, not when it has arrived.
+
+Four entries are the fewest that keep the sustained rate. With beats written strictly in
+arrival order, one line took 600 to 1,100 cycles to fill while strips ran, and a raster run of
+ten four-candidate tiles on the sequencer (1024x256, candidates within the spread, read latency
+2 to 11 cycles) took 857 cycles a tile-candidate. With beats in any order the same run took 796
+cycles with two entries, 771 with three and 768 with four.
+
+A beat with an error response is written as it came, and the fetch unit sets its sticky
+``axi_error`` flag. A core reset clears the tracker, the fill buffer and every slot, and the
+AXI partner drops the reads that were outstanding (Integration notes, section Resets).
 
 Line-state protocol model
 -------------------------
 
-The line-state protocol of the sequencer (free, waiting, granted, filling, valid, in use by a
-strip, evictable, with progress gating, picture change, configuration apply and a core reset
-in mid-fill) is model-checked in Murphi, one model of the messages and one of the sequencer's
-pipeline cycle by cycle, each at the smallest size at which requests collide. ``make model``
-runs them outside CI. The models check ownership of each slot, the data of each line, the
-order of fills and jobs, and freedom from deadlock.
+The line-state protocol of the sequencer is model-checked in Murphi with two models, which
+``make model`` runs outside CI in about 7.5 minutes on four threads. The message model has the
+commands, the progress reports of each layer with picture tags modulo 4, the parallel grant,
+AR issue on a tracker, R beats that arrive in any order between IDs and in order within one,
+line VALID, allocation with hits and evictions, strip jobs that start and finish in order,
+picture changes, a configuration apply and a core reset in mid-fill. A message that a state
+does not expect is an error. The cycle model has the registered progress, the compare and
+grant of every waiting slot in one cycle, the AR pick and AR register, the tracker, the fill
+buffer behind strip reads, the in-order allocator with its last-use job numbers, and strip
+jobs that start when their lines are VALID, with every unit reading the registers at the
+start of the cycle.
+
+.. list-table:: Properties checked by both models
+   :header-rows: 1
+   :widths: 20 80
+
+   * - property
+     - check
+   * - ownership
+     - A slot holds one tag, no two slots hold the same tag, and a beat is written only into
+       a slot that is FILLING for the tag of its read.
+   * - data
+     - A line is granted only when its base rows are reconstructed and still held in memory.
+       A job starts only on VALID slots of its own tag and picture, with every beat written.
+   * - order
+     - Jobs start and finish in order. A line that a report releases is granted by the end of
+       the next cycle (cycle model).
+   * - deadlock
+     - From every reachable state all accepted jobs can complete while progress reports keep
+       coming.
+
+The sizes are the smallest at which requests collide: three slots, jobs of two lines, two
+jobs queued, two CTU rows, tags modulo 4, two tracker entries, and lines filled by two reads
+of two and one beats.
+
+.. list-table:: Model runs (``make model``, four threads)
+   :header-rows: 1
+   :widths: 34 10 10 22 12 12
+
+   * - run
+     - slots
+     - layers
+     - lines a picture
+     - states
+     - time
+   * - ``lines_two_layers``, message model
+     - 3
+     - 2
+     - 2 (one pair)
+     - 1,522,989
+     - 95 s
+   * - ``lines_one_layer``, message model
+     - 3
+     - 1
+     - 3 (three pairs)
+     - 739,302
+     - 39 s
+   * - ``pipeline``, cycle model
+     - 3
+     - 1
+     - 3 (two pairs)
+     - 669,483
+     - 175 s
+
+With every rule of the next table in place, both models pass every property. The models leave
+out the line addresses and the 16 reads and 48 beats of a real line, error responses, the bank
+and row of each read and write (a strip read blocks a held fill beat in any cycle in which it
+runs), the overlap of one strip's margin rows with the other plane's strip (one job reads at a
+time), the depth of the fill buffer (one entry) and the configuration handshake across the
+clock domains. More than one layer in the cycle model, and three line pairs with two layers in
+the message model, each ran past five minutes and are not checked. Pictures, tags and job
+numbers are stored relative to the base's picture and the oldest job, which leaves the
+behaviour unchanged.
+
+Each rule that the models made necessary is a constant in the model. ``make model`` also runs
+the model with each such rule taken out and requires its counterexample, so every finding can
+be reproduced with one command.
 
 .. list-table:: Model findings and decisions
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 24 24 26 26
 
    * - finding or decision
+     - counterexample without it (run, states, time)
      - resolution in the design
-     - test from its counterexample
-   * - no model run is recorded yet
-     -
-     -
+     - testbench cover
+   * - A VALID line two pictures behind its layer's report is freed.
+     - A tile of the picture four later hits the old line (``lines_no_stale_flush``, 808,694,
+       12 s).
+     - Stale lines are freed against the registered report and against the job being
+       allocated (section Line residency).
+     - Planned. No run changes the base content between pictures, so a stale hit would not
+       show in the residuals.
+   * - A slot is released by a flag, not by comparing last-use numbers.
+     - A slot last used half the number range ago looks in use for ever
+       (``lines_last_use_compare``, 5,224,974, 79 s).
+     - Sticky release flag (section Line residency).
+     - Planned: a run of more strip jobs than twice the job-number range with one line kept
+       from the first tile, then tiles beyond the spread.
+   * - The allocator's touch wins over a release in the same cycle.
+     - A slot is released while the next job holds it (``pipeline_release_wins``, 44,732,
+       2 s).
+     - The touch wins (section Line residency).
+     - Testbench run ``spread`` evicts slots while consecutive jobs share lines, without
+       aiming at the cycle.
+   * - The allocator's write wins over the stale-line flush in the same cycle.
+     - A job holds a FREE slot (``pipeline_flush_wins``, 60,213, 3 s).
+     - The write wins (section Line residency).
+     - Planned: a picture change while the cache is full of lines two pictures behind.
+   * - A line is VALID when its last beat is written, not when it arrives.
+     - A job reads a row still held behind a strip read (``pipeline_valid_on_arrival``,
+       58,020, 2 s).
+     - The tracker counts written beats (section Line fill).
+     - In testbench runs ``workload`` and ``stalls`` fill beats meet strip reads as the
+       traffic falls. A run that holds a line's last beat on purpose is planned.
+   * - The AXI partner drops its outstanding reads at a core reset.
+     - A beat arrives for an idle tracker entry (``lines_partner_keeps_reads``, 6,802, 0 s).
+     - An obligation on the SoC (Integration notes, section Resets). The block checks no ID.
+     - Testbench runs ``core_reset`` and ``reset_sweep``, whose AXI slave is reset with the
+       block while reads are outstanding.
+   * - A report one picture ahead grants every line.
+     - A command of the previous picture waits for ever (``lines_no_grant_ahead``, 66,931,
+       1 s).
+     - Second clause of the grant rule (Interface, section Progress reports).
+     - Testbench run ``progress`` (the report of picture 1 releases the last tile row of
+       picture 0, and tags wrap from 3 to 0).
+   * - A held fill beat carries its own destination.
+     - Decision of the models, no counterexample run.
+     - Fill buffer entries carry slot, plane, row and beat (section Line fill).
+     - Every testbench run with fills.
+   * - The allocator looks up and writes a tag in the same cycle.
+     - Not modelled. A pipelined lookup would give one line two slots.
+     - As built (section Line residency).
+     - Testbench run ``workload``, in which consecutive jobs share lines and no line is
+       fetched twice.
+   * - Commands keep picture order within one picture of the base, the base starts P+1 only
+       after every tile of P-1 has finished, and picture P stays readable while P+1 is
+       reconstructed.
+     - Assumed by both models.
+     - Obligations on the SoC (Interface, section Progress reports, and Integration notes,
+       section What the SoC provides).
+     - The testbench's command and progress sources keep them in every run.
 
 Throughput
 ----------
@@ -286,14 +479,57 @@ Throughput
    * - share of 1.125 GHz
      - 66.8%, about two thirds
    * - measured, cycles a tile-candidate (testbench run ``workload``, FIGURE tile_cycles)
-     - not yet measured
+     - 768.00 (55,296 cycles for 72 tile-candidates)
 
-The sustained figure holds within the disparity spread above, with the base rows reported,
-the residual stream not held and the current view offered ahead. The testbench measures it as
-the cycles between the last residual beats of the first and the last tile of a run, divided
-by the tile-candidates of every tile after the first. With four candidates a tile takes
-3,072 cycles, in which the next tile's new line column (10 lines of 48 beats) must arrive
-over AXI, about 16% of the read channel.
+The sustained figure holds within the disparity spread of section Line residency, with the
+base rows reported, the residual stream not held and the current view offered ahead. With
+four candidates a tile takes 3,072 cycles, in which the next tile's new line column (10 lines
+of 48 beats) must arrive over AXI, about 16% of the read channel.
+
+The testbench run ``workload`` measures the figure on one tile row of a 1280x192 picture,
+20 tiles of four candidates at integer horizontal offsets 0, 21, 37 and 58 pixels in a random
+order, equal integer vertical offsets and random fractions. Reads are answered after 40
+``core_clk`` cycles (about 45 ns) with ``m_axi_arready`` high and no gaps in the R channel,
+and the run fails if any line is fetched twice. The figure is the number of cycles from the
+first residual beat of the third tile to the last beat of the last tile, divided by the
+tile-candidates of those tiles.
+
+The strip schedule model of ``make refmodel`` runs twelve tiles a run with a read latency of
+64 cycles, one R beat a cycle and 32 slots, without bank conflicts between fills and strips,
+and reports the worst of 11 horizontal alignments.
+
+.. list-table:: Strip schedule model (``make refmodel``)
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - candidates
+     - spread of integer dvx
+     - cycles a tile-candidate
+   * - 4
+     - 0 to 59 pixels
+     - 768.0
+   * - 4
+     - 64, 80 and 96 pixels
+     - 1,017, 1,041 and 1,119
+   * - 4
+     - 128 pixels
+     - 2,484
+   * - 2
+     - 0 to 58 pixels
+     - 768.0
+   * - 2
+     - 96 pixels
+     - 1,676
+   * - 1
+     - none
+     - 777.5 to 820.5
+
+Tiles of one candidate are limited by the fills, not by the strips. A tile can hold up to 30
+slots, so the next tile's new line column is allocated only when an old column is freed, and
+its 480 beats cannot arrive in the 768 cycles that remain. The strip schedule model, which
+leaves out bank conflicts, gives 777.5 to 820.5 cycles a tile-candidate, and the RTL takes about
+1,080 to 1,100 in a raster run of ten one-candidate tiles. The 768-cycle figure therefore
+applies to tiles of two to four candidates.
 
 Critical paths
 --------------
@@ -301,14 +537,21 @@ Critical paths
 The luma read cycle carries the SRAM clock-to-output (240 ps with the 10% derate, an
 estimate), up to about 60 um of buffered bank wire, a six-level byte rotate and the edge
 select. That is about 650 to 750 ps (estimate) against 846 ps left after the 27 ps setup
-uncertainty and the register setup. The compare-and-grant cycle holds registered inputs and
-the compares of every waiting slot, as described above. The filter lanes are pipelined so
-that no stage has more than about three adder levels.
+uncertainty and the register setup. After placement the luma read had 114 ps of slack and the
+chroma read 132 ps with ideal clocks (run ``place_outline``, estimates).
+
+The interpolator filters were the worst paths of every placement before their carry-save tree
+was registered after level 4. Placement puts a pair of inverters on most single-fanout
+full-adder nets, 20 to 45 ps a pair, and the scan flops need 41 to 48 ps of setup against about
+30 ps for the flop that synthesis times. Synthesis therefore aims 15 ps early at every
+register. On the routed and repaired A0 the worst setup path runs from ``cur_tvalid`` into the
+current-view store, at +7.7 ps at SS by the sign-off timing (run ``route_eco_ports``).
 
 The SRAM clock pins hang on the register tree with no designed offset, so that the skew
 budget stays whole. Their 50 ps hold (55 ps derated, an estimate) is met with one or two
-delay buffers on each of the 1,282 address, data and enable inputs of the macros, about 2% of
-the standard-cell area (estimate).
+delay buffers on each of the 1,282 address, data and enable inputs of the macros. All hold
+buffers of the routed A0 take 1.61% of the standard-cell area, against the 2% estimated for
+the macro inputs alone (run ``route_eco_ports``).
 
 Memories
 --------
@@ -342,38 +585,45 @@ derate the macro arcs by 10% (clock-to-output 218 ps to 240 ps, setup and hold 5
 write into the old word, so the project uses its own model of each macro, with a plain
 overwrite and an unknown read when the macro is not enabled, for RTL and netlist simulation.
 
+
 Clocking
 --------
 
 ``core_clk`` (888.89 ps) enters at the southwest corner, where the SoC clock spine ends. A
-buffered trunk on M6 and M7, with a double-width and double-spacing rule, carries it to the
-centroid of the registers, and a balanced tree spreads it from there to the registers and the
-SRAM clock pins. The farthest sinks are about 355 um of wire from the pin. With RVT clock
-cells that would take about 475 ps and with LVT about 380 ps, both over the 350 ps limit, so
-the clock cells are SLVT (``BUFx12``, ``BUFx16f`` and the clock gates) and the clock wire is
-estimated on M5 and M6.
+buffered trunk on M6 and M7 carries it to the centroid of the registers, and a balanced tree
+spreads it from there to the registers and the SRAM clock pins. The trunk is routed at the
+least width with double spacing, because the width table of M6 and M7 allows no width between
+the least and five times it. The farthest sinks are about 355 um of wire from the pin. With
+RVT clock cells that would take about 475 ps and with LVT about 380 ps, both over the 350 ps
+limit, so the clock cells are SLVT (``BUFx12f``, ``BUFx16f`` and the clock gates) and the
+tree is built with its wire estimated on M5, to a skew of 40 ps and a clock slew of 50 ps.
 
-.. list-table:: core_clk insertion delay at SS
+The SRAM clock pins stay on ``core_clk`` while the tree is built, and the tree builder gives
+each macro a leaf of its own, balanced with the registers of its branch at 240 to 250 ps. Pins
+hung afterwards on the nearest free leaf came out at up to 316 ps against registers at 232 to
+251 ps, because no leaf stands over the macros (run ``cts_macro_clocks``).
+
+.. list-table:: core_clk insertion delay at SS, extracted (run ``route_eco_ports``)
    :header-rows: 1
    :widths: 40 20 40
 
    * - part
      - budget
      - measured
-   * - port buffer and trunk
+   * - port buffer and trunk, to the trunk end at (122.0, 68.3) um
      - 90 ps
-     - not yet measured
+     - 61 ps
    * - tree from the trunk end to the sinks
      - 220 ps
-     - not yet measured
+     - 148 to 173 ps
    * - margin
      - 40 ps
      -
    * - insertion delay (limit)
      - 350 ps
-     - not yet measured
+     - 234.6 ps (``make clock_check``), mean arrival 223 ps (sign-off)
 
-.. list-table:: core_clk skew
+.. list-table:: core_clk skew (run ``route_eco_ports``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -382,17 +632,22 @@ estimated on M5 and M6.
      - measured
    * - spread of the tree (target of the tree builder)
      - 40 ps
-     - not yet measured
+     - 24.9, 20.2 and 18.0 ps at SS, TT and FF, extracted (``make clock_check``)
    * - registers on port paths, from the mean arrival
      - within 30 ps
-     - not yet measured
+     - 8.0 ps (sign-off clocks check)
    * - skew (limit)
      - 80 ps
-     - not yet measured
+     - 13.8 ps (sign-off clocks check)
+   * - largest clock slew
+     - 60 ps
+     - 38.0 ps at TT (sign-off)
 
 The remaining 40 ps of skew covers the change from estimated to extracted clock wire and the
-corners. Port budgets count from the mean clock arrival at the registers, which is why the
-port registers are held close to it.
+corners. With the clock wire estimated on M5 the same tree gives 275.5 ps and 26.8 ps at SS.
+Port budgets count from the mean clock arrival at the registers, which is why the port
+registers are held close to it. The sign-off clocks check measures that spread, and the
+project's own checks do not repeat it.
 
 Clock gates, behind ``ivr_clock_gate`` with the test enable on ``scan_en``, gate the
 interpolator lanes and the residual and cost pipeline when no row is in flight. The tree
@@ -404,6 +659,106 @@ in a core register that loads the configuration transfer register while the sync
 handshake holds it stable. These paths are bounded to one ``core_clk`` period (888 ps) and
 have no hold check. The reset inputs are bounded the same way, because their release is
 taken up by the reset synchronizers.
+
+Configuration crossing
+----------------------
+
+The registers have one submodule in each clock, ``ivr_regs_apb`` and ``ivr_regs_core``, and
+every synchronizer sits in the submodule that receives. The committed set, the transfer
+register and the core copy keep only the 145 bits that the core uses: width and height from
+bit 3, the luma base and stride from bit 6, and the chroma bases and stride from bit 5. The
+programmed registers keep every bit, so that they read back as written.
+
+.. list-table:: Configuration handshake
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - condition and effect
+   * - answer (APB)
+     - The request is seen high, the acknowledge is low and a committed set is held. The
+       transfer register takes the committed set, the acknowledge rises and COMMIT_PENDING
+       clears.
+   * - acknowledge falls (APB)
+     - The request is seen low.
+   * - request rises (core)
+     - The request is low, the acknowledge is seen low, the core holds no configuration or a
+       commit is wanted, ``cfg_hold`` has been high in each of the two previous cycles, and
+       the sequencer reports ``core_idle``.
+   * - capture (core)
+     - The request is high and the acknowledge is seen high. The core copy takes the transfer
+       register, CONFIG_VALID is set and the request falls. ``cfg_apply`` is 1 in the next
+       cycle, with the new values already on the configuration outputs.
+   * - commit wanted (core)
+     - Follows the synchronized COMMIT_PENDING only while the request is low, the
+       acknowledge is seen low and no request is being raised, and clears at capture.
+   * - ``cfg_hold`` (core)
+     - 1 while the core holds no configuration or a commit is wanted. The sequencer holds
+       ``cmd_ready`` at 0 while it is 1.
+
+The two-cycle wait covers the sequencer's flop lags. Its ``cmd_ready`` follows ``cfg_hold``
+one cycle late, and its ``core_idle`` follows an accepted command one cycle late, so without
+the wait a command accepted as ``cfg_hold`` rose could run under the new configuration and
+meet the cache invalidation in mid-tile. ``cmd_ready`` must therefore fall no later than one
+cycle after ``cfg_hold`` rises, and ``core_idle`` no later than one cycle after the edge that
+accepts a command. Another stage in either path needs one more cycle of wait.
+
+The transfer register changes only at an answer, which needs the acknowledge low, so it is
+stable for as long as the acknowledge is high. It has no reset, so a capture that overlaps an
+APB reset still reads one whole set. The acknowledge and COMMIT_PENDING synchronizers have no
+reset either, because the core raises a request only while it sees the acknowledge low.
+COMMIT_PENDING falls at the same APB edge at which the acknowledge rises, but through its own
+synchronizer it can show one core cycle later. The wanted flag follows it only between
+handshakes, so that this late view cannot start a second request.
+
+.. list-table:: Resets during the configuration handshake
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - reset
+     - phase
+     - outcome
+   * - core
+     - no handshake
+     - The core copy is cleared and ``cfg_hold`` is 1. After the release the core requests
+       the committed set, or waits for a COMMIT if there is none.
+   * - core
+     - request up, not yet seen by APB
+     - APB may see a short request and answer it, which clears COMMIT_PENDING. The core,
+       holding nothing, requests again after the release.
+   * - core
+     - acknowledge up, before or after the capture
+     - The request falls and APB drops the acknowledge. The core waits until it sees the
+       acknowledge low, then requests.
+   * - APB
+     - no handshake
+     - The programmed and committed sets and COMMIT_PENDING clear, and the core keeps its
+       copy. A core that has seen COMMIT_PENDING but not yet raised its request drops
+       ``cfg_hold``.
+   * - APB
+     - request up, not answered
+     - The request waits for the next COMMIT, with ``cfg_hold`` at 1.
+   * - APB
+     - acknowledge up, not yet captured
+     - The acknowledge lasted at least one ``apb_clk`` cycle, so the core sees it and
+       captures the stable transfer register, the set committed before the reset.
+   * - APB
+     - captured, acknowledge up
+     - The acknowledge clears, and the core sees it low and returns to idle.
+   * - both
+     - any
+     - The core holds nothing and APB has no committed set, so ``cfg_hold`` is 1 and the
+       request stays up until the next COMMIT.
+
+APB read data and ``apb_pslverr`` are decoded from the address in the access phase, without a
+register. A registered read would return the reset value for an access whose setup phase lies
+in an APB reset and whose access phase completes in the first cycle after it. The path from
+the address to the read data has 1.0 ns (5.0 ns less two 2.0 ns port budgets).
+
+BUSY, AXI_ERROR and STREAM_ERROR come from flops of the sequencer and the residual unit and
+cross to ``apb_clk`` without a register of their own, so they must stay flop outputs.
+CORE_IN_RESET is taken from the core reset synchronizer, which asserts asynchronously, so it
+reads 1 even with ``core_clk`` stopped.
 
 Resets
 ------
@@ -417,24 +772,28 @@ asynchronous reset, and it is ORed into every clock-gate enable so that gated re
 reset too.
 
 What each reset does at the ports and the minimum lengths are stated in the Interface,
-section Resets. The core minimum of 16 ``core_clk`` cycles covers the two cycles of the reset
-synchronizer, the cycle in which the clock gates open, the first edge that clears every
-register, and the two stages of the acknowledge synchronizer of the configuration handshake.
-That synchronizer has no reset and must show the true acknowledge by the end of the reset,
-because the core raises a new request only while it sees the acknowledge low. The APB
-minimum of 4 ``apb_clk`` cycles covers its synchronizer and the first clearing edge. Both
-minimums apply with the clock running.
+section Resets. The core minimum of 16 ``core_clk`` cycles is set by the configuration
+handshake. A core reset asserted at time A drops the request at the first core edge T0, no
+later than A + 0.89 ns. APB may have sampled the old request at an edge up to T0 and answer
+it by T0 + 10 ns, and the core's acknowledge synchronizer shows that answer by T0 + 12.7 ns,
+counting one cycle for metastability. With the reset held for 16 cycles, the synchronized
+reset releases at T0 + 17 cycles, T0 + 15.1 ns, so any stale acknowledge has risen and been
+seen before the first cycle in which the core may raise a new request, with about 2.4 ns to
+spare. The APB minimum of 4 ``apb_clk`` cycles covers its synchronizer and the first clearing
+edge. Both minimums apply with the clock running.
 
 Scan
 ----
 
 Full scan uses eight balanced chains of ``SDFH`` flops. The flops are swapped after the
 floorplan, and the chains are stitched by location after the first global placement. The
-``apb_clk`` flops form one end of one chain behind a lockup latch, because the two clock
-trees are not balanced with each other. The reset synchronizers and the crossing
-synchronizers stay out of the chains. In ``shift`` mode both clocks run at 100 MHz,
-``scan_en`` is held at 1 and the resets are held inactive. The clock gates pass the clock in
-shift through their test enable.
+``apb_clk`` flops form the end of chain 0 behind the lockup latch ``scan_lockup_0``, because
+the two clock trees are not balanced with each other, and no chain passes from an ``apb_clk``
+flop into a ``core_clk`` flop. The reset synchronizers and the crossing synchronizers stay out
+of the chains. ``scan_en`` reaches every scan flop and clock gate through a buffer tree built
+by location after placement. In ``shift`` mode both clocks run at 100 MHz, ``scan_en`` is
+held at 1 and the resets are held inactive. The clock gates pass the clock in shift through
+their test enable.
 
 .. list-table:: Scan
    :header-rows: 1
@@ -445,20 +804,34 @@ shift through their test enable.
    * - chains
      - 8, on ``scan_in[7:0]`` and ``scan_out[7:0]``
    * - flops a chain
-     - from the trial synthesis
+     - 1,243 or 1,244 (run ``place_outline``)
    * - shift clock
      - 100 MHz on both clocks
    * - shift budget at the scan ports
      - 3 ns in and out
 
+``make scan_check`` shifts through every chain of the stitched netlist. The A0 flow times the
+scan paths in the functional mode only, so the shift-mode hold check of ``scan_out[0]``
+against ``core_clk`` is first repaired in the B0 ECO (section ECO for the B0 stepping).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit becbad0, and the outline is fixed with it. A later change of the
+RTL needs a reason from a report, a review finding or a failing test. The layout runs quoted
+in this document were made on the RTL of commit aa6a387, which differs from the frozen RTL
+only by 19 sequencer registers (108 bits) that drive nothing and that synthesis already
+removed. The flow is run again from synthesis on the frozen RTL, and that run is the one that
+is signed off.
+
 Floorplan
 ---------
 
 The die is a rectangle of 1.6:1, sized so that standard cells, taps and macros fill 52% of
-the core at the start of placement. The core area is the macro area plus the cell area,
-divided by 0.52, and its height is the square root of that area over 1.6. With the first
-estimate of 6,300 um2 of cells this gives about 241 x 151 um. The trial synthesis replaces
-the estimate, and the outline is fixed at RTL freeze.
+the core at the floorplan. The core area is the cell, tap and macro area divided by 0.52, its
+height is the square root of that area over 1.6, and both sides are rounded to the 0.054 um
+site and the 0.27 um row. The trial synthesis at 52% gives the outline below (run
+``synth_trial``), which is fixed at RTL freeze.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -468,16 +841,24 @@ the estimate, and the outline is fixed at RTL freeze.
      - value
    * - shape
      - rectangle, 1.6:1 (width to height)
-   * - utilization at the start of placement
-     - 52%
-   * - macro area
+   * - standard-cell area, synthesis
+     - 8,253.3 um2 (run ``synth_trial``)
+   * - taps
+     - 7,683 cells, 224.0 um2
+   * - macro area, LEF outlines
      - 8 x 16.72 x 42.0 + 5 x 16.72 x 84.0 = 12,640 um2
-   * - standard-cell area
-     - from the trial synthesis (first estimate 6,300 um2)
-   * - die outline
-     - from the trial synthesis
+   * - core
+     - 254.934 x 159.570 um, 591 rows, 40,680 um2
+   * - die, with a core margin of 1.08 um
+     - 257.094 x 161.730 um, 41,580 um2
+   * - utilization at the floorplan
+     - 51.9% (run ``place_outline``, ``make floorplan_check``)
    * - clock and reset pins
-     - within 10 um of the southwest corner
+     - within 10 um of the southwest corner, at 1.980 and 3.948 um from it
+
+The scan swap adds 724 um2 before placement, which raises the utilization at the start of
+placement to 53.7%. The netlist of the RTL of aa6a387, with its extra interpolator
+registers, fills 52.1% of the core before the swap.
 
 ::
 
@@ -507,10 +888,17 @@ pins lie above the bank rows and reach the fill registers over the macros on M5 
 Macros are placed by query, at N, FN, FS or S only and on the manufacturing grid, with
 halos and a partial blockage over each pin channel that keeps its placement density low.
 That room is kept for the hold and slew buffers of the B0 ECO, which will want the same
-channels as the read paths. Signals are routed on M2 to M7 and clock nets on M4 to M7, within
+channels as the read paths. The blockages are soft from the clock tree on, so the repairs of
+A0 may use the channels too. The macro pins are 24 nm squares on M4, and each bank is lowered
+by up to seven rows from its planned place so that its pins lie on the M4 tracks, which the
+router needs to reach them. Signals are routed on M2 to M7 and clock nets on M4 to M7, within
 the M1 to M7 that the requirements allow. Pins are on M4 on the east and west sides and on M5
 on the north and south sides, as listed in the Integration notes, section Pins. Macros block
 M1 to M4, so M5 to M7 cross them.
+
+Every port meets a ``BUFx4f`` buffer inside the block, placed after routing, because the
+sign-off electrical check fails a port that meets logic directly. On the A0 of run
+``route_eco_ports`` that put buffers on 163 ports.
 
 Power grid and IR drop
 ----------------------
@@ -529,7 +917,7 @@ Power grid and IR drop
      - standard-cell rails
    * - M5
      - vertical
-     - 0.12 um, 5.4 um
+     - 0.12 um, 2.7 um
      - straps over the whole core, macros included, meeting the macros' M4 supply pins
    * - M6
      - horizontal
@@ -541,12 +929,14 @@ Power grid and IR drop
      - straps that join the M5 and M6 straps to the mesh
    * - M8, M9
      - horizontal, vertical
-     - 1.6 um, 21.6 um
+     - 1.6 um, 10.8 um
      - mesh carrying the block's supply pins
 
 The M7 straps are needed because M6 and M8 run in the same direction, so the mesh would
-never meet the M6 straps without them. Static IR drop is held to 2% of the supply on each
-rail (VDD and VSS), measured from the block's supply pins on the mesh.
+never meet the M6 straps without them. M8 and M9 carry no signals, so their pitch costs
+nothing in routing. The M5 straps every 2.7 um give the rails twice the via stacks of the
+first 5.4 um pitch and take 12% of the M5 tracks. Static IR drop is held to 2% of the supply
+on each rail (VDD and VSS), measured from the block's supply pins on the mesh.
 
 The specification's macro power for IR is 1.6 mW for each 256x64 and 2.8 mW for each
 256x128. The kit's Liberty gives each macro, of either size, 1.345 pJ on each clock edge and
@@ -559,26 +949,27 @@ rest on the typical-only view and are estimates. SLVT cells stay under 28% of al
 
 .. list-table:: Power and IR drop
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 40 25 35
 
    * - figure
      - limit or assumption
      - measured
    * - macro power, 8 x 256x64 and 5 x 256x128
      - 26.8 mW assumed, about 41 mW in the analysis (estimate)
-     - not yet measured
+     - not yet measured by sign-off, 41 mW of the 98 mW below (run ``pdn_drop``, estimate)
    * - block power on the workload run
      -
-     - not yet measured
+     - not yet measured by sign-off, 98 mW at SS with default activity after placement
+       (run ``pdn_drop``, estimate)
    * - static IR drop, VDD
      - 2%
-     - not yet measured
+     - not yet measured by sign-off, 1.04% after placement (run ``pdn_drop``, estimate)
    * - static IR drop, VSS
      - 2%
-     - not yet measured
+     - not yet measured by sign-off, 1.29% after placement (run ``pdn_drop``, estimate)
    * - SLVT share of cells
      - 28%
-     - not yet measured
+     - 3.8% (run ``route_eco_ports``)
 
 Implementation margins of A0
 ----------------------------
@@ -587,9 +978,7 @@ A0 is closed on the base limits, and the flow works to margins on hold and trans
 cover three risks of its own. The typical-only SRAM view leaves the macros' real hold and
 clock-to-output unknown. The 5% OCV acts on the part of each clock path below the point where
 launch and capture part, which the flow sees only as estimated wire until the clock is
-routed. Slacks and slews move when estimated parasitics are replaced by extracted ones. The
-margins below are estimates and are checked against the extracted results of the first
-routed run.
+routed. Slacks and slews move when estimated parasitics are replaced by extracted ones.
 
 .. list-table:: Hold margin, at FF
    :header-rows: 1
@@ -643,6 +1032,33 @@ margins the repaired hold endpoints of A0 keep about 5 ps over the base uncertai
 extraction, which covers the 5 ps that B0 adds, and the data nets between 80 and 90 ps are
 the main work left to the ECO.
 
+.. list-table:: Margins measured on the routed A0
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - aim
+     - measured
+   * - worst hold slack at FF, 5 ps uncertainty
+     - 10 ps
+     - +12.1 ps (sign-off, run ``route_eco_ports``)
+   * - worst hold slack at FF, 10 ps uncertainty (B0)
+     - 5 ps
+     - 1 endpoint short, ``scan_out[0]`` in shift at -8.3 ps in the layout's view (run
+       ``eco_b0``)
+   * - largest data transition at SS
+     - 90 ps
+     - 77.7 ps, at ``m_axi_arsize[0]`` (run ``route_eco_ports``)
+   * - largest clock transition at SS
+     - 50 ps
+     - 50.6 ps at two leaf buffer inputs, with extracted parasitics (run ``eco_b0``)
+
+The margins held everywhere except at two clock pins, 0.6 ps and 0.4 ps over the tree's
+target, and at the one scan output whose shift-mode hold the A0 flow does not time. Sign-off
+measured that output at +18.8 ps on A0 with 5 ps of uncertainty, because it takes its
+reference register at the FF mean arrival, where the layout takes one register for both
+corners.
+
 ECO for the B0 stepping
 -----------------------
 
@@ -668,48 +1084,64 @@ on the base limits, so both databases are delivered. The ECO makes no functional
    * - maximum transition, clock
      - 60 ps
      - 50 ps
-   * - standard-cell instances added, resized or moved
+   * - standard-cell instances added, resized, moved or removed
      -
-     - at most 4% (about 2,080 at 52,000)
+     - at most 4% of the routed A0 (3,441 of 86,026)
    * - hold buffers
      -
      - at most 10% of standard-cell area
 
 The outline, the pins, the macros, the clock tree's topology and its leaf assignments are
-frozen. Clock buffers may be resized. The ECO is a script on the routed A0 database, and it
-proceeds in this order:
+frozen. Clock buffers may be resized in place. The ECO is a script on the routed and filled
+A0 database, and it proceeds in this order:
 
-1. Time the routed A0 with extracted parasitics against the B0 limits, and count the hold
-   endpoints at FF and the data and clock nets over 80 ps and 50 ps.
-2. Insert hold buffers on data paths, and resize or buffer for slew, clock buffers by
-   resizing only.
-3. Legalize with every unchanged cell locked, and route the changed nets incrementally.
-4. Prove the result equivalent to the frozen RTL and sign it off again under
-   ``signoff/ivr_b0.toml``, which includes the same limits, lists what is frozen and adds
+1. Remove the fill, and time the A0 with extracted parasitics against the B0 limits in the
+   functional and the shift mode, each at SS and FF. Count the hold and setup endpoints and
+   the data and clock pins over 80 ps and 50 ps.
+2. Resize the clock drivers within 2% of the clock limit, then repair data slew and hold
+   with the tree held. Hold is repaired to 5 ps beyond the 10 ps uncertainty.
+3. Legalize with every unchanged cell locked, route the changed nets again and fill.
+4. Prove the result equivalent to the RTL (``make eco_b0_equiv``) and sign it off again
+   under the B0 configuration, which includes the same limits, lists what is frozen and adds
    the B0 targets.
-5. Count the changed instances and the hold-buffer area against their limits.
+5. Count the changed instances and the hold-buffer area from the A0 and B0 layouts
+   (``make eco_b0_count``).
 
 The RTL and the scripts of A0 stay unchanged, so the A0 database can always be rebuilt.
 
-.. list-table:: ECO results
+.. list-table:: ECO results (run ``eco_b0``, on the A0 of run ``route_eco_ports``)
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 45 20 35
 
    * - figure
      - limit
      - measured
    * - B0 hold violations on the routed A0
      -
-     - from the ECO run
+     - 1, ``scan_out[0]`` in shift at FF (-8.3 ps)
    * - B0 transition violations on the routed A0 (data, clock)
      -
-     - from the ECO run
+     - 0 data, 2 clock pins (50.4 and 50.6 ps at SS)
+   * - changes
+     -
+     - 3 clock drivers resized, 4 slew and 4 hold buffers added, 3 data cells resized by the
+       hold repair, 2 cells moved beside a resized clock driver
    * - standard-cell instances changed
      - 4%
-     - from the ECO run
+     - 16 of 86,026 (0.02%)
    * - hold-buffer area over standard-cell area
      - 10%
-     - from the ECO run
-   * - WNS after the ECO
+     - 1.61% (178.9 of 11,093.4 um2)
+   * - WNS after the ECO, functional at SS (sign-off)
      - >= 0
-     - from the ECO run
+     - +7.8 ps
+   * - worst hold after the ECO, functional and shift at FF (sign-off)
+     - >= 0
+     - +7.1 ps
+   * - equivalence with the RTL
+     -
+     - proved, 1,545 points
+
+The ECO was run on the A0 of the RTL of aa6a387. It is run again on the A0 of the frozen RTL,
+and the resized clock drivers and the A0 cell count of the B0 configuration are taken from
+that run.
