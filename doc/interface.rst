@@ -433,12 +433,13 @@ residuals sent in the order of the commands.
 Progress reports
 ----------------
 
-Each of the three layers reports, as levels held by its source, a valid bit, the number of
-CTU rows of the base picture that are completely reconstructed (``prog_row``) and the
-picture's two-bit tag (``prog_picture``). A CTU row counts as complete when all its final
-pixels, after in-loop filtering, can be read over AXI. Within a picture the count never
-decreases. When the base picture changes, the tag increases by one modulo 4 and the count
-starts again from the rows of the new picture.
+Each of the three layers reports, as levels held by its source, a valid bit, the number of CTU
+rows of the base picture that are completely reconstructed (``prog_row``) and the picture's
+two-bit tag (``prog_picture``). The layer field of a command selects only whose reports gate
+the tile's reads. Every layer reads the same base planes, at the committed addresses. A CTU row
+counts as complete when all its final pixels, after in-loop filtering, can be read over AXI.
+Within a picture the count never decreases. When the base picture changes, the tag increases by
+one modulo 4 and the count starts again from the rows of the new picture.
 
 The report of every layer is registered in every cycle. A line that a tile of layer k needs
 is granted when the registered ``prog_valid[k]`` is 1 and one of these holds:
@@ -450,15 +451,27 @@ is granted when the registered ``prog_valid[k]`` is 1 and one of these holds:
 The line's picture tag is that of its command, and its CTU row is that of its rows after
 they are clamped to the picture. The second case releases the last rows of a picture whose
 fetches are still waiting when the next picture's first report arrives. A report whose tag is
-two ahead of or one behind the line's grants nothing, so the command source must keep the
-dependent view within one picture of the base. Once granted, a line stays granted whatever
-the reports do afterwards. While ``prog_valid[k]`` is 0 no line of layer k is granted, and
-after a core reset no line is granted until a report with ``prog_valid[k]`` at 1 has been
-registered.
+two ahead of or one behind the line's grants nothing. Once granted, a line stays granted
+whatever the reports do afterwards. While ``prog_valid[k]`` is 0 no line of layer k is
+granted, and after a core reset no line is granted until a report with ``prog_valid[k]`` at 1
+has been registered.
+
+The command source and the base encoder must keep two rules for each layer.
+
+* The layer's commands come in picture order, and a command of picture P is offered only
+  while the layer's base reports picture P-1, P or P+1.
+* The base starts picture P+1 only after every tile of picture P-1 of the layer has finished
+  in the block, that is, after its last residual beat has left.
+
+Without the first rule a line three pictures ahead would be granted by a report that it takes
+for one picture ahead. Without the second the lines of a tile two pictures behind its base
+would never be granted.
 
 A report present at the ports in cycle n grants every line that it releases at the end of
 cycle n+1, so no read of a line starts before cycle n+2 of the first report that grants it.
-The reports need no reset of their own with the block.
+With no read in flight and ``m_axi_arready`` at 1, the first read of a line that the report
+releases is presented in cycle n+9, within 10 cycles of the report. The reports need no reset
+of their own with the block.
 
 AXI4 read master
 ----------------
@@ -502,10 +515,13 @@ beat with ``m_axi_rresp`` other than OKAY is written to the cache as it came, th
 AXI_ERROR status bit is set, and the line still becomes valid, so the tile completes and
 software sees the error.
 
-A fill beat waits in a holding buffer whenever a strip read uses its bank, because strip
-reads have priority. Outside reset, ``m_axi_rready`` is 0 only while that buffer is full,
-and it is never 0 for more than 71 consecutive cycles while ``m_axi_rvalid`` is 1. That is
-the length of the longest strip read of one bank (7 margin rows and 64 output rows).
+A fill beat waits in a four-entry fill buffer whenever a strip read uses its bank, because
+strip reads have priority. The held beats are written in any order as their banks become
+free. Outside reset, ``m_axi_rready`` is 0 only while all four entries are full, and it is
+never 0 for more than 78 consecutive cycles while ``m_axi_rvalid`` is 1. That is the longest
+run of strip reads on the luma banks: the 7 margin rows of a strip, its 64 output rows and
+the 7 margin rows of the next luma strip. The chroma banks are read for at most 38 cycles in
+a row. A line becomes valid when its last beat has been written into the cache.
 
 Current-view stream
 -------------------
@@ -749,15 +765,16 @@ transfer while the logic behind it is in reset.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles, with ``apb_clk`` running
 
-A core reset alone clears all core state. Every cache line becomes invalid, the command
-queue, the current-view buffers and the residual pipeline are emptied, the configuration
-becomes invalid and the sticky errors clear. The SoC resets the partners of the command,
-current-view, residual and AXI interfaces together with the block, so outstanding reads and
-partly sent tiles and beats are abandoned on both sides. The progress reports are levels and
-need no partner reset. APB keeps working during a core reset, and STATUS reads
-CORE_IN_RESET = 1. After the release the core requests the committed set, if there is one,
-and then accepts commands. Current-view beats are accepted from the release on, and the first
-of them starts a new tile.
+A core reset alone clears all core state. Every cache line becomes invalid, the command queue,
+the current-view buffers and the residual pipeline are emptied, the configuration becomes
+invalid and the sticky errors clear. The SoC resets the partners of the command, current-view,
+residual and AXI interfaces together with the block, so outstanding reads and partly sent tiles
+and beats are abandoned on both sides. No beat of a read issued before the reset may arrive
+after it, also not for an ID that the block issues again. The progress reports are levels and
+need no partner reset. APB keeps working during a core reset, and STATUS reads CORE_IN_RESET =
+1. After the release the core requests the committed set, if there is one, and then accepts
+commands. Current-view beats are accepted from the release on, and the first of them starts a
+new tile.
 
 An APB reset alone clears the programmed registers, the committed set and COMMIT_PENDING. The
 core keeps running on its own configuration. A core request that meets the APB reset is
@@ -773,16 +790,20 @@ Requests that meet
    * - case
      - outcome
    * - fill write and strip read on one cache bank
-     - The strip read goes first. The fill beat waits in the holding buffer and
-       ``m_axi_rready`` falls while the buffer is full, for at most 71 consecutive cycles.
+     - The strip read goes first. The fill beat waits in the four-entry fill buffer, and
+       ``m_axi_rready`` falls while all four entries are full, for at most 78 consecutive
+       cycles.
    * - current-view write and residual read on one buffer bank
      - The read goes first. The write waits in a two-entry queue, and ``cur_tready`` falls
        while the queue is full. Only the bank that holds parts of both buffers can see this.
    * - two fetches of the same line
      - A line that is in the cache, in any state, is found by its tag and shared by every job
        that needs it, so it is read only once. It is read again only after it has been
-       evicted, which happens outside the sustained disparity spread. Tiles of different
-       layers or pictures that read the same addresses have separate lines, which are read
+       evicted, which happens outside the sustained disparity spread, or dropped as stale.
+       A valid line that no tile still needs is dropped when its picture tag is two behind
+       its layer's report or two behind a newer command of its layer, so that a tile of the
+       picture four later, with the same tag, never finds it. Tiles of different layers or
+       pictures that read the same addresses have separate lines, which are read
        independently and in any order.
    * - progress report of the next picture before the last fetches of a picture
      - The report's tag is one ahead of the waiting lines, which are therefore granted at
