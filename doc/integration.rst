@@ -23,11 +23,12 @@ Clocks
      - 1.125 GHz (888.89 ps)
      - insertion delay at most 350 ps at SS from the pin to the registers, skew at most
        80 ps
-     - not yet measured
+     - insertion 234.6 ps at SS, mean arrival 223 ps, skew 13.8 ps (run
+       ``route_eco_ports``)
    * - ``apb_clk``
      - 200 MHz (5 ns)
      - own small tree, asynchronous to ``core_clk``
-     - not yet measured
+     - not measured separately
 
 The insertion delay of ``core_clk`` is held to 350 ps so that the SoC can balance the block
 with the encoder's other blocks. Port budgets count from the mean clock arrival at the
@@ -45,11 +46,14 @@ clock running.
 
 ``core_rst_n`` must reach the partners of the four core interfaces at the same time as the
 block, as AXI4 and AXI4-Stream require: the command source, the current-view source, the
-residual sink and the NoC port of the AXI read master. Outstanding reads and partly sent
-tiles are then abandoned on both sides. A partner must never be reset without the block, nor
-the block without its partners. The progress reports are levels held by their sources, which
-keep them through a reset of the block and need no reset with it. ``apb_rst_n`` is applied
-with the APB bridge.
+residual sink and the NoC port of the AXI read master. Outstanding reads and partly sent tiles
+are then abandoned on both sides. The NoC port must drop every read that is outstanding at the
+reset, so that no beat of it arrives afterwards, also not for an ID that the block issues
+again. The block counts beats by ID and checks neither IDs nor ``m_axi_rlast``, so such a beat
+would be written into a line of another picture. A partner must never be reset without the
+block, nor the block without its partners. The progress reports are levels held by their
+sources, which keep them through a reset of the block and need no reset with it. ``apb_rst_n``
+is applied with the APB bridge.
 
 Pins
 ----
@@ -92,7 +96,8 @@ Pins
      - 4
      - within 10 um of the corner
 
-The block has 736 signal pins. The supply pins lie on the M8 and M9 mesh.
+The block has 736 signal pins. Every port meets a buffer inside the block. The supply pins
+lie on the M8 and M9 mesh.
 
 Port budgets
 ------------
@@ -132,7 +137,7 @@ timed.
      - ``apb_*``, in and out
      - 2.0 ns
    * - scan, functional mode
-     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out (against both clocks)
      - 489 ps
    * - scan, shift mode
      - every port
@@ -147,21 +152,32 @@ What the SoC provides
 * A NoC port for a read-only AXI4 master with 4-bit IDs and no write channels. The block
   has no ARLOCK, ARCACHE, ARPROT, ARQOS, ARREGION or ARUSER, and the NoC port sets them to
   its values for a normal data read. The port returns exactly ``m_axi_arlen`` + 1 beats for
-  each read, only for outstanding IDs, and may interleave beats of different IDs.
+  each read, only for outstanding IDs, and may interleave beats of different IDs. The
+  sustained rate of 768 cycles a tile-candidate needs about 16% of the read channel. The
+  strip schedule model keeps it at a read latency of 64 ``core_clk`` cycles (about 57 ns),
+  and the testbench measures it at 40. The block may hold ``m_axi_rready`` low for up to 78
+  cycles in a row.
 * Progress reports from up to three layers. A layer that is not used has ``prog_valid`` tied
   to 0, and no command names it. A CTU row is reported only when the writes of its final
   pixels are visible to reads through the NoC.
-* A command source that keeps the dependent view within one picture of the base, and a
-  current-view source that sends each tile's 384 beats in the order of the commands. The two
-  sources may depend on each other in either order, because the block takes up to two
-  current views ahead of its commands.
+* A command source and a base encoder that keep, for each layer, the two rules of the
+  Interface, section Progress reports. Commands come in picture order, each within one
+  picture of its layer's base, and the base starts picture P+1 only after every tile of
+  picture P-1 of that layer has left the block.
+* A current-view source that sends each tile's 384 beats in the order of the commands. The
+  command and current-view sources may depend on each other in either order, because the
+  block takes up to two current views ahead of its commands.
 * A residual sink. It may hold ``res_tready`` low for as long as it needs.
 * An APB bridge without PSTRB and PPROT, and a test controller on ``scan_en``,
   ``scan_in`` and ``scan_out``, with ``scan_en`` at 0 in functional operation.
-* Base-view buffers at the programmed addresses, aligned and sized as the Interface, section
-  Registers, requires. Their pixels must be final when the report that covers them arrives,
-  and must stay unchanged until the tiles that read them have finished. Where each picture
-  is reconstructed into its own buffer, software commits the new addresses between pictures.
+* Base-view buffers at the committed addresses, aligned and sized as the Interface, section
+  Registers, requires. Every layer reads the same buffers, and the layer field of a command
+  only chooses whose reports gate it. The pixels must be final when the report that covers
+  them arrives, and must stay unchanged until the tiles that read them have finished. A report
+  one picture ahead releases the last lines of the picture before, so the base must keep
+  picture P readable at the committed addresses while it reconstructs P+1. Where each picture
+  is reconstructed into its own buffer, software commits the new addresses between pictures,
+  and the block finishes the tiles of the old picture before it takes the new addresses.
 * VDD and VSS on the block's mesh pins. The block's 2% static drop is counted from those
   pins, and the SoC's own drop to them is outside it.
 
@@ -205,17 +221,23 @@ typical-only view and are estimates.
      - measured
    * - block power on the workload run
      -
-     - not yet measured
+     - not yet measured by sign-off, 98 mW at SS with default activity after placement (run
+       ``pdn_drop``, estimate)
    * - of which SRAM macros
      - about 41 mW (estimate)
-     - not yet measured
+     - not yet measured by sign-off, 41 mW (run ``pdn_drop``, estimate)
    * - static IR drop, VDD and VSS
      - 2% each
-     - not yet measured
+     - not yet measured by sign-off, 1.04% and 1.29% after placement (run ``pdn_drop``,
+       estimate)
 
 Hand-off
 --------
 
 Two databases are delivered. A0 meets the base limits, and B0 is its ECO on the tightened
 limits of the B0 stepping, with the same outline, pins and macros. Each comes with its GDS,
-LEF, Liberty, netlist, SPEF and SDC, and B0 with the ECO's change count.
+LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, and B0 with the ECO's change count. The
+die is 257.094 x 161.730 um (Specification, section Floorplan). The kit has no layout for the
+SRAM macros, so the GDS holds them as empty cells at their places, and the SoC merges their
+layout. The Liberty views are written from the constraints without their port driving cells,
+so that no arc includes the driver that the block is timed with.
