@@ -4,10 +4,12 @@ Design review
 The plan of ``ivr`` was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported each fault with the case that shows it. Every fix below is
-part of the plan and of the Specification.
+part of the design and of the Specification.
 
-The last column names what covers each case. Testbench runs are named by their ``+test``
-plusarg, and flow checks by their make target. Whatever is marked planned is not yet built.
+The last column names what covers each case in the built design. Testbench runs are named by
+their ``+test`` plusarg, checks and flow steps by their make target, and measured figures by
+the run of the project's run table that gave them. A cover that does not exist yet is marked
+planned.
 
 First review
 ------------
@@ -17,7 +19,7 @@ Ordinary operation
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 9 32 25
+   :widths: 30 8 30 32
 
    * - case
      - severity
@@ -30,8 +32,11 @@ Ordinary operation
      - serious
      - The chroma banks have their own 256-bit bus, 32-to-1 rotate and window. Margin rows
        are read while the other plane's strip runs.
-     - testbench run ``workload`` (FIGURE tile_cycles at most 768) and testbench run
-       ``edges`` (chroma windows at every start offset, line crossings included), planned
+     - Testbench run ``workload`` measures 768.00 cycles a tile-candidate (FIGURE
+       tile_cycles). ``make refmodel`` requires the strip schedule model to fail with margin
+       rows read in line. Runs ``workload``, ``edges``, ``spread`` and ``stalls`` check
+       chroma windows at random start offsets, line crossings included, against the
+       reference model.
    * - O2. The last tile row of a 2160-line picture reads down to row 2179, in CTU row 34,
        which is never reported, so that tile row hangs. Tile column 0 reads x = -3 to -1
        from the end of the row above, where H.265 repeats x = 0.
@@ -39,43 +44,49 @@ Ordinary operation
      - Line coordinates are clamped to the picture before the tag lookup and the progress
        compare. An edge select after the rotate repeats the edge sample, and rows outside
        the picture repeat through the clamped line row.
-     - testbench run ``edges`` (tiles at every edge and corner against the reference model,
-       last tile row completes), planned
+     - Testbench run ``edges``: tiles at every edge and corner of 328x200, 4096x4032, 72x64
+       and 64x64 pictures, with disparities that point out of the picture, match the
+       reference model, and the last tile row of each picture completes.
    * - O3. Candidates at dx = 0 and dx = +62 need four line columns of ten rows, 40 lines of
        32, and one candidate alone holds 30. Residency by tile then deadlocks or refetches.
      - serious
      - Lines are kept by line column and freed after the last strip that reads them, and the
        candidates run strip position by strip position. The sustained spread is 58 pixels
        with equal integer vertical offsets. Outside it the block refetches but never stops.
-     - ``make model`` (line states), testbench run ``workload`` and testbench run ``spread``
-       (beyond the spread, completes), planned
+     - ``make model`` (line states, no deadlock). Testbench run ``workload`` fails if a line
+       is fetched twice within the 58-pixel spread. Run ``spread`` completes and matches
+       with candidates up to 340 pixels apart.
    * - O4. A fixed-priority pick grants one fetch a cycle, so the 3 to 24 fetches that one
        report releases are granted in cycles 2 to 25 instead of within 2.
      - serious
      - Every matching line sets its grant bit in the compare cycle, all in parallel. The pick
        moves to AR issue.
-     - an assertion in the sequencer, active in every testbench run, and testbench run
-       ``progress`` (no read before its grant, at the ports), planned
+     - The grant assertion of the sequencer, active in every testbench run. At the ports
+       every run fails a read that starts before a report has granted it, and run
+       ``progress`` requires the first read within 10 cycles of a releasing report.
    * - O5. The kit's macro model ORs a write into the old word. A slot holding 0x5A and
        refilled with 0x21 reads 0x7B, so refilled lines and reused current-view buffers go
        wrong.
      - serious
      - The project has its own model of each macro, which overwrites and reads unknown when
        the macro is not enabled, for RTL and netlist simulation.
-     - the macro model testbench (writes one address twice and reads it back), built, and
-       testbench run ``workload`` (every slot rewritten with other data), planned
+     - Every testbench run uses the project's models, and runs ``workload`` and ``spread``
+       refill slots with other lines and reuse both current-view buffers. The macro model
+       testbench (0x5A then 0x21 written to one address and read back) passes, but no make
+       target runs it yet, which is planned.
    * - O6. With 32x32 CTUs a 2160-line picture has 68 CTU rows, which a six-bit count cannot
        hold.
      - minor
      - CTUs are 64x64, as the Interface states.
-     - the Interface, section Picture geometry
+     - The Interface, section Picture geometry. Testbench run ``edges`` runs a 4096x4032
+       picture of 63 CTU rows.
 
 Limits, errors and mode changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 9 32 25
+   :widths: 30 8 30 32
 
    * - case
      - severity
@@ -88,15 +99,18 @@ Limits, errors and mode changes
      - Commands and reports carry a two-bit picture tag. A line is granted when the tags
        match and the count covers its row, or when the report is one picture ahead. The
        dependent view stays within one picture of the base.
-     - ``make model`` (picture change), testbench run ``progress`` (the next picture's report
-       overtakes the last tile row), planned
+     - ``make model`` (picture change, and ``lines_no_grant_ahead``, which must deadlock).
+       Testbench run ``progress``: the report of picture 1 releases the last tile row of
+       picture 0, a tile of picture 1 waits for the rows of picture 1, and tags wrap from 3
+       to 0.
    * - L2. As O2, and reads below the plane base return DECERR with no error state that
        could report them.
      - serious
      - As O2, so no fetch leaves the plane. An error response sets the sticky AXI_ERROR bit
        and the tile completes.
-     - testbench run ``edges`` and testbench run ``errors`` (error response on a line inside
-       the picture), planned
+     - Testbench run ``edges`` fails any read that is not a row of a line that a queued tile
+       needs. Run ``errors`` sends error responses on lines inside the picture, and the
+       tiles complete, match and set AXI_ERROR.
    * - L3. A core reset alone in mid-traffic. The NoC keeps an outstanding read's beats and
        returns them to a reused ID, a valid drops before its handshake, and two commands are
        accepted in the two edges before the synchronized reset.
@@ -104,33 +118,41 @@ Limits, errors and mode changes
      - ``core_rst_n`` resets the four core interfaces at both ends, as AXI4 and AXI4-Stream
        require. The reset synchronizers assert at once and force the handshake outputs low
        from the instant of reset.
-     - testbench run ``core_reset`` (mid-fill, mid-stream and mid-command with the partners
-       reset alike, and an access in the first cycle after), planned
+     - Testbench run ``core_reset``: six core resets in mid-fill, mid-stream and mid-command,
+       with the command, current-view, residual and AXI partners reset alike and a command
+       held through every second reset. The handshake outputs are checked low at the
+       instant of reset, and no command may be taken before a configuration handshake.
+       ``make model`` (``lines_partner_keeps_reads``, which must fail).
    * - L4. Flops behind clock gates get no edge during reset if a gate's enable powers up
        low, so ``res_tvalid`` is unknown or a stray beat leaves.
      - serious
      - The synchronized reset is ORed into every clock-gate enable, and the minimum reset
        length covers it.
-     - the four-state reset simulation (``make reset_check``) and the gate-level runs from
-       random starts in ``make signoff``, planned
+     - ``make reset_check``: a four-state reset from unknown state on the RTL and on the
+       synthesized netlist, with the handshakes low during reset and the control outputs
+       known after it. ``make bench_sim`` runs every testbench run four-state from power-up.
    * - L5. A core reset alone loses the core's copy of the configuration while APB still
        reads the old values, and with ``core_clk`` stopped a second APB write hangs the bus.
      - serious
      - APB writes complete in ``apb_clk``. The core takes a full copy after each commit and
        after its own reset, and STATUS is a snapshot with a core-in-reset bit.
-     - testbench run ``core_reset`` (APB access during and after the reset, configuration
-       intact) and testbench run ``config``, planned
+     - Testbench run ``core_reset``: APB reads and writes during a 400-cycle core reset,
+       with CORE_IN_RESET at 1 and CONFIG_VALID at 0, and the committed set taken again
+       after it. An APB access with ``core_clk`` stopped is planned, since no testbench run
+       stops the clock.
    * - L6. A designed SRAM clock offset sized at SS shrinks at FF.
      - minor
      - The offset was dropped (B2).
-     - hold at FF in ``make signoff``, planned
+     - Hold at FF in the sign-off slack check, +12.1 ps on the routed A0 (run
+       ``route_eco_ports``). Run ``cts_macro_clocks`` shows the macros balanced with their
+       registers.
 
 Budgets
 ~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 9 32 25
+   :widths: 30 8 30 32
 
    * - case
      - severity
@@ -143,46 +165,54 @@ Budgets
      - A0 works to hold and slew margins derived from its own risks (Specification, section
        Implementation margins of A0). The ECO counts the B0 violations on the routed A0
        before it changes anything.
-     - the ECO run record, with the violation count before and the change count after
-       (``make eco_check``), planned
+     - The ECO's violation count and ``make eco_b0_count`` (run ``eco_b0``): on A0, 1 hold
+       endpoint and 2 clock pins missed the B0 limits, and 16 of 86,026 cells changed
+       (0.02%). ``make eco_count_fails`` shows the count rejecting too many changes.
    * - B2. A designed SRAM clock offset of 40 to 60 ps takes most of the 80 ps skew budget.
        It is needed neither for hold, which one or two buffers on each input meet at about
        2% of area, nor for the read cycle.
      - serious
      - The SRAM clock has no designed offset. The SRAM clock pins hang on the register tree,
        and their hold is met with delay buffers.
-     - skew at every corner (``make clock_check``) and hold-buffer area
-       (``make cell_check``), planned
+     - ``make clock_check``: skew 24.9, 20.2 and 18.0 ps at SS, TT and FF. ``make
+       cell_check``: hold buffers 1.61% of the cell area (run ``route_eco_ports``).
    * - B3. From the southwest corner the farthest sinks are about 355 um of wire away, about
        475 ps with RVT and 380 ps with LVT clock cells, over the 350 ps limit.
      - serious
      - The latency budget is 90 ps for the port buffer and trunk and 220 ps for the tree,
-       with 40 ps of margin. The clock cells are SLVT, and the clock wire is on M5 and M6.
-     - insertion delay after the tree and after routing (``make clock_check``), planned
+       with 40 ps of margin. The clock cells are SLVT, and the clock wire is estimated on M5.
+     - ``make clock_check``: insertion delay 234.6 ps at SS with extracted parasitics, the
+       trunk 61 ps and the tree 148 to 173 ps (run ``route_eco_ports``).
    * - B4. A single row of ten banks puts the outer luma banks 135 to 165 um from the
        crossbar, over the slew limit without buffers.
      - minor
      - The luma banks stand in two facing rows around the rotate band, and the chroma banks
        beside them with their own rotate.
-     - timing of the read cycle after placement (``make place``), planned
+     - Placed timing (``make detail_place``): luma read +114 ps and chroma read +132 ps with
+       ideal clocks (run ``place_outline``). The sign-off slack check passes on the routed
+       A0, worst path outside the read cycle (run ``route_eco_ports``).
    * - B5. 5,000 um2 of cells is too little for 52,000 instances. A realistic 6,300 um2
        gives about 241 x 151 um.
      - minor
-     - The estimate was raised. The outline comes from the trial synthesis and is fixed at
-       RTL freeze.
-     - utilization at the floorplan (``make floorplan_check``), planned
+     - The outline comes from the trial synthesis (8,253 um2 of cells) and is fixed at RTL
+       freeze at 257.094 x 161.730 um.
+     - ``make floorplan_check`` and ``make cell_check``: 51.9% at the floorplan (run
+       ``place_outline``).
    * - B6. Adding 1.6 and 2.8 mW on top of the Liberty's own macro power counts the macros
        twice.
      - minor
      - Only what the Liberty lacks is added. The Liberty already gives about 3.2 mW for each
        macro at 1.125 GHz, more than either figure, so nothing is added.
-     - power and IR checks in ``make signoff``, whose power report gives each macro's
-       total, planned
+     - The power check of ``make signoff``, whose report gives each macro's total, is
+       planned, since it has not been run. The flow's analysis after placement gives the
+       macros 41 mW, the Liberty's figure (run ``pdn_drop``).
    * - B7. M6 and M8 are both horizontal, so an M8 and M9 mesh never meets the M5 and M6
        straps without M7.
      - minor
      - The grid has M7 straps.
-     - grid and IR checks in ``make signoff``, planned
+     - The sign-off grid check passes on the routed A0 (run ``route_eco_ports``). The
+       sign-off IR check is planned, since it has not been run. The flow's estimate after
+       placement is 1.04% on VDD and 1.29% on VSS (run ``pdn_drop``).
 
 Second review
 -------------
@@ -192,7 +222,7 @@ configuration crossing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 9 32 25
+   :widths: 30 8 30 32
 
    * - case
      - severity
@@ -204,27 +234,34 @@ configuration crossing.
      - serious
      - The progress ports are levels held by their sources. Each layer has a sampled valid
        bit, cleared by reset, that blocks grants until a valid report has been registered.
-     - testbench run ``core_reset`` (reset with lines of tag 3 waiting) and ``make model``
-       (core reset in mid-fill), planned
+     - Testbench run ``core_reset``: the reports are held across a reset, and a tile of the
+       next picture accepted after it waits until its picture is reported. ``make model``
+       (core reset in mid-fill). A reset with lines of tag 3 waiting is planned.
    * - After a core reset, commands were accepted before the configuration arrived and ran
        with none.
      - serious
      - ``cmd_ready`` stays low until the core holds a configuration.
-     - testbench run ``core_reset`` (command offered in the first cycle after the reset),
-       planned
+     - Testbench run ``core_reset``: a command is held through every second reset, and none
+       may be taken before a configuration handshake. Run ``apb_reset``: after a core reset
+       with no committed set, no command is taken in 3,000 cycles.
    * - Copying the configuration after every APB write gave running tiles a half-written
        40-bit address, with the low word new and the high word old.
      - serious
-     - Software commits the configuration through a COMMIT register. The core applies the committed set only after it has
-       finished all accepted tiles, and STATUS shows COMMIT_PENDING until the set is
-       answered.
-     - testbench run ``config`` (writes and COMMIT during traffic, and during a copy),
-       planned
+     - Software commits the configuration through a COMMIT register. The core applies the
+       committed set only after it has finished all accepted tiles, and STATUS shows
+       COMMIT_PENDING until the set is answered.
+     - Testbench run ``commit``: writes after a COMMIT stay in the programmed set, two
+       COMMITs 0 to 9 ``apb_clk`` cycles apart, a commit with the command queue full and the
+       residual stream slow, and no command taken before the tiles queued ahead of the
+       commit finish. A commit while fills for queued tiles are outstanding is planned, since
+       the sign-off mutation check shows that no run fails when the sequencer reports its
+       lines idle too early.
    * - The minimum core reset length left out the configuration handshake. A reset that
        ended while an old acknowledge was still in its synchronizer could take it for the
        answer to a new request.
      - serious
      - The acknowledge synchronizer carries no reset, and the core raises a request only when
        it sees the acknowledge low. The minimum of 16 core cycles covers the synchronizer.
-     - testbench run ``resets`` (core reset of 16 cycles in every phase of the handshake),
-       planned
+     - Testbench run ``reset_sweep``: core, APB and both resets of minimum length at every
+       core cycle from 0 to 35 after a COMMIT and at every second cycle after a core reset,
+       162 steps, each followed by a commit and a tile.
