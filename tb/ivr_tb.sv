@@ -468,6 +468,7 @@ module ivr_tb;
   int outstanding_reads = 0;
   bit refetch_check = 1'b0;
   bit fetched [longint];
+  int refetches = 0;
   int ar_count = 0;
   int rready_low_run = 0;
   bit ar_stalled = 1'b0;
@@ -513,12 +514,11 @@ module ivr_tb;
                      m_axi_araddr, m_axi_arid));
     end
     if (id_busy[m_axi_arid]) fail($sformatf("AR id %0d reused while outstanding", m_axi_arid));
-    if (refetch_check) begin
-      if (fetched.exists(longint'(m_axi_araddr))) begin
-        fail($sformatf("AR %h fetched again within the stated spread", m_axi_araddr));
-      end
-      fetched[longint'(m_axi_araddr)] = 1'b1;
+    if (fetched.exists(longint'(m_axi_araddr))) begin
+      refetches++;
+      if (refetch_check) fail($sformatf("AR %h fetched again within the stated spread", m_axi_araddr));
     end
+    fetched[longint'(m_axi_araddr)] = 1'b1;
   endfunction
 
   function automatic void check_handshakes_low(string when);
@@ -604,6 +604,7 @@ module ivr_tb;
       clear_reads();
       clear_progress();
       fetched.delete();
+      refetches = 0;
       hold_check = 1'b0;
       config_expected = committed_valid;
       expected_config = committed_config;
@@ -1411,6 +1412,9 @@ module ivr_tb;
     add_tile(spread_tile(2, 1, -100, -40, 3));
     add_tile(spread_tile(2, 1, 150, 40, 3));
     wait_tiles_done();
+    // more lines than slots, read more than once, so slots were written again with other lines
+    $display("%0d lines read, %0d reads repeated", fetched.size() / 16, refetches);
+    if (fetched.size() / 16 <= 32 || refetches == 0) fail("no cache slot was refilled");
     quiet_checks();
   endtask
 
