@@ -8,30 +8,57 @@ streams the residuals out with an 8x8 SAD for each candidate. It is one flat blo
 1.125 GHz with 13 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed layout](doc/layout_placed.png)
+![routed A0 layout](doc/layout_routed.png)
+
+The routed A0 layout (257.094 x 161.730 um): eight luma banks in two facing rows at the northwest,
+the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and the flow to GDS exist, and the routed A0
-database meets setup, hold, slew and clock targets in a partial sign-off run (below). Open items
-are listed with their figures in [signoff/pending](signoff/pending). The RTL is not frozen yet.
+Not signed off yet. The RTL is frozen at becbad0 with the outline of the trial synthesis. The whole
+sign-off run of A0 (`signoff run signoff/ivr.toml`, on the layout of the frozen RTL, figures in
+runs/signoff.csv) passed 27 checks and failed one, gatesim: the testbench's error-response step
+depended on a random draw that a random start could leave on resident lines, so no read met the
+error. The bench was corrected in 7e08dfa and that step now passes from random starts; the whole
+run has to be repeated on it. The B0 ECO database exists and changed 199 of 86,651 cells (0.23%).
+Open items stand in [signoff/pending](signoff/pending) and in the list below.
+
+Known weaknesses, listed and not hidden:
+
+- Mutant 93 (control) survives: `lines_idle <= 1'b0` in `rtl/ivr_seq_lines.sv` with bit 0
+  inverted is not caught. A test that commits while fills of queued tiles are outstanding should
+  catch it and is not written yet.
+- The testbench passes when the configuration request ignores the rule that it rises only once
+  the acknowledge is seen low; the case needs a commit inside the two cycles after a core reset.
+- Some covers of the design review are planned only, as doc/design_review.rst states (stale-line
+  hit, job-number wrap, flush and allocation in one cycle, an APB access with core_clk stopped).
+- Every figure through an SRAM rests on its typical-only view derated by 10% and is an estimate.
+  Static IR drop is fed over the grid's top straps, with no bump map, and is an estimate too.
+- The SRAM macros have no GDS in the kit: they are black boxes for DRC and LVS.
 
 ## Targets and results
 
-Figures from the partial sign-off run `--only slack,electrical,clocks` on the routed A0 database of
-commit e244c14 (run `route-timing`, recorded in runs/).
+A0 figures are from the whole sign-off run of A0 on the layout built at commit 6991859 from the frozen RTL
+(build of 01:25, run of 01:29, runs/signoff.csv), unless the row names another source. B0 figures
+are from `make eco_b0` on that A0 and the partial B0 run `b0-partial` (runs/eco_b0.rst).
 
-| target | limit | A0 measured |
-|---|---|---|
-| setup WNS at SS, 27 ps uncertainty | >= 0 | +7.7 ps |
-| hold at FF, 5 ps uncertainty | >= 0 | +12.1 ps |
-| max transition, data / clock | 100 / 60 ps | 77.7 ps worst data / 38.0 ps clock (TT) |
-| core_clk insertion delay at SS | <= 350 ps | 223 ps |
-| core_clk skew | <= 80 ps | 13.8 ps |
-| cycles a tile-candidate (four candidates) | <= 768 | 768.00 (testbench workload run) |
-| SLVT share | <= 28% | not yet measured on the routed design |
-| static IR drop | <= 2% per rail | not yet measured by sign-off |
-| B0 hold (10 ps), transition 80 / 50 ps | | ECO in progress |
+| target | limit | A0 | B0 |
+|---|---|---|---|
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +7.8 ps (b0-partial) |
+| hold, FF and SS | >= 0 at 5 ps (A0), 10 ps (B0) | +7.7 ps | +7.1 ps (b0-partial) |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met (electrical pass); clock pins 38.1 ps at TT | met by the ECO's count; 36.8 ps at TT |
+| core_clk insertion delay, SS | <= 350 ps | 242 ps (`make clock_check`, extracted) | 223 ps |
+| core_clk skew | <= 80 ps | 32.3 ps at SS (`make clock_check`); 15.4 ps by sign-off | 13.9 ps |
+| port registers against the mean | 5% or 30 ps | 8.4 ps (sign-off clocks) | |
+| SLVT share of cells | <= 28% | 2.9% (`make cell_check`) | |
+| static IR drop per rail | <= 2% | 0.38% (2.7 mV), estimate | |
+| hold buffers, share of cell area | <= 10% after ECO | 1.59% | 1.63% |
+| cells added, resized or moved by the ECO | <= 4% | | 199 of 86,651 (0.23%) |
+| cache hit, granted request to aligned row | <= 4 cycles | 3 cycles (assertion in `ivr_xbar`) | same RTL |
+| progress report to fetch grant | <= 2 cycles | 2 cycles (assertion in `ivr_seq_lines`) | same RTL |
+| cycles a tile-candidate, four candidates | <= 768 | 768 (testbench run `workload`) | same RTL |
+| router violations, DRC, LVS | none | 0, drc and lvs pass | not run on B0 yet |
+| power (workload, TT) | | 75.6 mW, of which macros 41.3 mW | |
 
 ## Building
 
