@@ -26,3 +26,7 @@ route_pin_access,2026-12-22,uncommitted,route,,,,0,,,,netlist 08c0be7a32d2; DRT-
 route_first,2026-12-22,e244c14,route,11.5,0,12.1,0,0,11086.8,86847,netlist 08c0be7a32d2; sign-off slack and clocks pass (setup SS +11.5 ps; hold FF +12.1 ps); electrical fails: 59 ports meet logic unbuffered
 route_eco_ports,2026-12-23,241599b,route_eco,7.7,0,12.1,0,0,11091.7,86008,netlist ab33cfe19f96; 163 port buffers; sign-off slack and electrical pass; insertion 234.6 ps and skew 24.9 ps at SS (extracted); SLVT 3.8%; hold buffers 1.61%
 eco_b0,2026-12-23,1e42f1e,eco_b0,7.8,0,7.1,,0,11093.4,86034,A0 of 241599b (2d780dbea106) under the B0 limits: 1 hold end (scan_out[0] in shift at FF -8.3 ps) and 2 clock pins over 50 ps; 16 of 86026 cells changed (0.02%); hold buffers 1.61%; sign-off slack electrical and clocks pass; netlist 15f0b8dc92dc proved equal (1545 points)
+handoff_frozen,2026-12-23,6991859,final,15.0,0,13.6,0,0,11093.7,86633,frozen RTL becbad0; make handoff; flow metrics at SS and FF; netlist of 01:23
+signoff_a0,2026-12-23,6991859,signoff,23.6,0,7.7,0,0,11094.5,86651,whole sign-off of A0: 27 pass; gatesim fails on a bench step (runs/signoff_a0.rst); bench corrected in 7e08dfa
+eco_b0_frozen,2026-12-23,4b85bea,eco_b0,22.1,0,3.2,,0,11106.1,86801,B0 ECO on the A0 of the frozen RTL: 199 of 86651 cells changed (0.23%); hold buffers 1.63%
+signoff_b0,2026-12-23,4b85bea,signoff,22.1,0,3.2,0,0,11106.1,86801,whole sign-off of B0 with 10 ps hold uncertainty: 28 pass; gatesim (same bench fault) and record fail (runs/signoff_b0.rst)

@@ -40,24 +40,24 @@ Known weaknesses, listed and not hidden:
 
 A0 figures are from the whole sign-off run of A0 on the layout built at commit 6991859 from the frozen RTL
 (build of 01:25, run of 01:29, runs/signoff.csv), unless the row names another source. B0 figures
-are from `make eco_b0` on that A0 and the partial B0 run `b0-partial` (runs/eco_b0.rst).
+are from `make eco_b0` on that A0 and the whole B0 run of 02:28 (runs/signoff_b0.rst).
 
 | target | limit | A0 | B0 |
 |---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +7.8 ps (b0-partial) |
-| hold, FF and SS | >= 0 at 5 ps (A0), 10 ps (B0) | +7.7 ps | +7.1 ps (b0-partial) |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met (electrical pass); clock pins 38.1 ps at TT | met by the ECO's count; 36.8 ps at TT |
-| core_clk insertion delay, SS | <= 350 ps | 242 ps (`make clock_check`, extracted) | 223 ps |
-| core_clk skew | <= 80 ps | 32.3 ps at SS (`make clock_check`); 15.4 ps by sign-off | 13.9 ps |
-| port registers against the mean | 5% or 30 ps | 8.4 ps (sign-off clocks) | |
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +22.1 ps |
+| hold, FF and SS | >= 0 at 5 ps (A0), 10 ps (B0) | +7.7 ps | +3.2 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met (electrical pass); clock pins 38.1 ps at TT | met (electrical pass); clock pins 36.4 ps at TT |
+| core_clk insertion delay, SS | <= 350 ps | 242 ps (`make clock_check`, extracted) | 226 ps (sign-off) |
+| core_clk skew | <= 80 ps | 32.3 ps at SS (`make clock_check`); 15.4 ps by sign-off | 17.1 ps (sign-off) |
+| port registers against the mean | 5% or 30 ps | 8.4 ps (sign-off clocks) | 9.4 ps |
 | SLVT share of cells | <= 28% | 2.9% (`make cell_check`) | |
-| static IR drop per rail | <= 2% | 0.38% (2.7 mV), estimate | |
+| static IR drop per rail | <= 2% | 0.38% (2.7 mV), estimate | 0.38%, estimate |
 | hold buffers, share of cell area | <= 10% after ECO | 1.59% | 1.63% |
 | cells added, resized or moved by the ECO | <= 4% | | 199 of 86,651 (0.23%) |
 | cache hit, granted request to aligned row | <= 4 cycles | 3 cycles (assertion in `ivr_xbar`) | same RTL |
 | progress report to fetch grant | <= 2 cycles | 2 cycles (assertion in `ivr_seq_lines`) | same RTL |
 | cycles a tile-candidate, four candidates | <= 768 | 768 (testbench run `workload`) | same RTL |
-| router violations, DRC, LVS | none | 0, drc and lvs pass | not run on B0 yet |
+| router violations, DRC, LVS | none | 0, drc and lvs pass | 0, drc and lvs pass |
 | power (workload, TT) | | 75.6 mW, of which macros 41.3 mW | |
 
 ## Building
