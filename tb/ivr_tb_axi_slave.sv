@@ -33,6 +33,7 @@ module ivr_tb_axi_slave
   bit interleave = 1'b1;
   int errors_requested = 0;
   int error_percent = 10;
+  logic [1:0] error_response = 2'b10;
 
   int errors_sent = 0;
   int beats_sent = 0;
@@ -108,7 +109,7 @@ module ivr_tb_axi_slave
           rresp <= 2'b00;
           beats_sent++;
           if (errors_requested > 0 && chance(error_percent)) begin
-            rresp <= chance(50) ? 2'b10 : 2'b11;
+            rresp <= error_response;
             errors_requested--;
             errors_sent++;
           end
