@@ -61,3 +61,17 @@ fails if no error response was sent (7e08dfa). Built with random starts
 Figures of the run (runs/signoff.csv): setup slack +23.6 ps, hold slack +7.7 ps, clock latency
 225.8 ps and skew 15.4 ps by sign-off, port registers within 8.4 ps of the mean, static drop 0.38%
 (estimate), power 75.6 mW, 86,651 placed cells, 11,094.5 um2 of cells, no router violation.
+
+Second run
+----------
+
+The same command with the corrected bench, 03:00 to 03:28. Every gate-level run passed from random
+starts and from all ones; gatesim failed only because the pending row for it no longer covered a
+failure. The row was removed. The bench gained two further checks (346fc35) during the run, so the
+run is repeated on the committed bench.
+
+.. code-block:: text
+
+   FAIL  gatesim      20 of 21 items passed, 1336 s
+           fail pending/*: nothing fails under the pending row ivr:gatesim: remove the row
+   SIGNOFF FAIL ivr (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
