@@ -15,13 +15,14 @@ the chroma pair beside them, the three current-view banks in the southeast besid
 
 ## Status
 
-Not signed off yet. The RTL is frozen at becbad0 with the outline of the trial synthesis. The whole
-sign-off run of A0 (`signoff run signoff/ivr.toml`, on the layout of the frozen RTL, figures in
-runs/signoff.csv) passed 27 checks and failed one, gatesim: the testbench's error-response step
-depended on a random draw that a random start could leave on resident lines, so no read met the
-error. The bench was corrected in 7e08dfa and that step now passes from random starts; the whole
-run has to be repeated on it. The B0 ECO database exists and changed 199 of 86,651 cells (0.23%).
-Open items stand in [signoff/pending](signoff/pending) and in the list below.
+Not signed off yet. The RTL is frozen at becbad0 with the outline of the trial synthesis. The first
+whole sign-off run of A0 (`signoff run signoff/ivr.toml`, runs/signoff_a0.rst) passed 27 checks and
+failed gatesim on a testbench step that a random start could leave without a read. With the bench
+corrected (7e08dfa), the second whole run passed every gate-level run, and its only failure was the
+pending row for gatesim that no longer covered anything; the row is gone and a third run on the
+committed bench is the one to give the verdict. The B0 ECO changed 199 of 86,651 cells (0.23%); its
+whole run passed 28 checks and failed gatesim (the same bench fault) and record, and was not
+repeated. Open items stand in [signoff/pending](signoff/pending) and below.
 
 Known weaknesses, listed and not hidden:
 
@@ -35,6 +36,9 @@ Known weaknesses, listed and not hidden:
 - Every figure through an SRAM rests on its typical-only view derated by 10% and is an estimate.
   Static IR drop is fed over the grid's top straps, with no bump map, and is an estimate too.
 - The SRAM macros have no GDS in the kit: they are black boxes for DRC and LVS.
+- The testbench holds `m_axi_rready` low to at most 71 cycles, stricter than the 78 that the
+  interface allows, and its window from a releasing report to the first read (10 cycles) is the
+  RTL's own figure with no margin.
 
 ## Targets and results
 
