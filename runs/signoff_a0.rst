@@ -75,3 +75,46 @@ run is repeated on the committed bench.
    FAIL  gatesim      20 of 21 items passed, 1336 s
            fail pending/*: nothing fails under the pending row ivr:gatesim: remove the row
    SIGNOFF FAIL ivr (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Third run
+---------
+
+The same command on the committed bench (346fc35), 03:30 to 03:56, recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  bench        14 of 14 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  coverage     3 of 3 items passed, 200 s
+   PASS  grid         7 of 7 items passed, 263 s
+   PASS  lvs          7 of 7 items passed, 314 s
+   PASS  crossings    7 of 7 items passed, 354 s
+   PASS  parasitics   3 of 3 items passed, 368 s
+   PASS  electrical   13 of 13 items passed, 368 s
+   PASS  slack        39 of 39 items passed, 371 s
+   PASS  corners      11 of 11 items passed, 371 s
+   PASS  rtl          6 of 6 items passed, 539 s
+   PASS  macros       11 of 11 items passed, 640 s
+   PASS  power        4 of 4 items passed, 649 s
+   PASS  ir           2 of 2 items passed, 1068 s
+   PASS  routing      5 of 5 items passed, 1085 s
+   PASS  gatesim      20 of 20 items passed, 1086 s
+   PASS  exceptions   3 of 3 items passed, 1122 s
+   PASS  constrained  19 of 19 items passed, 1123 s
+   PASS  clocks       16 of 16 items passed, 1123 s
+   PASS  sdc          23 of 23 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 1199 s
+   PASS  mutants      2 of 2 items passed, 1266 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ivr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

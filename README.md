@@ -15,14 +15,13 @@ the chroma pair beside them, the three current-view banks in the southeast besid
 
 ## Status
 
-Not signed off yet. The RTL is frozen at becbad0 with the outline of the trial synthesis. The first
-whole sign-off run of A0 (`signoff run signoff/ivr.toml`, runs/signoff_a0.rst) passed 27 checks and
-failed gatesim on a testbench step that a random start could leave without a read. With the bench
-corrected (7e08dfa), the second whole run passed every gate-level run, and its only failure was the
-pending row for gatesim that no longer covered anything; the row is gone and a third run on the
-committed bench is the one to give the verdict. The B0 ECO changed 199 of 86,651 cells (0.23%); its
-whole run passed 28 checks and failed gatesim (the same bench fault) and record, and was not
-repeated. Open items stand in [signoff/pending](signoff/pending) and below.
+A0 is signed off: the third whole run, `signoff run signoff/ivr.toml` on the layout of the frozen RTL
+(becbad0) with the committed bench, gave SIGNOFF PASS (28 checks passed, runs/signoff_a0.rst, figures
+in runs/signoff.csv). The two runs before it failed gatesim on a testbench step that a random start
+could leave without a read (corrected in 7e08dfa). B0 is not signed off: the ECO changed 199 of
+86,651 cells (0.23%) and its whole run passed 28 checks but failed gatesim (the same bench fault, on
+the bench of that time) and record, and was not repeated. Open items stand in
+[signoff/pending](signoff/pending) and below.
 
 Known weaknesses, listed and not hidden:
 
@@ -42,7 +41,7 @@ Known weaknesses, listed and not hidden:
 
 ## Targets and results
 
-A0 figures are from the whole sign-off run of A0 on the layout built at commit 6991859 from the frozen RTL
+A0 figures are from the whole sign-off runs of A0 (the passing third run gives the same figures) on the layout built at commit 6991859 from the frozen RTL
 (build of 01:25, run of 01:29, runs/signoff.csv), unless the row names another source. B0 figures
 are from `make eco_b0` on that A0 and the whole B0 run of 02:28 (runs/signoff_b0.rst).
 
