@@ -91,3 +91,10 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_tile_cycles"
 max = 768
+
+# outline fixed at RTL freeze: 257.094 x 161.730 um (1.59:1), 52% starting utilization from the
+# trial synthesis's 8,253 um2 of cells, 224 um2 of taps and 12,640 um2 of macros
+[[goal]]
+figure = "die_area_um2"
+min = 41570
+max = 41590

@@ -1,4 +1,4 @@
-include = "signoff/ivr.limits.toml"
+include = ["signoff/ivr_b0.limits.toml", "signoff/ivr.limits.toml"]
 name = "ivr_b0"
 design = "design.json"
 
@@ -25,28 +25,6 @@ keep = ["logic", "pins", "outline", "ports", "pin_order", "clock_tree"]
 # the clock drivers that the ECO resized, as build/ivr_b0/changed_cells.txt lists them
 except = ["clkbuf_4_6__f_core_clk", "clkbuf_3_2_0_core_clk", "clkbuf_leaf_43__012419_"]
 reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers may be resized for it; each keeps its place, its driver and its loads"
-
-# B0 limits
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["func"]
-period_ns = 0.88889
-uncertainty_ns = [0.010, 0.027]
-
-[[timing.clock]]
-name = ["apb_clk"]
-modes = ["func"]
-period_ns = 5.0
-uncertainty_ns = [0.010, 0.027]
-
-[[timing.clock]]
-name = ["*"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.027]
-
-[limits]
-clock_slew_ps = 50
 
 # At most 4% of the standard cells of the routed A0 (86,651, as make eco_b0_count prints them) may be
 # added, resized, moved or removed.
