@@ -1,18 +1,38 @@
 # whole sign-off: both databases from the sources, the sign-off command on each, and the own checks
 
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := $(TOP) $(TOP)_b0
+SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check eco_b0_count eco_b0_equiv equiv_final
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
-.PHONY: signoff signoff_a0 signoff_b0 signoff_checks
+.PHONY: signoff signoff_a0 signoff_b0 signoff_checks equiv_final
 
-signoff: signoff_a0 signoff_b0 signoff_checks
+# One level's failure must not hide the other's verdict, so every step runs and the summary
+# lists each. The run fails on a FAIL or ERROR verdict and on any failing own check.
+signoff:
+	@mkdir -p $(BUILD)
+	@: > $(SIGNOFF_SUMMARY); status=0; \
+	if ! $(MAKE) handoff eco_b0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff_$$level.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) $$check > $(BUILD)/signoff_$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$check: $$verdict, $$(grep -h -E 'PASS|FAIL' $(BUILD)/signoff_$$check.log | tail -n 1)" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	cat $(SIGNOFF_SUMMARY); exit $$status
 
 signoff_a0: handoff
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# The B0 run follows the A0 run, since only one whole sign-off runs on the machine at a time.
-signoff_b0: eco_b0 signoff_a0
-	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_THREADS)
+signoff_b0: eco_b0
+	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff_checks: handoff eco_b0
-	$(MAKE) checks eco_b0_count eco_b0_equiv
+signoff_checks:
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+equiv_final:
 	$(MAKE) equiv STAGE=final
