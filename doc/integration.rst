@@ -1,59 +1,171 @@
 Integration notes
 =================
 
-``ivr`` sits between the NoC on its north side, the transform stage on its east side, the
-frame fetch on its south side, and the control bus and the test controller on its west side.
-It takes the SoC's core clock at its southwest corner, where the SoC clock spine ends, an
-APB clock and two resets, and its supply over the mesh on its top layers. Its behaviour at
-the ports is specified in the Interface, and its implementation in the Specification. This
-note lists what the SoC must provide around it.
+``ivr`` is a hard block of 257.094 x 161.730 um in ASAP7 with 13 SRAM macros inside. It sits
+between the NoC on its north side, the transform stage on its east side, the frame fetch on its
+south side, and the control bus and the test controller on its west side. It takes the SoC's core
+clock at its southwest corner, where the SoC clock spine ends, an APB clock, two resets, and its
+supply over the mesh on its top layers. Its behaviour at the ports is specified in the Interface,
+and its implementation in the Specification.
+
+Unless a figure names another run, it comes from the passing whole sign-off of A0, run
+``signoff_a0_pass`` at commit e512e74 (Whole sign-off of A0, section Third run), made on the layout
+whose DEF is handed off. Figures that rest on the typical-only SRAM view, on a simulated activity or
+on ideal supplies are marked as estimates.
+
+Hand-off
+--------
+
+Two databases are delivered. A0 meets the base limits, and B0 is its ECO on the tightened limits of
+the B0 stepping, with the same outline, pins and macros. ``make handoff`` writes the A0 views into
+``build/handoff`` and ``make handoff_b0`` the B0 views into ``build/handoff_b0``. Each folder holds
+a ``SHA256SUMS`` of its files.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - A0
+     - B0
+     - content
+   * - ``ivr.odb``
+     - ``ivr.odb``
+     - routed database in the router's own format
+   * - ``ivr.def``
+     - ``ivr.def``
+     - the same layout as DEF, for open tools that cannot read that database
+   * - ``ivr.gds``
+     - ``ivr.gds``
+     - layout of the block with the standard cells' layout merged in; the SRAM macros are empty
+       cells at their places
+   * - ``ivr.lef``
+     -
+     - abstract with the outline, the 736 signal pins, VDD and VSS on M8 and M9, and every layer
+       from M1 to M9 closed over the die; B0 has the same abstract
+   * - ``ivr.v``
+     - ``ivr.v``
+     - netlist without fill, taps included
+   * - ``ivr.spef``
+     - ``ivr.spef``
+     - extracted parasitics; one set of RC rules serves every corner
+   * - ``ivr_func.sdc``, ``ivr_shift.sdc``
+     - ``ivr_b0_func.sdc``, ``ivr_b0_shift.sdc``
+     - constraints of the functional and the shift mode
+   * - ``ivr_SS.lib``, ``ivr_TT.lib``, ``ivr_FF.lib``
+     - ``ivr_b0_SS.lib``, ``ivr_b0_TT.lib``, ``ivr_b0_FF.lib``
+     - timing views of the functional mode
+   * -
+     - ``changes.txt``
+     - cells added, resized, moved and removed against A0, and the hold-buffer area
+   * -
+     - ``equivalence.txt``
+     - equivalence of the B0 netlist with the frozen RTL
+   * -
+     - ``port_arcs.txt``
+     - port arcs of the B0 timing views against those of A0
+
+The port budgets of both modes count from the register nearest the mean clock arrival. The SDC of
+each mode names that register, as found at SS on the routed block, so the files stand alone. They
+set propagated clocks only when ``::clock_tree_built`` is 1, as it must be for the routed block.
+The GDS carries the time at which it was written, so its checksum differs from one build to the
+next while its layout does not.
+
+``make handoff_check`` and ``make handoff_b0_check`` read every view back. The LEF and the GDS load
+with the outline of 257.094 x 161.730 um and 736 signal pins, 250 on M4 at the east and west edges
+and 486 on M5 at the north and south edges. The LEF closes M1 to M7 over the whole die and covers
+the 13 macros on M1 to M4, and the GDS holds the 546,073 placed cells of the DEF (545,842 in B0).
+The netlist links against the kit's cells and the two macros with 93,291 instances (93,441 in B0),
+13 of them macros and 6,627 taps, and both SDC files and every Liberty view read on it.
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clock and reset pins
    :header-rows: 1
-   :widths: 15 20 35 30
+   :widths: 16 18 34 32
 
-   * - clock
-     - frequency
-     - inside the block
-     - measured
+   * - pin
+     - side and layer
+     - position
+     - use
    * - ``core_clk``
-     - 1.125 GHz (888.89 ps)
-     - insertion delay at most 350 ps at SS from the pin to the registers, skew at most
-       80 ps
-     - insertion 234.6 ps at SS, mean arrival 223 ps, skew 13.8 ps (run
-       ``route_eco_ports``)
+     - south, M5
+     - 1.980 um from the southwest corner
+     - 1.125 GHz (888.89 ps), 100 MHz in shift
+   * - ``core_rst_n``
+     - south, M5
+     - 3.948 um from the southwest corner
+     - reset of the core, active low
    * - ``apb_clk``
-     - 200 MHz (5 ns)
-     - own small tree, asynchronous to ``core_clk``
-     - not measured separately
+     - west, M4
+     - 1.980 um from the southwest corner
+     - 200 MHz (5 ns), 100 MHz in shift
+   * - ``apb_rst_n``
+     - west, M4
+     - 3.948 um from the southwest corner
+     - reset of the APB registers, active low
 
-The insertion delay of ``core_clk`` is held to 350 ps so that the SoC can balance the block
-with the encoder's other blocks. Port budgets count from the mean clock arrival at the
-block's registers, so the SoC times its side of every core interface against that arrival.
-``apb_clk`` needs no phase relation to ``core_clk``. In shift mode both clocks run at
-100 MHz, ``scan_en`` is 1 and both resets are held inactive. Neither clock is divided inside
-the block.
+``core_clk`` drives a buffered trunk and a balanced tree to 10,781 registers, two clock gates and
+the 13 SRAM clock pins. ``apb_clk`` has its own small tree in the southwest to 485 registers and needs
+no phase relation to ``core_clk``. Neither clock is divided inside the block. The insertion delay of ``core_clk`` is held
+to 350 ps at SS so that the SoC can balance the block with the encoder's other blocks.
+
+.. list-table:: Clock arrival at the registers, from the clock pin (sign-off)
+   :header-rows: 1
+   :widths: 10 22 22 16 14 16
+
+   * - corner
+     - ``core_clk`` mean
+     - ``core_clk`` range
+     - skew
+     - ``apb_clk`` mean
+     - port registers from the mean
+   * - SS
+     - 225.8 ps
+     - 218.6 to 233.4 ps
+     - 14.8 ps
+     - 109.0 ps
+     - 7.3 ps
+   * - TT
+     - 178.1 ps
+     - 171.9 to 186.4 ps
+     - 14.5 ps
+     - 84.6 ps
+     - 8.0 ps
+   * - FF
+     - 153.9 ps
+     - 147.0 to 162.4 ps
+     - 15.4 ps
+     - 72.3 ps
+     - 8.4 ps
+   * - limit
+     - 350 ps at SS
+     -
+     - 80 ps
+     -
+     - 30 ps
+
+The arrivals are midway between early and late, and include the pin's driver of the constraints
+(``BUFx4_ASAP7_75t_R``). The largest clock slew at a register is 38.1 ps at TT, against 60 ps.
+The timing views give the clock path of ``core_clk`` from the pin alone, without a driver, as
+205.0 ps (shortest) to 234.1 ps (longest) at SS, 163.1 to 185.7 ps at TT and 140.3 to 160.7 ps at
+FF, at the pin slew that sign-off sees. Their shortest ``core_clk`` period is 867.6 ps at SS.
 
 Resets
 ------
 
-Both resets are active low, may be asserted at any time, and are synchronized inside the
-block. Their minimum lengths are given in the Interface, section Resets, and apply with the
-clock running.
+Both resets are active low, may be asserted at any time, and are synchronized inside the block.
+Their minimum lengths are given in the Interface, section Resets, and apply with the clock running.
 
-``core_rst_n`` must reach the partners of the four core interfaces at the same time as the
-block, as AXI4 and AXI4-Stream require: the command source, the current-view source, the
-residual sink and the NoC port of the AXI read master. Outstanding reads and partly sent tiles
-are then abandoned on both sides. The NoC port must drop every read that is outstanding at the
-reset, so that no beat of it arrives afterwards, also not for an ID that the block issues
-again. The block counts beats by ID and checks neither IDs nor ``m_axi_rlast``, so such a beat
-would be written into a line of another picture. A partner must never be reset without the
-block, nor the block without its partners. The progress reports are levels held by their
-sources, which keep them through a reset of the block and need no reset with it. ``apb_rst_n``
-is applied with the APB bridge.
+``core_rst_n`` must reach the partners of the four core interfaces at the same time as the block,
+as AXI4 and AXI4-Stream require: the command source, the current-view source, the residual sink
+and the NoC port of the AXI read master. Outstanding reads and partly sent tiles are then abandoned
+on both sides. The NoC port must drop every read that is outstanding at the reset, so that no beat
+of it arrives afterwards, also not for an ID that the block issues again. The block counts beats by
+ID and checks neither IDs nor ``m_axi_rlast``, so such a beat would be written into a line of
+another picture. A partner must never be reset without the block, nor the block without its
+partners. The progress reports are levels held by their sources, which keep them through a reset
+of the block and need no reset with it. ``apb_rst_n`` is applied with the APB bridge.
 
 Pins
 ----
@@ -91,95 +203,255 @@ Pins
      - 98
      - M4
    * - southwest corner
-     - ``core_clk``, ``core_rst_n`` (south edge, M5), ``apb_clk``, ``apb_rst_n`` (west edge,
-       M4)
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
      - 4
      - within 10 um of the corner
 
-The block has 736 signal pins. Every port meets a buffer inside the block. The supply pins
-lie on the M8 and M9 mesh.
+Every port meets a buffer inside the block. The supply pins lie on the M8 and M9 mesh.
 
-Port budgets
-------------
+Port timing
+-----------
 
-Each budget is the part of the cycle that the SoC takes outside the block, counted from the
-mean clock arrival at the block's registers. The minimum input and output delays are 0, so
-the SoC holds inputs until that arrival and may sample outputs from it. Every input is
-driven through ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF when the block is
-timed.
+Each budget is the part of the cycle that the SoC takes outside the block, counted from the mean
+clock arrival at the block's registers. The minimum input and output delays are 0, so the SoC holds
+inputs until that arrival and may sample outputs from it. Every input is driven through
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF when the block is timed. The return
+signal of each handshake is held to the budget of its interface.
 
-.. list-table::
+.. list-table:: Port budgets and the worst slack that sign-off lists at the ports
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 20 30 10 20 20
 
    * - interface
      - ports
-     - input and output delay
+     - budget
+     - setup at SS
+     - hold at FF
    * - tile commands
      - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
      - 311 ps
+     - +72.0 ps, ``cmd_valid``
+     - +17.4 ps, ``cmd_data[21]``
    * - progress reports
      - ``prog_*`` in
      - 400 ps
+     - +253.4 ps, ``prog_picture[0]``
+     - +13.7 ps, ``prog_row[16]``
    * - current-view stream
      - ``cur_tvalid``, ``cur_tdata``, ``cur_tlast`` in, ``cur_tready`` out
      - 444 ps
+     - +23.6 ps, ``cur_tvalid``
+     - +17.0 ps, ``cur_tdata[91]``
    * - AXI read channels
      - ``m_axi_r*`` and ``m_axi_arready`` in, ``m_axi_rready`` out
      - 489 ps
+     - +27.6 ps, ``m_axi_rvalid``
+     - +12.3 ps, ``m_axi_rid[3]``
    * - AXI address channel
      - ``m_axi_ar*`` out
      - 489 ps
+     - +103.1 ps, ``m_axi_arvalid``
+     - +70.6 ps, ``m_axi_araddr[4]``
    * - residual stream
      - ``res_*`` out, ``res_tready`` in
      - 356 ps
+     - +44.2 ps, ``res_tready``
+     - +31.6 ps, ``res_tready``
    * - APB
      - ``apb_*``, in and out
      - 2.0 ns
+     - +554.2 ps, ``apb_prdata[16]``
+     - +12.5 ps, ``apb_pwdata[13]``
    * - scan, functional mode
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out (against both clocks)
      - 489 ps
+     - +163.3 ps, ``scan_out[3]``
+     - +7.7 ps, ``scan_in[2]``
    * - scan, shift mode
      - every port
      - 3 ns
+     - +644.6 ps in all
+     - +7.7 ps in all
 
-The return signal of each handshake is held to the budget of its interface.
+Sign-off keeps the worst path into each register, so the figures are the worst among the paths it
+lists. The worst setup slack of the block, +23.6 ps at SS, is the path from ``cur_tvalid`` into
+the current-view store.
+
+Timing views
+------------
+
+Each Liberty view is written from the routed block with its extracted parasitics, in a session
+that loads one corner alone, because with several the fast view takes the slow corner's
+clock-to-output. The constraints are those of the functional mode, with ``scan_en`` held low and
+without the port drivers, which the model would otherwise count into every arc. The late arcs stand
+in the timing groups without ``sdf_cond`` and the early arcs in the groups with it. The arcs carry no
+clock uncertainty. The clock-to-output and input-to-output arcs carry no OCV derate, while the
+setup and hold arcs do, so the SoC applies its derate to the block's output arcs as to its own
+cells. The APB read data and ``apb_pslverr`` are decoded from the address without a register, so
+the views hold arcs from ``apb_paddr`` and the other APB inputs to them.
+
+``make handoff_check`` compares the late arcs with sign-off at each corner, at the pin slew of
+sign-off (19.6, 13.3 and 10.1 ps at SS, TT and FF) and 10 fF. A sign-off figure at a port is
+derived from its worst listed slack, the budget, the uncertainty and the reference register's
+arrival, taken early at a capture and late at a launch. 290 of the 1,211 late arcs have such a
+figure. The others, most of them input bits, have none, because sign-off lists each register's
+worst path only and reaches those registers first from another port.
+
+.. list-table:: Liberty against sign-off, Liberty less sign-off (A0)
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - arcs
+     - SS
+     - TT
+     - FF
+   * - clock-to-output, 165 outputs
+     - -13.8 to +5.3 ps
+     - -8.3 to +5.3 ps
+     - -5.9 to +4.1 ps
+   * - input-to-output, 33 APB outputs
+     - -19.1 to -13.6 ps
+     - -12.6 to -9.0 ps
+     - -9.2 to -6.4 ps
+   * - setup, 41 inputs
+     - -25.7 to +4.3 ps
+     - -16.5 to +2.3 ps
+     - -10.4 to +2.5 ps
+   * - clock-to-output, 49 residual sign bits
+     - +308.7 to +390.2 ps
+     - +178.3 to +228.1 ps
+     - +109.5 to +143.9 ps
+
+Apart from the sign bits, the worst differences are the setup of ``prog_row[9]`` at SS (-75.7 ps in
+the Liberty against -50.0 ps by sign-off), the input-to-output arc from ``apb_paddr[11]`` to
+``apb_prdata[5]`` (393.7 against 412.7 ps) and the clock-to-output of ``apb_pready`` (562.0
+against 575.7 ps). They lie within the 5% derate that these arcs leave out and the credit for the
+clock path that a port path shares with the reference register. The Liberty puts the setup of
+``apb_paddr[3]`` 331.1 ps above the sign-off figure, because sign-off lists that port at another
+register. The path report at SS gives 647.6 ps for its worst register, against 645.4 ps in the
+Liberty.
+
+The sign bits are a fault of the views. Bits 9 to 15 of each 16-bit lane of ``res_tdata`` carry
+the sign of the residual, and 49 of these 56 outputs are driven by a buffer whose input is the port
+net of another output of the same lane. The timing model takes that other output at its largest
+load, 184 fF, and so puts the late clock-to-output of the 49 outputs 300 to 390 ps too late at SS
+(854.8 ps for ``res_tdata[89]`` against 464.7 ps by sign-off). With the Liberty, the SoC sees these
+outputs miss the 356 ps budget. Sign-off times them with 10 fF on every output, so the SoC must keep
+each residual output at that load and take the clock-to-output of the 49 outputs from sign-off,
+at most 464.7, 332.2 and 261.5 ps at SS, TT and FF. ``make handoff_check`` fails on these arcs.
+
+Power and IR drop
+-----------------
+
+Power is signed off at TT on the activity of the testbench's sustained workload run, with
+``core_clk`` at its signed-off period. The activity comes from a run without cell delays, so glitch
+power is left out. The SRAM macros are taken at the kit's Liberty figure, about 3.2 mW each at
+1.125 GHz, which is more than the 1.6 mW (256x64) and 2.8 mW (256x128) that the requirements
+assume, so nothing is added to them.
+
+.. list-table:: Power and static IR drop (sign-off, estimates)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - limit
+     - measured
+   * - block power on the workload run, TT
+     -
+     - 75.6 mW
+   * - of which the 13 SRAM macros
+     -
+     - 41.3 mW (55%)
+   * - of which the clock network
+     -
+     - 7.1 mW
+   * - leakage
+     -
+     - 1.7 mW
+   * - static IR drop, VDD
+     - 2%
+     - 0.38% (2.64 mV)
+   * - static IR drop, VSS
+     - 2%
+     - 0.38% (2.68 mV)
+
+The drop is counted from the block's 24 pin shapes of each supply on M9, all held ideal, because
+no bump map exists yet. The SoC's own drop to those pins comes on top of it, and the 2% limit is
+shared between the levels. The macro share and the drop rest on the typical-only SRAM view and are
+estimates.
+
+SRAM macros
+-----------
+
+The eight ``fakeram_256x64`` and five ``fakeram_256x128`` macros come from the kit as abstracts. The
+kit has a typical timing view only, which the constraints derate by 10% (clock-to-output 218 ps to
+240 ps, setup and hold 50 ps to 55 ps), so every SRAM figure above is an estimate. The kit has no
+layout for them, so the GDS holds them as empty cells at their places, and the SoC merges their
+layout. The kit's simulation model ORs a write into the old word, so the project simulates its own
+model of each macro, with a plain overwrite and an unknown read when the macro is not enabled.
+
+Scan
+----
+
+.. list-table:: Scan
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - chains
+     - 8, from ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - flops in each chain
+     - 1,406 in chains 0 to 4, 1,405 in chains 5 to 7
+   * - chain 0
+     - 935 ``core_clk`` flops, the lockup latch ``scan_lockup_0``, then the 471 ``apb_clk`` flops
+   * - flops outside the chains
+     - 20, the reset and crossing synchronizers
+   * - shift
+     - ``scan_en`` at 1, both clocks at 100 MHz in phase, both resets held inactive
+   * - shift budget at every port
+     - 3 ns in and out
+   * - shift-mode slack, setup at SS and hold at FF
+     - +644.6 ps and +7.7 ps
+
+The lockup latch holds the last ``core_clk`` bit of chain 0 for half a ``core_clk`` cycle, because
+the two clock trees are not balanced with each other. No chain passes from an ``apb_clk`` flop into
+a ``core_clk`` flop, and the clock gates pass the clock in shift through their test enable. In
+functional operation ``scan_en`` must be 0.
 
 What the SoC provides
 ---------------------
 
 * ``core_clk`` and ``apb_clk`` at the southwest corner, and the resets as described above.
-* A NoC port for a read-only AXI4 master with 4-bit IDs and no write channels. The block
-  has no ARLOCK, ARCACHE, ARPROT, ARQOS, ARREGION or ARUSER, and the NoC port sets them to
-  its values for a normal data read. The port returns exactly ``m_axi_arlen`` + 1 beats for
-  each read, only for outstanding IDs, and may interleave beats of different IDs. The
-  sustained rate of 768 cycles a tile-candidate needs about 16% of the read channel. The
-  strip schedule model keeps it at a read latency of 64 ``core_clk`` cycles (about 57 ns),
-  and the testbench measures it at 40. The block may hold ``m_axi_rready`` low for up to 78
-  cycles in a row.
-* Progress reports from up to three layers. A layer that is not used has ``prog_valid`` tied
-  to 0, and no command names it. A CTU row is reported only when the writes of its final
-  pixels are visible to reads through the NoC.
-* A command source and a base encoder that keep, for each layer, the two rules of the
-  Interface, section Progress reports. Commands come in picture order, each within one
-  picture of its layer's base, and the base starts picture P+1 only after every tile of
-  picture P-1 of that layer has left the block.
-* A current-view source that sends each tile's 384 beats in the order of the commands. The
-  command and current-view sources may depend on each other in either order, because the
-  block takes up to two current views ahead of its commands.
+* A NoC port for a read-only AXI4 master with 4-bit IDs and no write channels. The block has no
+  ARLOCK, ARCACHE, ARPROT, ARQOS, ARREGION or ARUSER, and the NoC port sets them to its values for
+  a normal data read. The port returns exactly ``m_axi_arlen`` + 1 beats for each read, only for
+  outstanding IDs, and may interleave beats of different IDs. The sustained rate of 768 cycles a
+  tile-candidate needs about 16% of the read channel. The strip schedule model keeps it at a read
+  latency of 64 ``core_clk`` cycles (about 57 ns), and the testbench measures it at 40. The block
+  may hold ``m_axi_rready`` low for up to 78 cycles in a row.
+* Progress reports from up to three layers. A layer that is not used has ``prog_valid`` tied to 0,
+  and no command names it. A CTU row is reported only when the writes of its final pixels are
+  visible to reads through the NoC.
+* A command source and a base encoder that keep, for each layer, the two rules of the Interface,
+  section Progress reports. Commands come in picture order, each within one picture of its layer's
+  base, and the base starts picture P+1 only after every tile of picture P-1 of that layer has left
+  the block.
+* A current-view source that sends each tile's 384 beats in the order of the commands. The command
+  and current-view sources may depend on each other in either order, because the block takes up to
+  two current views ahead of its commands.
 * A residual sink. It may hold ``res_tready`` low for as long as it needs.
-* An APB bridge without PSTRB and PPROT, and a test controller on ``scan_en``,
-  ``scan_in`` and ``scan_out``, with ``scan_en`` at 0 in functional operation.
+* An APB bridge without PSTRB and PPROT, and a test controller on ``scan_en``, ``scan_in`` and
+  ``scan_out``, with ``scan_en`` at 0 in functional operation.
 * Base-view buffers at the committed addresses, aligned and sized as the Interface, section
-  Registers, requires. Every layer reads the same buffers, and the layer field of a command
-  only chooses whose reports gate it. The pixels must be final when the report that covers
-  them arrives, and must stay unchanged until the tiles that read them have finished. A report
-  one picture ahead releases the last lines of the picture before, so the base must keep
-  picture P readable at the committed addresses while it reconstructs P+1. Where each picture
-  is reconstructed into its own buffer, software commits the new addresses between pictures,
-  and the block finishes the tiles of the old picture before it takes the new addresses.
-* VDD and VSS on the block's mesh pins. The block's 2% static drop is counted from those
-  pins, and the SoC's own drop to them is outside it.
+  Registers, requires. Every layer reads the same buffers, and the layer field of a command only
+  chooses whose reports gate it. The pixels must be final when the report that covers them arrives,
+  and must stay unchanged until the tiles that read them have finished. A report one picture ahead
+  releases the last lines of the picture before, so the base must keep picture P readable at the
+  committed addresses while it reconstructs P+1. Where each picture is reconstructed into its own
+  buffer, software commits the new addresses between pictures, and the block finishes the tiles of
+  the old picture before it takes the new addresses.
+* VDD and VSS on the block's mesh pins.
 
 Configuration sequence
 ----------------------
@@ -191,53 +463,33 @@ After power-up, software programs the block once both resets have been released.
 3. Read STATUS until COMMIT_PENDING is 0 and CONFIG_VALID is 1.
 4. Start the command source.
 
-To change the configuration, software writes the new values and COMMIT at a picture
-boundary and again reads STATUS until COMMIT_PENDING is 0. The core finishes the tiles that
-it has accepted before it takes the new set, and commands offered in the meantime wait. The
-sticky AXI_ERROR and STREAM_ERROR bits are read after each picture. They clear only when the
-core takes a configuration, so software that wants to clear them writes COMMIT again.
+To change the configuration, software writes the new values and COMMIT at a picture boundary and
+again reads STATUS until COMMIT_PENDING is 0. The core finishes the tiles that it has accepted
+before it takes the new set, and commands offered in the meantime wait. The sticky AXI_ERROR and
+STREAM_ERROR bits are read after each picture. They clear only when the core takes a
+configuration, so software that wants to clear them writes COMMIT again.
 
-After a core reset alone the core takes the committed set by itself, and software need not
-act. After an APB reset the core keeps running on its own copy, but software must program
-the registers and write COMMIT again before the next change, and at once if a commit was in
-progress, because commands are then held until the next COMMIT.
+After a core reset alone the core takes the committed set by itself, and software need not act.
+After an APB reset the core keeps running on its own copy, but software must program the registers
+and write COMMIT again before the next change, and at once if a commit was in progress, because
+commands are then held until the next COMMIT.
 
-Sign-off power assumption
--------------------------
+B0
+--
 
-Power is signed off at the typical corner on the activity of the sustained workload run of
-the testbench, with ``core_clk`` at its signed-off period. The SRAM macros are taken at the
-kit's Liberty figure, about 3.2 mW each at 1.125 GHz, which is more than the 1.6 mW (256x64)
-and 2.8 mW (256x128) that the specification assumes, so nothing is added to them. The static
-IR drop is held to 2% of the supply on each rail at that power. The macro figures rest on a
-typical-only view and are estimates.
+B0 raises the hold uncertainty to 10 ps and lowers the transition limits to 80 ps on data and 50 ps
+on clocks. Its ECO changed 199 of the 86,651 standard cells of A0 (0.23%): 150 added, 53 of them
+hold buffers, 48 resized, 3 of them clock drivers, 1 moved and none removed. Hold buffers take
+181.0 um2, 1.63% of the cell area. The B0 netlist is proved equal to the frozen RTL at 1,545 points
+(244 outputs, 1,295 macro pins and 6 others).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - figure
-     - limit or assumption
-     - measured
-   * - block power on the workload run
-     -
-     - not yet measured by sign-off, 98 mW at SS with default activity after placement (run
-       ``pdn_drop``, estimate)
-   * - of which SRAM macros
-     - about 41 mW (estimate)
-     - not yet measured by sign-off, 41 mW (run ``pdn_drop``, estimate)
-   * - static IR drop, VDD and VSS
-     - 2% each
-     - not yet measured by sign-off, 1.04% and 1.29% after placement (run ``pdn_drop``,
-       estimate)
-
-Hand-off
---------
-
-Two databases are delivered. A0 meets the base limits, and B0 is its ECO on the tightened
-limits of the B0 stepping, with the same outline, pins and macros. Each comes with its GDS,
-LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC, and B0 with the ECO's change count. The
-die is 257.094 x 161.730 um (Specification, section Floorplan). The kit has no layout for the
-SRAM macros, so the GDS holds them as empty cells at their places, and the SoC merges their
-layout. The Liberty views are written from the constraints without their port driving cells,
-so that no arc includes the driver that the block is timed with.
+The outline, the pins, the macros and the abstract are those of A0, but the ECO moves port arcs,
+so B0 has timing views of its own. At SS the clock-to-output of ``scan_out[0]`` grows by 153 ps, because
+the ECO put three hold buffers in front of it for the shift mode. The setup of 70 ``m_axi_rdata``
+inputs grows by up to 25 ps and their hold shrinks by up to 21 ps. The setup of two ``cmd_data``
+inputs grows by 22 to 28 ps, and single bits of ``m_axi_arid``, ``m_axi_araddr``, ``m_axi_rvalid``
+and ``m_axi_rready`` move by 5 to 22 ps. Every
+pin of the B0 views carries the B0 transition limit. The B0 views differ from B0 sign-off as the A0
+views differ from A0 sign-off, including the 49 residual sign bits. The whole sign-off of B0, run
+``signoff_b0`` at commit 4b85bea, measured a setup slack of +22.1 ps at SS, a hold slack of +3.2 ps
+at FF with 10 ps of uncertainty, and a ``core_clk`` insertion of 226.3 ps with 17.1 ps of skew.

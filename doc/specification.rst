@@ -1145,3 +1145,62 @@ The RTL and the scripts of A0 stay unchanged, so the A0 database can always be r
 The ECO was run on the A0 of the RTL of aa6a387. It is run again on the A0 of the frozen RTL,
 and the resized clock drivers and the A0 cell count of the B0 configuration are taken from
 that run.
+
+Cell count and area
+-------------------
+
+The routed A0 holds 86,651 standard cells with 11,094.5 um2 of area, against 59,082 cells and
+8,356.3 um2 in the synthesized netlist of the frozen RTL (the trial synthesis had 8,253.3 um2).
+Cell area grows by 33% and the instance count by 47%. Taps, end caps, fill and the SRAM macros are
+counted apart. The kinds are told apart by master where the library fixes the function, and
+otherwise by the instance names that the flow and the tool give the cells that they insert:
+
+.. list-table:: Kinds of cell
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - kind
+     - known by
+     - made by
+   * - flops
+     - masters ``SDFH``, ``DFFH``, ``DFFASRHQN``
+     - synthesis, swapped to ``SDFH`` after the floorplan, resized by the repairs
+   * - clock gates
+     - master ``ICG``
+     - the RTL's ``ivr_clock_gate``
+   * - lockup latch
+     - master ``DLL``
+     - scan stitching (``scan_lockup_0``)
+   * - tie cells
+     - masters ``TIEHI``, ``TIELO``
+     - synthesis, and the placement's repair, which gives each tied pin a cell of its own (names
+       ending in ``_N``)
+   * - clock-tree buffers
+     - names ``clkbuf_*``
+     - the tree builder (``clkbuf_LEVEL_*``, ``clkbuf_leaf_*``)
+   * - port buffers
+     - names ``port_buffer_*``
+     - the routing ECO stage, on every port that met logic
+   * - scan enable and scan output buffers
+     - names ``scan_enable_buffer_*``, ``scan_out_buffer_*``
+     - scan stitching
+   * - hold buffers
+     - names ``hold*``
+     - hold repair after the tree, after routing and in the B0 ECO
+   * - repair buffers and inverters
+     - names ``rebuffer*``, ``load_slew*``
+     - timing-driven global placement (``rebuffer``), slew and capacitance repair (``load_slew``)
+   * - logic rebuilt by repair
+     - names ``remap*``
+     - setup repair, which rebuilds cones of logic
+   * - logic
+     - every other cell
+     - synthesis (names ``_N_``), resized by the repairs
+
+.. include:: cell_breakdown.inc
+
+Most of the growth is the 25,246 buffers and inverters that timing-driven placement and slew
+repair insert (1,562 um2), many of them inverter pairs on single-fanout adder nets (section
+Critical paths). The scan swap adds 823 um2 to the flops, the hold buffers 177 um2, the scan enable
+tree 101 um2 and the clock tree 87 um2. The synthesized logic itself loses 96 um2, because placement
+removes 1,178 of its buffers and inverters. The B0 ECO adds 150 cells and 11.6 um2.

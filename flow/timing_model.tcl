@@ -1,3 +1,5 @@
+# The views time the functional mode as sign-off does, with scan_en held low.
+set ::flow_scan_free 0
 source [file join [file dirname [info script]] common.tcl]
 
 # One corner alone is loaded, because with several the view of the fast corner takes the slow
@@ -5,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
 set ::clock_tree_built 1
 read_libraries [list $corner]
-read_db $build_dir/final/$top.odb
+read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
-read_spef $build_dir/final/$top.spef
-write_timing_model -corner $corner -library_name ${top}_$corner $build_dir/final/${top}_$corner.lib
+write_timing_model -corner $corner -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)

@@ -20,7 +20,7 @@ FLOORPLAN_UTILIZATION_TOLERANCE_PCT := 1
 # $(call latest_stage,EXTENSION,STAGES): the last stage, in flow order, whose file exists
 latest_stage = $(or $(lastword $(foreach stage,$(2),$(if $(wildcard $(CHECKS_LAYOUT)/$(stage)/$(TOP).$(1)),$(stage)))),$(firstword $(2)))
 
-.PHONY: checks scan_check reset_check clock_check cell_check checks-selftest FORCE
+.PHONY: checks scan_check reset_check clock_check cell_check cell_breakdown checks-selftest FORCE
 FORCE:
 
 checks: scan_check reset_check clock_check cell_check
@@ -144,6 +144,15 @@ cell_check:
 	$(call require_files,cell_check,$(CELL_FLOORPLAN))
 	$(call cell_mix,$(foreach file,$(cell_stage_files),$(notdir $(patsubst %/,%,$(dir $(file))))=$(file)),$(CELL_FLOORPLAN))
 
+# instances and cell area by kind at each stage, for the specification
+BREAKDOWN_BUILD ?= the layout of commit $(shell git rev-parse --short HEAD)
+BREAKDOWN_STAGES = synthesis=$(CHECKS_LAYOUT)/synth/$(TOP).v placed=$(CHECKS_LAYOUT)/detail_place/$(TOP).def \
+  'routed A0=$(CHECKS_LAYOUT)/final/$(TOP).def' B0=$(BUILD)/$(TOP)_b0/$(TOP).def
+
+cell_breakdown:
+	python3 scripts/cell_breakdown.py --lef $(CHECK_LEFS) --stages $(BREAKDOWN_STAGES) --build "$(BREAKDOWN_BUILD)" \
+	  --command "make cell_breakdown" --out doc/cell_breakdown.inc
+
 # Every check must reject its bad input in tests/cases, and for the fault that the input holds.
 SELFTEST := $(CHECKS_BUILD)/selftest
 
@@ -170,4 +179,5 @@ checks-selftest: $(CELL_MODELS)
 	$(call measure_arrivals,tests/cases/clock_long_branch.v,tests/cases/clock_long_branch.sdc,$(SELFTEST)/clock)
 	$(call expect_failure,clock_check,python3 checks/clock_check.py --arrivals $(call arrival_tables,$(SELFTEST)/clock) --insertion-max-ps $(CLOCK_INSERTION_MAX_PS) --skew-max-ps $(CLOCK_SKEW_MAX_PS),FAIL. insertion delay [0-9.]+ ps at SS)
 	$(call expect_failure,cell_check,$(call cell_mix,eco=tests/cases/cell_mix_bad.def,tests/cases/cell_mix_bad.def),FAIL .SLVT. hold. utilization.)
-	@echo "checks-selftest: 4 checks rejected their bad inputs"
+	$(call expect_failure,handoff_check,$(HANDOFF_LEF_FAILS),735 signal pins. 736 expected)
+	@echo "checks-selftest: 5 checks rejected their bad inputs"

@@ -87,27 +87,59 @@ floorplan_check_fails:
 # hand-off views
 KLAYOUT ?= klayout
 FINAL_DIR := $(FLOW_BUILD)/final
+VIEWS_DIR := $(FINAL_DIR)/views
 HANDOFF_DIR := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_THREADS := 4
+# the corner at which the SDC of each mode names its reference registers
+VIEW_SDC_CORNER := SS
 # the kit ships these macros without a layout, so they stay empty cells in the GDS
 ABSTRACT_MACROS := fakeram_256x64 fakeram_256x128
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 
-$(addprefix $(FINAL_DIR)/$(TOP).,def v lef spef sdc): $(FINAL_DIR)/$(TOP).odb
+FINAL_VIEWS := $(addprefix $(TOP).,odb def gds v spef)
+WRITTEN_VIEWS := $(TOP).lef $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+HANDOFF_FILES := $(FINAL_VIEWS) $(WRITTEN_VIEWS)
+
+# $(call view_env,DATABASE,SPEF) for the scripts that write views from a routed database
+view_env = $(FLOW_ENV) THREADS=$(VIEW_THREADS) VIEW_DB=$(1) VIEW_SPEF=$(2)
+
+$(addprefix $(FINAL_DIR)/$(TOP).,def v spef): $(FINAL_DIR)/$(TOP).odb
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb flow/gds_merge.py
 	set -o pipefail; $(KLAYOUT) -zz -rd design=$(FINAL_DIR)/$(TOP).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd top=$(TOP) -rd abstract="$(ABSTRACT_MACROS)" -r flow/gds_merge.py 2>&1 | tee $(FINAL_DIR)/gds_merge.log
 
-# The timing views are written from constraints without port drivers, which the model would
-# otherwise count into every arc.
-$(FINAL_DIR)/$(TOP)_views.sdc: $(SDC) $(FINAL_DIR)/$(TOP).odb
-	sed '/set_driving_cell/d' $(SDC) > $@
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; $(call view_env,$<,) VIEW_LEF=$@ $(PNR) -no_init -exit flow/abstract.tcl 2>&1 | tee $(@D)/abstract.log
 
-$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP)_views.sdc flow/timing_model.tcl
-	set -o pipefail; $(FLOW_ENV) CORNER=$* VIEW_SDC=$(FINAL_DIR)/$(TOP)_views.sdc \
-	  $(PNR) -no_init -exit flow/timing_model.tcl 2>&1 | tee $(FINAL_DIR)/timing_model_$*.log
+# The SDC of each mode names the reference registers of its port budgets, so it needs the routed block.
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/mode_sdc.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; $(call view_env,$(FINAL_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP).spef) CORNER=$(VIEW_SDC_CORNER) \
+	  MODE_SDC=$< VIEW_SDC=$@ $(PNR) -no_init -exit flow/mode_sdc.tcl 2>&1 | tee $(@D)/sdc_$*.log
 
-handoff: $(addprefix $(FINAL_DIR)/,$(HANDOFF_FILES))
-	mkdir -p $(HANDOFF_DIR)
-	cp $^ $(HANDOFF_DIR)/
+# The timing views are written from the functional constraints without port drivers, which the
+# model would otherwise count into every arc.
+$(VIEWS_DIR)/timing_model.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/timing_model.sdc flow/timing_model.tcl
+	set -o pipefail; $(call view_env,$(FINAL_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP).spef) CORNER=$* \
+	  VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc VIEW_LIBRARY=$(TOP)_$* VIEW_LIB=$@ \
+	  $(PNR) -no_init -exit flow/timing_model.tcl 2>&1 | tee $(@D)/timing_model_$*.log
+
+$(addprefix $(HANDOFF_DIR)/,$(FINAL_VIEWS)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(WRITTEN_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/SHA256SUMS: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	cd $(@D) && sha256sum $(HANDOFF_FILES) > $(@F)
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
