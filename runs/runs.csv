@@ -31,3 +31,4 @@ signoff_a0,2026-12-23,6991859,signoff,23.6,0,7.7,0,0,11094.5,86651,whole sign-of
 eco_b0_frozen,2026-12-23,4b85bea,eco_b0,22.1,0,3.2,,0,11106.1,86801,B0 ECO on the A0 of the frozen RTL: 199 of 86651 cells changed (0.23%); hold buffers 1.63%
 signoff_b0,2026-12-23,4b85bea,signoff,22.1,0,3.2,0,0,11106.1,86801,whole sign-off of B0 with 10 ps hold uncertainty: 28 pass; gatesim (same bench fault) and record fail (runs/signoff_b0.rst)
 signoff_a0_pass,2026-12-23,e512e74,signoff,23.6,0,7.7,0,0,11094.5,86651,third whole sign-off of A0 on the committed bench: SIGNOFF PASS (28 passed)
+signoff_b0_second,2026-12-23,3dc697d,signoff,22.1,0,3.2,0,0,11106.1,86801,whole B0 run with --record: every check passes; gatesim and record fail only on stale pending rows (removed)

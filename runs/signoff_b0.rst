@@ -61,3 +61,32 @@ frozen (logic, pins, outline, tree)    unchanged   pass, 3 resized clock drivers
 =====================================  ==========  ===========
 
 The worst hold end is ``scan_in[2]`` into a scan input at FF (+3.2 ps), which shift mode times too.
+
+Second whole run
+----------------
+
+``signoff run signoff/ivr_b0.toml --record -j 8`` at 04:38 on the same B0 database, with the
+committed bench of 346fc35 and B0's clock entries in their own limits file (3dc697d), 23 minutes.
+Every check passed. gatesim and record failed only on their pending rows, under which nothing
+failed any more:
+
+.. code-block:: text
+
+   FAIL  gatesim      20 of 21 items passed, 1331 s
+           fail pending/*: nothing fails under the pending row ivr_b0:gatesim: remove the row
+   PASS  mutants      2 of 2 items passed, 1374 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ivr_b0:record: remove the row
+   SIGNOFF FAIL ivr_b0 (not signed off): 28 passed; failed: gatesim, record; not applicable: antenna, rebuilt, levels, faults
+
+The run wrote the ivr_b0 rows of runs/signoff.csv (setup +22.1 ps, hold +3.2 ps, 75.7 mW,
+11,106 um2), and both rows were removed from the pending list.
+
+=====================  =========================  ======================
+check                  run of 02:28               run of 04:38
+=====================  =========================  ======================
+gatesim                fails (old bench)          passes on the runs
+record                 no ivr_b0 row              row written
+verdict                FAIL, 28 passed            FAIL on the two rows
+=====================  =========================  ======================
