@@ -26,7 +26,9 @@ global_route -start_incremental
 
 # port buffers
 # Every port meets a buffer alone. An input gets one in front of its loads; an output gets one
-# behind its driver, and the driver keeps its other loads.
+# behind its driver, and the driver keeps its other loads. An output whose net also feeds other
+# cells, as a sign bit copied to the bits above it does, gets a buffer too, because the timing
+# views would otherwise time those copies at this port's load.
 set port_report [open $report_dir/port_buffers.rpt w]
 set index 0
 foreach bterm [$block getBTerms] {
@@ -37,6 +39,9 @@ foreach bterm [$block getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     if {![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isInputSignal]} {
       set bare 1
     }
   }

@@ -3,7 +3,8 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(TOP) $(TOP)_b0
-SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check eco_b0_count eco_b0_equiv equiv_final
+SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check eco_b0_count eco_b0_equiv equiv_final \
+  handoff_check handoff_b0_check
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff signoff_a0 signoff_b0 signoff_checks equiv_final
@@ -13,7 +14,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY); status=0; \
-	if ! $(MAKE) handoff eco_b0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
+	if ! $(MAKE) handoff eco_b0 handoff_b0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \

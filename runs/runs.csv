@@ -32,3 +32,4 @@ eco_b0_frozen,2026-12-23,4b85bea,eco_b0,22.1,0,3.2,,0,11106.1,86801,B0 ECO on th
 signoff_b0,2026-12-23,4b85bea,signoff,22.1,0,3.2,0,0,11106.1,86801,whole sign-off of B0 with 10 ps hold uncertainty: 28 pass; gatesim (same bench fault) and record fail (runs/signoff_b0.rst)
 signoff_a0_pass,2026-12-23,e512e74,signoff,23.6,0,7.7,0,0,11094.5,86651,third whole sign-off of A0 on the committed bench: SIGNOFF PASS (28 passed)
 signoff_b0_second,2026-12-23,3dc697d,signoff,22.1,0,3.2,0,0,11106.1,86801,whole B0 run with --record: every check passes; gatesim and record fail only on stale pending rows (removed)
+handoff_sign_bits,2026-12-23,uncommitted,final,23.6,0,6.8,0,0,11095.5,86659,every output whose net feeds other cells gets its own port buffer; 49 residual sign bits no longer 300 to 390 ps late in the timing views; sign-off slack electrical clocks pass

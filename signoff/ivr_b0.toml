@@ -26,11 +26,11 @@ keep = ["logic", "pins", "outline", "ports", "pin_order", "clock_tree"]
 except = ["clkbuf_4_6__f_core_clk", "clkbuf_3_2_0_core_clk", "clkbuf_leaf_43__012419_"]
 reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers may be resized for it; each keeps its place, its driver and its loads"
 
-# At most 4% of the standard cells of the routed A0 (86,651, as make eco_b0_count prints them) may be
+# At most 4% of the standard cells of the routed A0 (86,659, as make eco_b0_count prints them) may be
 # added, resized, moved or removed.
 [[goal]]
 figure = "cells_changed_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 86651"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 86659"
 max = 4
 
 [[macro]]
