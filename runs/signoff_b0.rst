@@ -80,6 +80,10 @@ failed any more:
            fail pending/*: nothing fails under the pending row ivr_b0:record: remove the row
    SIGNOFF FAIL ivr_b0 (not signed off): 28 passed; failed: gatesim, record; not applicable: antenna, rebuilt, levels, faults
 
+The 80 ps data transition limit of B0 is held by the B0 SDC's ``set_max_transition``, which
+the electrical check reads, and the 10 ps hold bound by the B0 limits file
+(runs/signoff_b0_limits.rst).
+
 The run wrote the ivr_b0 rows of runs/signoff.csv (setup +22.1 ps, hold +3.2 ps, 75.7 mW,
 11,106 um2), and both rows were removed from the pending list.
 
