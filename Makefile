@@ -12,4 +12,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "make bench | synth | floorplan | place | detail_place | cts | route | handoff | handoff_b0 | handoff_check | equiv_synth | equiv_place | equiv_route | cell_breakdown | model | refmodel | signoff | ci"
+	@echo "make bench | synth | floorplan | place | detail_place | cts | route | handoff | handoff_b0 | handoff_check | equiv_synth | equiv_place | equiv_route | cell_breakdown | bench_covers | bench_sram | model | refmodel | signoff | ci"

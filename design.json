@@ -75,7 +75,9 @@
       "+test=commit",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=commit_busy",
+      "+test=reset_commit"
     ]
   },
   "spec": "doc/specification.rst",

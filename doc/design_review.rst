@@ -71,9 +71,9 @@ Ordinary operation
      - The project has its own model of each macro, which overwrites and reads unknown when
        the macro is not enabled, for RTL and netlist simulation.
      - Every testbench run uses the project's models, and runs ``workload`` and ``spread``
-       refill slots with other lines and reuse both current-view buffers. The macro model
-       testbench (0x5A then 0x21 written to one address and read back) passes, but no make
-       target runs it yet, which is planned.
+       refill slots with other lines and reuse both current-view buffers. ``make bench_sram``
+       writes 0x5A and then 0x21 to one address of each macro model and reads 0x21 back, in
+       both simulators.
    * - O6. With 32x32 CTUs a 2160-line picture has 68 CTU rows, which a six-bit count cannot
        hold.
      - minor
@@ -138,8 +138,10 @@ Limits, errors and mode changes
        after its own reset, and STATUS is a snapshot with a core-in-reset bit.
      - Testbench run ``core_reset``: APB reads and writes during a 400-cycle core reset,
        with CORE_IN_RESET at 1 and CONFIG_VALID at 0, and the committed set taken again
-       after it. An APB access with ``core_clk`` stopped is planned, since no testbench run
-       stops the clock.
+       after it. With ``core_clk`` stopped, the same run programs a set, writes COMMIT twice
+       and reads back without a wait state, asserts a core reset that STATUS reports, and the
+       core takes that set once the clock runs again. ``make bench_covers`` counts the APB
+       transfers made with the clock stopped, on the RTL.
    * - L6. A designed SRAM clock offset sized at SS shrinks at FF.
      - minor
      - The offset was dropped (B2).
@@ -235,8 +237,10 @@ configuration crossing.
      - The progress ports are levels held by their sources. Each layer has a sampled valid
        bit, cleared by reset, that blocks grants until a valid report has been registered.
      - Testbench run ``core_reset``: the reports are held across a reset, and a tile of the
-       next picture accepted after it waits until its picture is reported. ``make model``
-       (core reset in mid-fill). A reset with lines of tag 3 waiting is planned.
+       next picture accepted after it waits until its picture is reported. In the same run a
+       core reset meets lines of picture tag 3 waiting for their rows, and the tile taken
+       after the reset reads nothing until the report covers it, which ``make bench_covers``
+       confirms on the RTL. ``make model`` (core reset in mid-fill).
    * - After a core reset, commands were accepted before the configuration arrived and ran
        with none.
      - serious
@@ -253,9 +257,12 @@ configuration crossing.
      - Testbench run ``commit``: writes after a COMMIT stay in the programmed set, two
        COMMITs 0 to 9 ``apb_clk`` cycles apart, a commit with the command queue full and the
        residual stream slow, and no command taken before the tiles queued ahead of the
-       commit finish. A commit while fills for queued tiles are outstanding is planned, since
-       the sign-off mutation check shows that no run fails when the sequencer reports its
-       lines idle too early.
+       commit finish. Run ``commit_busy`` commits while the lines of a queued tile wait for
+       progress and while the reads of a queued tile are outstanding with their beats held
+       back. COMMIT_PENDING must stay 1 until those tiles finish and no read is outstanding,
+       and the tiles after the commit read their lines again under the new set. The mutant
+       that reports the lines idle too early still survives, because a line waits or fills
+       only while its tile is in the command queue (run ``tb_mutant_93``).
    * - The minimum core reset length left out the configuration handshake. A reset that
        ended while an old acknowledge was still in its synchronizer could take it for the
        answer to a new request.
@@ -264,4 +271,9 @@ configuration crossing.
        it sees the acknowledge low. The minimum of 16 core cycles covers the synchronizer.
      - Testbench run ``reset_sweep``: core, APB and both resets of minimum length at every
        core cycle from 0 to 35 after a COMMIT and at every second cycle after a core reset,
-       162 steps, each followed by a commit and a tile.
+       162 steps, each followed by a commit and a tile. Run ``reset_commit``: a second
+       minimum-length core reset at 45 offsets into the handshake that follows a core reset,
+       with a command waiting and a COMMIT of another set landing within two cycles after
+       ``core_rst_n`` rises, and the core must take that set. At the minimum length the old
+       acknowledge has left its synchronizer before a request can rise, so the runs pass
+       without the acknowledge-low condition too (run ``tb_ack_low_rule``).

@@ -407,14 +407,16 @@ be reproduced with one command.
        12 s).
      - Stale lines are freed against the registered report and against the job being
        allocated (section Line residency).
-     - Planned. No run changes the base content between pictures, so a stale hit would not
-       show in the residuals.
+     - Testbench run ``progress``: a report two pictures ahead drops the lines, the base content
+       changes, and the tile of the picture four later must read them again and match (covers
+       ``stale_line_dropped`` and ``stale_line_read_again`` of ``make bench_covers``).
    * - A slot is released by a flag, not by comparing last-use numbers.
      - A slot last used half the number range ago looks in use for ever
        (``lines_last_use_compare``, 5,224,974, 79 s).
      - Sticky release flag (section Line residency).
-     - Planned: a run of more strip jobs than twice the job-number range with one line kept
-       from the first tile, then tiles beyond the spread.
+     - Testbench run ``spread``: one tile fills 30 slots and nine tiles share one line, so that
+       later tiles evict slots last used more than half the job-number range ago, and the job
+       numbers wrap (covers ``evict_past_half_range`` and ``job_number_wrap``).
    * - The allocator's touch wins over a release in the same cycle.
      - A slot is released while the next job holds it (``pipeline_release_wins``, 44,732,
        2 s).
@@ -424,7 +426,8 @@ be reproduced with one command.
    * - The allocator's write wins over the stale-line flush in the same cycle.
      - A job holds a FREE slot (``pipeline_flush_wins``, 60,213, 3 s).
      - The write wins (section Line residency).
-     - Planned: a picture change while the cache is full of lines two pictures behind.
+     - Testbench run ``progress``: a tile two pictures ahead takes a slot that its own walk makes
+       stale, in the same cycle (cover ``flush_with_allocation``).
    * - A line is VALID when its last beat is written, not when it arrives.
      - A job reads a row still held behind a strip read (``pipeline_valid_on_arrival``,
        58,020, 2 s).

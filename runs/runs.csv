@@ -33,3 +33,5 @@ signoff_b0,2026-12-23,4b85bea,signoff,22.1,0,3.2,0,0,11106.1,86801,whole sign-of
 signoff_a0_pass,2026-12-23,e512e74,signoff,23.6,0,7.7,0,0,11094.5,86651,third whole sign-off of A0 on the committed bench: SIGNOFF PASS (28 passed)
 signoff_b0_second,2026-12-23,3dc697d,signoff,22.1,0,3.2,0,0,11106.1,86801,whole B0 run with --record: every check passes; gatesim and record fail only on stale pending rows (removed)
 handoff_sign_bits,2026-12-23,uncommitted,final,23.6,0,6.8,0,0,11095.5,86659,every output whose net feeds other cells gets its own port buffer; 49 residual sign bits no longer 300 to 390 ps late in the timing views; sign-off slack electrical clocks pass
+tb_mutant_93,2026-12-23,uncommitted,bench,,,,,,,,run commit_busy added (9058 cycles); mutant 93 still survives the mutation check: no reachable state where lines_idle alone changes core_idle (probe over 12 runs)
+tb_ack_low_rule,2026-12-23,uncommitted,bench,,,,,,,,run reset_commit added (6755 cycles); the rule's removal is caught only with core resets of 12 or 13 cycles (minimum 16); not caught within the Interface

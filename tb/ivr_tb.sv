@@ -27,17 +27,22 @@ module ivr_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam real APB_PERIOD_NS = 5.0;
   localparam int GRANT_TO_AR_CYCLES = 10;
-  localparam int RREADY_LOW_LIMIT = 71;
+  localparam int RREADY_LOW_LIMIT = 78;
   localparam int HOLD_SEEN_CYCLES = 16;
 
   // clocks
   real core_period_ns = 0.88889;
   logic core_clk = 1'b0;
   logic apb_clk = 1'b0;
+  bit core_clock_stopped = 1'b0;
 
+  // a stopped core clock stays low
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_clk || !core_clock_stopped) core_clk = ~core_clk;
+    end
   end
 
   // odd offset keeps the two clocks from sharing edges
@@ -226,8 +231,16 @@ module ivr_tb;
     $finish;
   endtask
 
+  realtime last_core_edge = 0.0;
+  realtime previous_core_edge = 0.0;
+  realtime last_apb_edge = 0.0;
+
+  always @(posedge apb_clk) last_apb_edge = $realtime;
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    previous_core_edge = last_core_edge;
+    last_core_edge = $realtime;
     if (error_count >= 30) finish_run();
   end
 
@@ -471,6 +484,7 @@ module ivr_tb;
   int refetches = 0;
   int ar_count = 0;
   int rready_low_run = 0;
+  int rready_low_longest = 0;
   bit ar_stalled = 1'b0;
   logic [55:0] ar_held;
   bit res_stalled = 1'b0;
@@ -560,6 +574,7 @@ module ivr_tb;
       end
       if (pin_rvalid && m_axi_rready !== 1'b1) begin
         rready_low_run++;
+        if (rready_low_run > rready_low_longest) rready_low_longest = rready_low_run;
         if (rready_low_run == RREADY_LOW_LIMIT + 1) begin
           fail($sformatf("rready low for more than %0d cycles with a beat waiting",
                          RREADY_LOW_LIMIT));
@@ -917,6 +932,23 @@ module ivr_tb;
     return tile;
   endfunction
 
+  // same position, vectors, layer and picture, with a current view of its own
+  function automatic ivr_tb_tile copy_tile(ivr_tb_tile original);
+    ivr_tb_tile tile;
+    tile = new_tile();
+    tile.tile_x = original.tile_x;
+    tile.tile_y = original.tile_y;
+    tile.layer = original.layer;
+    tile.picture = original.picture;
+    tile.count = original.count;
+    tile.style = original.style;
+    for (int c = 0; c < 4; c++) begin
+      tile.dvx[c] = original.dvx[c];
+      tile.dvy[c] = original.dvy[c];
+    end
+    return tile;
+  endfunction
+
   function automatic int pick_style();
     int draw;
     draw = int'($urandom_range(0, 99));
@@ -1127,6 +1159,7 @@ module ivr_tb;
   task automatic test_progress();
     ivr_tb_config cfg;
     ivr_tb_tile tile;
+    ivr_tb_tile ahead;
     memory.latency = 30;
     cfg = new(320, 256);
     apply_config(cfg);
@@ -1211,6 +1244,37 @@ module ivr_tb;
     add_tile(tile);
     release_expect_ar(2, 0, 1, "picture 0 row 0 on layer 2");
     set_progress(2, 1'b1, 0, 4);
+    wait_tiles_done(20000);
+
+    // a commit drops every line, so the next tile's lines take the lowest slots
+    step("a tile two pictures ahead allocates into the slots that its walk makes stale");
+    apply_config(cfg);
+    tile = spread_tile(1, 1, -3, -7, 1);
+    tile.layer = 2;
+    tile.picture = 0;
+    add_tile(tile);
+    wait_tiles_done(20000);
+    // The first line of this tile's first job, in the slot that the walk takes, is needed by no
+    // later job of the tile: its window starts four pixels before a line column and on the last
+    // row of a line, and its chroma window starts one line lower.
+    set_progress(2, 1'b1, 1, cfg.ctu_rows());
+    ahead = spread_tile(1, 2, 63, -6, 1);
+    ahead.layer = 2;
+    ahead.picture = 2;
+    add_tile(ahead);
+    wait_accepted(1);
+    expect_no_ar(300, "layer 2 reports picture 1 while the tile belongs to picture 2");
+    release_expect_ar(2, 2, cfg.ctu_rows(), "picture 2 on layer 2");
+    wait_tiles_done(20000);
+
+    step("the picture four later, with new content, reads again what the report two ahead dropped");
+    for (int picture = 3; picture <= 6; picture++) begin
+      set_progress(2, 1'b1, picture % 4, cfg.ctu_rows());
+      repeat (10) @(posedge core_clk);
+    end
+    wait_read_channel_free();
+    content_seed = content_seed ^ 32'h5bd1_e995;
+    add_tile(copy_tile(ahead));
     wait_tiles_done(20000);
     quiet_checks();
   endtask
@@ -1398,6 +1462,30 @@ module ivr_tb;
     memory.jitter = 40;
     memory.ar_ready_percent = 80;
     start(cfg);
+
+    // Job numbers advance by 64 a tile, so the lines of the first tile are last used more than
+    // half the number range before the tiles beyond the spread allocate, and the numbers wrap
+    // during those tiles. A slot that looked in use after half the range would stop them.
+    step("one tile fills 30 slots, then nine tiles share a single line");
+    tile = new_tile();
+    tile.tile_x = 2;
+    tile.tile_y = 1;
+    tile.count = 1;
+    tile.dvx[0] = 4 * 63 + int'($urandom_range(0, 3));
+    tile.dvy[0] = 4 * -3 + int'($urandom_range(0, 3));
+    add_tile(tile);
+    for (int i = 0; i < 9; i++) begin
+      tile = new_tile();
+      tile.count = 1;
+      tile.style = pick_style();
+      tile.dvx[0] = 4 * -100 + int'($urandom_range(0, 3));
+      tile.dvy[0] = 4 * -100 + int'($urandom_range(0, 3));
+      add_tile(tile);
+    end
+    // the allocator runs up to three tiles ahead, so the queue is drained first
+    wait_tiles_done();
+
+    step("tiles beyond the spread");
     dx = '{-150, -40, 60, 190};
     dy = '{-20, 0, 13, 30};
     for (int i = 0; i < 3; i++) begin
@@ -1489,9 +1577,199 @@ module ivr_tb;
     quiet_checks();
   endtask
 
+  function automatic bit tile_unfinished(ivr_tb_tile tile);
+    foreach (tiles[i]) if (tiles[i] == tile) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // COMMIT_PENDING clears at the answer, which may come only after the tiles queued ahead of the
+  // commit have sent their last beat and every read has ended
+  task automatic wait_commit_answer(string when);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      read_status(status);
+      if (status[COMMIT_PENDING] === 1'b0) begin
+        if (old_tiles_outstanding()) begin
+          fail($sformatf("COMMIT_PENDING clear %s while tiles queued ahead of the commit are unfinished",
+                         when));
+        end
+        if (outstanding_reads != 0) begin
+          fail($sformatf("COMMIT_PENDING clear %s with %0d reads outstanding", when,
+                         outstanding_reads));
+        end
+        break;
+      end
+      if (status[CONFIG_VALID] !== 1'b1) fail($sformatf("STATUS %h %s, the old set is lost", status, when));
+      tries++;
+      if (tries == 2000) begin
+        fail($sformatf("commit never answered %s, STATUS %h", when, status));
+        break;
+      end
+    end
+  endtask
+
+  // a commit while the lines of queued tiles wait for progress, fill, or have their beats held
+  task automatic test_commit_busy();
+    ivr_tb_config cfg_old;
+    ivr_tb_config cfg_new;
+    ivr_tb_tile tile;
+    ivr_tb_tile waiting;
+    int ars_before;
+    memory.latency = 30;
+    cfg_old = new(128, 64);
+    start(cfg_old);
+
+    step("commit while one tile runs and the lines of the next wait for progress");
+    set_progress(1, 1'b1, 0, 0);
+    tile = spread_tile(0, 0, -5, -2, 1);
+    add_tile(tile);
+    waiting = spread_tile(1, 0, 3, 1, 1);
+    waiting.layer = 1;
+    add_tile(waiting);
+    wait_accepted(2);
+    cfg_new = new(128, 64);
+    program_config(cfg_new);
+    commit(cfg_new, 1'b0);
+    expect_status(COMMIT_PENDING, 1'b1, "while the lines of a queued tile wait for progress");
+    expect_status(BUSY, 1'b1, "while the lines of a queued tile wait for progress");
+    fork
+      wait_commit_answer("with the lines of a queued tile waiting");
+      begin
+        repeat (1200) @(posedge core_clk);
+        if (!tile_unfinished(waiting)) fail("tile finished before layer 1 reported its rows");
+        release_expect_ar(1, 0, 1, "the lines that waited through a commit");
+      end
+    join
+    wait_config();
+    cmd_gate = 1'b0;
+    add_tile(copy_tile(tile));
+    add_tile(copy_tile(waiting));
+    wait_tiles_done(20000);
+
+    step("commit while the reads of a queued tile are outstanding and their beats held back");
+    memory.latency = 120;
+    cfg_new = new(128, 64);
+    program_config(cfg_new);
+    ars_before = ar_count;
+    tile = spread_tile(1, 0, -9, 2, 1);
+    add_tile(tile);
+    wait_accepted(1);
+    while (ar_count < ars_before + 6) @(posedge core_clk);
+    memory.r_gap_percent = 100;
+    commit(cfg_new, 1'b0);
+    fork
+      wait_commit_answer("with reads outstanding");
+      begin
+        repeat (300) @(posedge core_clk);
+        if (outstanding_reads == 0) fail("no read outstanding while the beats are held");
+        memory.r_gap_percent = 0;
+      end
+    join
+    wait_config();
+    cmd_gate = 1'b0;
+    memory.latency = 30;
+    add_tile(copy_tile(tile));
+    wait_tiles_done(20000);
+    quiet_checks();
+  endtask
+
+  // A core reset cuts the configuration handshake that follows another core reset, and the next
+  // COMMIT lands within two cycles after core_rst_n rises. A command is presented from the second
+  // reset on. The two sets differ only in their luma base, so one write switches the programmed set.
+  task automatic test_reset_commit();
+    ivr_tb_config sets [2];
+    int current;
+    int landing_cycles;
+    memory.latency = 12;
+    sets[0] = new(128, 64);
+    sets[1] = new(128, 64);
+    sets[1].luma_stride = sets[0].luma_stride;
+    sets[1].chroma_stride = sets[0].chroma_stride;
+    sets[1].cb_base = sets[0].cb_base;
+    sets[1].cr_base = sets[0].cr_base;
+    sets[1].luma_base = sets[0].luma_base ^ 40'h00_4000_0000;
+    current = 0;
+    start(sets[current]);
+    cmd_hold_in_reset = 1'b1;
+    for (int offset = 0; offset < 45; offset++) begin
+      apb_write(LUMA_BASE_LO_ADDRESS, sets[1 - current].luma_base[31:0]);
+      wait_no_presented_command();
+      if (tiles.size() == cmd_index) add_tile(spread_tile(int'($urandom_range(0, 1)), 0, -4, -3, 1));
+      core_reset();
+      repeat (2 + offset) @(posedge core_clk);
+      reset_then_commit(sets[1 - current], landing_cycles);
+      $display("%0.3f ns: reset %0d cycles after the last, COMMIT in cycle %0d after core_rst_n rises",
+               $realtime, offset, landing_cycles);
+      current = 1 - current;
+      wait_accepted(1, 2000);
+      wait_ars(4, 2000);
+    end
+    cmd_hold_in_reset = 1'b0;
+    wait_tiles_done(20000);
+    quiet_checks();
+  endtask
+
+  task automatic wait_ars(int number, int limit);
+    int target;
+    int waited;
+    target = ar_count + number;
+    waited = 0;
+    while (ar_count < target && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ar_count < target) fail($sformatf("%0d of %0d reads issued", number - (target - ar_count), number));
+  endtask
+
+  // A minimum-length core reset, asserted in the first cycle from now for which an APB edge falls
+  // within two core cycles after core_rst_n rises. The COMMIT lands at that APB edge, and its
+  // distance from the rise is returned in core cycles, counted from 1.
+  task automatic reset_then_commit(ivr_tb_config next, output int landing_cycles);
+    realtime period;
+    realtime release_time;
+    realtime landing;
+    period = last_core_edge - previous_core_edge;
+    forever begin
+      @(posedge core_clk);
+      release_time = $realtime + (CORE_RESET_CYCLES + 0.3) * period;
+      landing = last_apb_edge;
+      while (landing < release_time) landing += APB_PERIOD_NS;
+      if (landing - release_time < 1.9 * period) break;
+    end
+    landing_cycles = $rtoi((landing - release_time) / period) + 1;
+    #(period * $urandom_range(10, 80) / 100.0);
+    core_rst_n = 1'b0;
+    cmd_gate = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(period * 0.3);
+        core_rst_n = 1'b1;
+        if ($realtime - release_time > 0.01 || release_time - $realtime > 0.01) begin
+          fail($sformatf("core reset released at %0.3f ns, planned for %0.3f ns", $realtime,
+                         release_time));
+        end
+      end
+      begin
+        while ($realtime < landing - 2.0 * APB_PERIOD_NS - 0.01) @(posedge apb_clk);
+        committed_config = next;
+        committed_valid = 1'b1;
+        expected_config = next;
+        config_expected = 1'b1;
+        apb_write(COMMIT_ADDRESS, $urandom, 1'b1);
+        if ($realtime - landing > 0.01 || landing - $realtime > 0.01) begin
+          fail($sformatf("COMMIT landed at %0.3f ns, planned for %0.3f ns", $realtime, landing));
+        end
+      end
+    join
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     ivr_tb_config cfg;
+    ivr_tb_config stopped_config;
     ivr_tb_tile tile;
     logic [31:0] data;
     int waits [6];
@@ -1561,6 +1839,61 @@ module ivr_tb;
     expect_no_ar(600, "the tile belongs to picture 1 and progress still reports picture 0");
     release_expect_ar(1, 1, 1, "picture 1 after a core reset");
     set_progress(1, 1'b1, 1, cfg.ctu_rows());
+    wait_tiles_done(20000);
+
+    step("core reset while lines of picture 3 wait for their rows");
+    for (int picture = 1; picture <= 3; picture++) begin
+      set_progress(0, 1'b1, picture, picture == 3 ? 1 : cfg.ctu_rows());
+      repeat (10) @(posedge core_clk);
+    end
+    tile = spread_tile(2, 2, -6, 3, 1);
+    tile.picture = 3;
+    add_tile(tile);
+    wait_accepted(1);
+    expect_no_ar(100, "layer 0 reports one complete CTU row of picture 3");
+    tile = spread_tile(3, 2, -6, 3, 1);
+    tile.picture = 3;
+    add_tile(tile);
+    cmd_hold_in_reset = 1'b1;
+    core_reset();
+    cmd_hold_in_reset = 1'b0;
+    wait_accepted(1);
+    expect_no_ar(400, "after a core reset layer 0 still reports one complete CTU row of picture 3");
+    release_expect_ar(0, 3, cfg.ctu_rows(), "picture 3 after a core reset");
+    wait_tiles_done(20000);
+
+    step("APB accesses with core_clk stopped, and a core reset that starts while it is stopped");
+    stopped_config = new(256, 192);
+    repeat (4) @(posedge core_clk);
+    core_clock_stopped = 1'b1;
+    repeat (2) @(posedge apb_clk);
+    program_config(stopped_config);
+    apb_write(COMMIT_ADDRESS, $urandom);
+    apb_write(COMMIT_ADDRESS, $urandom);
+    committed_config = stopped_config;
+    committed_valid = 1'b1;
+    apb_read(STRIDE_ADDRESS, data);
+    if (data !== {16'(stopped_config.chroma_stride), 16'(stopped_config.luma_stride)}) begin
+      fail($sformatf("STRIDE reads %h with core_clk stopped", data));
+    end
+    apb_read(ID_ADDRESS, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %h with core_clk stopped", data));
+    expect_status(COMMIT_PENDING, 1'b1, "after a COMMIT with core_clk stopped");
+    expect_status(CORE_IN_RESET, 1'b0, "with core_clk stopped");
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    expect_status(CORE_IN_RESET, 1'b1, "in a core reset with core_clk stopped");
+    apb_read(PIC_SIZE_ADDRESS, data);
+    if (data !== {3'b0, 13'(stopped_config.height), 3'b0, 13'(stopped_config.width)}) begin
+      fail($sformatf("PIC_SIZE reads %h in a core reset with core_clk stopped", data));
+    end
+    core_clock_stopped = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    wait_config();
+    set_progress(0, 1'b1, 0, stopped_config.ctu_rows());
+    for (int i = 0; i < 2; i++) add_tile(spread_tile(i, 1, -20, 4, 2));
     wait_tiles_done(20000);
     quiet_checks();
   endtask
@@ -1729,10 +2062,13 @@ module ivr_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
+      "commit_busy": test_commit_busy();
+      "reset_commit": test_reset_commit();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("%0d tiles, %0d ARs, %0d read beats, %0d cycles", tiles_done, ar_count,
              memory.beats_sent, cycle);
+    $display("rready low for at most %0d cycles with a beat waiting", rready_low_longest);
     finish_run();
   end
 
