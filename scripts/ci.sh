@@ -31,6 +31,10 @@ step() {
 step signoff_function signoff run signoff/ivr.toml -j "$threads" --out build/signoff/ci-function \
     --only lock,design,bench,coverage,mutants
 
+# the design review's covers on the RTL, and the SRAM models
+step covers make BENCH_THREADS="$threads" bench_covers
+step sram_models make BENCH_THREADS="$threads" bench_sram
+
 # flow through global placement, with its own checks
 step flow make THREADS="$threads" place flow_checks
 
