@@ -205,16 +205,15 @@ Budgets
      - minor
      - Only what the Liberty lacks is added. The Liberty already gives about 3.2 mW for each
        macro at 1.125 GHz, more than either figure, so nothing is added.
-     - The power check of ``make signoff``, whose report gives each macro's total, is
-       planned, since it has not been run. The flow's analysis after placement gives the
-       macros 41 mW, the Liberty's figure (run ``pdn_drop``).
+     - The power check of the release run (``make signoff`` from a clean checkout of 557151a)
+       gives 75.65 mW at TT on testbench run ``workload``, of which the macros take 41.33 mW,
+       the Liberty's own figure with nothing added.
    * - B7. M6 and M8 are both horizontal, so an M8 and M9 mesh never meets the M5 and M6
        straps without M7.
      - minor
      - The grid has M7 straps.
-     - The sign-off grid check passes on the routed A0 (run ``route_eco_ports``). The
-       sign-off IR check is planned, since it has not been run. The flow's estimate after
-       placement is 1.04% on VDD and 1.29% on VSS (run ``pdn_drop``).
+     - The sign-off grid and IR checks of the release run pass: 0.377% on VDD and 0.383% on
+       VSS against 2%, fed over the top straps with no bump map, so the figure is an estimate.
 
 Second review
 -------------

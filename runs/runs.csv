@@ -35,3 +35,4 @@ signoff_b0_second,2026-12-23,3dc697d,signoff,22.1,0,3.2,0,0,11106.1,86801,whole 
 handoff_sign_bits,2026-12-23,uncommitted,final,23.6,0,6.8,0,0,11095.5,86659,every output whose net feeds other cells gets its own port buffer; 49 residual sign bits no longer 300 to 390 ps late in the timing views; sign-off slack electrical clocks pass
 tb_mutant_93,2026-12-23,uncommitted,bench,,,,,,,,run commit_busy added (9058 cycles); mutant 93 still survives the mutation check: no reachable state where lines_idle alone changes core_idle (probe over 12 runs)
 tb_ack_low_rule,2026-12-23,uncommitted,bench,,,,,,,,run reset_commit added (6755 cycles); the rule's removal is caught only with core resets of 12 or 13 cycles (minimum 16); not caught within the Interface
+formal_lines_idle,2026-12-23,uncommitted,formal,,,,,,,,invariant lines_idle or not queue_empty on ivr_seq: undecided (abc pdr 1800 s; k-induction step open after 40 min); fault copy fails at step 7 in 27 s
