@@ -8,10 +8,9 @@ clock at its southwest corner, where the SoC clock spine ends, an APB clock, two
 supply over the mesh on its top layers. Its behaviour at the ports is specified in the Interface,
 and its implementation in the Specification.
 
-Unless a figure names another run, it comes from the passing whole sign-off of A0, run
-``signoff_a0_pass`` at commit e512e74 (Whole sign-off of A0, section Third run), made on the layout
-whose DEF is handed off. Figures that rest on the typical-only SRAM view, on a simulated activity or
-on ideal supplies are marked as estimates.
+Unless a figure names another run, it comes from the release run (clean make signoff of commit
+557151a), whose sign-off of A0 passed on the layout whose DEF is handed off. Figures that rest on
+the typical-only SRAM view, on a simulated activity or on ideal supplies are marked as estimates.
 
 Hand-off
 --------
@@ -73,8 +72,8 @@ next while its layout does not.
 ``make handoff_check`` and ``make handoff_b0_check`` read every view back. The LEF and the GDS load
 with the outline of 257.094 x 161.730 um and 736 signal pins, 250 on M4 at the east and west edges
 and 486 on M5 at the north and south edges. The LEF closes M1 to M7 over the whole die and covers
-the 13 macros on M1 to M4, and the GDS holds the 546,073 placed cells of the DEF (545,842 in B0).
-The netlist links against the kit's cells and the two macros with 93,291 instances (93,441 in B0),
+the 13 macros on M1 to M4, and the GDS holds the 546,052 placed cells of the DEF (545,821 in B0).
+The netlist links against the kit's cells and the two macros with 93,299 instances (93,449 in B0),
 13 of them macros and 6,627 taps, and both SDC files and every Liberty view read on it.
 
 Clocks
@@ -128,7 +127,7 @@ to 350 ps at SS so that the SoC can balance the block with the encoder's other b
      - 7.3 ps
    * - TT
      - 178.1 ps
-     - 171.9 to 186.4 ps
+     - 171.9 to 186.3 ps
      - 14.5 ps
      - 84.6 ps
      - 8.0 ps
@@ -231,47 +230,47 @@ signal of each handshake is held to the budget of its interface.
      - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
      - 311 ps
      - +72.0 ps, ``cmd_valid``
-     - +17.4 ps, ``cmd_data[21]``
+     - +16.6 ps, ``cmd_data[21]``
    * - progress reports
      - ``prog_*`` in
      - 400 ps
      - +253.4 ps, ``prog_picture[0]``
-     - +13.7 ps, ``prog_row[16]``
+     - +12.8 ps, ``prog_row[16]``
    * - current-view stream
      - ``cur_tvalid``, ``cur_tdata``, ``cur_tlast`` in, ``cur_tready`` out
      - 444 ps
      - +23.6 ps, ``cur_tvalid``
-     - +17.0 ps, ``cur_tdata[91]``
+     - +16.2 ps, ``cur_tdata[91]``
    * - AXI read channels
      - ``m_axi_r*`` and ``m_axi_arready`` in, ``m_axi_rready`` out
      - 489 ps
-     - +27.6 ps, ``m_axi_rvalid``
-     - +12.3 ps, ``m_axi_rid[3]``
+     - +27.5 ps, ``m_axi_rvalid``
+     - +11.4 ps, ``m_axi_rid[0]`` and ``[3]``
    * - AXI address channel
      - ``m_axi_ar*`` out
      - 489 ps
-     - +103.1 ps, ``m_axi_arvalid``
-     - +70.6 ps, ``m_axi_araddr[4]``
+     - +102.6 ps, ``m_axi_arvalid``
+     - +71.5 ps, ``m_axi_araddr[4]``
    * - residual stream
      - ``res_*`` out, ``res_tready`` in
      - 356 ps
      - +44.2 ps, ``res_tready``
-     - +31.6 ps, ``res_tready``
+     - +30.7 ps, ``res_tready``
    * - APB
      - ``apb_*``, in and out
      - 2.0 ns
-     - +554.2 ps, ``apb_prdata[16]``
+     - +554.1 ps, ``apb_prdata[16]``
      - +12.5 ps, ``apb_pwdata[13]``
    * - scan, functional mode
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out (against both clocks)
      - 489 ps
      - +163.3 ps, ``scan_out[3]``
-     - +7.7 ps, ``scan_in[2]``
+     - +6.8 ps, ``scan_in[2]``
    * - scan, shift mode
      - every port
      - 3 ns
      - +644.6 ps in all
-     - +7.7 ps in all
+     - +6.8 ps in all
 
 Sign-off keeps the worst path into each register, so the figures are the worst among the paths it
 lists. The worst setup slack of the block, +23.6 ps at SS, is the path from ``cur_tvalid`` into
@@ -293,7 +292,7 @@ the views hold arcs from ``apb_paddr`` and the other APB inputs to them.
 ``make handoff_check`` compares the late arcs with sign-off at each corner, at the pin slew of
 sign-off (19.6, 13.3 and 10.1 ps at SS, TT and FF) and 10 fF. A sign-off figure at a port is
 derived from its worst listed slack, the budget, the uncertainty and the reference register's
-arrival, taken early at a capture and late at a launch. 290 of the 1,211 late arcs have such a
+arrival, taken early at a capture and late at a launch. 289 of the 1,211 late arcs have such a
 figure. The others, most of them input bits, have none, because sign-off lists each register's
 worst path only and reaches those registers first from another port.
 
@@ -305,40 +304,35 @@ worst path only and reaches those registers first from another port.
      - SS
      - TT
      - FF
-   * - clock-to-output, 165 outputs
-     - -13.8 to +5.3 ps
+   * - clock-to-output, 214 outputs
+     - -13.7 to +5.2 ps
      - -8.3 to +5.3 ps
-     - -5.9 to +4.1 ps
+     - -5.9 to +4.9 ps
    * - input-to-output, 33 APB outputs
-     - -19.1 to -13.6 ps
-     - -12.6 to -9.0 ps
+     - -19.1 to -13.7 ps
+     - -12.7 to -9.0 ps
      - -9.2 to -6.4 ps
-   * - setup, 41 inputs
-     - -25.7 to +4.3 ps
-     - -16.5 to +2.3 ps
-     - -10.4 to +2.5 ps
-   * - clock-to-output, 49 residual sign bits
-     - +308.7 to +390.2 ps
-     - +178.3 to +228.1 ps
-     - +109.5 to +143.9 ps
+   * - setup, 42 inputs
+     - -25.7 to +331.1 ps
+     - -16.5 to +227.1 ps
+     - -11.3 to +171.4 ps
 
-Apart from the sign bits, the worst differences are the setup of ``prog_row[9]`` at SS (-75.7 ps in
-the Liberty against -50.0 ps by sign-off), the input-to-output arc from ``apb_paddr[11]`` to
-``apb_prdata[5]`` (393.7 against 412.7 ps) and the clock-to-output of ``apb_pready`` (562.0
-against 575.7 ps). They lie within the 5% derate that these arcs leave out and the credit for the
-clock path that a port path shares with the reference register. The Liberty puts the setup of
-``apb_paddr[3]`` 331.1 ps above the sign-off figure, because sign-off lists that port at another
-register. The path report at SS gives 647.6 ps for its worst register, against 645.4 ps in the
-Liberty.
+The largest differences below sign-off are the setups of the ``prog_row`` inputs, at most 25.7 ps
+at SS (``prog_row[9]``), 16.5 ps at TT and 11.3 ps at FF (both ``prog_row[2]``). They lie within
+the 5% derate that these arcs leave out and the credit for the clock path that a port path shares
+with the reference register. The top of each setup range is ``apb_paddr[3]`` alone, which the
+Liberty puts 331.1 ps above the sign-off figure at SS (645.4 against 314.3 ps), because sign-off
+lists that port at another register. For the other 41 setup arcs the read-back gives no upper
+figure, only that none lies more than 30 ps above sign-off. The release run made no path report of
+the worst register of ``apb_paddr[3]``. On the A0 of commit e512e74 one gave 647.6 ps at SS,
+against the same 645.4 ps in the Liberty.
 
-The sign bits are a fault of the views. Bits 9 to 15 of each 16-bit lane of ``res_tdata`` carry
-the sign of the residual, and 49 of these 56 outputs are driven by a buffer whose input is the port
-net of another output of the same lane. The timing model takes that other output at its largest
-load, 184 fF, and so puts the late clock-to-output of the 49 outputs 300 to 390 ps too late at SS
-(854.8 ps for ``res_tdata[89]`` against 464.7 ps by sign-off). With the Liberty, the SoC sees these
-outputs miss the 356 ps budget. Sign-off times them with 10 fF on every output, so the SoC must keep
-each residual output at that load and take the clock-to-output of the 49 outputs from sign-off,
-at most 464.7, 332.2 and 261.5 ps at SS, TT and FF. ``make handoff_check`` fails on these arcs.
+Bits 9 to 15 of each 16-bit lane of ``res_tdata`` carry the sign of the residual. Every output whose
+net also reaches other cells inside the block is driven through a port buffer of its own, so the
+views time these outputs at the port load like the others, and the SoC can take every output arc
+from the Liberty. ``make handoff_check``
+holds each arc other than the setup of ``apb_paddr[3]`` to within 30 ps of sign-off, and passes at
+every corner.
 
 Power and IR drop
 -----------------
@@ -358,22 +352,22 @@ assume, so nothing is added to them.
      - measured
    * - block power on the workload run, TT
      -
-     - 75.6 mW
+     - 75.65 mW
    * - of which the 13 SRAM macros
      -
-     - 41.3 mW (55%)
+     - 41.33 mW (55%)
    * - of which the clock network
      -
-     - 7.1 mW
+     - 7.14 mW
    * - leakage
      -
-     - 1.7 mW
+     - 1.73 mW
    * - static IR drop, VDD
      - 2%
-     - 0.38% (2.64 mV)
+     - 0.377% (2.64 mV)
    * - static IR drop, VSS
      - 2%
-     - 0.38% (2.68 mV)
+     - 0.383% (2.68 mV)
 
 The drop is counted from the block's 24 pin shapes of each supply on M9, all held ideal, because
 no bump map exists yet. The SoC's own drop to those pins comes on top of it, and the 2% limit is
@@ -412,7 +406,7 @@ Scan
    * - shift budget at every port
      - 3 ns in and out
    * - shift-mode slack, setup at SS and hold at FF
-     - +644.6 ps and +7.7 ps
+     - +644.6 ps and +6.8 ps
 
 The lockup latch holds the last ``core_clk`` bit of chain 0 for half a ``core_clk`` cycle, because
 the two clock trees are not balanced with each other. No chain passes from an ``apb_clk`` flop into
@@ -478,18 +472,20 @@ B0
 --
 
 B0 raises the hold uncertainty to 10 ps and lowers the transition limits to 80 ps on data and 50 ps
-on clocks. Its ECO changed 199 of the 86,651 standard cells of A0 (0.23%): 150 added, 53 of them
+on clocks. Its ECO changed 199 of the 86,659 standard cells of A0 (0.23%): 150 added, 53 of them
 hold buffers, 48 resized, 3 of them clock drivers, 1 moved and none removed. Hold buffers take
 181.0 um2, 1.63% of the cell area. The B0 netlist is proved equal to the frozen RTL at 1,545 points
 (244 outputs, 1,295 macro pins and 6 others).
 
 The outline, the pins, the macros and the abstract are those of A0, but the ECO moves port arcs,
-so B0 has timing views of its own. At SS the clock-to-output of ``scan_out[0]`` grows by 153 ps, because
-the ECO put three hold buffers in front of it for the shift mode. The setup of 70 ``m_axi_rdata``
-inputs grows by up to 25 ps and their hold shrinks by up to 21 ps. The setup of two ``cmd_data``
-inputs grows by 22 to 28 ps, and single bits of ``m_axi_arid``, ``m_axi_araddr``, ``m_axi_rvalid``
-and ``m_axi_rready`` move by 5 to 22 ps. Every
-pin of the B0 views carries the B0 transition limit. The B0 views differ from B0 sign-off as the A0
-views differ from A0 sign-off, including the 49 residual sign bits. The whole sign-off of B0, run
-``signoff_b0`` at commit 4b85bea, measured a setup slack of +22.1 ps at SS, a hold slack of +3.2 ps
-at FF with 10 ps of uncertainty, and a ``core_clk`` insertion of 226.3 ps with 17.1 ps of skew.
+so B0 has timing views of its own. Of the 4,826 port arcs, 326 move by 1 ps or more at SS. The
+clock-to-output of ``scan_out[0]`` grows by 153 ps at SS, because the ECO put three hold buffers in
+front of it for the shift mode. The setup of 70 ``m_axi_rdata`` inputs grows by up to 25 ps and
+their hold shrinks by up to 21 ps. The setup of two ``cmd_data`` inputs grows by 22 to 28 ps and
+their hold shrinks by up to 25 ps, and single bits of ``m_axi_arid``, ``m_axi_araddr``,
+``m_axi_rvalid`` and ``m_axi_rready`` move by 5 to 22 ps. Every pin of the B0 views carries the B0
+transition limit. The B0 views keep as close to B0 sign-off as the A0 views to A0 sign-off. They
+lie at most 25.5 ps below it (the setup of ``prog_row[2]`` at SS) and, for ``apb_paddr[3]`` alone,
+331.1 ps above it, and ``make handoff_b0_check`` passes. The sign-off of B0 in the release run
+measured a setup slack of +22.1 ps at SS, a hold slack of +3.2 ps at FF with 10 ps of uncertainty,
+and a ``core_clk`` insertion of 226.3 ps with 17.1 ps of skew.

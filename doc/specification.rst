@@ -1152,7 +1152,7 @@ that run.
 Cell count and area
 -------------------
 
-The routed A0 holds 86,651 standard cells with 11,094.5 um2 of area, against 59,082 cells and
+The routed A0 holds 86,659 standard cells with 11,095.5 um2 of area, against 59,082 cells and
 8,356.3 um2 in the synthesized netlist of the frozen RTL (the trial synthesis had 8,253.3 um2).
 Cell area grows by 33% and the instance count by 47%. Taps, end caps, fill and the SRAM macros are
 counted apart. The kinds are told apart by master where the library fixes the function, and
