@@ -38,7 +38,7 @@ final_script := flow/final.tcl
 
 FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place cts route route_eco final
 
-.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture floorplan_check floorplan_check_fails FORCE
+.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed floorplan_check floorplan_check_fails FORCE
 
 # A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
 # restarts nothing.
@@ -70,6 +70,12 @@ flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	  PICTURE=$(FLOW_BUILD)/detail_place/layout.png PICTURE_WIDTH=1600 $(OPENROAD) -no_init -exit flow/picture.tcl
 	$(IMAGE_CONVERT) $(FLOW_BUILD)/detail_place/layout.png -resize 800x -colors 64 \
 	  -set comment "placed layout of $(TOP), drawn by make flow_picture (flow/picture.tcl)" doc/layout_placed.png
+
+flow_picture_routed: $(FLOW_BUILD)/final/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/final/$(TOP).def \
+	  PICTURE=$(FLOW_BUILD)/final/layout.png PICTURE_WIDTH=1600 $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(IMAGE_CONVERT) $(FLOW_BUILD)/final/layout.png -resize 800x -colors 64 \
+	  -set comment "routed layout of $(TOP), drawn by make flow_picture_routed (flow/picture.tcl)" doc/layout_routed.png
 
 floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \

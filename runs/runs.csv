@@ -32,7 +32,8 @@ eco_b0_frozen,2026-12-23,4b85bea,eco_b0,22.1,0,3.2,,0,11106.1,86801,B0 ECO on th
 signoff_b0,2026-12-23,4b85bea,signoff,22.1,0,3.2,0,0,11106.1,86801,whole sign-off of B0 with 10 ps hold uncertainty: 28 pass; gatesim (same bench fault) and record fail (runs/signoff_b0.rst)
 signoff_a0_pass,2026-12-23,e512e74,signoff,23.6,0,7.7,0,0,11094.5,86651,third whole sign-off of A0 on the committed bench: SIGNOFF PASS (28 passed)
 signoff_b0_second,2026-12-23,3dc697d,signoff,22.1,0,3.2,0,0,11106.1,86801,whole B0 run with --record: every check passes; gatesim and record fail only on stale pending rows (removed)
-handoff_sign_bits,2026-12-23,uncommitted,final,23.6,0,6.8,0,0,11095.5,86659,every output whose net feeds other cells gets its own port buffer; 49 residual sign bits no longer 300 to 390 ps late in the timing views; sign-off slack electrical clocks pass
-tb_mutant_93,2026-12-23,uncommitted,bench,,,,,,,,run commit_busy added (9058 cycles); mutant 93 still survives the mutation check: no reachable state where lines_idle alone changes core_idle (probe over 12 runs)
-tb_ack_low_rule,2026-12-23,uncommitted,bench,,,,,,,,run reset_commit added (6755 cycles); the rule's removal is caught only with core resets of 12 or 13 cycles (minimum 16); not caught within the Interface
-formal_lines_idle,2026-12-23,uncommitted,formal,,,,,,,,invariant lines_idle or not queue_empty on ivr_seq: undecided (abc pdr 1800 s; k-induction step open after 40 min); fault copy fails at step 7 in 27 s
+handoff_sign_bits,2026-12-23,6a54356,final,23.6,0,6.8,0,0,11095.5,86659,every output whose net feeds other cells gets its own port buffer; 49 residual sign bits no longer 300 to 390 ps late in the timing views; sign-off slack electrical clocks pass
+tb_mutant_93,2026-12-23,557151a,bench,,,,,,,,run commit_busy added (9058 cycles); mutant 93 still survives the mutation check: no reachable state where lines_idle alone changes core_idle (probe over 12 runs)
+tb_ack_low_rule,2026-12-23,557151a,bench,,,,,,,,run reset_commit added (6755 cycles); the rule's removal is caught only with core resets of 12 or 13 cycles (minimum 16); not caught within the Interface
+formal_lines_idle,2026-12-23,11e6e65,formal,,,,,,,,invariant lines_idle or not queue_empty on ivr_seq: undecided (abc pdr 1800 s; k-induction step open after 40 min); fault copy fails at step 7 in 27 s
+signoff_clean,2026-12-23,557151a,signoff,23.6,0,6.8,0,0,11095.5,86659,clean make signoff: SIGNOFF PASS at A0 (28) and B0 (29: setup +22.1 hold +3.2 ps; 199 cells changed); every own check passes; 57 min
