@@ -10,58 +10,64 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
 
-The routed A0 layout (257.094 x 161.730 um): eight luma banks in two facing rows at the northwest,
+The routed A0 layout (257.094 x 161.730 um, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
 the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
-
-## Status
-
-A0 is signed off: the third whole run, `signoff run signoff/ivr.toml` on the layout of the frozen RTL
-(becbad0) with the committed bench, gave SIGNOFF PASS (28 checks passed, runs/signoff_a0.rst, figures
-in runs/signoff.csv). The two runs before it failed gatesim on a testbench step that a random start
-could leave without a read (corrected in 7e08dfa). B0 is not signed off: the ECO changed 199 of
-86,651 cells (0.23%) and its whole run passed 28 checks but failed gatesim (the same bench fault, on
-the bench of that time) and record, and was not repeated. Open items stand in
-[signoff/pending](signoff/pending) and below.
-
-Known weaknesses, listed and not hidden:
-
-- Mutant 93 (control) survives: `lines_idle <= 1'b0` in `rtl/ivr_seq_lines.sv` with bit 0
-  inverted is not caught. A test that commits while fills of queued tiles are outstanding should
-  catch it and is not written yet.
-- The testbench passes when the configuration request ignores the rule that it rises only once
-  the acknowledge is seen low; the case needs a commit inside the two cycles after a core reset.
-- Some covers of the design review are planned only, as doc/design_review.rst states (stale-line
-  hit, job-number wrap, flush and allocation in one cycle, an APB access with core_clk stopped).
-- Every figure through an SRAM rests on its typical-only view derated by 10% and is an estimate.
-  Static IR drop is fed over the grid's top straps, with no bump map, and is an estimate too.
-- The SRAM macros have no GDS in the kit: they are black boxes for DRC and LVS.
-- The testbench holds `m_axi_rready` low to at most 71 cycles, stricter than the 78 that the
-  interface allows, and its window from a releasing report to the first read (10 cycles) is the
-  RTL's own figure with no margin.
 
 ## Targets and results
 
-A0 figures are from the whole sign-off runs of A0 (the passing third run gives the same figures) on the layout built at commit 6991859 from the frozen RTL
-(build of 01:25, run of 01:29, runs/signoff.csv), unless the row names another source. B0 figures
-are from `make eco_b0` on that A0 and the whole B0 run of 02:28 (runs/signoff_b0.rst).
+Every figure is from one run, `make signoff` in a fresh clone of commit 557151a with `build/`
+empty (runs/signoff_release.rst). It built A0 and the B0 ECO to GDS and gave SIGNOFF PASS at both
+levels, with every own check passing. The commits after it change documents, records, CI and the
+formal job only.
 
 | target | limit | A0 | B0 |
 |---|---|---|---|
 | setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +22.1 ps |
-| hold, FF and SS | >= 0 at 5 ps (A0), 10 ps (B0) | +7.7 ps | +3.2 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met (electrical pass); clock pins 38.1 ps at TT | met (electrical pass); clock pins 36.4 ps at TT |
-| core_clk insertion delay, SS | <= 350 ps | 242 ps (`make clock_check`, extracted) | 226 ps (sign-off) |
-| core_clk skew | <= 80 ps | 32.3 ps at SS (`make clock_check`); 15.4 ps by sign-off | 17.1 ps (sign-off) |
-| port registers against the mean | 5% or 30 ps | 8.4 ps (sign-off clocks) | 9.4 ps |
+| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0) uncertainty | +6.8 ps | +3.2 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met; clock pins 38.1 ps at TT | met; clock pins 36.4 ps at TT |
+| core_clk insertion delay, SS | <= 350 ps | 225.8 ps (sign-off), 280.4 ps (`make clock_check`, wire estimate) | 226.3 ps |
+| core_clk skew | <= 80 ps | 15.4 ps (sign-off), 32.3 ps (`make clock_check`) | 17.1 ps |
+| port registers against the mean | 5% of the period | 8.4 ps | 9.4 ps |
 | SLVT share of cells | <= 28% | 2.9% (`make cell_check`) | |
-| static IR drop per rail | <= 2% | 0.38% (2.7 mV), estimate | 0.38%, estimate |
+| utilization at the floorplan | 52 +- 1% | 52.2% | same outline |
+| static IR drop per rail | <= 2% | 0.383% (VSS), estimate | 0.383%, estimate |
 | hold buffers, share of cell area | <= 10% after ECO | 1.59% | 1.63% |
-| cells added, resized or moved by the ECO | <= 4% | | 199 of 86,651 (0.23%) |
+| cells added, resized, moved or removed by the ECO | <= 4% | | 199 of 86,659 (0.23%) |
 | cache hit, granted request to aligned row | <= 4 cycles | 3 cycles (assertion in `ivr_xbar`) | same RTL |
 | progress report to fetch grant | <= 2 cycles | 2 cycles (assertion in `ivr_seq_lines`) | same RTL |
 | cycles a tile-candidate, four candidates | <= 768 | 768 (testbench run `workload`) | same RTL |
-| router violations, DRC, LVS | none | 0, drc and lvs pass | 0, drc and lvs pass |
-| power (workload, TT) | | 75.6 mW, of which macros 41.3 mW | |
+| router violations, DRC, LVS | none | 0; drc and lvs pass | 0; drc and lvs pass |
+| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | |
+| power (run `workload`, TT) | | 75.65 mW, macros 41.33 mW | 75.68 mW |
+| standard cells / area | | 86,659 / 11,095.5 um2 | 86,809 / 11,107.1 um2 |
+
+## Release 1.0
+
+Release 1.0 is the A0 database and GDS on the base limits and the B0 ECO database and GDS on the
+B0 limits, with the ECO's change count, and the views that integration reads (`make handoff`,
+`make handoff_b0`, read back by `make handoff_check` and `make handoff_b0_check`). The
+Integration notes list what the SoC must provide and may assume.
+
+Signed off: A0 and B0, by SIGNOFF PASS in the clean `make signoff` above. The release runs of the
+sign-off command (`--release`) on both configurations are recorded in
+runs/signoff_release_bars.rst.
+
+Open, as [signoff/pending](signoff/pending) lists them:
+
+- Control mutant 93 (`lines_idle <= 1'b0` inverted in `rtl/ivr_seq_lines.sv`) survives the
+  mutation check, which still passes with 19 of 20 control mutants caught. Run `commit_busy`
+  commits with lines of a queued tile waiting and reads outstanding, and the mutant passes it,
+  because a busy line slot always has its tile queued, so `core_idle` never changes. The formal
+  proof of that invariant (`make formal_lines_idle`) gives no answer in 1,800 s and fails.
+- The testbench passes when the configuration request ignores the acknowledge-low rule. Run
+  `reset_commit` commits within two cycles of a core reset's release with an old acknowledge in
+  the synchronizer 11 times, but the rule decides only under core resets of 13 cycles or fewer,
+  below the specified minimum of 16, so no run within the Interface catches its removal.
+
+Estimates: every figure through an SRAM rests on its typical-only view derated by 10%. The static
+IR drop is fed over the grid's top straps with no bump map. The SRAM macros have no layout in the
+kit, so DRC and LVS take them as black boxes. Power leaves out glitches, since the activity
+comes from a run without cell delays.
 
 ## Building
 
@@ -72,19 +78,24 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make synth` | synthesis at the slow corner (`build/ivr/synth`) |
 | `make floorplan pdn scan_swap place stitch detail_place` | floorplan, power grid, scan swap, global placement, chain stitching, detailed placement |
 | `make cts route route_eco final` | clock tree, routing, the routed repair stage, fill, GDS and extraction |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC (`build/handoff`) |
+| `make handoff` | A0 database, DEF, GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode (`build/handoff`) |
+| `make handoff_b0` | the same for B0, with the change count, equivalence and port-arc comparison (`build/handoff_b0`) |
+| `make handoff_check`, `make handoff_b0_check` | read every hand-off view back |
 | `make eco_b0` | the B0 ECO on the routed A0 database (`build/ivr_b0`) |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
+| `make bench_covers`, `make bench_sram` | the design review's covers counted on the RTL, and the SRAM model test |
+| `make formal_lines_idle` | the proof behind mutant 93 (undecided, listed as open) |
 
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
 its inputs changes. `build/` is not part of the repository.
 
 The test command, which CI runs, is `.ci/run`: the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the flow through global placement with its own checks, equivalence of that
+bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global placement with its own checks, equivalence of that
 netlist with the RTL, the early sign-off run on the placed design, and the floorplan and check
-self-tests.
+self-tests. In a fresh clone with an empty HOME at commit 557151a plus the two CI steps, it passed
+its 8 steps in 13 minutes 21 seconds on 4 threads, beside a whole sign-off run.
 
 ## Tools
 
