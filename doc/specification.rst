@@ -1145,9 +1145,12 @@ The RTL and the scripts of A0 stay unchanged, so the A0 database can always be r
      -
      - proved, 1,545 points
 
-The ECO was run on the A0 of the RTL of aa6a387. It is run again on the A0 of the frozen RTL,
-and the resized clock drivers and the A0 cell count of the B0 configuration are taken from
-that run.
+The table is from the ECO on the A0 of the RTL of aa6a387. On the A0 of the frozen RTL, in the
+clean ``make signoff`` of commit 557151a, the ECO added 150 cells (53 hold buffers), resized 48
+(3 clock drivers) and moved 1, so 199 of 86,659 standard cells changed (0.23%). Hold buffers take
+1.63% of cell area. The B0 sign-off of that run gives +22.1 ps of setup slack at SS and +3.2 ps of
+hold slack at FF, and the B0 netlist is proved equal to the RTL at 1,545 points. The resized
+clock drivers and the A0 cell count of the B0 configuration are taken from that run.
 
 Cell count and area
 -------------------
