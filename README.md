@@ -64,6 +64,10 @@ Open, as [signoff/pending](signoff/pending) lists them:
   the synchronizer 11 times, but the rule decides only under core resets of 13 cycles or fewer,
   below the specified minimum of 16, so no run within the Interface catches its removal.
 
+A weakness that no check fails: the testbench's window from a releasing progress report to the
+first read (10 cycles) is the RTL's own figure, with no margin and no bound stated in the
+Interface.
+
 Estimates: every figure through an SRAM rests on its typical-only view derated by 10%. The static
 IR drop is fed over the grid's top straps with no bump map. The SRAM macros have no layout in the
 kit, so DRC and LVS take them as black boxes. Power leaves out glitches, since the activity
