@@ -37,3 +37,4 @@ tb_mutant_93,2026-12-23,557151a,bench,,,,,,,,run commit_busy added (9058 cycles)
 tb_ack_low_rule,2026-12-23,557151a,bench,,,,,,,,run reset_commit added (6755 cycles); the rule's removal is caught only with core resets of 12 or 13 cycles (minimum 16); not caught within the Interface
 formal_lines_idle,2026-12-23,11e6e65,formal,,,,,,,,invariant lines_idle or not queue_empty on ivr_seq: undecided (abc pdr 1800 s; k-induction step open after 40 min); fault copy fails at step 7 in 27 s
 signoff_clean,2026-12-23,557151a,signoff,23.6,0,6.8,0,0,11095.5,86659,clean make signoff: SIGNOFF PASS at A0 (28) and B0 (29: setup +22.1 hold +3.2 ps; 199 cells changed); every own check passes; 57 min
+signoff_release,2026-12-23,dd78bf8,signoff,23.6,0,6.8,0,0,11095.5,86659,signoff run --release on both levels: SIGNOFF PASS ivr (29) and ivr_b0 (30); record compares 16 and 17 figures

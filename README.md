@@ -49,8 +49,9 @@ B0 limits, with the ECO's change count, and the views that integration reads (`m
 Integration notes list what the SoC must provide and may assume.
 
 Signed off: A0 and B0, by SIGNOFF PASS in the clean `make signoff` above. The release runs of the
-sign-off command (`--release`) on both configurations are recorded in
-runs/signoff_release_bars.rst.
+sign-off command (`signoff run --release`) on that build also gave SIGNOFF PASS at both levels,
+29 checks at A0 and 30 at B0, with every figure matching runs/signoff.csv
+(runs/signoff_release_bars.rst). The release commit is tagged v1.0.
 
 Open, as [signoff/pending](signoff/pending) lists them:
 
