@@ -97,3 +97,69 @@ proc write_stage_reports {report_dir corners} {
   close $metrics
   puts [read [open $report_dir/metrics.txt]]
 }
+
+# Setup repair strings inverter pairs on nets of one load. Each pair with setup slack to spare
+# becomes one buffer of the second inverter's drive, at the first one's place.
+proc merge_inverter_pairs {least_slack_ps} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set sizes {1 2 2 2 3 3 4 4 5 5 6 6f 8 8 10 10 11 12 13 12 16 16f}
+  set inverter {^INVx([0-9]+)_ASAP7_75t_(R|L|SL)$}
+  set pairs {}
+  set taken {}
+  foreach first [$block getInsts] {
+    if {![regexp $inverter [[$first getMaster] getName]] || [$first isDoNotTouch] || [dict exists $taken $first]} {
+      continue
+    }
+    set input [[$first findITerm A] getNet]
+    set middle [[$first findITerm Y] getNet]
+    if {$input eq "NULL" || $middle eq "NULL" || [llength [$middle getBTerms]] || [llength [$middle getITerms]] != 2} {
+      continue
+    }
+    set second ""
+    foreach iterm [$middle getITerms] {
+      if {[$iterm getInst] ne $first} {
+        set second [$iterm getInst]
+      }
+    }
+    if {[dict exists $taken $second] || [$second isDoNotTouch]
+        || ![regexp $inverter [[$second getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set output [[$second findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+      continue
+    }
+    set slack [get_property [get_pins [$second getName]/Y] slack_max]
+    if {$slack eq "INF" || $slack < $least_slack_ps} {
+      continue
+    }
+    dict set taken $first 1
+    dict set taken $second 1
+    lappend pairs [list $first $second $input $middle $output BUFx[dict get $sizes $drive]_ASAP7_75t_$vt]
+  }
+
+  set merged 0
+  set index 0
+  foreach pair $pairs {
+    lassign $pair first second input middle output master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      continue
+    }
+    while {[$block findInst pair_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set location [$first getLocation]
+    set buffer [odb::dbInst_create $block $master pair_buffer_$index]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    odb::dbInst_destroy $first
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $middle
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    incr merged
+  }
+  puts "inverter pairs merged: $merged"
+}

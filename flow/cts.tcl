@@ -72,6 +72,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
+merge_inverter_pairs $pair_merge_slack
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 flow_hook place_setup
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
 flow_hook place_done
 estimate_parasitics -placement

@@ -28,6 +28,7 @@ write_stage_reports $report_dir/global $repair_corners
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
+merge_inverter_pairs $pair_merge_slack
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

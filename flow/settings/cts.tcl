@@ -28,6 +28,8 @@ set setup_margin 0
 set hold_margin 10
 set slew_margin 10
 set capacitance_margin 0
+# inverter pairs with this much setup slack in ps become one buffer
+set pair_merge_slack 0
 
 # reports
 set report_path_count 20

@@ -6,6 +6,8 @@ set setup_margin 0
 set hold_margin 10
 set slew_margin 10
 set capacitance_margin 0
+# inverter pairs with this much setup slack in ps become one buffer
+set pair_merge_slack 0
 
 # clock trunk, as the tree stage named and ruled it
 set trunk_rule clock_trunk
