@@ -62,7 +62,7 @@ def read_def(path):
 
 
 def read_verilog(path):
-    cells = re.compile(r"^\s*(\w+_ASAP7_75t_\w+|fakeram\w*)\s+(\\\S+|\w+)\s*\(")
+    cells = re.compile(r"^\s*(\w+_ASAP7_75t_\w+|fakeram\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     components = []
     with open(path) as handle:
         for line in handle:

@@ -23,7 +23,7 @@ NAME_KINDS = [
     ("port buffers", r"^port_buffer_"),
     ("scan enable and scan output buffers", r"^scan_(enable|out)_buffer_"),
     ("hold buffers", r"^hold\d"),
-    ("repair buffers and inverters", r"^(rebuffer|load_slew|split|wire|max_cap|fanout)\d"),
+    ("repair buffers and inverters", r"^(rebuffer|load_slew|split|wire|max_cap|fanout|pair_buffer_)\d"),
     ("logic rebuilt by repair", r"^remap\d"),
 ]
 EXCLUDED = ("taps and end caps", "fill", "SRAM macros")
