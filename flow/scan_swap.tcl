@@ -54,6 +54,20 @@ foreach inst [$block getInsts] {
   [$inst findITerm $scan_data_pin] connect $output_net
   dict incr swapped [$scan_master getName]
 }
+
+# Synthesis ties the test enable of the clock gates that it adds low, so each gate is moved onto
+# scan_en here, which opens it during shift.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_masters [[$inst getMaster] getName]]} {
+    set test_pin [$inst findITerm $clock_gate_test_pin]
+    if {[$test_pin getNet] ne $scan_enable} {
+      $test_pin disconnect
+      $test_pin connect $scan_enable
+      incr moved_gates
+    }
+  }
+}
 global_connect
 
 # swap record
@@ -65,11 +79,12 @@ dict for {master count} $swapped {
 }
 puts $report "scan flops $total"
 puts $report "flops left out [llength $kept]"
+puts $report "clock gates moved onto $scan_enable_port $moved_gates"
 foreach line [lsort $kept] {
   puts $report "  $line"
 }
 close $report
-puts "scan flops: $total, flops left out: [llength $kept]"
+puts "scan flops: $total, flops left out: [llength $kept], clock gates moved onto $scan_enable_port: $moved_gates"
 
 flow_hook scan_swap_done
 save_stage scan_swap

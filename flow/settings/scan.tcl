@@ -20,6 +20,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set stripe_height 4.0
 set scan_master_pattern SDFH*
 set clock_gate_clock_pin CLK
+set clock_gate_test_pin SE
 
 # scan enable tree: loads a buffer and buffer cell, leaf level first, up to one root
 set enable_tree {
