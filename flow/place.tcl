@@ -13,6 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 flow_hook place_setup
 
+# Timing-driven placement weights the nets by slack but leaves the netlist alone. Its own repair
+# ran at an overflow of 0.5, buffered wires that legal placement then shortened, and left about
+# 25,000 inverters and buffers that no later stage took out.
 global_placement -timing_driven -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
 flow_hook place_done
