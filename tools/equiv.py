@@ -111,6 +111,11 @@ def main():
         job.append('constants: {' + ', '.join(item.replace('=', ': ') for item in args.constant) + '}')
     if args.ignore_cell:
         job.append(f'ignored_cells: {quoted(args.ignore_cell)}')
+    # Keys that the synthesis run asks for in its hints, such as the reading of its clock gates as enables
+    with open(os.path.join(args.hints, 'hints.lec')) as hints:
+        for line in hints:
+            if line.startswith('# the job needs '):
+                job.append(line[len('# the job needs '):].strip())
     job += [
         "hints: ['inputs/stages']",
         f'threads: {args.threads}',

@@ -43,7 +43,7 @@ flow_source $platform/setRC.tcl
 
 # cells
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN for the later swap to SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* ICG*_L ICG*_SL DFFHQx4* DFFLQx4*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # registers
@@ -54,6 +54,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n apb_rst_n}
 set_reset_gates -where_needed
+
+# clock gates for registers loaded under an enable
+# The gates come with SE tied low, and the scan swap moves it to scan_en.
+set_clock_gating -min_bits 8
 
 # design
 read_rtl -top $top -ignore_assertions {*}$rtl_files
@@ -74,8 +78,10 @@ set_clock_latency 0 [all_clocks]
 
 # The scan flops that replace the DFFHQN after the floorplan need about 15 ps more setup, and the
 # layout loses more than the estimate holds, so synthesis aims 15 ps early at every register and
-# times the cells 10% late, 5% over the sign-off derate.
-set_path_margin -setup 15 -to [all_registers -data_pins]
+# times the cells 10% late, 5% over the sign-off derate. The margin goes on top of the 27 ps of
+# uncertainty, not into a path margin, because an enable under any path exception keeps its
+# multiplexer and gets no clock gate.
+set_clock_uncertainty -setup 42 [all_clocks]
 set_timing_derate -late 1.10 -cell_delay
 
 synthesize -effort $effort -stages $out_dir/stages
@@ -87,6 +93,7 @@ report_checks -path_count 10 > $out_dir/paths.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 write_register_record $out_dir/registers.tsv
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 
 # area by class
 set classes {flop latch clock_gate buffer macro tie logic}
