@@ -3,7 +3,7 @@ EQUIV_THREADS ?= $(THREADS)
 EQUIV_BUDGET_S ?= 240
 EQUIV_MEMORY_GB ?= 8
 EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-EQUIV_HINTS = $(BUILD)/$(TOP)/synth/stages
+EQUIV_HINTS = $(BUILD)/$(TOP)/synth/hints
 EQUIV_CLOCKS := core_clk apb_clk
 
 # slow-corner views, as synthesis reads them
