@@ -1,10 +1,27 @@
+# The shift mode is timed in scenes of its own from here on, as sign-off times it, so the
+# functional mode holds scan_en low. In the functional mode the two clocks are asynchronous, and
+# the scan output paths from apb_clk flops to core_clk outputs are timed in the shift mode alone.
+set ::flow_scan_free 0
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings floorplan.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] settings route_eco.tcl]
 
 set ::clock_tree_built 1
-open_stage route $repair_corners
+read_libraries $repair_corners
+read_db $build_dir/route/$top.odb
+source $platform_dir/setRC.tcl
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set scenes $repair_corners
+foreach corner $repair_corners {
+  set libraries $macro_libraries
+  foreach library [get_libs *_${corner}_*] {
+    lappend libraries [get_name $library]
+  }
+  define_scene ${corner}_shift -mode shift -liberty $libraries
+  lappend scenes ${corner}_shift
+}
 read_spef $build_dir/route/$top.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -84,4 +101,4 @@ write_verilog -remove_cells $filler_masters $build_dir/route_eco/$top.v
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $build_dir/route_eco/$top.spef
 read_spef $build_dir/route_eco/$top.spef
-write_stage_reports $report_dir $repair_corners
+write_stage_reports $report_dir $scenes

@@ -3,13 +3,14 @@ TOP ?= ivr
 FLOW_BUILD := $(BUILD)/$(TOP)
 NETLIST ?= $(FLOW_BUILD)/synth/$(TOP).v
 SDC ?= constraints/$(TOP)_func.sdc
+SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 IMAGE_CONVERT ?= convert
 PNR_HOOKS ?= tools/pnr_hooks
 PNR_THREADS := 8
 
-FLOW_ENV = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+FLOW_ENV = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
 
 FLOW_COMMON := flow/common.tcl
@@ -22,7 +23,7 @@ detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FL
 cts_inputs := flow/cts.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/detail_place/$(TOP).odb $(SDC)
 route_inputs := flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/cts/$(TOP).odb $(SDC)
 route_eco_inputs := flow/route_eco.tcl flow/settings/route_eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
-  $(FLOW_BUILD)/route/$(TOP).odb $(SDC)
+  $(FLOW_BUILD)/route/$(TOP).odb $(SDC) $(SHIFT_SDC)
 final_inputs := flow/final.tcl flow/settings/final.tcl flow/settings/route.tcl $(FLOW_BUILD)/route_eco/$(TOP).odb $(SDC)
 
 floorplan_script := flow/floorplan.tcl
