@@ -398,7 +398,9 @@ def main():
 
     for failure in check.failures:
         print(f"FAIL {failure}")
-    print(f"floorplan check ({', '.join(targets)}): {check.passed} passed, {len(check.failures)} failed")
+    verdict = "FAIL" if check.failures else "PASS"
+    print(f"floorplan_check: {verdict}, {check.passed} passed, {len(check.failures)} failed "
+          f"({', '.join(targets)})")
     return 1 if check.failures else 0
 
 
