@@ -158,7 +158,7 @@ proc block_channel {west east} {
   set x2 [expr {[ord::dbu_to_microns [$east_box xMin]] - $inset}]
   set y1 [ord::dbu_to_microns [$west_box yMin]]
   set y2 [ord::dbu_to_microns [$west_box yMax]]
-  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::channel_density
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::channel_place_density
 }
 foreach {west east} {0 1 2 3 4 5 6 7} {
   block_channel [lindex $luma $west] [lindex $luma $east]

@@ -20,6 +20,9 @@ set view_lift 8.0
 
 # channel blockages, percent of the channel's area
 set channel_density 25
+# Placement fills the channels to less than the limit, because the slew repair after legalization
+# adds buffers at the macro pins.
+set channel_place_density 20
 
 # pins
 set horizontal_pin_layer M4
