@@ -17,6 +17,21 @@ sdc = ["constraints/ivr_func.sdc"]
 name = "shift"
 sdc = ["constraints/ivr_shift.sdc"]
 
+
+# targets of release 1.1 on the routed layout: standard cells as the placement check counts them
+# (no fill, decap, tap or macro), their area, and power at the workload at TT
+[[goal]]
+figure = "placed_cells"
+max = 75000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10600
+
+[[goal]]
+figure = "power_mw"
+max = 74.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
