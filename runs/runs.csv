@@ -38,3 +38,7 @@ tb_ack_low_rule,2026-12-23,557151a,bench,,,,,,,,run reset_commit added (6755 cyc
 formal_lines_idle,2026-12-23,11e6e65,formal,,,,,,,,invariant lines_idle or not queue_empty on ivr_seq: undecided (abc pdr 1800 s; k-induction step open after 40 min); fault copy fails at step 7 in 27 s
 signoff_clean,2026-12-23,557151a,signoff,23.6,0,6.8,0,0,11095.5,86659,clean make signoff: SIGNOFF PASS at A0 (28) and B0 (29: setup +22.1 hold +3.2 ps; 199 cells changed); every own check passes; 57 min
 signoff_release,2026-12-23,dd78bf8,signoff,23.6,0,6.8,0,0,11095.5,86659,signoff run --release on both levels: SIGNOFF PASS ivr (29) and ivr_b0 (30); record compares 16 and 17 figures
+causes_1_0,2026-12-23,c208916,final,15.0,0,13.6,,,11095.5,86659,cause analysis of the 1.0 A0: 29129 added cells in classes; power 75.65 mW by group (clock 21.64 of 34.32 mW outside macros); 7979 inverters behind QN
+place_without_repair,2026-12-23,f653739,route_eco,18.7,0,15.2,,0,10870.5,79118,global placement leaves the netlist alone; 75.52 mW; the same with repair from overflow 0.2 gave 85641 cells and 11206.3 um2
+inverter_pairs,2026-12-23,3ec5c19,route_eco,18.0,0,14.8,,0,10817.1,75279,3817 inverter pairs merged after the clock tree's setup repair and 47 after routing's; 75.60 mW; power recovery and repair prices left out
+clock_gating,2026-12-23,1ce24cb,final,23.2,0,13.7,,0,9877.4,62452,535 inferred clock gates; partial sign-off (slack electrical clocks power placement) passes; 67.42 mW; shift-mode scenes in the routed repair stage; channel cap 20%; floorplan utilization 50.2% unmet
