@@ -334,6 +334,84 @@ from the Liberty. ``make handoff_check``
 holds each arc other than the setup of ``apb_paddr[3]`` to within 30 ps of sign-off, and passes at
 every corner.
 
+Path exceptions in the timing views
+-----------------------------------
+
+When the router writes the timing views, it leaves out every path exception with ``-to`` or
+``-through`` and warns that the views may therefore be too tight. Four exceptions of the functional
+constraints have ``-to``, all of them between ``core_clk`` and ``apb_clk``. The two exceptions on
+the resets have ``-from`` alone and are not among those left out. The B0 views are written from the
+same exceptions, but only the A0 views were read for this section.
+
+Almost every path under the four exceptions runs from register to register inside the block. The
+views hold no such path, so these crossings are signed off with the block and need nothing at the
+top. At the ports only the scan outputs cross, because the functional constraints time each of
+them against both clocks. A path query on the release database finds no path from an input timed on
+one clock to a register of the other, nor from an APB input to an output of the core side. The
+release 1.0 timing views agree at SS, TT and FF. Every ``apb_*`` input has its setup and hold arcs
+against ``apb_clk`` alone, and every other input that has arcs (``scan_in`` included) has them
+against ``core_clk`` alone. ``scan_out[0]``, which ends the chain of the ``apb_clk`` flops, has its
+clock-to-output arc from ``apb_clk``, and ``scan_out[7:1]`` have theirs from ``core_clk``. The
+minimum period of ``apb_clk`` in the views, 816.5 ps at SS, is that of the worst path between two
+``apb_clk`` registers, so no crossing is counted in it. No arc of the views is therefore made
+tighter by the missing exceptions. How the model handles an exception internally cannot be read
+from these files, so this rests on the arcs that the views list and on the path query.
+
+What the views lose is the relation between the two clocks, which the SoC must state in its own
+constraints. Without it, a timer takes the closest edges of two clocks that have no common period,
+and the scan outputs fail against the budget of the other clock by hundreds of picoseconds.
+Declaring the two clocks asynchronous is looser than sign-off only in the 888 ps bound that
+sign-off puts on the scan outputs across the clocks. That bound does not matter at the top, because
+the scan outputs carry data only in the shift mode, where both clocks run in phase.
+
+.. list-table:: Exceptions of the functional constraints and the timing views
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - exception
+     - ports and arcs it touches
+     - in the views
+     - at the top
+   * - ``set_max_delay 888 -ignore_clock_latency`` from ``core_clk`` to ``apb_clk``, left out
+     - setup of ``scan_out[7:1]`` against ``apb_clk``, and the crossings inside the block
+     - clock-to-output arcs from ``core_clk`` alone, no crossing
+     - ``core_clk`` and ``apb_clk`` asynchronous, ``scan_out[7:1]`` captured on ``core_clk``
+   * - ``set_max_delay 888 -ignore_clock_latency`` from ``apb_clk`` to ``core_clk``, left out
+     - setup of ``scan_out[0]`` against ``core_clk``, and the crossings inside the block
+     - clock-to-output arc from ``apb_clk`` alone, no crossing
+     - the two clocks asynchronous, ``scan_out[0]`` captured on ``apb_clk``
+   * - ``set_false_path -hold`` from ``core_clk`` to ``apb_clk``, left out
+     - hold of ``scan_out[7:1]`` against ``apb_clk``, and the crossings inside the block
+     - no hold between the clocks, because no arc crosses
+     - the two clocks asynchronous, so that no hold is checked between them
+   * - ``set_false_path -hold`` from ``apb_clk`` to ``core_clk``, left out
+     - hold of ``scan_out[0]`` against ``core_clk``, and the crossings inside the block
+     - as above
+     - as above
+   * - ``set_max_delay 888 -ignore_clock_latency`` from ``core_rst_n`` and ``apb_rst_n``, not
+       left out
+     - the clear pins of the two flops of each reset synchronizer
+     - a setup arc against the reset's own clock, -129.5 to -96.2 ps (``core_rst_n``) and -100.6
+       to -59.0 ps (``apb_rst_n``) at SS, and no bound of 888 ps as such
+     - both resets taken as asynchronous, so these arcs need not be met, because the synchronizers
+       take up the release
+   * - ``set_false_path -hold`` from ``core_rst_n`` and ``apb_rst_n``, not left out
+     - removal at the same clear pins
+     - no hold arc on either reset
+     - nothing
+
+The views hold no arc from either reset to an output. ``core_rst_n`` clears the last flop of its
+synchronizer, which gates ``cmd_ready``, ``cur_tready``, ``m_axi_arvalid``, ``m_axi_rready`` and
+``res_tvalid``, and ``apb_rst_n`` clears the one that drives ``apb_pready``. These six outputs
+therefore fall without a clock when a reset is asserted, and the SoC must not time that fall
+against either clock. ``scan_en`` has no arc at all, because the views hold it low.
+
+The shift mode has no timing view. Its constraints have two exceptions with ``-to`` of their own,
+a bound of 888 ps and a false hold path from ``apb_clk`` to the ``core_clk`` registers. No APB input
+reaches a ``core_clk`` register, so these exceptions cover paths inside the block alone, and a view
+of that mode would lose no port arc by them. The SoC times the shift mode from the budget of 3 ns
+at every port given in section Scan.
+
 Power and IR drop
 -----------------
 
