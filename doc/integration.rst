@@ -8,9 +8,11 @@ clock at its southwest corner, where the SoC clock spine ends, an APB clock, two
 supply over the mesh on its top layers. Its behaviour at the ports is specified in the Interface,
 and its implementation in the Specification.
 
-Unless a figure names another run, it comes from the release run (clean make signoff of commit
-557151a), whose sign-off of A0 passed on the layout whose DEF is handed off. Figures that rest on
-the typical-only SRAM view, on a simulated activity or on ideal supplies are marked as estimates.
+Unless a figure names another run, it comes from the release 1.1 run (clean make signoff of
+commit cbe2209), whose sign-off passed at A0 and at B0 on the layouts whose DEFs are handed off.
+Where that run kept a figure for B0 alone, the figure is marked as B0. Figures that
+rest on the typical-only SRAM view, on a simulated activity or on ideal supplies are marked as
+estimates.
 
 Hand-off
 --------
@@ -72,9 +74,10 @@ next while its layout does not.
 ``make handoff_check`` and ``make handoff_b0_check`` read every view back. The LEF and the GDS load
 with the outline of 257.094 x 161.730 um and 736 signal pins, 250 on M4 at the east and west edges
 and 486 on M5 at the north and south edges. The LEF closes M1 to M7 over the whole die and covers
-the 13 macros on M1 to M4, and the GDS holds the 546,052 placed cells of the DEF (545,821 in B0).
-The netlist links against the kit's cells and the two macros with 93,299 instances (93,449 in B0),
-13 of them macros and 6,627 taps, and both SDC files and every Liberty view read on it.
+the 13 macros on M1 to M4, and the GDS holds the 557,833 placed cells of the DEF (557,175 in B0).
+The netlist links against the kit's cells and the two macros with 69,092 instances (69,550 in B0),
+13 of them macros and 6,627 taps, and both SDC files and every Liberty view read on it. The
+comparison of the timing views with sign-off fails at SS in A0 and in B0 (section Timing views).
 
 Clocks
 ------
@@ -104,51 +107,54 @@ Clocks
      - 3.948 um from the southwest corner
      - reset of the APB registers, active low
 
-``core_clk`` drives a buffered trunk and a balanced tree to 10,781 registers, two clock gates and
-the 13 SRAM clock pins. ``apb_clk`` has its own small tree in the southwest to 485 registers and needs
-no phase relation to ``core_clk``. Neither clock is divided inside the block. The insertion delay of ``core_clk`` is held
-to 350 ps at SS so that the SoC can balance the block with the encoder's other blocks.
+``core_clk`` drives a buffered trunk and a balanced tree to 10,781 registers and the 13 SRAM clock
+pins, through 535 clock gates. Two of them are the RTL's, on the interpolator lanes and the
+residual and cost pipeline, and synthesis infers the other 533 for groups of 8 or more register
+bits loaded under one enable. ``apb_clk`` has its own small tree in the southwest to 485 registers
+and needs no phase relation to ``core_clk``. Neither clock is divided inside the block. The
+insertion delay of ``core_clk`` is held to 350 ps at SS so that the SoC can balance the block with
+the encoder's other blocks.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (sign-off)
+.. list-table:: Clock arrival at the registers, from the clock pin (B0 sign-off)
    :header-rows: 1
-   :widths: 10 22 22 16 14 16
+   :widths: 12 22 22 22 22
 
    * - corner
      - ``core_clk`` mean
-     - ``core_clk`` range
-     - skew
+     - ``core_clk`` port registers from the mean
      - ``apb_clk`` mean
-     - port registers from the mean
+     - ``apb_clk`` port registers from the mean
    * - SS
-     - 225.8 ps
-     - 218.6 to 233.4 ps
-     - 14.8 ps
-     - 109.0 ps
-     - 7.3 ps
+     - 233.8 ps
+     - 11.4 ps
+     - 101.8 ps
+     - 5.1 ps
    * - TT
-     - 178.1 ps
-     - 171.9 to 186.3 ps
-     - 14.5 ps
-     - 84.6 ps
-     - 8.0 ps
+     - 182.6 ps
+     - 9.9 ps
+     - 78.4 ps
+     - 4.1 ps
    * - FF
-     - 153.9 ps
-     - 147.0 to 162.4 ps
-     - 15.4 ps
-     - 72.3 ps
-     - 8.4 ps
+     - 156.1 ps
+     - 8.7 ps
+     - 66.2 ps
+     - 3.5 ps
    * - limit
      - 350 ps at SS
-     -
-     - 80 ps
-     -
      - 30 ps
+     -
+     -
 
-The arrivals are midway between early and late, and include the pin's driver of the constraints
-(``BUFx4_ASAP7_75t_R``). The largest clock slew at a register is 38.1 ps at TT, against 60 ps.
+The B0 tree is that of A0 with four clock drivers upsized by the ECO. The arrivals are midway
+between early and late, and include the pin's driver of the constraints (``BUFx4_ASAP7_75t_R``).
+The skew of ``core_clk`` is 21.5 ps at the worst of the three corners, against 80 ps, and the
+largest clock slew at a register is 35.5 ps at TT, against the 50 ps of B0.
+
 The timing views give the clock path of ``core_clk`` from the pin alone, without a driver, as
-205.0 ps (shortest) to 234.1 ps (longest) at SS, 163.1 to 185.7 ps at TT and 140.3 to 160.7 ps at
-FF, at the pin slew that sign-off sees. Their shortest ``core_clk`` period is 867.6 ps at SS.
+213.2 ps (shortest) to 243.4 ps (longest) at SS, 166.4 to 190.3 ps at TT and 142.2 to 164.8 ps at
+FF, and that of ``apb_clk`` as 90.5 to 107.1 ps at SS, 70.2 to 82.7 ps at TT and 59.3 to 69.7 ps at
+FF, at the pin slew that sign-off sees (``make handoff_check``). The B0 views differ from these by
+0.1 ps at most. The shortest ``core_clk`` period in the views is 877.5 ps at SS (877.6 ps in B0).
 
 Resets
 ------
@@ -217,64 +223,48 @@ inputs until that arrival and may sample outputs from it. Every input is driven 
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF when the block is timed. The return
 signal of each handshake is held to the budget of its interface.
 
-.. list-table:: Port budgets and the worst slack that sign-off lists at the ports
+.. list-table:: Port budgets
    :header-rows: 1
-   :widths: 20 30 10 20 20
+   :widths: 24 56 20
 
    * - interface
      - ports
      - budget
-     - setup at SS
-     - hold at FF
    * - tile commands
      - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
      - 311 ps
-     - +72.0 ps, ``cmd_valid``
-     - +16.6 ps, ``cmd_data[21]``
    * - progress reports
      - ``prog_*`` in
      - 400 ps
-     - +253.4 ps, ``prog_picture[0]``
-     - +12.8 ps, ``prog_row[16]``
    * - current-view stream
      - ``cur_tvalid``, ``cur_tdata``, ``cur_tlast`` in, ``cur_tready`` out
      - 444 ps
-     - +23.6 ps, ``cur_tvalid``
-     - +16.2 ps, ``cur_tdata[91]``
    * - AXI read channels
      - ``m_axi_r*`` and ``m_axi_arready`` in, ``m_axi_rready`` out
      - 489 ps
-     - +27.5 ps, ``m_axi_rvalid``
-     - +11.4 ps, ``m_axi_rid[0]`` and ``[3]``
    * - AXI address channel
      - ``m_axi_ar*`` out
      - 489 ps
-     - +102.6 ps, ``m_axi_arvalid``
-     - +71.5 ps, ``m_axi_araddr[4]``
    * - residual stream
      - ``res_*`` out, ``res_tready`` in
      - 356 ps
-     - +44.2 ps, ``res_tready``
-     - +30.7 ps, ``res_tready``
    * - APB
      - ``apb_*``, in and out
      - 2.0 ns
-     - +554.1 ps, ``apb_prdata[16]``
-     - +12.5 ps, ``apb_pwdata[13]``
    * - scan, functional mode
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out (against both clocks)
      - 489 ps
-     - +163.3 ps, ``scan_out[3]``
-     - +6.8 ps, ``scan_in[2]``
    * - scan, shift mode
      - every port
      - 3 ns
-     - +644.6 ps in all
-     - +6.8 ps in all
 
-Sign-off keeps the worst path into each register, so the figures are the worst among the paths it
-lists. The worst setup slack of the block, +23.6 ps at SS, is the path from ``cur_tvalid`` into
-the current-view store.
+Sign-off meets every port budget in both modes at every corner, in A0 and in B0. The worst slack
+of each interface was not kept from the release run, so the table gives the budgets alone. The
+worst setup slack of A0, +23.2 ps at SS, is that of the path from the APB register
+``u_regs.u_apb.transfer[43]`` to ``scan_out[0]`` in the functional mode, under the bound of 888 ps
+across the clocks (section Path exceptions in the timing views). B0 sign-off lists that path at
+the same slack, and the ECO moves no arc of ``scan_out[0]`` in the views by 1 ps or more. The worst
+hold slack of A0 is +13.7 ps, over all corners and both modes.
 
 Timing views
 ------------
@@ -290,11 +280,12 @@ cells. The APB read data and ``apb_pslverr`` are decoded from the address withou
 the views hold arcs from ``apb_paddr`` and the other APB inputs to them.
 
 ``make handoff_check`` compares the late arcs with sign-off at each corner, at the pin slew of
-sign-off (19.6, 13.3 and 10.1 ps at SS, TT and FF) and 10 fF. A sign-off figure at a port is
+sign-off (20.4, 13.8 and 10.5 ps at SS, TT and FF) and 10 fF. A sign-off figure at a port is
 derived from its worst listed slack, the budget, the uncertainty and the reference register's
-arrival, taken early at a capture and late at a launch. 289 of the 1,211 late arcs have such a
-figure. The others, most of them input bits, have none, because sign-off lists each register's
-worst path only and reaches those registers first from another port.
+arrival, taken early at a capture and late at a launch. 698 of the 1,211 late arcs have such a
+figure at SS, and 697 at TT and FF. The others, most of them input bits, have none, because
+sign-off lists each register's worst path only and reaches those registers first from another
+port.
 
 .. list-table:: Liberty against sign-off, Liberty less sign-off (A0)
    :header-rows: 1
@@ -305,34 +296,65 @@ worst path only and reaches those registers first from another port.
      - TT
      - FF
    * - clock-to-output, 214 outputs
-     - -13.7 to +5.2 ps
-     - -8.3 to +5.3 ps
-     - -5.9 to +4.9 ps
+     - -12.1 to +8.2 ps
+     - -7.4 to +6.1 ps
+     - -5.0 to +6.4 ps
    * - input-to-output, 33 APB outputs
-     - -19.1 to -13.7 ps
-     - -12.7 to -9.0 ps
-     - -9.2 to -6.4 ps
-   * - setup, 42 inputs
-     - -25.7 to +331.1 ps
-     - -16.5 to +227.1 ps
-     - -11.3 to +171.4 ps
+     - -22.8 to -14.5 ps
+     - -15.3 to -9.6 ps
+     - -11.2 to -6.9 ps
+   * - setup, 451 inputs (450 at TT and FF)
+     - -34.4 to +79.0 ps
+     - -21.5 to +55.8 ps
+     - -16.7 to +38.7 ps
 
-The largest differences below sign-off are the setups of the ``prog_row`` inputs, at most 25.7 ps
-at SS (``prog_row[9]``), 16.5 ps at TT and 11.3 ps at FF (both ``prog_row[2]``). They lie within
-the 5% derate that these arcs leave out and the credit for the clock path that a port path shares
-with the reference register. The top of each setup range is ``apb_paddr[3]`` alone, which the
-Liberty puts 331.1 ps above the sign-off figure at SS (645.4 against 314.3 ps), because sign-off
-lists that port at another register. For the other 41 setup arcs the read-back gives no upper
-figure, only that none lies more than 30 ps above sign-off. The release run made no path report of
-the worst register of ``apb_paddr[3]``. On the A0 of commit e512e74 one gave 647.6 ps at SS,
-against the same 645.4 ps in the Liberty.
+The check holds every clock-to-output and input-to-output arc to within 30 ps of sign-off, and
+every setup arc to no more than 30 ps below it. A setup above sign-off is not a fault, because
+sign-off's figure for an input comes from one register and can fall short of the port's worst
+path. 45 setup arcs lie more than 30 ps above sign-off at SS, 10 at TT and 1 at FF, the largest
+``apb_paddr[7]`` at SS (299.2 ps in the Liberty against 220.3 ps) and ``apb_paddr[5]`` at FF
+(130.0 against 91.4 ps). No path report confirms these figures, and the SoC takes them from the
+Liberty as they stand.
+
+``make handoff_check`` and ``make handoff_b0_check`` fail at SS. There the Liberty puts the setup
+of four progress inputs lower than sign-off does by more than the check's 30 ps, and a setup that
+is too low in the view lets the SoC deliver these inputs too late. In release 1.0 the largest such
+difference was 25.7 ps. The cause of the larger difference was not examined. TT and FF pass, with
+no setup more than 21.5 ps (TT) and 16.7 ps (FF) below sign-off in A0, and 22.1 and 16.0 ps in B0.
+
+.. list-table:: Setup arcs more than 30 ps below sign-off, SS
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - input
+     - Liberty, A0
+     - sign-off, A0
+     - Liberty less sign-off, A0 (B0)
+   * - ``prog_picture[4]``
+     - -52.7 ps
+     - -18.2 ps
+     - -34.4 ps (-34.5 ps)
+   * - ``prog_row[17]``
+     - -58.2 ps
+     - -24.5 ps
+     - -33.7 ps (-33.8 ps)
+   * - ``prog_picture[0]``
+     - -62.2 ps
+     - -30.1 ps
+     - -32.1 ps (-32.2 ps)
+   * - ``prog_valid[1]``
+     - -54.0 ps
+     - -22.2 ps
+     - -31.8 ps (-31.8 ps)
+
+The next is ``prog_valid[0]`` at -28.2 ps, within the tolerance. Until the cause is known, the SoC
+must add 35 ps to the setup of every ``prog_*`` input in the SS views of A0 and B0, which covers the
+four and ``prog_valid[0]``.
 
 Bits 9 to 15 of each 16-bit lane of ``res_tdata`` carry the sign of the residual. Every output whose
 net also reaches other cells inside the block is driven through a port buffer of its own, so the
 views time these outputs at the port load like the others, and the SoC can take every output arc
-from the Liberty. ``make handoff_check``
-holds each arc other than the setup of ``apb_paddr[3]`` to within 30 ps of sign-off, and passes at
-every corner.
+from the Liberty.
 
 Path exceptions in the timing views
 -----------------------------------
@@ -346,15 +368,16 @@ same exceptions, but only the A0 views were read for this section.
 Almost every path under the four exceptions runs from register to register inside the block. The
 views hold no such path, so these crossings are signed off with the block and need nothing at the
 top. At the ports only the scan outputs cross, because the functional constraints time each of
-them against both clocks. A path query on the release database finds no path from an input timed on
-one clock to a register of the other, nor from an APB input to an output of the core side. The
-release 1.0 timing views agree at SS, TT and FF. Every ``apb_*`` input has its setup and hold arcs
-against ``apb_clk`` alone, and every other input that has arcs (``scan_in`` included) has them
-against ``core_clk`` alone. ``scan_out[0]``, which ends the chain of the ``apb_clk`` flops, has its
-clock-to-output arc from ``apb_clk``, and ``scan_out[7:1]`` have theirs from ``core_clk``. The
-minimum period of ``apb_clk`` in the views, 816.5 ps at SS, is that of the worst path between two
-``apb_clk`` registers, so no crossing is counted in it. No arc of the views is therefore made
-tighter by the missing exceptions. How the model handles an exception internally cannot be read
+them against both clocks. A path query on the release 1.0 database finds no path from an input
+timed on one clock to a register of the other, nor from an APB input to an output of the core side.
+The timing views of releases 1.0 and 1.1 agree at SS, TT and FF. Every ``apb_*`` input has its
+setup and hold arcs against ``apb_clk`` alone, and every other input that has arcs (``scan_in``
+included) has them against ``core_clk`` alone. ``scan_out[0]``, which ends the chain of the
+``apb_clk`` flops, has its clock-to-output arc from ``apb_clk``, and ``scan_out[7:1]`` have theirs
+from ``core_clk``. The minimum period of ``apb_clk`` in the 1.0 views, 816.5 ps at SS, is that of
+the worst path between two ``apb_clk`` registers, so no crossing is counted in it. The 1.1 views
+give 478.6 ps at SS, and the path behind that figure was not traced. No arc of the views is
+therefore made tighter by the missing exceptions. How the model handles an exception internally cannot be read
 from these files, so this rests on the arcs that the views list and on the path query.
 
 What the views lose is the relation between the two clocks, which the SoC must state in its own
@@ -391,8 +414,8 @@ the scan outputs carry data only in the shift mode, where both clocks run in pha
    * - ``set_max_delay 888 -ignore_clock_latency`` from ``core_rst_n`` and ``apb_rst_n``, not
        left out
      - the clear pins of the two flops of each reset synchronizer
-     - a setup arc against the reset's own clock, -129.5 to -96.2 ps (``core_rst_n``) and -100.6
-       to -59.0 ps (``apb_rst_n``) at SS, and no bound of 888 ps as such
+     - a setup arc against the reset's own clock, -87.1 to -44.7 ps (``core_rst_n``) and -99.3
+       to -57.4 ps (``apb_rst_n``) at SS, and no bound of 888 ps as such
      - both resets taken as asynchronous, so these arcs need not be met, because the synchronizers
        take up the release
    * - ``set_false_path -hold`` from ``core_rst_n`` and ``apb_rst_n``, not left out
@@ -421,7 +444,7 @@ power is left out. The SRAM macros are taken at the kit's Liberty figure, about 
 1.125 GHz, which is more than the 1.6 mW (256x64) and 2.8 mW (256x128) that the requirements
 assume, so nothing is added to them.
 
-.. list-table:: Power and static IR drop (sign-off, estimates)
+.. list-table:: Power and static IR drop (B0 sign-off, estimates)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -429,23 +452,27 @@ assume, so nothing is added to them.
      - limit
      - measured
    * - block power on the workload run, TT
-     -
-     - 75.65 mW
+     - 74.0 mW
+     - 67.52 mW
    * - of which the 13 SRAM macros
      -
-     - 41.33 mW (55%)
+     - 41.32 mW (61%)
    * - of which the clock network
      -
-     - 7.14 mW
+     - 6.10 mW
    * - leakage
      -
-     - 1.73 mW
+     - 1.76 mW
    * - static IR drop, VDD
      - 2%
-     - 0.377% (2.64 mV)
+     - 0.442% (3.10 mV)
    * - static IR drop, VSS
      - 2%
-     - 0.383% (2.68 mV)
+     - 0.382% (2.67 mV)
+
+A0 takes 67.42 mW on the same run, 0.10 mW less than B0. Of A0 the release run kept the total
+alone, so the split and the drop above are those of B0, whose ECO added 458 cells to the A0
+layout.
 
 The drop is counted from the block's 24 pin shapes of each supply on M9, all held ideal, because
 no bump map exists yet. The SoC's own drop to those pins comes on top of it, and the 2% limit is
@@ -483,13 +510,13 @@ Scan
      - ``scan_en`` at 1, both clocks at 100 MHz in phase, both resets held inactive
    * - shift budget at every port
      - 3 ns in and out
-   * - shift-mode slack, setup at SS and hold at FF
-     - +644.6 ps and +6.8 ps
+   * - shift-mode slack, setup at SS and hold at FF (B0 sign-off)
+     - +715.6 ps and +8.6 ps, with the 10 ps hold uncertainty of B0
 
 The lockup latch holds the last ``core_clk`` bit of chain 0 for half a ``core_clk`` cycle, because
 the two clock trees are not balanced with each other. No chain passes from an ``apb_clk`` flop into
-a ``core_clk`` flop, and the clock gates pass the clock in shift through their test enable. In
-functional operation ``scan_en`` must be 0.
+a ``core_clk`` flop. Every clock gate, the 533 that synthesis infers included, passes the clock in
+shift through its test enable on ``scan_en``. In functional operation ``scan_en`` must be 0.
 
 What the SoC provides
 ---------------------
@@ -550,20 +577,20 @@ B0
 --
 
 B0 raises the hold uncertainty to 10 ps and lowers the transition limits to 80 ps on data and 50 ps
-on clocks. Its ECO changed 199 of the 86,659 standard cells of A0 (0.23%): 150 added, 53 of them
-hold buffers, 48 resized, 3 of them clock drivers, 1 moved and none removed. Hold buffers take
-181.0 um2, 1.63% of the cell area. The B0 netlist is proved equal to the frozen RTL at 1,545 points
-(244 outputs, 1,295 macro pins and 6 others).
+on clocks. Its ECO changed 536 of the 62,452 standard cells of A0 (0.86%): 458 added, 14 of them
+hold buffers, 75 resized, 4 of them clock drivers, 3 moved and none removed. Hold buffers, those of
+A0 included, take 275.8 um2, 2.78% of the cell area. The B0 netlist is proved equal to the frozen
+RTL at 1,545 points (244 outputs, 1,295 macro pins and 6 others).
 
 The outline, the pins, the macros and the abstract are those of A0, but the ECO moves port arcs,
-so B0 has timing views of its own. Of the 4,826 port arcs, 326 move by 1 ps or more at SS. The
-clock-to-output of ``scan_out[0]`` grows by 153 ps at SS, because the ECO put three hold buffers in
-front of it for the shift mode. The setup of 70 ``m_axi_rdata`` inputs grows by up to 25 ps and
-their hold shrinks by up to 21 ps. The setup of two ``cmd_data`` inputs grows by 22 to 28 ps and
-their hold shrinks by up to 25 ps, and single bits of ``m_axi_arid``, ``m_axi_araddr``,
-``m_axi_rvalid`` and ``m_axi_rready`` move by 5 to 22 ps. Every pin of the B0 views carries the B0
-transition limit. The B0 views keep as close to B0 sign-off as the A0 views to A0 sign-off. They
-lie at most 25.5 ps below it (the setup of ``prog_row[2]`` at SS) and, for ``apb_paddr[3]`` alone,
-331.1 ps above it, and ``make handoff_b0_check`` passes. The sign-off of B0 in the release run
-measured a setup slack of +22.1 ps at SS, a hold slack of +3.2 ps at FF with 10 ps of uncertainty,
-and a ``core_clk`` insertion of 226.3 ps with 17.1 ps of skew.
+so B0 has timing views of its own. Of the 4,826 port arcs, 448 move by 1 ps or more at each corner,
+all of them on the APB read side and at one scan output. At SS the arcs from the APB inputs to the
+32 bits of ``apb_prdata`` move by -30.7 to +35.4 ps, those to ``apb_pslverr`` by -12.1 to -11.2 ps,
+and the clock-to-output of ``scan_out[5]`` falls by 8.3 to 10.2 ps. No arc of an input moves by
+1 ps or more. Every pin of the B0 views carries the B0 transition limit, except the 15 inputs that
+the block does not read. The B0 views keep as close to B0 sign-off as the A0 views to A0 sign-off,
+and ``make handoff_b0_check`` fails at SS on the same four progress inputs, 31.8 to 34.5 ps below
+sign-off (section Timing views). The sign-off of B0 in the release run measured a setup slack of
++21.2 ps at SS, on the path from ``u_interp.g_column[12].u_filter.g_saved[1].vector[2]`` to
+``u_interp.g_pair[3].vertical[6][15]``, a hold slack of +8.6 ps at FF with 10 ps of uncertainty,
+and a mean ``core_clk`` insertion of 233.8 ps at SS with 21.5 ps of skew.

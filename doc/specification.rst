@@ -10,11 +10,12 @@ encoder SoC has one such unit, clocked at 1.125 GHz in ASAP7.
 
 The block is one level with 13 SRAM macros and no sub-block of its own, and it is signed off
 at that level alone. Flat timing across a hierarchy therefore does not apply, and the IR-drop
-limit is not shared with a lower level. Synthesis gives 58,874 standard cells (run
-``synth_trial``), and with taps, the scan enable tree, port buffers and the repairs of the
-layout flow the routed block has about 86,000 instances (run ``route_eco_ports``). Two
-databases are built from the same RTL. A0 is closed on the base limits, and B0 is an ECO of
-the routed A0 that meets the tightened limits of the B0 stepping.
+limit is not shared with a lower level. In the release 1.1 run (clean ``make signoff`` of
+commit cbe2209), synthesis gives 50,406 standard cells, and with taps, the scan enable tree,
+port buffers and the repairs of the layout flow the routed A0 holds 69,092 instances, 13 SRAM
+macros and 6,627 taps among them (section Cell count and area). Two databases are built from
+the same RTL. A0 is closed on the base limits, and B0 is an ECO of the routed A0 that meets the
+tightened limits of the B0 stepping.
 
 What the block shows at its ports and registers, the prediction arithmetic included, is
 specified in the Interface. This document describes how the block produces it and how it is
@@ -653,9 +654,12 @@ registers are held close to it. The sign-off clocks check measures that spread, 
 project's own checks do not repeat it.
 
 Clock gates, behind ``ivr_clock_gate`` with the test enable on ``scan_en``, gate the
-interpolator lanes and the residual and cost pipeline when no row is in flight. The tree
-builder balances the gated branches with the free ones. ``apb_clk`` (5 ns) has its own small
-tree in the southwest.
+interpolator lanes and the residual and cost pipeline when no row is in flight. Synthesis also
+infers a clock gate for every group of 8 or more register bits loaded under one enable (533 in
+all) in place of the enable's feedback multiplexer, and the scan swap moves the test enable of
+each onto ``scan_en``, so that these gates are open while the chains shift. The tree builder
+balances the gated branches with the free ones. ``apb_clk`` (5 ns) has its own small tree in the
+southwest.
 
 The two clocks are asynchronous. Every path between them ends in a two-flop synchronizer, or
 in a core register that loads the configuration transfer register while the synchronized
@@ -1089,7 +1093,7 @@ on the base limits, so both databases are delivered. The ECO makes no functional
      - 50 ps
    * - standard-cell instances added, resized, moved or removed
      -
-     - at most 4% of the routed A0 (3,441 of 86,026)
+     - at most 4% of the routed A0 (2,498 of 62,452 in release 1.1)
    * - hold buffers
      -
      - at most 10% of standard-cell area
@@ -1145,21 +1149,23 @@ The RTL and the scripts of A0 stay unchanged, so the A0 database can always be r
      -
      - proved, 1,545 points
 
-The table is from the ECO on the A0 of the RTL of aa6a387. On the A0 of the frozen RTL, in the
-clean ``make signoff`` of commit 557151a, the ECO added 150 cells (53 hold buffers), resized 48
-(3 clock drivers) and moved 1, so 199 of 86,659 standard cells changed (0.23%). Hold buffers take
-1.63% of cell area. The B0 sign-off of that run gives +22.1 ps of setup slack at SS and +3.2 ps of
-hold slack at FF, and the B0 netlist is proved equal to the RTL at 1,545 points. The resized
-clock drivers and the A0 cell count of the B0 configuration are taken from that run.
+The table is from the ECO on the A0 of the RTL of aa6a387. In the release 1.1 run (clean
+``make signoff`` of commit cbe2209), the ECO on the A0 of the frozen RTL added 458 cells (444
+slew buffers and 14 hold buffers), resized 75 (4 clock drivers) and moved 3, so 536 of 62,452
+standard cells changed (0.86%, ``make eco_b0_count``). Hold buffers take 2.78% of cell area
+(275.8 of 9,911.1 um2). The B0 sign-off of that run gives +21.2 ps of setup slack at SS and
++8.6 ps of hold slack at FF, and the B0 netlist is proved equal to the RTL at 1,545 points. The
+resized clock drivers and the A0 cell count of the B0 configuration are taken from that run.
 
 Cell count and area
 -------------------
 
-The routed A0 holds 86,659 standard cells with 11,095.5 um2 of area, against 59,082 cells and
-8,356.3 um2 in the synthesized netlist of the frozen RTL (the trial synthesis had 8,253.3 um2).
-Cell area grows by 33% and the instance count by 47%. Taps, end caps, fill and the SRAM macros are
-counted apart. The kinds are told apart by master where the library fixes the function, and
-otherwise by the instance names that the flow and the tool give the cells that they insert:
+In the release 1.1 run (clean ``make signoff`` of commit cbe2209) the routed A0 holds 62,452
+standard cells with 9,877.4 um2 of area, against 50,406 cells and 7,549.3 um2 in the synthesized
+netlist of the frozen RTL. Cell area grows by 31% and the instance count by 24%. Taps, end caps,
+fill and the SRAM macros are counted apart. The kinds are told apart by master where the library
+fixes the function, and otherwise by the instance names that the flow and the tool give the cells
+that they insert:
 
 .. list-table:: Kinds of cell
    :header-rows: 1
@@ -1173,14 +1179,15 @@ otherwise by the instance names that the flow and the tool give the cells that t
      - synthesis, swapped to ``SDFH`` after the floorplan, resized by the repairs
    * - clock gates
      - master ``ICG``
-     - the RTL's ``ivr_clock_gate``
+     - the RTL's ``ivr_clock_gate`` (2), and synthesis for each group of 8 or more register bits
+       under one enable (533, names ``clockgate*``)
    * - lockup latch
      - master ``DLL``
      - scan stitching (``scan_lockup_0``)
    * - tie cells
      - masters ``TIEHI``, ``TIELO``
-     - synthesis, and the placement's repair, which gives each tied pin a cell of its own (names
-       ending in ``_N``)
+     - synthesis, and the slew and capacitance repair after legalization, which gives each tied
+       pin a cell of its own (names ending in ``_N``)
    * - clock-tree buffers
      - names ``clkbuf_*``
      - the tree builder (``clkbuf_LEVEL_*``, ``clkbuf_leaf_*``)
@@ -1194,19 +1201,18 @@ otherwise by the instance names that the flow and the tool give the cells that t
      - names ``hold*``
      - hold repair after the tree, after routing and in the B0 ECO
    * - repair buffers and inverters
-     - names ``rebuffer*``, ``load_slew*``
-     - timing-driven global placement (``rebuffer``), slew and capacitance repair (``load_slew``)
-   * - logic rebuilt by repair
-     - names ``remap*``
-     - setup repair, which rebuilds cones of logic
+     - names ``load_slew*``, ``pair_buffer_*``
+     - slew and capacitance repair from legalization on (``load_slew``), and the buffers that
+       replace inverter pairs after setup repair (``pair_buffer_``)
    * - logic
      - every other cell
      - synthesis (names ``_N_``), resized by the repairs
 
 .. include:: cell_breakdown.inc
 
-Most of the growth is the 25,246 buffers and inverters that timing-driven placement and slew
-repair insert (1,562 um2), many of them inverter pairs on single-fanout adder nets (section
-Critical paths). The scan swap adds 823 um2 to the flops, the hold buffers 177 um2, the scan enable
-tree 101 um2 and the clock tree 87 um2. The synthesized logic itself loses 96 um2, because placement
-removes 1,178 of its buffers and inverters. The B0 ECO adds 150 cells and 11.6 um2.
+Most of the growth is the 8,165 repair buffers and inverters (863.8 um2), 7,756 of which the slew
+and capacitance repair after legalization adds, and the 3,255 hold buffers (274.8 um2). The scan
+swap adds 820 um2 to the flops, the scan enable and scan output buffers 157.5 um2 and the clock
+tree 65.6 um2. The synthesized logic loses 610 cells, 602 of them inverters that stood in pairs on
+nets of one load and that are merged into 301 buffers after setup repair, but its cells gain
+24.7 um2 in resizing. The B0 ECO adds 458 cells and 33.7 um2.
