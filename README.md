@@ -10,51 +10,85 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
 
-The routed A0 layout (257.094 x 161.730 um, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
+The routed A0 of release 1.1 (257.094 x 161.730 um, clean run of cbe2209, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
 the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
 
 ## Targets and results
 
-Every figure is from one run, `make signoff` in a fresh clone of commit 557151a with `build/`
-empty (runs/signoff_release.rst). It built A0 and the B0 ECO to GDS and gave SIGNOFF PASS at both
-levels, with every own check passing. The commits after it change documents, records, CI and the
-formal job only.
+Release 1.1 is an implementation change on the RTL of release 1.0: synthesis infers clock gates
+for registers loaded under an enable, global placement no longer repairs the design with its cells
+still spread loosely, and inverter pairs left by setup repair become single buffers. The outline,
+pins, modes, constraints and limits are those of 1.0. The records of the changes are
+runs/causes_1_0.rst, runs/place_without_repair.rst, runs/inverter_pairs.rst and
+runs/clock_gating.rst.
 
-| target | limit | A0 | B0 |
-|---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +22.1 ps |
-| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0) uncertainty | +6.8 ps | +3.2 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met; clock pins 38.1 ps at TT | met; clock pins 36.4 ps at TT |
-| core_clk insertion delay, SS | <= 350 ps | 225.8 ps (sign-off), 280.4 ps (`make clock_check`, wire estimate) | 226.3 ps |
-| core_clk skew | <= 80 ps | 15.4 ps (sign-off), 32.3 ps (`make clock_check`) | 17.1 ps |
-| port registers against the mean | 5% of the period | 8.4 ps | 9.4 ps |
-| SLVT share of cells | <= 28% | 2.9% (`make cell_check`) | |
-| utilization at the floorplan | 52 +- 1% | 52.2% | same outline |
-| static IR drop per rail | <= 2% | 0.383% (VSS), estimate | 0.383%, estimate |
-| hold buffers, share of cell area | <= 10% after ECO | 1.59% | 1.63% |
-| cells added, resized, moved or removed by the ECO | <= 4% | | 199 of 86,659 (0.23%) |
-| cache hit, granted request to aligned row | <= 4 cycles | 3 cycles (assertion in `ivr_xbar`) | same RTL |
-| progress report to fetch grant | <= 2 cycles | 2 cycles (assertion in `ivr_seq_lines`) | same RTL |
-| cycles a tile-candidate, four candidates | <= 768 | 768 (testbench run `workload`) | same RTL |
-| router violations, DRC, LVS | none | 0; drc and lvs pass | 0; drc and lvs pass |
-| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | |
-| power (run `workload`, TT) | | 75.65 mW, macros 41.33 mW | 75.68 mW |
-| standard cells / area | | 86,659 / 11,095.5 um2 | 86,809 / 11,107.1 um2 |
+Each column is from one clean `make signoff` in a fresh clone with `build/` empty: 1.0 from commit
+557151a (runs/signoff_release.rst), 1.1 from commit cbe2209 (runs/signoff_release_1_1.rst).
 
-## Release 1.0
+| target | limit | A0 1.0 | A0 1.1 | B0 1.0 | B0 1.1 |
+|---|---|---|---|---|---|
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +22.1 ps | +21.2 ps |
+| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0) | +6.8 ps | +13.7 ps | +3.2 ps | +8.6 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 36.4 ps | met; clock 35.5 ps |
+| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 226.3 ps | 233.8 ps |
+| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 17.1 ps | 21.5 ps |
+| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 9.4 ps | 11.4 ps |
+| SLVT share of cells | <= 28% | 2.9% | 7.4% | | |
+| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | same outline | same outline |
+| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.383%, estimate | 0.442%, estimate |
+| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 1.63% | 2.78% |
+| cells changed by the ECO | <= 4% of A0 | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) |
+| cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | same RTL | same RTL |
+| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass |
+| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | |
+| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 86,809 | 62,910 |
+| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 11,107.1 um2 | 9,911.1 um2 |
+| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 75.68 mW | 67.52 mW |
+| of it in the SRAM macros | | 41.33 mW | 41.32 mW | | |
 
-Release 1.0 is the A0 database and GDS on the base limits and the B0 ECO database and GDS on the
+The cell counts are those of the placement check of the sign-off command, as `make
+cell_breakdown` gives them (no fill, tap or macro). The cache hit (3 cycles) and the progress
+report to grant (2 cycles) are held by assertions in the RTL, which did not change. The two hold
+buffers that sat on the worst 1.0 setup path (`cur_tvalid` into the current-view store) served the
+hold of the same endpoint from `cur_tdata[33]`, because hold repair puts its buffers at the
+endpoint pin, where they delay every path into it (runs/causes_1_0.rst). In 1.1 that endpoint has
+no hold buffer, and the worst setup is the scan output path from an APB register to
+`scan_out[0]` under the 888 ps bound between the clocks.
+
+## Releases
+
+| version | commit | built from | run records | verdicts |
+|---|---|---|---|---|
+| 1.0 | c208916, tag v1.0 | clean `make signoff` of 557151a | runs/signoff_release.rst, runs/signoff_release_bars.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
+| 1.1 | tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
+
+A release is rebuilt from its tag: `git clone` the repository, `git checkout v1.0` (or v1.1),
+make `build/` empty, and run `make signoff`. Every stage is rebuilt from the committed sources with
+the thread counts that the make files pin, and the record check of `signoff run --release`
+compares the figures with runs/signoff.csv. A release commit differs from the commit of its clean
+run only in documents, records and the pending list.
+
+Each release is the A0 database and GDS on the base limits and the B0 ECO database and GDS on the
 B0 limits, with the ECO's change count, and the views that integration reads (`make handoff`,
 `make handoff_b0`, read back by `make handoff_check` and `make handoff_b0_check`). The
 Integration notes list what the SoC must provide and may assume.
 
-Signed off: A0 and B0, by SIGNOFF PASS in the clean `make signoff` above. The release runs of the
-sign-off command (`signoff run --release`) on that build also gave SIGNOFF PASS at both levels,
-29 checks at A0 and 30 at B0, with every figure matching runs/signoff.csv
-(runs/signoff_release_bars.rst). The release commit is tagged v1.0.
+Signed off in 1.1: A0 and B0, by SIGNOFF PASS in the clean `make signoff` of cbe2209, with the
+three targets of 1.1 as goals of both sign-off configurations. The release runs on that build gave
+SIGNOFF PASS at both levels, 29 checks at A0 and 30 at B0, every goal met and every recorded figure
+matched. Of the project's own checks in that run, `make cell_check` failed on utilization and the
+hand-off read-back on four setup arcs at SS, as listed below; every other own check passed.
 
 Open, as [signoff/pending](signoff/pending) lists them:
 
+- Utilization at the floorplan is 50.2% against the 52 +- 1% of `make cell_check`, which fails on
+  it. The outline was sized for 52% from the netlist at RTL freeze and is locked; the inferred
+  clock gates took 807 um2 of multiplexers out of the netlist, so the same outline starts emptier.
+- `make handoff_check` and `make handoff_b0_check` fail at SS: the Liberty view puts the setup of
+  four inputs (`prog_picture[4]`, `prog_row[17]`, `prog_picture[0]`, `prog_valid[1]`) 31.8 to
+  34.5 ps below the sign-off figure, beyond the check's 30 ps (25.7 ps at worst in 1.0). Every
+  other view and corner reads back within it. The cause was not examined, and the Integration
+  notes tell the SoC to allow for it.
 - Control mutant 93 (`lines_idle <= 1'b0` inverted in `rtl/ivr_seq_lines.sv`) survives the
   mutation check, which still passes with 19 of 20 control mutants caught. Run `commit_busy`
   commits with lines of a queued tile waiting and reads outstanding, and the mutant passes it,
@@ -65,14 +99,22 @@ Open, as [signoff/pending](signoff/pending) lists them:
   the synchronizer 11 times, but the rule decides only under core resets of 13 cycles or fewer,
   below the specified minimum of 16, so no run within the Interface catches its removal.
 
-A weakness that no check fails: the testbench's window from a releasing progress report to the
-first read (10 cycles) is the RTL's own figure, with no margin and no bound stated in the
-Interface.
+Weaknesses that no check fails:
+
+- The testbench's window from a releasing progress report to the first read (10 cycles) is the
+  RTL's own figure, with no margin and no bound stated in the Interface.
+- The reset exception of the functional constraints (`set_max_delay 888 -from` the reset ports)
+  is meant to cover the paths through the synchronizers' clear pins to the handshake outputs, but
+  a timer follows those arcs only when told to. With them followed, `apb_rst_n` to `apb_pready`
+  misses that bound by about 1.6 ns, because the 2 ns APB output budget leaves less than nothing
+  of 888 ps. Sign-off does not time those arcs. This was found by a path query on the 1.0
+  database and is not recorded as a run.
 
 Estimates: every figure through an SRAM rests on its typical-only view derated by 10%. The static
 IR drop is fed over the grid's top straps with no bump map. The SRAM macros have no layout in the
 kit, so DRC and LVS take them as black boxes. Power leaves out glitches, since the activity
-comes from a run without cell delays.
+comes from a run without cell delays. DRC runs the flow's deck on 89 of the die's 442 windows a draw; release 1.1 was
+checked on three draws, and the rest of the die was not (runs/signoff_release_1_1.rst).
 
 ## Building
 
@@ -99,8 +141,8 @@ its inputs changes. `build/` is not part of the repository.
 The test command, which CI runs, is `.ci/run`: the sign-off command's function checks (lock, design,
 bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global placement with its own checks, equivalence of that
 netlist with the RTL, the early sign-off run on the placed design, and the floorplan and check
-self-tests. In a fresh clone with an empty HOME at commit 557151a plus the two CI steps, it passed
-its 8 steps in 13 minutes 21 seconds on 4 threads, beside a whole sign-off run.
+self-tests. In a fresh clone with an empty HOME at commit 08c8b14 (release 1.1 before its
+records), it passed its 8 steps in 10 minutes 28 seconds on 4 threads, beside a whole sign-off run.
 
 ## Tools
 
