@@ -42,3 +42,5 @@ causes_1_0,2026-12-23,c208916,final,15.0,0,13.6,,,11095.5,86659,cause analysis o
 place_without_repair,2026-12-23,f653739,route_eco,18.7,0,15.2,,0,10870.5,79118,global placement leaves the netlist alone; 75.52 mW; the same with repair from overflow 0.2 gave 85641 cells and 11206.3 um2
 inverter_pairs,2026-12-23,3ec5c19,route_eco,18.0,0,14.8,,0,10817.1,75279,3817 inverter pairs merged after the clock tree's setup repair and 47 after routing's; 75.60 mW; power recovery and repair prices left out
 clock_gating,2026-12-23,1ce24cb,final,23.2,0,13.7,,0,9877.4,62452,535 inferred clock gates; partial sign-off (slack electrical clocks power placement) passes; 67.42 mW; shift-mode scenes in the routed repair stage; channel cap 20%; floorplan utilization 50.2% unmet
+signoff_clean_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,clean make signoff: SIGNOFF PASS at A0 (28) and B0 (29: setup +21.2 hold +8.6 ps; 536 cells changed); cell_check fails on utilization 50.2% and handoff checks on four SS setup arcs; 54.5 min
+signoff_release_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,signoff run --release on both levels: SIGNOFF PASS ivr (29) and ivr_b0 (30); goals 6 and 7 and record 16 and 17 pass; drc also on seeds 2 and 3
