@@ -16,11 +16,12 @@ SLVT_MAX_PCT := 28
 HOLD_BUFFER_MAX_PCT := 10
 FLOORPLAN_UTILIZATION_PCT := 52
 FLOORPLAN_UTILIZATION_TOLERANCE_PCT := 1
+RESET_HANDSHAKE_MAX_PS := 888
 
 # $(call latest_stage,EXTENSION,STAGES): the last stage, in flow order, whose file exists
 latest_stage = $(or $(lastword $(foreach stage,$(2),$(if $(wildcard $(CHECKS_LAYOUT)/$(stage)/$(TOP).$(1)),$(stage)))),$(firstword $(2)))
 
-.PHONY: checks scan_check reset_check clock_check cell_check cell_breakdown checks-selftest FORCE
+.PHONY: checks scan_check reset_check reset_paths reset_paths_fails clock_check cell_check cell_breakdown checks-selftest FORCE
 FORCE:
 
 checks: scan_check reset_check clock_check cell_check
@@ -84,6 +85,40 @@ reset_check: $(CELL_MODELS)
 	( $(call reset_run,rtl,SIM_RUN,$(CELL_MODELS) $(MACRO_MODELS) $(RESET_RTL)) ) || status=1; \
 	( $(call reset_run,netlist,SIM_NETLIST_RUN,$(CELL_MODELS) $(MACRO_MODELS) $(RESET_NETLIST)) ) || status=1; \
 	exit $$status
+
+# reset assertion to the handshake outputs at SS, on the routed A0 or, with RESET_STEPPING=b0, on B0
+RESET_STEPPING ?= a0
+RESET_LAYOUT ?= $(if $(filter b0,$(RESET_STEPPING)),$(BUILD)/$(TOP)_b0,$(CHECKS_LAYOUT)/final)
+RESET_SDC ?= constraints/$(TOP)$(if $(filter b0,$(RESET_STEPPING)),_b0)_func.sdc
+RESET_HANDSHAKES := core_rst_n=cmd_ready,cur_tready,res_tvalid,m_axi_arvalid,m_axi_rready apb_rst_n=apb_pready
+
+# $(call reset_timing,NAME,DESIGN,SPEF,SDC,FOLDER) passes on the PASS line with a clean exit.
+define reset_timing
+	mkdir -p $(5); \
+	PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=SS DESIGN=$(2) SPEF=$(3) SDC=$(4) TOP=$(TOP) \
+	  BOUND_PS=$(RESET_HANDSHAKE_MAX_PS) HANDSHAKES="$(RESET_HANDSHAKES)" REPORT=$(5)/$(1).rpt \
+	  THREADS=$(CHECK_THREADS) $(PNR) -no_init -exit checks/reset_paths.tcl > $(5)/$(1).log 2>&1; \
+	status=$$?; \
+	grep '^reset_paths: ' $(5)/$(1).log; \
+	if ! grep -q '^reset_paths: \(PASS\|FAIL\)' $(5)/$(1).log; then \
+	  echo "reset_paths: FAIL, no verdict, exit $$status ($(5)/$(1).log)"; \
+	  exit 1; \
+	fi; \
+	test $$status -eq 0 && grep -q '^reset_paths: PASS' $(5)/$(1).log
+endef
+
+reset_paths:
+	$(call require_files,reset_paths,$(RESET_LAYOUT)/$(TOP).odb $(RESET_LAYOUT)/$(TOP).spef)
+	@$(call reset_timing,$(RESET_STEPPING),$(RESET_LAYOUT)/$(TOP).odb,$(RESET_LAYOUT)/$(TOP).spef,$(RESET_SDC),$(CHECKS_BUILD)/reset_paths)
+
+# The check must reject a block whose core reset reaches res_tvalid through a long buffer chain.
+RESET_PATHS_FAILS = $(call reset_timing,selftest,tests/cases/reset_slow_handshake.v,,tests/cases/reset_slow_handshake.sdc,$(SELFTEST)/reset_paths)
+
+reset_paths_fails:
+	@mkdir -p $(SELFTEST)
+	@( $(RESET_PATHS_FAILS) ) > $(SELFTEST)/reset_slow_handshake.log; \
+	  status=$$?; cat $(SELFTEST)/reset_slow_handshake.log; \
+	  test $$status -ne 0 && grep -q 'FAIL, 1 of 6 paths over .*core_rst_n to res_tvalid' $(SELFTEST)/reset_slow_handshake.log
 
 # clock arrivals at every corner, from a database after the clock tree
 CLOCK_STAGE ?= $(call latest_stage,def,cts route final eco)
@@ -180,4 +215,5 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,clock_check,python3 checks/clock_check.py --arrivals $(call arrival_tables,$(SELFTEST)/clock) --insertion-max-ps $(CLOCK_INSERTION_MAX_PS) --skew-max-ps $(CLOCK_SKEW_MAX_PS),FAIL. insertion delay [0-9.]+ ps at SS)
 	$(call expect_failure,cell_check,$(call cell_mix,eco=tests/cases/cell_mix_bad.def,tests/cases/cell_mix_bad.def),FAIL .SLVT. hold. utilization.)
 	$(call expect_failure,handoff_check,$(HANDOFF_LEF_FAILS),735 signal pins. 736 expected)
-	@echo "checks-selftest: 5 checks rejected their bad inputs"
+	$(call expect_failure,reset_paths,$(RESET_PATHS_FAILS),FAIL. 1 of 6 paths over .*core_rst_n to res_tvalid)
+	@echo "checks-selftest: 6 checks rejected their bad inputs"

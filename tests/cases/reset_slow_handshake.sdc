@@ -1,0 +1,6 @@
+create_clock -name core_clk -period 888.89 [get_ports core_clk]
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n apb_rst_n}]
+set_load 10 [all_outputs]
+set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
