@@ -754,6 +754,27 @@ two-flop synchronizer, two rising edges of the domain's clock after the input ri
 domain's handshake outputs are 0 from the assertion until that release, so no port accepts a
 transfer while the logic behind it is in reset.
 
+The assertion reaches the handshake outputs through the clear pins of the synchronizer's flops,
+without waiting for a clock edge. Each output is 0 within the time below after its reset input
+falls. Both edges are taken at the block's pins, at the slow corner with 5% OCV and the output
+loads of the functional constraints. The time includes no wire outside the block and no setup time
+of the partner, so the output delays of the ports do not apply to it. A partner's clock edge within
+that time of the assertion may still see the output at 1.
+
+.. list-table:: Reset assertion to the handshake outputs
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - reset
+     - outputs
+     - 0 at most after the assertion
+   * - ``core_rst_n``
+     - ``cmd_ready``, ``cur_tready``, ``res_tvalid``, ``m_axi_arvalid``, ``m_axi_rready``
+     - 888 ps
+   * - ``apb_rst_n``
+     - ``apb_pready``
+     - 888 ps
+
 .. list-table:: Minimum reset length
    :header-rows: 1
    :widths: 30 70
