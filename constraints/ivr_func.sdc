@@ -86,9 +86,12 @@ set_output_delay {*}$apb -max 489 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$apb -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # resets
-# core_rst_n and apb_rst_n are asynchronous and reach only the clear pins of their reset synchronizers,
-# and through these the handshake outputs. Their arrival is bounded to one core_clk period with no removal
-# check, because the release is taken up by the synchronizer.
+# core_rst_n and apb_rst_n are asynchronous and reach only the clear pins of their reset synchronizers.
+# Their arrival there is bounded to one core_clk period with no removal check, because the release is
+# taken up by the synchronizer. The same 888 ps holds pin to pin on to the handshake outputs, which a timer
+# reaches only through the flops' clear arcs. make reset_paths times those paths with the arcs followed.
+# This line does not cover them, because a timer that follows the arcs here takes each port's output delay
+# off the bound (2 ns for apb_pready).
 set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
