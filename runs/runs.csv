@@ -44,3 +44,4 @@ inverter_pairs,2026-12-23,3ec5c19,route_eco,18.0,0,14.8,,0,10817.1,75279,3817 in
 clock_gating,2026-12-23,1ce24cb,final,23.2,0,13.7,,0,9877.4,62452,535 inferred clock gates; partial sign-off (slack electrical clocks power placement) passes; 67.42 mW; shift-mode scenes in the routed repair stage; channel cap 20%; floorplan utilization 50.2% unmet
 signoff_clean_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,clean make signoff: SIGNOFF PASS at A0 (28) and B0 (29: setup +21.2 hold +8.6 ps; 536 cells changed); cell_check fails on utilization 50.2% and handoff checks on four SS setup arcs; 54.5 min
 signoff_release_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,signoff run --release on both levels: SIGNOFF PASS ivr (29) and ivr_b0 (30); goals 6 and 7 and record 16 and 17 pass; drc also on seeds 2 and 3
+reset_paths,2026-12-23,a75619c,final,,,,,,9877.4,62452,reset assertion to handshake outputs at SS with clear arcs on the 1.1 A0 and B0 copies: 6 paths within 888 ps pin to pin; worst 489.4 ps core_rst_n to m_axi_arvalid; apb_pready 336.1 ps; rejects tests/cases/reset_slow_handshake.v (1032.6 ps)
