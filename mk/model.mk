@@ -46,7 +46,9 @@ refmodel:
 	cd model && $(PYTHON) h265_check.py
 	cd model && $(PYTHON) tile_check.py
 	cd model && $(PYTHON) strip_schedule.py
+	cd model && $(PYTHON) register_check.py
 	$(call refmodel_fails,h265_check.py --tap-error,h265_tap_error)
 	$(call refmodel_fails,tile_check.py --tap-error,tile_tap_error)
 	$(call refmodel_fails,tile_check.py --swap-beats,tile_swap_beats)
 	$(call refmodel_fails,strip_schedule.py --margin-in-strip --tiles 4,schedule_margin_in_strip)
+	$(call refmodel_fails,register_check.py --model ../tests/cases/register_model_revision_blind.py,register_revision_blind)

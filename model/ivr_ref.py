@@ -186,3 +186,134 @@ def command_word(tile):
     word |= (tile.picture & 0x3) << 110
     word |= (len(tile.candidates) - 1) << 112
     return word
+
+
+# registers
+REVISIONS = ('A0', 'B0', 'C0')
+ID_VALUES = {'A0': 0x49565201, 'B0': 0x49565201, 'C0': 0x49565202}
+
+ADDR_ID = 0x000
+ADDR_COMMIT = 0x004
+ADDR_STATUS = 0x008
+ADDR_PIC_SIZE = 0x010
+READ_WRITE_MASKS = {
+    ADDR_PIC_SIZE: 0x1FFF1FFF,
+    0x014: 0xFFFFFFFF,
+    0x018: 0x000000FF,
+    0x01C: 0xFFFFFFFF,
+    0x020: 0x000000FF,
+    0x024: 0xFFFFFFFF,
+    0x028: 0x000000FF,
+    0x02C: 0xFFFFFFFF,
+}
+
+STATUS_BITS = ('CORE_IN_RESET', 'COMMIT_PENDING', 'CONFIG_VALID', 'BUSY', 'AXI_ERROR',
+               'STREAM_ERROR', 'COMMAND_ERROR')
+
+
+def command_error_causes(tile, width, height):
+    # the core drops the low three bits of W and H
+    width &= ~7
+    height &= ~7
+    causes = []
+    if tile.layer & 3 == 3:
+        causes.append('layer')
+    if TILE * (tile.tile_x & 0x3F) >= width:
+        causes.append('tile_x')
+    if TILE * (tile.tile_y & 0x3F) >= height:
+        causes.append('tile_y')
+    return causes
+
+
+class Registers:
+    # reads as they are once every status synchronizer has settled
+
+    def __init__(self, revision='B0'):
+        if revision not in ID_VALUES:
+            raise ValueError(f"revision {revision}, expected one of {', '.join(REVISIONS)}")
+        self.revision = revision
+        self.programmed = dict.fromkeys(READ_WRITE_MASKS, 0)
+        self.committed = None
+        self.commit_pending = False
+        self.core_in_reset = False
+        self.configuration = None
+        self.tiles = 0
+        self.axi_error = False
+        self.stream_error = False
+        self.command_error = False
+
+    def status(self):
+        flags = (self.core_in_reset, self.commit_pending, self.configuration is not None,
+                 self.tiles > 0, self.axi_error, self.stream_error, self.command_error)
+        return sum(1 << bit for bit, flag in enumerate(flags) if flag)
+
+    def read(self, address):
+        # returns the data and apb_pslverr
+        if address == ADDR_ID:
+            return ID_VALUES[self.revision], False
+        if address == ADDR_STATUS:
+            return self.status(), False
+        if address == ADDR_COMMIT:
+            return 0, False
+        if address in self.programmed:
+            return self.programmed[address], False
+        return 0, True
+
+    def write(self, address, value):
+        if address == ADDR_COMMIT:
+            self.committed = dict(self.programmed)
+            self.commit_pending = True
+            return False
+        if address in self.programmed:
+            self.programmed[address] = value & READ_WRITE_MASKS[address]
+            return False
+        return True
+
+    def picture_size(self):
+        size = self.configuration[ADDR_PIC_SIZE]
+        return size & 0x1FFF, (size >> 16) & 0x1FFF
+
+    def take_configuration(self):
+        # the core asks only when idle, and the APB side answers only with a committed set
+        wanted = self.commit_pending or self.configuration is None
+        if self.core_in_reset or self.tiles or self.committed is None or not wanted:
+            return False
+        self.configuration = dict(self.committed)
+        self.commit_pending = False
+        self.axi_error = False
+        self.stream_error = False
+        self.command_error = False
+        return True
+
+    def accept(self, tile):
+        if self.core_in_reset or self.configuration is None:
+            raise ValueError('cmd_ready is 0 without a configuration')
+        self.tiles += 1
+        if self.revision == 'C0' and command_error_causes(tile, *self.picture_size()):
+            self.command_error = True
+
+    def finish(self):
+        self.tiles = 0
+
+    def read_response_error(self):
+        self.axi_error = True
+
+    def misplaced_tlast(self):
+        self.stream_error = True
+
+    def assert_core_reset(self):
+        self.core_in_reset = True
+        self.configuration = None
+        self.tiles = 0
+        self.axi_error = False
+        self.stream_error = False
+        self.command_error = False
+
+    def release_core_reset(self):
+        self.core_in_reset = False
+        self.take_configuration()
+
+    def apb_reset(self):
+        self.programmed = dict.fromkeys(READ_WRITE_MASKS, 0)
+        self.committed = None
+        self.commit_pending = False
