@@ -15,6 +15,10 @@ AXI4 and AXI4-Stream require, and ready may change in any cycle. The block keeps
 its own outputs and relies on it at its inputs. While a domain is in reset its handshake
 outputs are 0. Data outputs carry meaning only while their valid is 1.
 
+This description holds for the steppings A0, B0 and C0. B0 differs from A0 only in its layout.
+C0 adds the status bit COMMAND_ERROR and a new ID value (sections Registers and Command error),
+and is otherwise the same as B0.
+
 Ports
 -----
 
@@ -256,7 +260,8 @@ other values is not specified.
 Tile (tx, ty) covers luma samples x = 64tx to 64tx+63 and y = 64ty to 64ty+63, and chroma
 samples x = 32tx to 32tx+31 and y = 32ty to 32ty+31. A tile that reaches past the picture is
 processed whole, and its current-view samples beyond the picture are whatever the stream
-carries. CTUs are 64x64, so luma row y lies in CTU row y >> 6, and a picture has at most 63
+carries. So is a tile that lies wholly outside the picture, which C0 also flags as a command
+error. CTUs are 64x64, so luma row y lies in CTU row y >> 6, and a picture has at most 63
 CTU rows.
 
 Prediction
@@ -417,7 +422,7 @@ A command describes one tile and its candidates. It is accepted when ``cmd_valid
    * - [107:102]
      - tile_y (ty)
    * - [109:108]
-     - layer whose progress gates the tile, 0 to 2 (3 is taken as 2)
+     - layer whose progress gates the tile, 0 to 2 (3 is taken as 2, and C0 flags it)
    * - [111:110]
      - picture tag of the base picture that the tile reads
    * - [113:112]
@@ -624,8 +629,8 @@ register give ``apb_pslverr`` = 1. Such a write is ignored, and such a read retu
    * - 0x000
      - ID
      - RO
-     - 0x49565201
-     - identification
+     - 0x49565201 (A0, B0), 0x49565202 (C0)
+     - identification, [7:0] functional revision
    * - 0x004
      - COMMIT
      - WO
@@ -677,13 +682,14 @@ register give ``apb_pslverr`` = 1. Such a write is ignored, and such a read retu
      - 0
      - [15:0] luma stride, [31:16] chroma stride, in bytes
 
-Reading COMMIT returns 0 without an error. RW registers read back as written, and their
-unused bits read 0 and ignore writes. The luma base and stride must be multiples of 64 and
-the chroma bases and stride multiples of 32. The low bits that this leaves are stored and read
-back, but the core takes them as zero, and it does the same with the low three bits of W and
-H. The strides must be at least 64 * ceil(W/64) for luma
-and 32 * ceil(W/64) for chroma, and the plane buffers must be readable over H rows (H/2 for
-chroma) of their stride, because lines are read whole.
+The upper three bytes of ID hold ``IVR`` in ASCII and the low byte the functional revision,
+0x01 in A0 and B0, which have the same function, and 0x02 in C0. Reading COMMIT returns 0
+without an error. RW registers read back as written, and their unused bits read 0 and ignore
+writes. The luma base and stride must be multiples of 64 and the chroma bases and stride
+multiples of 32. The low bits that this leaves are stored and read back, but the core takes
+them as zero, and it does the same with the low three bits of W and H. The strides must be at
+least 64 * ceil(W/64) for luma and 32 * ceil(W/64) for chroma, and the plane buffers must be
+readable over H rows (H/2 for chroma) of their stride, because lines are read whole.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -717,12 +723,17 @@ chroma) of their stride, because lines are read whole.
      - STREAM_ERROR
      - core
      - a tile of the current-view stream had ``cur_tlast`` out of place (sticky)
+   * - 6
+     - COMMAND_ERROR
+     - core
+     - C0 only, 0 in A0 and B0: a command with layer 3 or a tile outside the picture has
+       been accepted (sticky)
 
-Bits 31 to 6 read 0. Each bit from the core passes its own two-flop synchronizer, so a read
-is a snapshot that may be up to three ``apb_clk`` cycles old, and bits from the core may
-change in different cycles. The sticky bits clear only when the core takes a new
-configuration, and after a core reset. After an APB reset alone they read the core's values
-again within three ``apb_clk`` cycles.
+Bits 31 to 7 read 0 in C0, and bits 31 to 6 in A0 and B0. Each bit from the core passes its own
+two-flop synchronizer, so a read is a snapshot that may be up to three ``apb_clk`` cycles old,
+and bits from the core may change in different cycles. The sticky bits clear only when the core
+takes a new configuration, and after a core reset. After an APB reset alone they read the
+core's values again within three ``apb_clk`` cycles.
 
 Configuration commit and copy
 -----------------------------
@@ -738,12 +749,65 @@ through these steps.
    the APB reset. In the ``apb_clk`` cycle of the answer it copies the committed set into a
    transfer register, which holds it until the request ends, and clears COMMIT_PENDING.
 3. The core takes the transfer register as its configuration, invalidates every cache line,
-   clears AXI_ERROR and STREAM_ERROR, sets CONFIG_VALID and accepts commands again.
+   clears AXI_ERROR, STREAM_ERROR and, in C0, COMMAND_ERROR, sets CONFIG_VALID and accepts
+   commands again.
 
 After a core reset the core holds no configuration. It requests the committed set as soon as
 its reset ends, without a new COMMIT, and accepts no command until it has one. Because the
 status bits from the core are a snapshot, a read directly after COMMIT_PENDING clears may
 still show the error bits of the old configuration for up to three ``apb_clk`` cycles.
+
+Command error
+-------------
+
+C0 records commands that ask for something the block does not do. COMMAND_ERROR (STATUS bit 6)
+is set at the ``core_clk`` edge that accepts a command, with ``cmd_valid`` and ``cmd_ready``
+both 1, when one or more of these holds:
+
+* the layer field, ``cmd_data[109:108]``, is 3,
+* 64tx >= W,
+* 64ty >= H,
+
+with W and H as the core took them from the committed set, that is with their low three bits
+zero. In a 1000x1000 picture tile 15 is the last inside and tile 16 the first outside, in either
+direction. The command itself is processed as in A0 and B0, with layer 3 taken as 2 and the
+tile's samples clamped to the picture. The bit is sticky, and only two things clear it: the core
+taking a new configuration (step 3 above) and a core reset, which clears it at the first
+``core_clk`` edge at which the synchronized core reset is asserted. AXI_ERROR and STREAM_ERROR
+clear at the same two events.
+
+The flag is a ``core_clk`` register. It reaches STATUS through a two-flop synchronizer in
+``apb_clk`` of its own, which has no reset, and the read multiplexer drives ``apb_prdata`` from
+the second stage without a register. The crossing constraint holds the path from the flag to
+the first stage to 888 ps, so the first stage takes the new value at the first rising edge of
+``apb_clk`` that comes at least 888 ps after the accepting edge. That is the first or the second
+``apb_clk`` edge after it, because the period is 5 ns. An edge closer than 888 ps may take
+either value. The second stage follows one cycle later, and a read sees the second stage as it
+was before the edge that ends its access phase. Counting the rising edges of ``apb_clk`` from
+the accepting edge, a STATUS read returns the following.
+
+.. list-table:: COMMAND_ERROR in a STATUS read after the command is accepted
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access phase ends at ``apb_clk`` edge
+     - bit 6
+   * - 1 or 2
+     - the value before the command
+   * - 3
+     - either value
+   * - 4 and later
+     - 1
+
+In time, every read whose access phase ends 15.9 ns (3 x 5 ns + 888 ps) or more after the
+accepting edge returns 1. The same table and bound hold for a clear, counted from the
+``core_clk`` edge that clears the flag.
+
+An APB reset alone does nothing to COMMAND_ERROR. The flag is in the core domain, and its
+synchronizer has no reset and samples at every ``apb_clk`` edge, in reset or not. STATUS reads
+after an APB reset therefore follow the table above as if there had been no APB reset.
+
+A0 and B0 have neither the flag nor its synchronizer, and their bit 6 reads 0.
 
 Resets
 ------
@@ -851,6 +915,10 @@ Requests that meet
        was committed, because the transfer register has no reset. Otherwise its request waits
        for the next COMMIT, with ``cmd_ready`` at 0. If the core had not yet raised its
        request, it drops the commit and goes on with its own configuration.
+   * - COMMAND_ERROR set and clear (C0)
+     - They never fall in one cycle. The core takes a new configuration only after every
+       accepted tile has finished, and accepts no command between acting on a commit and
+       taking the new set, nor in reset. Were they to meet, the clear would win.
    * - APB access during a core reset
      - Served as usual. Writes reach the programmed registers, and STATUS reads
        CORE_IN_RESET = 1 with the other core bits at 0.
