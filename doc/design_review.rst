@@ -276,3 +276,90 @@ configuration crossing.
        ``core_rst_n`` rises, and the core must take that set. At the minimum length the old
        acknowledge has left its synchronizer before a request can rise, so the runs pass
        without the acknowledge-low condition too (run ``tb_ack_low_rule``).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 places spare cells in the base layers of A0 and uses them for the C0 stepping, a
+change in metal alone on the base layers of B0 that adds COMMAND_ERROR and a new ID. One
+reviewer who had no part in the change read the requirements, the plan and the built design's
+documents and RTL, and worked cases through the release. Every fix below is part of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - case
+     - severity
+     - resolution
+     - covered by
+   * - C1. ``apb_prdata`` comes from the read multiplexer without a register. An ECO that
+       copies only the cones of the new registers leaves ID at 0x49565201 and STATUS bit 6
+       at 0 after a layer-3 command, and equivalence fails on ``apb_prdata[0]``, ``[1]`` and
+       ``[6]``.
+     - serious
+     - The ECO takes every register cone and every output cone in which the B0 netlist and
+       the resynthesized patched RTL differ.
+     - The ``equiv`` check of ``signoff run signoff/ivr_c0.toml``: the C0 netlist against the
+       patched RTL, resynthesized with the A0 script. The C0 testbench reads ID and STATUS
+       on the patched RTL and on the C0 netlist.
+   * - C2. The released testbench fails on C0. Its random tiles draw layer 3 (a set of four
+       commands holds one with a chance of 68%), its STATUS read fails on any of bits 31 to
+       6, and six checks expect ID 0x49565201.
+     - serious
+     - The C0 testbench patch first changes the expectations (the ID of the revision, bit 6
+       in the STATUS model, bits 31 to 7 unused) and then adds runs for the new bit.
+     - The C0 testbench, the released one with ``eco/c0/tb.patch`` and the runs listed in
+       ``eco/c0/bench_runs`` (run ``bench_c0``), in the ``bench``, ``gatesim`` and
+       ``mutants`` checks of ``ivr_c0``. ``make refmodel`` checks the reference model's ID
+       and STATUS of each stepping, with a layer-3 command setting bit 6 in C0 alone.
+   * - C3. The A0 synthesis maps to AO21, AO32, AO332 and XOR2, which no spare supplies, and
+       a cluster with only tie-low cells cannot hold a gate input at 1.
+     - serious
+     - The changed cones are mapped a second time onto the spare kinds alone, every other
+       cell dont_use, at the spares' threshold voltage. Every cluster has a tie-high cell.
+     - Run ``eco_c0``: every gate of the patch sits on a spare cell. The ``frozen`` check of
+       ``ivr_c0`` with ``base_layers`` holds the base masks to B0, so no instance is added,
+       removed, moved or resized.
+   * - C4. Joining a new synchronizer stage to the nearest chain either steps from an
+       ``apb_clk`` flop into a ``core_clk`` flop, about 95 ps short of shift hold at FF with
+       10 ps uncertainty, or gives the first stage a second load, which the crossing rules
+       forbid.
+     - serious
+     - The synchronizer stages stay out of the chains. Only the sticky flop may join a
+       ``core_clk`` segment.
+     - The ``crossings`` check of ``ivr_c0``. ``make scan_check_c0`` shifts through the
+       chains of C0 and names each flop left out of them, with the reason.
+   * - C5. Registering the command fields first takes 15 more flops and, under the synthesis
+       rule for groups of eight or more bits, a clock gate. No spare supplies a clock gate,
+       and a new one changes the frozen clock tree.
+     - serious
+     - The fields are compared straight from ``cmd_data`` into the sticky flop, about ten
+       gate levels in the 525 ps left after the 311 ps input delay, the uncertainty and the
+       flop's setup.
+     - Run ``eco_c0``: C0 setup at SS on the command input path into
+       ``u_seq.command_error``.
+   * - C6. The router also moves neighbouring wires and the clock trunks, so rerouting only
+       the touched nets does not hold by itself, and M6 and M7 may join the changed masks.
+     - minor
+     - The untouched nets are held as the sign-off command's ECO notes describe, and the
+       mask list states what changed in fact.
+     - The list of changed masks in the C0 hand-off (``make handoff_c0``), from a layer by
+       layer comparison of the B0 and C0 GDS.
+   * - C7. The scan stitch stops at an SDFH with a tied clock, and the plan placed the
+       spares before the stitch.
+     - minor
+     - The spares are placed after the chains are stitched.
+     - Run ``spare_cells``: the A0 flow with spares. ``make scan_check`` shifts through
+       every chain of that A0.
+
+The reviewer also worked these through and found them sound:
+
+* a set of COMMAND_ERROR cannot meet its clear, because a tile takes at least 768 cycles and
+  the core takes a new configuration only when it is idle,
+* the picture-size comparisons at W = 1000 and H = 4032,
+* the reset and snapshot rules of the new bit,
+* the APB read timing, about 973 ps with one more OR level in the read multiplexer,
+* the cell, area and power budgets with about 1,000 spare cells, and 82 to 90 clusters at a
+  20 um pitch within 1.5% of the cell area,
+* rewiring in V1 and above, and the room in clock transition for a new sink.
