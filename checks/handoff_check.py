@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import os
 import re
 import sys
@@ -265,7 +266,9 @@ def check_gds(args):
 # Liberty
 
 def liberty_groups(path):
-    text = open(path).read()
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
     tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
     position = 0
@@ -343,9 +346,8 @@ def lookup(axes, values, variables):
     return interpolate(axes["index_1"], rows, first)
 
 
-def liberty_arcs(path, clock_slew, data_slew, load, every=False):
-    library = liberty_groups(path)
-    (_, (_, body)), = [entry for entry in library if entry[0] == "library"]
+def library_body(path):
+    (_, (_, body)), = [entry for entry in liberty_groups(path) if entry[0] == "library"]
     templates = {}
     for name, value in body:
         if name == "lu_table_template":
@@ -357,27 +359,41 @@ def liberty_arcs(path, clock_slew, data_slew, load, every=False):
                 elif key.startswith("index_"):
                     template[key] = numbers(item[0])
             templates[arguments[0]] = template
-    clocked = {"input_net_transition": clock_slew, "related_pin_transition": clock_slew,
-               "constrained_pin_transition": data_slew, "total_output_net_capacitance": load}
-    through = dict(clocked, input_net_transition=data_slew)
-    kinds = {"rising_edge": ("output", ("cell_rise", "cell_fall"), clocked),
-             "combinational": ("combinational", ("cell_rise", "cell_fall"), through),
-             "setup_rising": ("setup", ("rise_constraint", "fall_constraint"), clocked),
-             "min_clock_tree_path": ("insertion min", ("cell_rise",), clocked),
-             "max_clock_tree_path": ("insertion max", ("cell_rise",), clocked)}
+    return body, templates
+
+
+def cell_pins(group):
+    pins = []
+    for kind, item in group[1]:
+        if kind == "pin":
+            pins.append(item)
+        elif kind == "bus":
+            pins.extend(member for name, member in item[1] if name == "pin")
+    return pins
+
+
+EDGES = {"cell_rise": "rise", "cell_fall": "fall", "rise_constraint": "rise", "fall_constraint": "fall"}
+OTHER_EDGE = {"rise": "fall", "fall": "rise"}
+
+
+def no_driver(slew):
+    return lambda port, edge, side: (0.0, slew)
+
+
+def liberty_arcs(path, drive, load, every=False):
+    # Each arc is taken as the top times it, with drive(port, edge, side) giving the delay of the pin's
+    # driver and the slew that it leaves there. The clock pin's driver adds to the launch of an output
+    # arc and to the capture of a setup or hold arc.
+    body, templates = library_body(path)
+    kinds = {"rising_edge": "output", "combinational": "combinational", "setup_rising": "setup",
+             "min_clock_tree_path": "insertion min", "max_clock_tree_path": "insertion max"}
     if every:
-        kinds["hold_rising"] = ("hold", ("rise_constraint", "fall_constraint"), clocked)
+        kinds["hold_rising"] = "hold"
     arcs = {}
     for name, value in body:
         if name != "cell":
             continue
-        pins = []
-        for kind, group in value[1]:
-            if kind == "pin":
-                pins.append(group)
-            elif kind == "bus":
-                pins.extend(item for member, item in group[1] if member == "pin")
-        for pin in pins:
+        for pin in cell_pins(value):
             port = pin[0][0]
             for timing_name, timing in pin[1]:
                 if timing_name != "timing":
@@ -386,16 +402,91 @@ def liberty_arcs(path, clock_slew, data_slew, load, every=False):
                 # Early times stand in the groups with an sdf_cond.
                 if attributes.get("timing_type") not in kinds or ("sdf_cond" in attributes and not every):
                     continue
-                kind, tables, variables = kinds[attributes["timing_type"]]
-                if "sdf_cond" in attributes:
-                    kind = "early " + kind
+                kind = kinds[attributes["timing_type"]]
+                related = attributes.get("related_pin", port)
+                sense = attributes.get("timing_sense", "non_unate")
                 for item in timing[1]:
-                    if item[0] in tables:
-                        value = lookup(*table(item[1], templates), variables)
-                        related = attributes.get("related_pin", port)
-                        key = (port, related, kind) if not every else (port, related, kind, item[0])
-                        arcs[key] = max(arcs.get(key, value), value)
+                    if item[0] not in EDGES or (kind.startswith("insertion") and item[0] != "cell_rise"):
+                        continue
+                    axes, values = table(item[1], templates)
+                    edge = EDGES[item[0]]
+                    if kind in ("output", "insertion min", "insertion max"):
+                        delay, slew = drive(related, "rise", "early" if kind == "insertion min" else "late")
+                        found = lookup(axes, values, {"input_net_transition": slew, "related_pin_transition": slew,
+                                                      "total_output_net_capacitance": load})
+                        found += delay if kind == "output" else 0.0
+                    elif kind == "combinational":
+                        starts = {"positive_unate": [edge], "negative_unate": [OTHER_EDGE[edge]]}.get(sense, ["rise", "fall"])
+                        found = None
+                        for start in starts:
+                            delay, slew = drive(related, start, "late")
+                            candidate = delay + lookup(axes, values, {"input_net_transition": slew,
+                                                                      "total_output_net_capacitance": load})
+                            found = candidate if found is None else max(found, candidate)
+                    else:
+                        data_side, clock_side = ("late", "early") if kind == "setup" else ("early", "late")
+                        clock_delay, clock_slew = drive(related, "rise", clock_side)
+                        delay, slew = drive(port, edge, data_side)
+                        found = delay - clock_delay + lookup(axes, values, {"related_pin_transition": clock_slew,
+                                                                            "constrained_pin_transition": slew})
+                    label = "early " + kind if "sdf_cond" in attributes else kind
+                    key = (port, related, label) if not every else (port, related, label, item[0])
+                    arcs[key] = max(arcs.get(key, found), found)
     return arcs
+
+
+# least and most capacitance of each input pin, by edge
+def pin_capacitances(path):
+    body, _ = library_body(path)
+    found = {}
+    for name, value in body:
+        if name != "cell":
+            continue
+        for pin in cell_pins(value):
+            attributes = dict(item for item in pin[1] if isinstance(item[1], str))
+            if attributes.get("direction") != "input":
+                continue
+            ranges = dict((item[0], [float(number) for number in item[1]]) for item in pin[1]
+                          if item[0].endswith("_capacitance_range") and isinstance(item[1], list))
+            total = float(attributes.get("capacitance", 0.0))
+            found[pin[0][0]] = {edge: tuple(ranges.get("%s_capacitance_range" % edge, [total, total]))
+                                for edge in ("rise", "fall")}
+    return found
+
+
+def driver_cell(paths, name, output):
+    pattern = re.compile(r"\bcell\s*\(\s*\"?%s\"?\s*\)" % re.escape(name))
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            if not pattern.search(handle.read()):
+                continue
+        body, templates = library_body(path)
+        for kind, value in body:
+            if kind != "cell" or value[0][0] != name:
+                continue
+            for pin in cell_pins(value):
+                if pin[0][0] != output:
+                    continue
+                for timing_name, timing in pin[1]:
+                    if timing_name == "timing":
+                        return {item[0]: table(item[1], templates) for item in timing[1]
+                                if item[0] in ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+    return None
+
+
+# port drivers of the constraints as sign-off read them, with their input transitions in ps
+def signoff_drivers(folder):
+    drivers = {}
+    with open(os.path.join(folder, "sta.tsv")) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "sdc" or fields[1] != "set_driving_cell":
+                continue
+            options = dict(zip(fields[2:-1:2], fields[3:-1:2]))
+            transitions = {edge: 1000.0 * float(options.get("-input_transition_%s" % edge, 0.0)) for edge in ("rise", "fall")}
+            drivers[fields[-1].split(":", 1)[1]] = (options["-lib_cell"], options.get("-pin", ""), transitions)
+    return drivers
 
 
 def signoff_ports(folder):
@@ -425,9 +516,9 @@ def signoff_ports(folder):
             elif fields[0] == "slack" and fields[1] == "max" and fields[2] == "setup" and "/" not in fields[6]:
                 input_slack[fields[6]] = min(input_slack.get(fields[6], 1e9), float(fields[4]))
 
-    # Clock-to-output and setup at the port, in ps from the clock at the block's pin. The budgets
-    # count from the mean arrival at a reference register, which setup timing takes early at the
-    # capture and late at the launch. The common part of the two clock paths is not credited.
+    # Clock-to-output and setup at the port, in ps from the clock at the driver of the block's pin.
+    # The budgets count from the mean arrival at a reference register, which setup timing takes early
+    # at the capture and late at the launch. The common part of the two clock paths is not credited.
     early, late = derates.get("-early", 1.0), derates.get("-late", 1.0)
     figures = {}
     for port, budgets in delays.items():
@@ -449,28 +540,55 @@ def signoff_ports(folder):
     return figures
 
 
-def clock_slew(folder):
-    slews = {}
-    with open(os.path.join(folder, "setup.rpt")) as handle:
-        for line in handle:
-            match = re.match(r"^\s+\d+\s+\S+\s+(\S+)\s+\S+\s+\S+\s+\^\s+(\w+)\s+\(in\)", line)
-            if match:
-                slews.setdefault(match.group(2), 1000.0 * float(match.group(1)))
-    return slews
+# The timer counts into a port's arrival only what its load adds to the driver's delay, so the
+# driver's delay without load is taken off here too.
+def port_drive(args, pins):
+    drivers = signoff_drivers(args.signoff)
+    cells = {}
+    for name, output, _ in drivers.values():
+        if (name, output) not in cells:
+            cells[(name, output)] = driver_cell(args.cells, name, output)
+    missing = sorted("%s/%s" % key for key, tables in cells.items() if not tables)
+    if missing:
+        return None, "no timing of the port driver %s in %s" % (", ".join(missing), " ".join(args.cells) or "no library")
+
+    def drive(port, edge, side):
+        if port not in drivers or port not in pins:
+            return 0.0, args.slew
+        name, output, transitions = drivers[port]
+        tables = cells[(name, output)]
+        least, most = pins[port][edge]
+        capacitance = least if side == "early" else most
+        variables = {"input_net_transition": transitions[edge], "total_output_net_capacitance": capacitance}
+        unloaded = dict(variables, total_output_net_capacitance=0.0)
+        delay = lookup(*tables["cell_" + edge], variables) - lookup(*tables["cell_" + edge], unloaded)
+        return delay, lookup(*tables[edge + "_transition"], variables)
+    return drive, ", ".join(sorted(set(name for name, _, _ in drivers.values())))
 
 
 def check_liberty(args):
     failures = []
-    slews = clock_slew(args.signoff)
-    slew = max(slews.values()) if slews else args.slew
-    arcs = liberty_arcs(args.lib, slew, slew, args.load)
+    pins = pin_capacitances(args.lib)
+    drive, driver = port_drive(args, pins)
+    if drive is None:
+        return [driver], {}
+    arcs = liberty_arcs(args.lib, drive, args.load)
     signoff = signoff_ports(args.signoff)
     rows = sorted(((arcs[key] - value, key, arcs[key], value) for key, value in signoff.items() if key in arcs),
                   key=lambda row: -abs(row[0]))
     if not rows:
         return ["no port of the Liberty has a sign-off figure"], {}
-    figures = {"clock and data slew": "%.1f ps" % slew, "load": "%.1f fF" % args.load,
+    figures = {"port driver": driver, "load": "%.1f fF" % args.load,
                "arcs compared": "%d of %d" % (len(rows), len(arcs))}
+    clocks = sorted(set(key[1] for key in arcs if key[2] in ("output", "setup")))
+    for clock in clocks:
+        delay, slew = drive(clock, "rise", "late")
+        figures["%s pin" % clock] = "%.1f ps slew, %.1f ps driver delay" % (slew, delay)
+    data = [drive(port, edge, "late") for port in pins if port not in clocks for edge in ("rise", "fall")]
+    if data:
+        figures["data pins"] = "%.1f to %.1f ps slew, %.1f to %.1f ps driver delay" % (
+            min(slew for _, slew in data), max(slew for _, slew in data),
+            min(delay for delay, _ in data), max(delay for delay, _ in data))
     for (port, _, kind), value in sorted(arcs.items()):
         if kind == "insertion min":
             figures["%s insertion" % port] = "%.1f to %.1f ps" % (value, arcs[(port, port, "insertion max")])
@@ -499,8 +617,8 @@ def check_liberty(args):
 
 
 def compare_arcs(args):
-    base = liberty_arcs(args.base, args.slew, args.slew, args.load, every=True)
-    other = liberty_arcs(args.other, args.slew, args.slew, args.load, every=True)
+    base = liberty_arcs(args.base, no_driver(args.slew), args.load, every=True)
+    other = liberty_arcs(args.other, no_driver(args.slew), args.load, every=True)
     rows = sorted(((other[key] - base[key], key) for key in base if key in other), key=lambda row: -abs(row[0]))
     moved = [row for row in rows if abs(row[0]) >= args.threshold_ps]
     figures = {"port arcs": "%d in both, %d in one alone" % (len(rows), len(set(base) ^ set(other))),
@@ -543,7 +661,8 @@ def main():
     liberty.add_argument("--lib", required=True)
     liberty.add_argument("--signoff", required=True, help="sign-off timing folder of the mode and corner")
     liberty.add_argument("--load", type=float, default=10.0, help="output load, fF")
-    liberty.add_argument("--slew", type=float, default=20.0, help="port slew when sign-off shows none, ps")
+    liberty.add_argument("--cells", nargs="*", default=[], help="kit libraries of the corner with sign-off's port driver")
+    liberty.add_argument("--slew", type=float, default=20.0, help="slew at a pin that sign-off gives no driver, ps")
     liberty.add_argument("--tolerance-ps", type=float, required=True)
     liberty.add_argument("--worst", type=int, default=5)
 

@@ -74,7 +74,8 @@ handoff_b0: $(HANDOFF_B0_DIR)/SHA256SUMS
 
 # read-back
 # The checks read the views that are there and build none of them. The Liberty of each corner is
-# compared with the sign-off timing of the functional mode at that corner.
+# compared with the sign-off timing of the functional mode at that corner, with the port driver of
+# the constraints put on its pins from the kit's view of that corner, as sign-off times the block.
 # $(call read_back,NAME,FOLDER,GDS,DEF,NETLIST,SDCS,LIBERTY PREFIX,SIGN-OFF RUN) is one shell command.
 define read_back
 status=0; \
@@ -90,7 +91,8 @@ PLATFORM_DIR=$(CHECKS_PLATFORM) MACROS="$(ABSTRACT_MACROS)" MACRO_COUNT=$(HANDOF
 grep '^handoff_check' $(2)/link.log | sed 's/handoff_check netlist/handoff_check $(1)_netlist/' || status=1; \
 for corner in $(VIEW_CORNERS); do \
   python3 checks/handoff_check.py --name $(1)_liberty_$$corner liberty --lib $(7)_$$corner.lib \
-    --signoff $(8)/timing/func/$$corner --tolerance-ps $(HANDOFF_LIBERTY_TOLERANCE_PS) || status=1; \
+    --signoff $(8)/timing/func/$$corner --tolerance-ps $(HANDOFF_LIBERTY_TOLERANCE_PS) \
+    --cells $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_*_$${corner}_nldm_*.lib.gz || status=1; \
 done; \
 exit $$status
 endef
@@ -108,8 +110,16 @@ handoff_b0_check:
 HANDOFF_LEF_FAILS = $(KLAYOUT_PYTHON) checks/handoff_check.py lef --lef tests/cases/handoff_pin_removed.lef \
   --platform $(CHECKS_PLATFORM) --outline $(HANDOFF_OUTLINE_UM) --pins $(HANDOFF_SIGNAL_PINS)
 
+# The Liberty check must reject a view whose setup of prog_picture[4] lies 60 ps below its own.
+HANDOFF_LIBERTY_FAILS = python3 checks/handoff_check.py liberty --lib tests/cases/handoff_setup_low/ivr_SS.lib \
+  --signoff tests/cases/handoff_setup_low --tolerance-ps $(HANDOFF_LIBERTY_TOLERANCE_PS) \
+  --cells $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_*_SS_nldm_*.lib.gz
+
 handoff_check_fails:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(HANDOFF_LEF_FAILS) > $(CHECKS_BUILD)/handoff_pin_removed.log; \
 	  status=$$?; cat $(CHECKS_BUILD)/handoff_pin_removed.log; \
 	  test $$status -ne 0 && grep -q '735 signal pins, 736 expected' $(CHECKS_BUILD)/handoff_pin_removed.log
+	@$(HANDOFF_LIBERTY_FAILS) > $(CHECKS_BUILD)/handoff_setup_low.log; \
+	  status=$$?; cat $(CHECKS_BUILD)/handoff_setup_low.log; \
+	  test $$status -ne 0 && grep -q 'prog_picture\[4\] setup from core_clk: .* (-6[0-9]\.[0-9])' $(CHECKS_BUILD)/handoff_setup_low.log
