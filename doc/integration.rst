@@ -347,9 +347,16 @@ no setup more than 21.5 ps (TT) and 16.7 ps (FF) below sign-off in A0, and 22.1 
      - -22.2 ps
      - -31.8 ps (-31.8 ps)
 
-The next is ``prog_valid[0]`` at -28.2 ps, within the tolerance. Until the cause is known, the SoC
-must add 35 ps to the setup of every ``prog_*`` input in the SS views of A0 and B0, which covers the
-four and ``prog_valid[0]``.
+These differences lie in the comparison, not in the views. Sign-off's figure for an input starts
+at the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put on every port, so it holds the
+delay of that driver into the port net and the slower edge that it leaves at the pin. The progress
+inputs run up to about 60 um from the pin to their first buffer, 9 to 13 fF, which takes 22 to
+29 ps of the driver at SS. The views leave the driver to the SoC and give the port net as the pin's
+capacitance. With that driver on their pins, the setup arcs of every input lie within -2.4 to
++8.4 ps of sign-off's path reports at SS, and the read-back now compares them so (run record
+"Setup of the progress inputs in the SS timing views"). The SoC takes the setup of the ``prog_*``
+inputs from the views as they stand, with its own driver and the pin capacitance of the views, and
+adds nothing to it.
 
 Bits 9 to 15 of each 16-bit lane of ``res_tdata`` carry the sign of the residual. Every output whose
 net also reaches other cells inside the block is driven through a port buffer of its own, so the

@@ -45,3 +45,4 @@ clock_gating,2026-12-23,1ce24cb,final,23.2,0,13.7,,0,9877.4,62452,535 inferred c
 signoff_clean_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,clean make signoff: SIGNOFF PASS at A0 (28) and B0 (29: setup +21.2 hold +8.6 ps; 536 cells changed); cell_check fails on utilization 50.2% and handoff checks on four SS setup arcs; 54.5 min
 signoff_release_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,signoff run --release on both levels: SIGNOFF PASS ivr (29) and ivr_b0 (30); goals 6 and 7 and record 16 and 17 pass; drc also on seeds 2 and 3
 reset_paths,2026-12-23,a75619c,final,,,,,,9877.4,62452,reset assertion to handshake outputs at SS with clear arcs on the 1.1 A0 and B0 copies: 6 paths within 888 ps pin to pin; worst 489.4 ps core_rst_n to m_axi_arvalid; apb_pready 336.1 ps; rejects tests/cases/reset_slow_handshake.v (1032.6 ps)
+handoff_liberty_setup,2026-12-23,9c470d7,handoff,23.2,0,13.7,,,9877.4,62452,read-back of the Liberty views on the 1.1 A0 and B0 copies with sign-off's port driver put on each pin: handoff_check and handoff_b0_check pass at SS TT FF; SS setup -9.4 to +78.2 ps against sign-off (was -34.4 to +79.0); setup arcs within -2.4 to +8.4 ps of path reports from 464 inputs; rejects tests/cases/handoff_setup_low (-69.0 ps)
