@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -23,7 +24,9 @@ TOP_SIGNAL_LAYER = 7
 UTILIZATION_TOLERANCE = 3.0
 CHAIN_COUNT = 8
 SUPPLY_NETS = {"VDD", "VSS"}
-TARGETS = ("utilization", "keepouts", "pins", "macros", "chains", "layers")
+TARGETS = ("utilization", "keepouts", "pins", "macros", "chains", "layers", "spares")
+SPARE_NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_(\d+)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def read_settings(folder):
@@ -54,6 +57,31 @@ def read_lef_sizes(folder):
     return sizes, classes
 
 
+# signal pins of each cell by direction
+def read_lef_pins(folder):
+    pins = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        macro = pin = None
+        with open(path) as file:
+            for line in file:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and words[:1] == ["PIN"]:
+                    pin = words[1]
+                    pins[macro][pin] = [None, None]
+                elif pin and words[:1] == ["DIRECTION"]:
+                    pins[macro][pin][0] = words[1]
+                elif pin and words[:1] == ["USE"]:
+                    pins[macro][pin][1] = words[1]
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+    return {macro: {name: direction for name, (direction, use) in terms.items()
+                    if use not in ("POWER", "GROUND")}
+            for macro, terms in pins.items()}
+
+
 def statements(lines):
     text = []
     for line in lines:
@@ -64,7 +92,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "wires": []}
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "wires": [], "spare_pins": {}}
     section = None
     body = []
     with open(path) as file:
@@ -127,6 +155,9 @@ def parse_section(design, section, body):
             name = statement.split()[1]
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d+)", statement):
                 design["wires"].append((section, name, layer))
+            if section == "NETS":
+                for component, pin in re.findall(r"\( (spare_\S+) (\S+) \)", statement):
+                    design["spare_pins"][(component, pin)] = name
 
 
 class Check:
@@ -349,8 +380,8 @@ def check_chains(check, design, path, settings):
         print("flops by chain: " + " ".join(str(lengths[chain]) for chain in sorted(lengths)))
         check.expect(max(lengths.values()) - min(lengths.values()) <= 1, "chains",
                      f"chain lengths {min(lengths.values())} to {max(lengths.values())} differ by more than one")
-    scan_flops = sum(1 for component in design["components"].values()
-                     if component["master"].startswith("SDFH"))
+    scan_flops = sum(1 for name, component in design["components"].items()
+                     if component["master"].startswith("SDFH") and not SPARE_NAME.match(name))
     check.expect(scan_flops == sum(lengths.values()), "chains",
                  f"{scan_flops} scan flops in the layout, {sum(lengths.values())} in the chains")
 
@@ -363,6 +394,165 @@ def check_layers(check, design, settings):
     high_wires = {name for section, name, layer in design["wires"]
                   if int(layer[1:]) > TOP_SIGNAL_LAYER and name not in SUPPLY_NETS}
     check.expect(not high_wires, "layers", f"{len(high_wires)} signal nets routed above M{TOP_SIGNAL_LAYER}")
+
+
+def settings_list(settings, key):
+    return settings[key].strip("{}").split()
+
+
+# Sites by row: (y of the site centres, x of the first centre, count, step), in database units.
+def site_rows(design, sizes):
+    dbu = design["dbu"]
+    rows = []
+    for row in design["rows"]:
+        height = round(sizes[row[2]][1] * dbu)
+        step = int(row[11])
+        rows.append((int(row[4]) + height / 2, int(row[3]) + step / 2, int(row[7]), step))
+    return rows
+
+
+# Sites farther than reach from every cluster centre.
+def uncovered_sites(rows, centers, reach):
+    count = 0
+    by_height = {}
+    for row in rows:
+        by_height.setdefault(row[0], []).append(row)
+    for y, segments in by_height.items():
+        spans = []
+        for x, cluster_y in centers:
+            side = reach - abs(y - cluster_y)
+            if side >= 0:
+                spans.append((x - side, x + side))
+        spans.sort()
+        merged = []
+        for low, high in spans:
+            if merged and low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        for _, first, sites, step in segments:
+            covered = 0
+            for low, high in merged:
+                start = max(0, math.ceil((low - first) / step))
+                end = min(sites - 1, math.floor((high - first) / step))
+                covered += max(0, end - start + 1)
+            count += sites - covered
+    return count
+
+
+def check_spares(check, design, sizes, pins, settings):
+    dbu = design["dbu"]
+    reach = float(settings["spare_reach"]) * dbu
+    master_format = settings["spare_master_format"]
+    logic = settings_list(settings, "spare_logic")
+    logic = {name: int(count) for name, count in zip(logic[0::2], logic[1::2])}
+    flops = settings_list(settings, "spare_flops")
+    ties = (settings["spare_tie_low"], settings["spare_tie_high"])
+    factor = int(settings["spare_extra_factor"])
+    extra_planned = (len(settings_list(settings, "spare_extra_ports"))
+                     + len(settings_list(settings, "spare_extra_instances")))
+
+    clusters = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append((name, match.group(2), component))
+    check.expect(bool(clusters), "spares", "no spare cells in the layout")
+    if not clusters:
+        return
+    count = max(clusters) + 1
+    missing = [index for index in range(count) if index not in clusters]
+    check.expect(not missing, "spares",
+                 f"clusters {', '.join(f'{index:03d}' for index in missing[:5])} of 000 to {count - 1:03d} are missing")
+
+    # mix of each cluster, and kinds over all
+    kinds = {}
+    planned = {}
+    extra = 0
+    area = 0.0
+    centers = []
+    for index, cells in sorted(clusters.items()):
+        held = {}
+        for name, kind, component in cells:
+            master = component["master"]
+            base = next((base for base in list(logic) + flops + list(ties)
+                         if master == master_format % base), None)
+            check.expect(base is not None and base.lower() == kind, "spares",
+                         f"{name} is a {master}, not a spare kind of its name")
+            held[base] = held.get(base, 0) + 1
+            width, height = sizes[master]
+            area += width * height
+        cluster_factor = factor if all(held.get(name, 0) == count * factor for name, count in logic.items()) else 1
+        extra += cluster_factor != 1
+        want = {name: count * cluster_factor for name, count in logic.items()}
+        want[flops[index % len(flops)]] = want.get(flops[index % len(flops)], 0) + 1
+        for tie in ties:
+            want[tie] = want.get(tie, 0) + 1
+        wrong = sorted(base for base in set(want) | set(held) if held.get(base, 0) != want.get(base, 0))
+        check.expect(not wrong, "spares", f"cluster {index:03d} holds "
+                     + ", ".join(f"{base} {held.get(base, 0)} (planned {want.get(base, 0)})" for base in wrong if base))
+        for base, number in held.items():
+            kinds[base] = kinds.get(base, 0) + number
+        for base, number in want.items():
+            planned[base] = planned.get(base, 0) + number
+
+        # every input on the cluster's tie-low net, outputs open but the ties'
+        low = f"spare_{index:03d}_lo"
+        high = f"spare_{index:03d}_hi"
+        for name, kind, component in cells:
+            for pin, direction in pins.get(component["master"], {}).items():
+                net = design["spare_pins"].get((name, pin))
+                if component["master"] == master_format % ties[0]:
+                    expected = low
+                elif component["master"] == master_format % ties[1]:
+                    expected = high
+                else:
+                    expected = low if direction == "INPUT" else None
+                check.expect(net == expected, "spares",
+                             f"{name}/{pin} is on {net or 'no net'}, expected {expected or 'open'}")
+
+        xs, ys = [], []
+        for name, kind, component in cells:
+            width, height = sizes[component["master"]]
+            xs.append(component["x"] + width * dbu / 2)
+            ys.append(component["y"] + height * dbu / 2)
+        centers.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+
+    check.expect(extra == extra_planned, "spares", f"{extra} clusters with the extra mix, {extra_planned} planned")
+    for base in sorted(planned):
+        check.expect(kinds.get(base, 0) == planned[base], "spares",
+                     f"{kinds.get(base, 0)} {base}, {planned[base]} planned")
+    print("spare kinds: " + ", ".join(f"{base} {kinds.get(base, 0)}" for base in list(logic) + flops + list(ties)))
+
+    # share of the standard-cell area
+    cell_area = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
+                    for component in design["components"].values()
+                    if component["master"] in sizes and not PHYSICAL.match(component["master"])
+                    and not component["master"].startswith("fakeram"))
+    share = 100.0 * area / cell_area if cell_area else 0.0
+    limit = float(settings["spare_area_max_pct"])
+    print(f"spare clusters: {len(clusters)}, {extra} with the extra mix, "
+          f"{sum(kinds.values())} cells, {area:.1f} um2 ({share:.2f}% of {cell_area:.1f} um2 of standard cells)")
+    # A layout of spares alone, such as a test case, has no share to judge.
+    if cell_area > area:
+        check.expect(share <= limit, "spares", f"spare area {area:.1f} um2 is {share:.2f}% of the cells, limit {limit:g}%")
+    else:
+        print("spare area: the layout holds no other standard cells, so the share is not judged")
+
+    # coverage
+    rows = site_rows(design, sizes)
+    sites = sum(row[2] for row in rows)
+    far = uncovered_sites(rows, centers, reach)
+    low, high = 0.0, 4 * reach
+    while high - low > 1:
+        middle = (low + high) / 2
+        if uncovered_sites(rows, centers, middle):
+            low = middle
+        else:
+            high = middle
+    print(f"spare coverage: {sites} sites, the farthest {high / dbu:.2f} um from a cluster centre, "
+          f"{far} beyond {reach / dbu:g} um")
+    check.expect(far == 0, "spares", f"{far} of {sites} sites lie beyond {reach / dbu:g} um of every spare cluster")
 
 
 def main():
@@ -395,6 +585,8 @@ def main():
         check_chains(check, design, arguments.chains, settings)
     if "layers" in targets:
         check_layers(check, design, settings)
+    if "spares" in targets:
+        check_spares(check, design, sizes, read_lef_pins(arguments.lef_dir), settings)
 
     for failure in check.failures:
         print(f"FAIL {failure}")

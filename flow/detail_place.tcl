@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings detail_place.tcl]
 
 # Placement is timed in the functional mode as sign-off reads it, with scan_en held low.
 set ::flow_scan_free 0
-open_stage stitch
+open_stage spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 flow_hook detail_place_setup

@@ -216,4 +216,5 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,cell_check,$(call cell_mix,eco=tests/cases/cell_mix_bad.def,tests/cases/cell_mix_bad.def),FAIL .SLVT. hold. utilization.)
 	$(call expect_failure,handoff_check,$(HANDOFF_LEF_FAILS),735 signal pins. 736 expected)
 	$(call expect_failure,reset_paths,$(RESET_PATHS_FAILS),FAIL. 1 of 6 paths over .*core_rst_n to res_tvalid)
-	@echo "checks-selftest: 6 checks rejected their bad inputs"
+	$(call expect_failure,floorplan_check,python3 checks/floorplan_check.py --def tests/cases/spare_cluster_removed.def --settings flow/settings --lef-dir $(CHECKS_PLATFORM)/lef --only spares,clusters 004 of 000 to 013 are missing)
+	@echo "checks-selftest: 7 checks rejected their bad inputs"

@@ -19,7 +19,8 @@ pdn_inputs := flow/pdn.tcl flow/settings/pdn.tcl $(FLOW_BUILD)/floorplan/$(TOP).
 scan_swap_inputs := flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/pdn/$(TOP).odb $(SDC)
 place_inputs := flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/scan_swap/$(TOP).odb $(SDC)
 stitch_inputs := flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_BUILD)/place/$(TOP).odb $(SDC)
-detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FLOW_BUILD)/stitch/$(TOP).odb $(SDC)
+spares_inputs := flow/spares.tcl flow/settings/spares.tcl $(FLOW_BUILD)/stitch/$(TOP).odb $(SDC)
+detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FLOW_BUILD)/spares/$(TOP).odb $(SDC)
 cts_inputs := flow/cts.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/detail_place/$(TOP).odb $(SDC)
 route_inputs := flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/cts/$(TOP).odb $(SDC)
 route_eco_inputs := flow/route_eco.tcl flow/settings/route_eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
@@ -31,15 +32,17 @@ pdn_script := flow/pdn.tcl
 scan_swap_script := flow/scan_swap.tcl
 place_script := flow/place.tcl
 stitch_script := flow/scan_stitch.tcl
+spares_script := flow/spares.tcl
 detail_place_script := flow/detail_place.tcl
 cts_script := flow/cts.tcl
 route_script := flow/route.tcl
 route_eco_script := flow/route_eco.tcl
 final_script := flow/final.tcl
 
-FLOW_STAGES := floorplan pdn scan_swap place stitch detail_place cts route route_eco final
+FLOW_STAGES := floorplan pdn scan_swap place stitch spares detail_place cts route route_eco final
 
-.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed floorplan_check floorplan_check_fails FORCE
+.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed floorplan_check floorplan_check_fails \
+  floorplan_spares_fails FORCE
 
 # A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
 # restarts nothing.
@@ -58,6 +61,7 @@ endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(stage))))
 
 $(FLOW_BUILD)/stitch/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/stitch/$(TOP).odb
+$(FLOW_BUILD)/spares/spares.txt: $(FLOW_BUILD)/spares/$(TOP).odb
 
 # The placed database fails on unconstrained endpoints, constraints that match nothing, illegal
 # macros and unconnected supplies.
@@ -83,13 +87,21 @@ floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	  --floorplan $(FLOW_BUILD)/floorplan/$(TOP).def --settings flow/settings \
 	  --chains $(FLOW_BUILD)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
 
-# The check must reject a layout with a pin on the wrong side.
-floorplan_check_fails:
+# The check must reject a layout with a pin on the wrong side, and one with a spare cluster taken out.
+floorplan_check_fails: floorplan_spares_fails
 	@mkdir -p $(FLOW_BUILD)
 	@python3 checks/floorplan_check.py --def tests/cases/pin_wrong_side.def --settings flow/settings \
 	  --lef-dir $(PLATFORM_DIR)/lef --only pins > $(FLOW_BUILD)/pin_wrong_side.log; \
 	  status=$$?; cat $(FLOW_BUILD)/pin_wrong_side.log; \
 	  test $$status -ne 0 && grep -q 'res_tdata\[0\] lies on the west edge' $(FLOW_BUILD)/pin_wrong_side.log
+
+floorplan_spares_fails:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 checks/floorplan_check.py --def tests/cases/spare_cluster_removed.def --settings flow/settings \
+	  --lef-dir $(PLATFORM_DIR)/lef --only spares > $(FLOW_BUILD)/spare_cluster_removed.log; \
+	  status=$$?; cat $(FLOW_BUILD)/spare_cluster_removed.log; \
+	  test $$status -ne 0 && grep -q 'clusters 004 of 000 to 013 are missing' $(FLOW_BUILD)/spare_cluster_removed.log \
+	    && grep -q 'sites lie beyond 20 um of every spare cluster' $(FLOW_BUILD)/spare_cluster_removed.log
 
 # hand-off views
 KLAYOUT ?= klayout
