@@ -8,6 +8,7 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
   read_lef $lef_dir/$macro.lef
 }
 read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
 
 # cells, macros, blockages and pins; wiring hidden
 set options {}
@@ -20,4 +21,38 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
+# The picture shows the die and a margin for the pins, so that a point of the layout has a known
+# place in it.
+set die [$block getDieArea]
+set margin [ord::microns_to_dbu 4.0]
+set left [expr {[$die xMin] - $margin}]
+set top [expr {[$die yMax] + $margin}]
+set area [lmap value [list $left [expr {[$die yMin] - $margin}] [expr {[$die xMax] + $margin}] $top] {ord::dbu_to_microns $value}]
+save_image -area $area -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
+
+# spare clusters
+# The viewer can only highlight in a session with a window, so the clusters are drawn on the
+# picture afterwards: a ring at the centre of each, in pixels of the picture.
+set sums [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]{3})_} [$inst getName] -> cluster]} {
+    set box [$inst getBBox]
+    dict lappend sums $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set scale [expr {double($::env(PICTURE_WIDTH)) / ([$die dx] + 2 * $margin)}]
+set radius [expr {max(4, round([ord::microns_to_dbu 2.0] * $scale))}]
+set marks [open $::env(PICTURE_MARKS) w]
+dict for {cluster points} $sums {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set x [expr {round(($x / [llength $points] - $left) * $scale)}]
+  set y [expr {round(($top - $y / [llength $points]) * $scale)}]
+  puts $marks "circle $x,$y [expr {$x + $radius}],$y"
+}
+close $marks
+puts "spare clusters marked: [dict size $sums]"

@@ -70,17 +70,22 @@ flow_checks: $(FLOW_BUILD)/place/$(TOP).odb
 	@! grep -E 'STA-036[0-9]|not found|matches nothing' $(FLOW_BUILD)/place/flow_checks.log
 
 # Cells narrower than a pixel are not drawn, so the picture is drawn large and then scaled down.
+# The spare clusters are ringed in yellow.
+# $(call picture,STAGE,WHAT,TARGET,PNG)
+define picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(TOP).def \
+	  PICTURE=$(FLOW_BUILD)/$(1)/layout.png PICTURE_MARKS=$(FLOW_BUILD)/$(1)/spare_marks.mvg PICTURE_WIDTH=1600 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(IMAGE_CONVERT) $(FLOW_BUILD)/$(1)/layout.png -fill none -stroke yellow -strokewidth 5 \
+	  -draw "$$(cat $(FLOW_BUILD)/$(1)/spare_marks.mvg)" -resize 800x -colors 64 \
+	  -set comment "$(2) layout of $(TOP), drawn by make $(3) (flow/picture.tcl)" $(4)
+endef
+
 flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/detail_place/$(TOP).def \
-	  PICTURE=$(FLOW_BUILD)/detail_place/layout.png PICTURE_WIDTH=1600 $(OPENROAD) -no_init -exit flow/picture.tcl
-	$(IMAGE_CONVERT) $(FLOW_BUILD)/detail_place/layout.png -resize 800x -colors 64 \
-	  -set comment "placed layout of $(TOP), drawn by make flow_picture (flow/picture.tcl)" doc/layout_placed.png
+	$(call picture,detail_place,placed,flow_picture,doc/layout_placed.png)
 
 flow_picture_routed: $(FLOW_BUILD)/final/$(TOP).odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/final/$(TOP).def \
-	  PICTURE=$(FLOW_BUILD)/final/layout.png PICTURE_WIDTH=1600 $(OPENROAD) -no_init -exit flow/picture.tcl
-	$(IMAGE_CONVERT) $(FLOW_BUILD)/final/layout.png -resize 800x -colors 64 \
-	  -set comment "routed layout of $(TOP), drawn by make flow_picture_routed (flow/picture.tcl)" doc/layout_routed.png
+	$(call picture,final,routed,flow_picture_routed,doc/layout_routed.png)
 
 floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \
