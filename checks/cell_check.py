@@ -9,6 +9,7 @@ import sys
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+SPARE = re.compile(r"^spare_\d{3}_")
 
 
 def read_lef(paths):
@@ -130,8 +131,12 @@ def main():
                         if fnmatch.fnmatchcase(name.replace("\\", ""), args.hold_pattern))
         slvt_pct = 100.0 * slvt / len(cells) if cells else 0.0
         hold_pct = 100.0 * hold_area / cell_area if cell_area else 0.0
+        spares = [master for name, master in cells if SPARE.match(name.lstrip("\\"))]
+        spare_area = sum(area(master) for master in spares)
+        spare_pct = 100.0 * spare_area / cell_area if cell_area else 0.0
         print(f"cell_check: {stage}: {len(cells)} cells, SLVT {slvt} ({slvt_pct:.1f}%), standard-cell area "
-              f"{cell_area:.1f} um2, hold buffers {hold_area:.1f} um2 ({hold_pct:.2f}%)")
+              f"{cell_area:.1f} um2, hold buffers {hold_area:.1f} um2 ({hold_pct:.2f}%), "
+              f"spares {len(spares)} cells, {spare_area:.1f} um2 ({spare_pct:.2f}%)")
         judged = (stage, slvt_pct, hold_pct)
 
     stage, slvt_pct, hold_pct = judged

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import random
@@ -15,6 +16,11 @@ ELEMENTS = [
 
 HELD_PORTS = {"core_clk", "apb_clk", "core_rst_n", "apb_rst_n", "scan_en", "scan_in"}
 CLOCK_HALF_NS = 5
+
+# flops and latches that a chain could hold, and the spares, which stay out of every chain
+STORAGE = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
+SPARE_NAME = re.compile(r"^spare_\d{3}_")
+INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 
 def read_chains(path):
@@ -145,13 +151,41 @@ def bench(args):
         for path in [args.models] + args.macro_models + [args.netlist, os.path.join(args.out, "scan_tb.sv")]:
             handle.write(os.path.abspath(path) + "\n")
 
+    outside = census(args.netlist, chains, args.census) if args.census else None
     with open(os.path.join(args.out, "expected.json"), "w") as handle:
-        json.dump({"cycles": cycles,
+        json.dump({"cycles": cycles, "outside": outside,
                    "chains": {str(chain): {"length": lengths[chain], "inverting": inverting[chain],
                                            "pattern": patterns[chain]} for chain in chains}},
                   handle)
     print(f"scan_check: bench for {len(chains)} chains, {sum(lengths.values())} flops, "
           f"{cycles} shift cycles")
+
+
+# Flops of the netlist outside every chain, each with the reason it stays out, or none.
+def census(netlist, chains, settings):
+    with open(settings) as handle:
+        match = re.search(r"^set\s+excluded_flops\s+\{([^}]*)\}", handle.read(), re.M)
+    if not match:
+        sys.exit(f"scan_check: FAIL, {settings} sets no excluded_flops")
+    excluded = match.group(1).split()
+    in_chains = {instance for elements in chains.values() for _, instance, _ in elements}
+    outside = []
+    with open(netlist) as handle:
+        for line in handle:
+            found = INSTANCE.match(line)
+            if not found or not STORAGE.match(found.group(1)):
+                continue
+            name = found.group(2).lstrip("\\")
+            if name in in_chains:
+                continue
+            if SPARE_NAME.match(name):
+                reason = "spare flop, its clock tied low until an ECO connects it"
+            elif any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded):
+                reason = "synchronizer stage, kept out of the chains"
+            else:
+                reason = None
+            outside.append([name, found.group(1), reason])
+    return outside
 
 
 # The stage count and polarity that explain what came out, where some do.
@@ -221,11 +255,29 @@ def judge(args):
             print(f"scan_check: chain {chain_index} ok, {length} stages {polarity}, "
                   f"{cycles - length} bits compared")
 
+    # flops left out of the chains
+    outside = expected.get("outside")
+    unexplained = 0
+    summary = ""
+    if outside is not None:
+        reasons = {}
+        for name, master, reason in outside:
+            print(f"scan_check: outside the chains: {name} ({master}), {reason or 'no reason known'}")
+            reasons[reason] = reasons.get(reason, 0) + 1
+        unexplained = reasons.pop(None, 0)
+        summary = f", {len(outside)} flops outside the chains (" + ", ".join(
+            f"{number} {reason.split(',')[0]}s" for reason, number in sorted(reasons.items())) + ")"
+
     count = len(expected["chains"])
-    if failures:
-        print(f"scan_check: FAIL, {failures} of {count} chains do not shift as listed")
+    if failures or unexplained:
+        faults = []
+        if failures:
+            faults.append(f"{failures} of {count} chains do not shift as listed")
+        if unexplained:
+            faults.append(f"{unexplained} flops outside the chains with no reason")
+        print("scan_check: FAIL, " + ", ".join(faults))
         return 1
-    print(f"scan_check: PASS, {count} chains, {flops} flops, {compared_bits} bits compared, 0 mismatches")
+    print(f"scan_check: PASS, {count} chains, {flops} flops, {compared_bits} bits compared, 0 mismatches{summary}")
     return 0
 
 
@@ -242,6 +294,8 @@ def main():
     make_bench.add_argument("--chain-count", type=int, default=8)
     make_bench.add_argument("--pattern-bits", type=int, default=256)
     make_bench.add_argument("--seed", type=int, default=1)
+    make_bench.add_argument("--census", metavar="SETTINGS",
+                            help="scan settings that name the synchronizers; lists every flop outside the chains")
     make_bench.add_argument("--out", required=True)
 
     make_judgement = commands.add_parser("judge", help="compare the simulation's scan outputs")

@@ -43,16 +43,16 @@ SCAN_STAGE ?= $(call latest_stage,v,detail_place cts route final eco)
 SCAN_NETLIST ?= $(CHECKS_LAYOUT)/$(SCAN_STAGE)/$(TOP).v
 SCAN_CHAINS ?= $(CHECKS_LAYOUT)/scan_chains.txt
 
-# $(call scan_simulation,NETLIST,CHAINS,FOLDER)
+# $(call scan_simulation,NETLIST,CHAINS,FOLDER,BENCH_OPTIONS)
 define scan_simulation
 	python3 checks/scan_check.py bench --netlist $(1) --chains $(2) --models $(CELL_MODELS) \
-	  --macro-models $(MACRO_MODELS) --out $(3)
+	  --macro-models $(MACRO_MODELS) --out $(3) $(4)
 	$(call SIM_NETLIST_RUN,$(3)/files.f,scan_tb) > $(3)/sim.log 2>&1; echo "exit $$?" >> $(3)/sim.log
 endef
 
 scan_check: $(CELL_MODELS)
 	$(call require_files,scan_check,$(SCAN_NETLIST) $(SCAN_CHAINS))
-	$(call scan_simulation,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECKS_BUILD)/scan)
+	$(call scan_simulation,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECKS_BUILD)/scan,--census flow/settings/scan.tcl)
 	python3 checks/scan_check.py judge --out $(CHECKS_BUILD)/scan --log $(CHECKS_BUILD)/scan/sim.log
 
 # four-state reset from power-up, on the RTL and on the synthesized netlist
@@ -164,7 +164,7 @@ clock_check: $(CLOCK_DIR)/arrivals.done
 	  --insertion-max-ps $(CLOCK_INSERTION_MAX_PS) --insertion-corner SS --skew-max-ps $(CLOCK_SKEW_MAX_PS)
 
 # cell mix and hold buffers at every stage present, utilization at the floorplan
-CELL_STAGES ?= floorplan place detail_place cts route final eco
+CELL_STAGES ?= floorplan place spares detail_place cts route final eco
 CELL_FLOORPLAN := $(CHECKS_LAYOUT)/floorplan/$(TOP).def
 # the name that the timing repair gives the buffers that it inserts for hold
 HOLD_PATTERN ?= hold*
@@ -210,6 +210,8 @@ checks-selftest: $(CELL_MODELS)
 	mkdir -p $(SELFTEST)
 	$(call scan_simulation,tests/cases/scan_bypassed_flop.v,tests/cases/scan_bypassed_flop_chains.txt,$(SELFTEST)/scan)
 	$(call expect_failure,scan_check,python3 checks/scan_check.py judge --out $(SELFTEST)/scan --log $(SELFTEST)/scan/sim.log,chain 5 FAIL.*observed 2 stages)
+	$(call scan_simulation,tests/cases/scan_flop_outside.v,tests/cases/scan_flop_outside_chains.txt,$(SELFTEST)/scan_outside,--census flow/settings/scan.tcl)
+	$(call expect_failure,scan_check_outside,python3 checks/scan_check.py judge --out $(SELFTEST)/scan_outside --log $(SELFTEST)/scan_outside/sim.log,stray_flop .* no reason known)
 	$(call expect_failure,reset_check,$(call reset_run,selftest,SIM_RUN,rtl/ivr_reset_sync.sv tests/cases/reset_unknown_ivr.sv),FAIL. [0-9]+ of [0-9]+ handshake samples not low during reset. [1-9][0-9]* of)
 	$(call measure_arrivals,tests/cases/clock_long_branch.v,tests/cases/clock_long_branch.sdc,$(SELFTEST)/clock)
 	$(call expect_failure,clock_check,python3 checks/clock_check.py --arrivals $(call arrival_tables,$(SELFTEST)/clock) --insertion-max-ps $(CLOCK_INSERTION_MAX_PS) --skew-max-ps $(CLOCK_SKEW_MAX_PS),FAIL. insertion delay [0-9.]+ ps at SS)
@@ -217,4 +219,4 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,handoff_check,$(HANDOFF_LEF_FAILS),735 signal pins. 736 expected)
 	$(call expect_failure,reset_paths,$(RESET_PATHS_FAILS),FAIL. 1 of 6 paths over .*core_rst_n to res_tvalid)
 	$(call expect_failure,floorplan_check,python3 checks/floorplan_check.py --def tests/cases/spare_cluster_removed.def --settings flow/settings --lef-dir $(CHECKS_PLATFORM)/lef --only spares,clusters 004 of 000 to 013 are missing)
-	@echo "checks-selftest: 7 checks rejected their bad inputs"
+	@echo "checks-selftest: 7 checks rejected 8 bad inputs"

@@ -26,11 +26,15 @@ NAME_KINDS = [
     ("repair buffers and inverters", r"^(rebuffer|load_slew|split|wire|max_cap|fanout|pair_buffer_)\d"),
     ("logic rebuilt by repair", r"^remap\d"),
 ]
+# Spares are known by name before any master, since they hold flops and tie cells of their own.
+SPARES = ("spare cells", r"^spare_\d{3}_")
 EXCLUDED = ("taps and end caps", "fill", "SRAM macros")
-ROWS = [kind for kind, _ in MASTER_KINDS + NAME_KINDS if kind not in EXCLUDED] + ["logic"]
+ROWS = [kind for kind, _ in MASTER_KINDS + NAME_KINDS if kind not in EXCLUDED] + ["logic", SPARES[0]]
 
 
 def kind_of(name, master):
+    if re.match(SPARES[1], name):
+        return SPARES[0]
     for kind, pattern in MASTER_KINDS:
         if re.match(pattern, master):
             return kind
