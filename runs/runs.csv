@@ -46,3 +46,5 @@ signoff_clean_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,clean 
 signoff_release_1_1,2026-12-23,cbe2209,signoff,23.2,0,13.7,0,0,9877.4,62452,signoff run --release on both levels: SIGNOFF PASS ivr (29) and ivr_b0 (30); goals 6 and 7 and record 16 and 17 pass; drc also on seeds 2 and 3
 reset_paths,2026-12-23,a75619c,final,,,,,,9877.4,62452,reset assertion to handshake outputs at SS with clear arcs on the 1.1 A0 and B0 copies: 6 paths within 888 ps pin to pin; worst 489.4 ps core_rst_n to m_axi_arvalid; apb_pready 336.1 ps; rejects tests/cases/reset_slow_handshake.v (1032.6 ps)
 handoff_liberty_setup,2026-12-23,9c470d7,handoff,23.2,0,13.7,,,9877.4,62452,read-back of the Liberty views on the 1.1 A0 and B0 copies with sign-off's port driver put on each pin: handoff_check and handoff_b0_check pass at SS TT FF; SS setup -9.4 to +78.2 ps against sign-off (was -34.4 to +79.0); setup arcs within -2.4 to +8.4 ps of path reports from 464 inputs; rejects tests/cases/handoff_setup_low (-69.0 ps)
+spare_cells,2026-12-23,2f09c1f,final,-10.6,-18.8,11.9,,0,10032.7,64369,95 spare clusters (1473 cells; 126.0 um2; 1.26%) after the stitch; every site within 19.55 um of a cluster; partial sign-off: electrical pass; setup misses at A0 (-10.6 ps) and B0 (-10.9 ps; hold +6.9; 560 cells changed; no spare) on cur_tvalid into the current-view store behind 4 hold buffers
+spare_cells_setup_margin,2026-12-23,uncommitted,final,8.6,0,11.9,,0,10025.0,64402,routed stages and B0 ECO of spare_cells again with a 15 ps setup margin in the routed repairs: partial sign-off passes at A0 and B0 (setup +8.6 ps; hold +6.9 ps; 576 cells changed)
