@@ -8,7 +8,7 @@ C0_TB_DIR := $(ECO_C0_BUILD)/tb
 C0_DESIGN := $(ECO_C0_BUILD)/design.json
 C0_RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 C0_TB_SOURCES := $(sort $(wildcard tb/*.sv))
-C0_RTL_FILES := $(patsubst rtl/%,$(C0_RTL_DIR)/%,$(RTL_FILES))
+C0_RTL_FILES = $(patsubst rtl/%,$(C0_RTL_DIR)/%,$(RTL_FILES))
 
 .PHONY: c0_rtl c0_tb c0_design c0_synth
 
@@ -62,3 +62,58 @@ $(C0_SYNTH_NETLIST): $(C0_SYNTH_DIR)/inputs.sha256
 	@cat $(C0_SYNTH_DIR)/classes.rpt
 
 c0_synth: $(C0_SYNTH_NETLIST)
+
+# the cones that differ from B0, from the resynthesized netlist
+B0_NETLIST := $(BUILD)/$(TOP)_b0/$(TOP).v
+B0_DATABASE := $(BUILD)/$(TOP)_b0/$(TOP).odb
+B0_LAYOUT := $(BUILD)/$(TOP)_b0/$(TOP).def
+C0_CONES_DIR := $(ECO_C0_BUILD)/cones
+C0_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+C0_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(C0_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz))
+C0_SPARE_KINDS = $(shell sed -n 's/^set spare_logic {\(.*\)}/\1/p' flow/settings/spares.tcl | \
+  awk '{for (i = 1; i <= NF; i += 2) printf "%s ", $$i}') \
+  $(shell sed -n 's/^set spare_tie_\(low\|high\) //p' flow/settings/spares.tcl)
+C0_SPARE_VT := L
+
+$(C0_CONES_DIR)/cone.sv: $(C0_SYNTH_NETLIST) $(B0_NETLIST) $(SYNTH_NETLIST) scripts/c0_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/c0_cones.py --new $(C0_SYNTH_NETLIST) --base $(B0_NETLIST) --reference $(SYNTH_NETLIST) \
+	  --lib $(C0_LIBS) --macro fakeram_256x64:rd_out fakeram_256x128:rd_out \
+	  --ignore 'TAPCELL*' 'FILLER*' 'DECAP*' 'spare_*' 'scan_lockup*' --skip-port 'scan_out*' \
+	  --cone $@ --map $(@D)/map.json --report $(@D)/cones.rpt
+
+# the cones mapped a second time onto the spare kinds alone
+$(ECO_C0_BUILD)/map/patch.v: $(C0_CONES_DIR)/cone.sv tools/c0_map.tcl flow/settings/spares.tcl
+	@mkdir -p $(@D)
+	$(C0_MAP_RUN) -cone $< -out $(@D) -kinds "$(strip $(C0_SPARE_KINDS))" -vt $(C0_SPARE_VT) > $(@D)/map.log 2>&1 \
+	  || { tail -n 20 $(@D)/map.log; exit 1; }
+	@cat $(@D)/cells.rpt
+
+# each gate and new register on a spare of its kind in B0
+$(ECO_C0_BUILD)/edits.tcl: $(ECO_C0_BUILD)/map/patch.v $(B0_LAYOUT) scripts/c0_assign.py
+	python3 scripts/c0_assign.py --patch $< --map $(C0_CONES_DIR)/map.json --def $(B0_LAYOUT) --lib $(C0_LIBS) \
+	  --tcl $@ --report $(ECO_C0_BUILD)/spares_used.txt
+
+# the metal-only ECO on the routed B0 database
+ECO_C0_SDC := constraints/$(TOP)_b0_func.sdc
+ECO_C0_THREADS := 8
+ECO_C0_INPUTS := flow/eco_c0.tcl flow/settings/eco_c0.tcl flow/common.tcl flow/settings/route.tcl \
+  flow/settings/floorplan.tcl $(ECO_C0_SDC) $(wildcard $(PNR_HOOKS)/eco_c0_*.tcl) $(B0_DATABASE) $(ECO_C0_BUILD)/edits.tcl
+
+.PHONY: eco_c0
+
+eco_c0: $(ECO_C0_BUILD)/$(TOP).gds
+
+$(ECO_C0_BUILD)/$(TOP).odb: $(ECO_C0_INPUTS)
+	@mkdir -p $(@D)
+	set -o pipefail; TOP=$(TOP) FLOW_BUILD=$(BUILD)/$(TOP) ECO_BUILD=$(ECO_C0_BUILD) ECO_START=$(B0_DATABASE) \
+	  ECO_EDITS=$(ECO_C0_BUILD)/edits.tcl SDC=$(ECO_C0_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_C0_THREADS) \
+	  FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -exit flow/eco_c0.tcl 2>&1 | tee $(ECO_C0_BUILD)/eco_c0.log
+
+$(addprefix $(ECO_C0_BUILD)/$(TOP).,def v spef): $(ECO_C0_BUILD)/$(TOP).odb
+
+$(ECO_C0_BUILD)/$(TOP).gds: $(ECO_C0_BUILD)/$(TOP).odb flow/gds_merge.py
+	set -o pipefail; $(KLAYOUT) -zz -rd design=$(ECO_C0_BUILD)/$(TOP).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd top=$(TOP) -rd abstract="$(ABSTRACT_MACROS)" -r flow/gds_merge.py 2>&1 | tee $(ECO_C0_BUILD)/gds_merge.log

@@ -2,7 +2,9 @@
 set repair_corners {SS FF}
 
 # repair margins: setup and hold in ps, slew and capacitance in percent of the limits
-set setup_margin 0
+# Sign-off read the spare-cell build's worst path 11.5 ps below the routed repair, which stops at
+# 0 ps, so the routed repairs aim 15 ps early (runs/spare_cells.rst).
+set setup_margin 15
 set hold_margin 10
 set slew_margin 10
 set capacitance_margin 0

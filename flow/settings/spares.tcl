@@ -6,7 +6,7 @@ set spare_margin 0.5
 
 # mix of a cluster, at the spares' threshold voltage: master and count
 set spare_master_format %s_ASAP7_75t_L
-set spare_logic {NAND2xp5 2 NOR2xp33 2 AOI22xp5 1 OAI22xp5 1 XNOR2xp5 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4f 1}
+set spare_logic {NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XNOR2x1 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4f 1}
 # flop of the even and of the odd clusters
 set spare_flops {DFFHQNx1 SDFHx1}
 set spare_tie_low TIELOx1

@@ -1,0 +1,123 @@
+set ::flow_scan_free 0
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings floorplan.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] settings eco_c0.tcl]
+
+set eco_dir $::env(ECO_BUILD)
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+read_libraries $repair_corners
+read_db $::env(ECO_START)
+source $platform_dir/setRC.tcl
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+
+proc is_standard_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# A new register joins the nearest leaf of its clock's ungated tree.
+proc c0_nearest_leaf {clock x y} {
+  set best NULL
+  set best_distance 1e9
+  foreach inst [$::block getInsts] {
+    if {![string match [format $::leaf_buffer_format $clock] [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs([ord::dbu_to_microns $ix] - $x) + abs([ord::dbu_to_microns $iy] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} {
+    error "c0: no leaf buffer of $clock"
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "c0: leaf buffer [$best getName] drives no net"
+}
+
+# start: every standard cell's master and place
+array set start_master {}
+array set start_place {}
+foreach inst [$block getInsts] {
+  if {[is_standard_cell $inst]} {
+    set start_master([$inst getName]) [[$inst getMaster] getName]
+    set start_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} {
+    lappend trunk_nets [$net getName]
+  }
+}
+flow_hook eco_c0_setup
+global_route -start_incremental
+
+# the patch: spare cells connected in place, as the assignment wrote it
+set c0_registers {}
+source $::env(ECO_EDITS)
+puts "nets touched: [llength $c0_touched]"
+
+# Nothing may be added, removed, resized or moved.
+foreach inst [$block getInsts] {
+  if {![is_standard_cell $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![info exists start_master($name)] || [[$inst getMaster] getName] ne $start_master($name)
+      || [list {*}[$inst getLocation] [$inst getOrient]] ne $start_place($name)} {
+    error "c0: cell $name was added, resized or moved"
+  }
+}
+if {[array size start_master] != [llength [lmap inst [$block getInsts] {expr {[is_standard_cell $inst] ? 1 : [continue]}}]]} {
+  error "c0: a cell was removed"
+}
+
+# The wires of every touched net are removed, so that the router draws them anew from their pins.
+set destroyed 0
+foreach name $c0_touched {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "wires removed: $destroyed"
+set report [open $eco_dir/nets_rerouted.txt w]
+puts $report [join [lsort $c0_touched] \n]
+close $report
+set report [open $eco_dir/registers.txt w]
+foreach row $c0_registers {
+  puts $report [join $row " "]
+}
+close $report
+
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+flow_hook eco_c0_done
+global_connect
+
+# C0 views
+write_db $eco_dir/$top.odb
+write_def $eco_dir/$top.def
+write_verilog -remove_cells $filler_masters $eco_dir/$top.v
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $eco_dir/$top.spef
+read_spef $eco_dir/$top.spef
+write_stage_reports $report_dir $repair_corners

@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+"""Give every gate and register of the mapped C0 patch a spare cell of its kind in the B0 layout,
+and write the connection changes as a Tcl script for the layout database.
+
+Each gate is first placed where its connections pull it, with the cone's edges and ports fixed at
+their places in B0. The gates are then taken one at a time, the most constrained first, and each
+gets the nearest free spare of its kind; the rest are pulled again after each choice."""
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from c0_cones import read_liberty  # noqa: E402
+
+FLOP_KINDS = {"DFFHQNx1": ["DFFHQNx1", "SDFHx1"]}
+TIE_PINS = {"TIEHIx1": ("hi", "H"), "TIELOx1": ("lo", "L")}
+SCAN_PINS_HELD = ("SE", "SI")
+
+
+def kind_of(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def read_patch(path):
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    body = text[text.index(";") + 1:text.rindex("endmodule")]
+    instances = {}
+    aliases = {}
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement or re.match(r"(input|output|wire|reg|logic)\b", statement):
+            continue
+        match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
+        if match:
+            aliases[match.group(1).lstrip("\\")] = match.group(2).lstrip("\\")
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        if not match:
+            sys.exit(f"c0_assign: unread statement in {path}: {statement[:80]}")
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3))}
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    return instances, aliases
+
+
+def read_def(path):
+    units = 1000.0
+    components = {}
+    pins = {}
+    section = None
+    pending = ""
+    for line in open(path):
+        text = line.strip()
+        if text.startswith("UNITS DISTANCE MICRONS"):
+            units = float(text.split()[3])
+        if re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS)\b", text):
+            section = text.split()[0]
+            continue
+        if text.startswith("END "):
+            section = None
+            continue
+        if section in ("COMPONENTS", "PINS"):
+            pending += " " + text
+            if not text.endswith(";"):
+                continue
+            statement, pending = pending.strip(), ""
+            if section == "COMPONENTS":
+                match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+                if match:
+                    components[match.group(1).replace("\\", "")] = (
+                        match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+            else:
+                name = re.match(r"- (\S+)", statement).group(1).replace("\\", "")
+                match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+                if match:
+                    pins[name] = (int(match.group(1)) / units, int(match.group(2)) / units)
+    return components, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patch", required=True, help="the patch cones mapped onto the spare kinds")
+    parser.add_argument("--map", required=True, help="edges, points and new registers of the cones")
+    parser.add_argument("--def", dest="def_file", required=True, help="the B0 layout")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--spare-pattern", default=r"spare_(\d+)_")
+    parser.add_argument("--tcl", required=True, help="connection changes for the layout database")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.lib)
+    description = json.load(open(args.map))
+    patch, aliases = read_patch(args.patch)
+    components, port_places = read_def(args.def_file)
+
+    def resolve(net):
+        while net in aliases:
+            net = aliases[net]
+        return net
+
+    # free spares by kind, and the tie nets of each cluster
+    spare_pattern = re.compile(args.spare_pattern)
+    free = {}
+    clusters = {}
+    for name, (master, x, y) in components.items():
+        match = spare_pattern.match(name)
+        if not match:
+            continue
+        kind = kind_of(master)
+        if kind in TIE_PINS:
+            clusters.setdefault(match.group(1), {})[TIE_PINS[kind][0]] = (x, y)
+        else:
+            free.setdefault(kind, []).append((name, master, x, y))
+    if not free:
+        sys.exit("c0_assign: the layout has no spare cells")
+
+    # the objects to place: gates of the patch, tie cells and new registers
+    objects = {}
+    for name, (master, pins) in patch.items():
+        objects[name] = {"kind": kind_of(master), "pins": {pin: resolve(net) for pin, net in pins.items()},
+                         "master": master}
+    edge_nets = {}
+    point_nets = {}
+    for identifier, edge in description["inputs"].items():
+        edge_nets[identifier] = edge
+    for identifier, point in description["outputs"].items():
+        point_nets[identifier] = point
+    for register, item in description["registers"].items():
+        pins = {}
+        for pin in ("D", "QN"):
+            pins[pin] = None
+        objects[register] = {"kind": kind_of(item["master"]), "pins": pins, "master": item["master"],
+                             "register": True, "clock": item["clock"]}
+    # register pins join the patch's edge and point nets
+    for identifier, point in point_nets.items():
+        if point[0] in description["registers"]:
+            objects[point[0]]["pins"][point[1]] = resolve(identifier)
+    for identifier, edge in edge_nets.items():
+        if edge[0] in description["registers"]:
+            objects[edge[0]]["pins"][edge[1]] = identifier
+
+    # fixed places: edges at their register or port, points at their port
+    fixed = {}
+    for identifier, edge in edge_nets.items():
+        if edge[0] == "port":
+            fixed[identifier] = port_places[edge[1]]
+        elif edge[0] in components:
+            fixed[identifier] = components[edge[0]][1:]
+        elif edge[0] not in description["registers"]:
+            sys.exit(f"c0_assign: edge {edge} is not in the layout")
+    for identifier, point in point_nets.items():
+        if point[0] == "port":
+            fixed[resolve(identifier)] = port_places[point[1]]
+
+    nets = {}
+    for name, item in objects.items():
+        for pin, net in item["pins"].items():
+            if net is not None:
+                nets.setdefault(net, []).append(name)
+    xs = [place[0] for place in fixed.values()]
+    ys = [place[1] for place in fixed.values()]
+    centre = (sum(xs) / len(xs), sum(ys) / len(ys))
+    place = {name: centre for name in objects}
+    assigned = {}
+
+    def relax(rounds):
+        for _ in range(rounds):
+            for name in objects:
+                if name in assigned:
+                    continue
+                points = []
+                for net in objects[name]["pins"].values():
+                    if net is None:
+                        continue
+                    if net in fixed:
+                        points.append(fixed[net])
+                    points += [place[other] for other in nets[net] if other != name]
+                if points:
+                    place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    relax(60)
+    used = set()
+    order = sorted(objects, key=lambda name: (not objects[name].get("register"), name))
+    remaining = list(order)
+    while remaining:
+        name = remaining.pop(0)
+        item = objects[name]
+        kind = item["kind"]
+        x, y = place[name]
+        if kind in TIE_PINS:
+            side = TIE_PINS[kind][0]
+            best = min((cluster for cluster in clusters if side in clusters[cluster]),
+                       key=lambda cluster: abs(clusters[cluster][side][0] - x) + abs(clusters[cluster][side][1] - y))
+            assigned[name] = ("tie", f"spare_{best}_{side}", clusters[best][side])
+            place[name] = clusters[best][side]
+        else:
+            kinds = FLOP_KINDS.get(kind, [kind])
+            candidates = [spare for each in kinds for spare in free.get(each, []) if spare[0] not in used]
+            if not candidates:
+                sys.exit(f"c0_assign: no free spare of kind {kind} for {name}")
+            spare = min(candidates, key=lambda spare: abs(spare[2] - x) + abs(spare[3] - y))
+            used.add(spare[0])
+            assigned[name] = ("cell", spare[0], (spare[2], spare[3]), spare[1])
+            place[name] = (spare[2], spare[3])
+        relax(10)
+
+    # connection changes
+    lines = ["set block [ord::get_db_block]", "set c0_touched {}", ""]
+    lines.append("proc c0_touch {net} {")
+    lines.append("  if {[lsearch -exact $::c0_touched [$net getName]] < 0} { lappend ::c0_touched [$net getName] }")
+    lines.append("}")
+    lines.append("# The spares and their tie nets are dont_touch, which holds off every edit, so it is lifted")
+    lines.append("# for the change and set again.")
+    lines.append("proc c0_connect {inst pin net} {")
+    lines.append("  set cell [$::block findInst $inst]")
+    lines.append("  set iterm [$cell findITerm $pin]")
+    lines.append("  set old [$iterm getNet]")
+    lines.append("  set held_cell [$cell isDoNotTouch]")
+    lines.append("  $cell setDoNotTouch 0")
+    lines.append("  if {$old ne \"NULL\"} {")
+    lines.append("    c0_touch $old")
+    lines.append("    set held_net [$old isDoNotTouch]")
+    lines.append("    $old setDoNotTouch 0")
+    lines.append("    $iterm disconnect")
+    lines.append("    $old setDoNotTouch $held_net")
+    lines.append("  }")
+    lines.append("  set held_net [$net isDoNotTouch]")
+    lines.append("  $net setDoNotTouch 0")
+    lines.append("  $iterm connect $net")
+    lines.append("  $net setDoNotTouch $held_net")
+    lines.append("  $cell setDoNotTouch $held_cell")
+    lines.append("  c0_touch $net")
+    lines.append("}")
+    lines.append("proc c0_new_net {name} {")
+    lines.append("  set net [$::block findNet $name]")
+    lines.append("  if {$net eq \"NULL\"} { set net [odb::dbNet_create $::block $name] }")
+    lines.append("  return $net")
+    lines.append("}")
+    lines.append("")
+
+    # the layout net of every patch net
+    net_source = {}
+    lines.append("# edges of the cones: nets of B0")
+    for identifier, edge in sorted(edge_nets.items()):
+        if edge[0] == "port":
+            lines.append(f"set c0_net({identifier}) [[$block findBTerm {{{edge[1]}}}] getNet]")
+        elif edge[0] in description["registers"]:
+            lines.append(f"set c0_net({identifier}) [c0_new_net {{c0_{identifier}}}]")
+        else:
+            lines.append(f"set iterm [[$block findInst {{{edge[0]}}}] findITerm {edge[1]}]")
+            lines.append(f"set c0_net({identifier}) [$iterm getNet]")
+            lines.append(f"if {{$c0_net({identifier}) eq \"NULL\"}} {{ set c0_net({identifier}) [c0_new_net {{c0_{identifier}}}]; "
+                         f"$iterm connect $c0_net({identifier}) }}")
+        net_source[identifier] = edge
+    lines.append("")
+    lines.append("# points on ports: their old drivers are taken off")
+    for identifier, point in sorted(point_nets.items()):
+        net = resolve(identifier)
+        if point[0] != "port":
+            continue
+        if net in edge_nets:
+            sys.exit(f"c0_assign: port {point[1]} would be driven straight from an edge")
+        lines.append(f"set c0_net({net}) [[$block findBTerm {{{point[1]}}}] getNet]")
+        lines.append(f"foreach iterm [$c0_net({net}) getITerms] {{")
+        lines.append("  if {[$iterm isOutputSignal]} { $iterm disconnect } else { error \"c0: port net with a load\" }")
+        lines.append("}")
+        lines.append(f"c0_touch $c0_net({net})")
+    lines.append("")
+    lines.append("# nets inside the patch")
+    known = set(edge_nets) | {resolve(identifier) for identifier, point in point_nets.items() if point[0] == "port"}
+    for name, item in sorted(objects.items()):
+        for net in item["pins"].values():
+            if net is not None and net not in known:
+                known.add(net)
+                lines.append(f"set c0_net({net}) [c0_new_net {{c0_{net}}}]")
+    lines.append("")
+    lines.append("# spare cells")
+    report = []
+    for name in order:
+        item = objects[name]
+        how = assigned[name]
+        if how[0] == "tie":
+            output = TIE_PINS[item["kind"]][1]
+            net = item["pins"][output]
+            lines.append(f"set c0_net({net}) [$block findNet {{{how[1]}}}]")
+            report.append(f"tie {name} {how[1]}")
+            continue
+        spare = how[1]
+        spare_kind = kind_of(how[3])
+        for pin, net in sorted(item["pins"].items()):
+            if net is None:
+                sys.exit(f"c0_assign: pin {pin} of {name} has no net")
+            lines.append(f"c0_connect {{{spare}}} {pin} $c0_net({net})")
+        if item.get("register"):
+            clock = item["clock"]
+            lines.append(f"set leaf [c0_nearest_leaf {clock} {how[2][0]:.3f} {how[2][1]:.3f}]")
+            lines.append(f"c0_connect {{{spare}}} CLK $leaf")
+            lines.append(f"lappend c0_registers [list {{{name}}} {{{spare}}} [$leaf getName]]")
+        report.append(f"{'register' if item.get('register') else 'gate'} {name} {item['master']} -> {spare} "
+                      f"{spare_kind} at {how[2][0]:.2f} {how[2][1]:.2f}")
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print(f"c0_assign: {sum(1 for how in assigned.values() if how[0] == 'cell')} spare cells used, "
+          f"{sum(1 for how in assigned.values() if how[0] == 'tie')} tie connections")
+
+
+if __name__ == "__main__":
+    main()
