@@ -20,3 +20,5 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal
 EQUIV := eqcheck
 # one netlist against the RTL, ending on a PASS or FAIL line (tools/equiv.py --help)
 EQUIV_RUN = python3 tools/equiv.py --checker $(EQUIV) --synthesis $(SYNTH)
+# second mapping of the C0 cones onto the spare kinds
+C0_MAP_RUN = $(SYNTH) tools/c0_map.tcl

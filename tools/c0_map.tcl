@@ -1,0 +1,48 @@
+set cone_file ""
+set out_dir ""
+set kinds {}
+set vt L
+while {[llength $argv]} {
+    set argv [lassign $argv word]
+    switch -- $word {
+        -cone { set argv [lassign $argv cone_file] }
+        -out { set argv [lassign $argv out_dir] }
+        -kinds { set argv [lassign $argv kinds] }
+        -vt { set argv [lassign $argv vt] }
+        default { error "c0_map: unknown word $word" }
+    }
+}
+file mkdir $out_dir
+
+# the spares' threshold voltage only, slow corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set names [dict create L LVT R RVT SL SLVT]
+set flavor [dict get $names $vt]
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+
+# every cell but the spare kinds is barred
+set spare_cells {}
+foreach kind $kinds {
+    lappend spare_cells ${kind}_ASAP7_75t_$vt
+}
+set_dont_use *
+unset_dont_use $spare_cells
+set_tie_cells -high [list TIEHIx1_ASAP7_75t_$vt H] -low [list TIELOx1_ASAP7_75t_$vt L]
+set_port_buffer -none
+
+read_rtl -top c0_patch $cone_file
+link_design c0_patch
+
+# The command path has about 500 ps from the port to the sticky flop, so the cones are mapped for
+# delay between a virtual clock's edges.
+create_clock -name cone -period 300
+set_input_delay 0 -clock cone [all_inputs]
+set_output_delay 0 -clock cone [all_outputs]
+synthesize -effort high -goal speed
+report_checks -path_count 3 > $out_dir/paths.rpt
+
+report_cell_usage > $out_dir/cells.rpt
+write_netlist $out_dir/patch.v
