@@ -14,18 +14,40 @@ read_db $::env(ECO_START)
 source $platform_dir/setRC.tcl
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_START_SPEF)
 
 proc is_standard_cell {inst} {
   set master [$inst getMaster]
   return [expr {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}]
 }
 
-# A new register joins the nearest leaf of its clock's ungated tree.
+# A new register joins the nearest leaf of its clock's ungated tree whose arrival lies within a
+# window of the leaves' median, so that a register on a port path stays near the mean arrival that
+# the port budgets count from.
+proc leaf_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return 0
+}
+
 proc c0_nearest_leaf {clock x y} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {[string match [format $::leaf_buffer_format $clock] [$inst getName]]} {
+      lappend leaves [list $inst [leaf_arrival $inst]]
+    }
+  }
+  set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set best NULL
   set best_distance 1e9
-  foreach inst [$::block getInsts] {
-    if {![string match [format $::leaf_buffer_format $clock] [$inst getName]]} {
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if {abs($arrival - $median) > $::leaf_window} {
       continue
     }
     lassign [$inst getLocation] ix iy
@@ -38,6 +60,7 @@ proc c0_nearest_leaf {clock x y} {
   if {$best eq "NULL"} {
     error "c0: no leaf buffer of $clock"
   }
+  puts "c0: $clock leaf [$best getName] at [format %.1f $best_distance] um, arrival [format %.1f [leaf_arrival $best]] ps, median [format %.1f $median] ps"
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getNet]

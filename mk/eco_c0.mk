@@ -93,7 +93,7 @@ $(ECO_C0_BUILD)/map/patch.v: $(C0_CONES_DIR)/cone.sv tools/c0_map.tcl flow/setti
 
 # each gate and new register on a spare of its kind in B0
 $(ECO_C0_BUILD)/edits.tcl: $(ECO_C0_BUILD)/map/patch.v $(B0_LAYOUT) scripts/c0_assign.py
-	python3 scripts/c0_assign.py --patch $< --map $(C0_CONES_DIR)/map.json --def $(B0_LAYOUT) --lib $(C0_LIBS) \
+	python3 scripts/c0_assign.py --patch $< --map $(C0_CONES_DIR)/map.json --def $(B0_LAYOUT) --netlist $(B0_NETLIST) --lib $(C0_LIBS) \
 	  --tcl $@ --report $(ECO_C0_BUILD)/spares_used.txt
 
 # the metal-only ECO on the routed B0 database
@@ -109,7 +109,7 @@ eco_c0: $(ECO_C0_BUILD)/$(TOP).gds
 $(ECO_C0_BUILD)/$(TOP).odb: $(ECO_C0_INPUTS)
 	@mkdir -p $(@D)
 	set -o pipefail; TOP=$(TOP) FLOW_BUILD=$(BUILD)/$(TOP) ECO_BUILD=$(ECO_C0_BUILD) ECO_START=$(B0_DATABASE) \
-	  ECO_EDITS=$(ECO_C0_BUILD)/edits.tcl SDC=$(ECO_C0_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_C0_THREADS) \
+	  ECO_EDITS=$(ECO_C0_BUILD)/edits.tcl ECO_START_SPEF=$(BUILD)/$(TOP)_b0/$(TOP).spef SDC=$(ECO_C0_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_C0_THREADS) \
 	  FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -exit flow/eco_c0.tcl 2>&1 | tee $(ECO_C0_BUILD)/eco_c0.log
 
 $(addprefix $(ECO_C0_BUILD)/$(TOP).,def v spef): $(ECO_C0_BUILD)/$(TOP).odb

@@ -13,7 +13,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from c0_cones import read_liberty  # noqa: E402
+from c0_cones import Design, read_liberty  # noqa: E402
 
 FLOP_KINDS = {"DFFHQNx1": ["DFFHQNx1", "SDFHx1"]}
 TIE_PINS = {"TIEHIx1": ("hi", "H"), "TIELOx1": ("lo", "L")}
@@ -86,6 +86,12 @@ def main():
     parser.add_argument("--map", required=True, help="edges, points and new registers of the cones")
     parser.add_argument("--def", dest="def_file", required=True, help="the B0 layout")
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--netlist", required=True, help="the B0 netlist, for buffered copies of the edges")
+    parser.add_argument("--critical-clock", default="core_clk",
+                        help="new registers of this clock have cones that are timed tightly")
+    parser.add_argument("--critical-weight", type=float, default=4.0)
+    parser.add_argument("--inverter-cost", type=float, default=5.0,
+                        help="um of wire that a spare inverter behind an inverted copy of an edge is worth")
     parser.add_argument("--spare-pattern", default=r"spare_(\d+)_")
     parser.add_argument("--tcl", required=True, help="connection changes for the layout database")
     parser.add_argument("--report", required=True)
@@ -207,6 +213,129 @@ def main():
             place[name] = (spare[2], spare[3])
         relax(10)
 
+    # weights: nets in the cones of the critical registers count more
+    weight = {net: 1.0 for net in nets}
+    critical_nets = set()
+    frontier = [item["pins"]["D"] for item in objects.values()
+                if item.get("register") and item["clock"] == args.critical_clock]
+    while frontier:
+        net = frontier.pop()
+        if net in critical_nets or net is None:
+            continue
+        critical_nets.add(net)
+        for other in nets.get(net, []):
+            item = objects[other]
+            if item.get("register") or item["kind"] in TIE_PINS:
+                continue
+            outputs = [pin for pin in item["pins"] if pin in cells[item["master"]]["outputs"]]
+            if any(item["pins"][pin] == net for pin in outputs):
+                frontier += [item["pins"][pin] for pin in item["pins"] if pin not in outputs]
+    for net in critical_nets:
+        weight[net] = args.critical_weight
+
+    def net_length(net):
+        points = [place[other] for other in nets[net]]
+        if net in fixed:
+            points.append(fixed[net])
+        if len(points) < 2:
+            return 0.0
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        return weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
+
+    # Gates then move to other free spares of their kind, or swap, while the weighted wire shrinks.
+    by_kind = {}
+    for name, how in assigned.items():
+        if how[0] == "cell":
+            by_kind.setdefault(kind_of(how[3]), []).append(name)
+    for _ in range(6):
+        improved = 0
+        for name in sorted(objects):
+            how = assigned[name]
+            if how[0] != "cell" or objects[name].get("register"):
+                continue
+            kind = kind_of(how[3])
+            own_nets = [net for net in objects[name]["pins"].values() if net is not None]
+            before = sum(net_length(net) for net in own_nets)
+            best = None
+            for spare in free.get(kind, []):
+                if spare[0] in used:
+                    continue
+                old = place[name]
+                place[name] = (spare[2], spare[3])
+                gain = before - sum(net_length(net) for net in own_nets)
+                place[name] = old
+                if gain > 1e-6 and (best is None or gain > best[0]):
+                    best = (gain, spare)
+            if best:
+                used.discard(how[1])
+                used.add(best[1][0])
+                assigned[name] = ("cell", best[1][0], (best[1][2], best[1][3]), best[1][1])
+                place[name] = (best[1][2], best[1][3])
+                improved += 1
+        if not improved:
+            break
+
+    # An edge is taken from the buffered copy of its net that lies nearest to its loads.
+    netlist = Design(args.netlist, cells, {"fakeram_256x64": {"rd_out"}, "fakeram_256x128": {"rd_out"}})
+    loads = {}
+    for name, (master, connections) in netlist.instances.items():
+        for pin, net in connections.items():
+            if not netlist.is_output(master, pin):
+                loads.setdefault(net, []).append((name, pin))
+    edge_copy = {}
+    edge_inverters = {}
+    for identifier, edge in edge_nets.items():
+        if edge[0] in description["registers"]:
+            continue
+        if edge[0] == "port":
+            start = edge[1]
+            start_place = port_places[edge[1]]
+        else:
+            start = netlist.instances[edge[0]][1].get(edge[1])
+            start_place = components[edge[0]][1:]
+        if start is None:
+            continue
+        users = [place[other] for other in nets.get(identifier, [])]
+        if not users:
+            continue
+        target = (sum(p[0] for p in users) / len(users), sum(p[1] for p in users) / len(users))
+        # A copy behind an odd number of inverters costs a spare inverter of its own.
+        best = (abs(start_place[0] - target[0]) + abs(start_place[1] - target[1]), start, 0, start_place)
+        stack = [(start, 0)]
+        seen = set()
+        while stack:
+            net, parity = stack.pop()
+            if (net, parity) in seen or len(seen) > 2000:
+                continue
+            seen.add((net, parity))
+            for name, pin in loads.get(net, []):
+                master = netlist.instances[name][0]
+                if name.startswith("spare_") or not (master.startswith("BUF") or master.startswith("INV")):
+                    continue
+                output = netlist.instances[name][1].get("Y")
+                if output is None:
+                    continue
+                flipped = parity ^ (1 if master.startswith("INV") else 0)
+                x, y = components[name][1:]
+                distance = abs(x - target[0]) + abs(y - target[1]) + (args.inverter_cost if flipped else 0.0)
+                if distance < best[0]:
+                    best = (distance, output, flipped, (x, y))
+                stack.append((output, flipped))
+        if best[1] == start:
+            continue
+        if not best[2]:
+            edge_copy[identifier] = best[1]
+            continue
+        candidates = [spare for spare in free.get("INVx1", []) + free.get("INVx2", []) if spare[0] not in used]
+        if not candidates:
+            continue
+        middle = ((best[3][0] + target[0]) / 2, (best[3][1] + target[1]) / 2)
+        spare = min(candidates, key=lambda spare: abs(spare[2] - middle[0]) + abs(spare[3] - middle[1]))
+        used.add(spare[0])
+        edge_copy[identifier] = best[1]
+        edge_inverters[identifier] = spare
+
     # connection changes
     lines = ["set block [ord::get_db_block]", "set c0_touched {}", ""]
     lines.append("proc c0_touch {net} {")
@@ -245,7 +374,14 @@ def main():
     net_source = {}
     lines.append("# edges of the cones: nets of B0")
     for identifier, edge in sorted(edge_nets.items()):
-        if edge[0] == "port":
+        if identifier in edge_inverters:
+            spare = edge_inverters[identifier][0]
+            lines.append(f"set c0_net({identifier}) [c0_new_net {{c0_{identifier}}}]")
+            lines.append(f"c0_connect {{{spare}}} A [$block findNet {{{edge_copy[identifier]}}}]")
+            lines.append(f"c0_connect {{{spare}}} Y $c0_net({identifier})")
+        elif identifier in edge_copy:
+            lines.append(f"set c0_net({identifier}) [$block findNet {{{edge_copy[identifier]}}}]")
+        elif edge[0] == "port":
             lines.append(f"set c0_net({identifier}) [[$block findBTerm {{{edge[1]}}}] getNet]")
         elif edge[0] in description["registers"]:
             lines.append(f"set c0_net({identifier}) [c0_new_net {{c0_{identifier}}}]")
@@ -303,6 +439,15 @@ def main():
                       f"{spare_kind} at {how[2][0]:.2f} {how[2][1]:.2f}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    for identifier, net in sorted(edge_copy.items()):
+        if identifier in edge_inverters:
+            spare = edge_inverters[identifier]
+            report.append(f"edge {identifier} {' '.join(edge_nets[identifier])} from inverted net {net} "
+                          f"through {spare[0]} at {spare[2]:.2f} {spare[3]:.2f}")
+        else:
+            report.append(f"edge {identifier} {' '.join(edge_nets[identifier])} from buffered net {net}")
+    total = sum(net_length(net) for net in nets)
+    report.append(f"weighted wire of the patch, by half perimeter: {total:.1f} um")
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print(f"c0_assign: {sum(1 for how in assigned.values() if how[0] == 'cell')} spare cells used, "

@@ -38,7 +38,7 @@ link_design c0_patch
 
 # The command path has about 500 ps from the port to the sticky flop, so the cones are mapped for
 # delay between a virtual clock's edges.
-create_clock -name cone -period 300
+create_clock -name cone -period 120
 set_input_delay 0 -clock cone [all_inputs]
 set_output_delay 0 -clock cone [all_outputs]
 synthesize -effort high -goal speed

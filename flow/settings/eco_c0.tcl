@@ -8,3 +8,6 @@ set leaf_buffer_format clkbuf_leaf_*_%s
 
 # reports
 set report_path_count 20
+
+# leaves that a new register may join: arrival within this many ps of the median leaf
+set leaf_window 10
