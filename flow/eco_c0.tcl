@@ -96,12 +96,19 @@ set c0_registers {}
 source $::env(ECO_EDITS)
 puts "nets touched: [llength $c0_touched]"
 
-# Nothing may be added, removed, resized or moved.
+# Nothing may be added, removed, resized or moved. The new registers are spares under new names.
+set spare_name {}
+foreach row $c0_registers {
+  dict set spare_name [lindex $row 0] [lindex $row 1]
+}
 foreach inst [$block getInsts] {
   if {![is_standard_cell $inst]} {
     continue
   }
   set name [$inst getName]
+  if {[dict exists $spare_name $name]} {
+    set name [dict get $spare_name $name]
+  }
   if {![info exists start_master($name)] || [[$inst getMaster] getName] ne $start_master($name)
       || [list {*}[$inst getLocation] [$inst getOrient]] ne $start_place($name)} {
     error "c0: cell $name was added, resized or moved"

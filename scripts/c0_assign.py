@@ -435,6 +435,8 @@ def main():
             lines.append(f"set leaf [c0_nearest_leaf {clock} {how[2][0]:.3f} {how[2][1]:.3f}]")
             lines.append(f"c0_connect {{{spare}}} CLK $leaf")
             lines.append(f"lappend c0_registers [list {{{name}}} {{{spare}}} [$leaf getName]]")
+            # the register keeps its name, so that the crossing and equivalence checks find it
+            lines.append(f"[$block findInst {{{spare}}}] rename {{{name}}}")
         report.append(f"{'register' if item.get('register') else 'gate'} {name} {item['master']} -> {spare} "
                       f"{spare_kind} at {how[2][0]:.2f} {how[2][1]:.2f}")
     with open(args.tcl, "w") as handle:
