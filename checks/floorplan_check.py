@@ -447,6 +447,7 @@ def check_spares(check, design, sizes, pins, settings):
     logic = settings_list(settings, "spare_logic")
     logic = {name: int(count) for name, count in zip(logic[0::2], logic[1::2])}
     flops = settings_list(settings, "spare_flops")
+    alternate = settings_list(settings, "spare_alternate")
     ties = (settings["spare_tie_low"], settings["spare_tie_high"])
     factor = int(settings["spare_extra_factor"])
     extra_planned = (len(settings_list(settings, "spare_extra_ports"))
@@ -475,7 +476,7 @@ def check_spares(check, design, sizes, pins, settings):
         held = {}
         for name, kind, component in cells:
             master = component["master"]
-            base = next((base for base in list(logic) + flops + list(ties)
+            base = next((base for base in list(logic) + flops + alternate + list(ties)
                          if master == master_format % base), None)
             check.expect(base is not None and base.lower() == kind, "spares",
                          f"{name} is a {master}, not a spare kind of its name")
@@ -486,9 +487,12 @@ def check_spares(check, design, sizes, pins, settings):
         extra += cluster_factor != 1
         want = {name: count * cluster_factor for name, count in logic.items()}
         want[flops[index % len(flops)]] = want.get(flops[index % len(flops)], 0) + 1
+        if alternate:
+            kind = alternate[index % len(alternate)]
+            want[kind] = want.get(kind, 0) + cluster_factor
         for tie in ties:
             want[tie] = want.get(tie, 0) + 1
-        wrong = sorted(base for base in set(want) | set(held) if held.get(base, 0) != want.get(base, 0))
+        wrong = sorted((base or "?") for base in set(want) | set(held) if held.get(base, 0) != want.get(base, 0))
         check.expect(not wrong, "spares", f"cluster {index:03d} holds "
                      + ", ".join(f"{base} {held.get(base, 0)} (planned {want.get(base, 0)})" for base in wrong if base))
         for base, number in held.items():
@@ -522,7 +526,7 @@ def check_spares(check, design, sizes, pins, settings):
     for base in sorted(planned):
         check.expect(kinds.get(base, 0) == planned[base], "spares",
                      f"{kinds.get(base, 0)} {base}, {planned[base]} planned")
-    print("spare kinds: " + ", ".join(f"{base} {kinds.get(base, 0)}" for base in list(logic) + flops + list(ties)))
+    print("spare kinds: " + ", ".join(f"{base} {kinds.get(base, 0)}" for base in list(logic) + flops + alternate + list(ties)))
 
     # share of the standard-cell area
     cell_area = sum(sizes[component["master"]][0] * sizes[component["master"]][1]

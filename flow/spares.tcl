@@ -186,6 +186,7 @@ proc cluster_mix {index factor} {
   foreach {name count} $::spare_logic {
     lappend mix $name [expr {$count * $factor}]
   }
+  lappend mix [lindex $::spare_alternate [expr {$index % 2}]] $factor
   return [concat $mix [list $::spare_tie_low 1 $::spare_tie_high 1]]
 }
 

@@ -74,7 +74,7 @@ C0_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(C0_LIB_DIR)/asap7sc7p5t_,SEQ_$
   OA_$(vt)_SS_nldm_211120.lib.gz))
 C0_SPARE_KINDS = $(shell sed -n 's/^set spare_logic {\(.*\)}/\1/p' flow/settings/spares.tcl | \
   awk '{for (i = 1; i <= NF; i += 2) printf "%s ", $$i}') \
-  $(shell sed -n 's/^set spare_tie_\(low\|high\) //p' flow/settings/spares.tcl)
+  $(shell sed -n 's/^set spare_alternate {\(.*\)}/\1/p; s/^set spare_tie_\(low\|high\) //p' flow/settings/spares.tcl)
 C0_SPARE_VT := L
 
 $(C0_CONES_DIR)/cone.sv: $(C0_SYNTH_NETLIST) $(B0_NETLIST) $(SYNTH_NETLIST) scripts/c0_cones.py

@@ -6,7 +6,10 @@ set spare_margin 0.5
 
 # mix of a cluster, at the spares' threshold voltage: master and count
 set spare_master_format %s_ASAP7_75t_L
-set spare_logic {NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XNOR2x1 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4f 1}
+set spare_logic {NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 INVx1 2 INVx2 1 BUFx2 1}
+# The XNOR2 and the second buffer strength stand in every other cluster, so that the whole-drive mix
+# stays within the area limit.
+set spare_alternate {XNOR2x1 BUFx3}
 # flop of the even and of the odd clusters
 set spare_flops {DFFHQNx1 SDFHx1}
 set spare_tie_low TIELOx1
