@@ -1157,6 +1157,98 @@ standard cells changed (0.86%, ``make eco_b0_count``). Hold buffers take 2.78% o
 +8.6 ps of hold slack at FF, and the B0 netlist is proved equal to the RTL at 1,545 points. The
 resized clock drivers and the A0 cell count of the B0 configuration are taken from that run.
 
+Spare cells
+-----------
+
+Every production block keeps spare cells in its base layers, so that a late fix can be made in
+metal alone. The spares are placed after the scan chains are stitched, since a scan flop with a
+tied clock would stop the stitch, and before legalization, which leaves them where they stand
+(``flow/spares.tcl``, settings in ``flow/settings/spares.tcl``).
+
+A cluster of spares serves the gates of a fix within its reach. An ECO net of 20 um costs less
+than 5 ps of wire at SS, so every standard-cell site must lie within 20 um of a cluster,
+counted as Manhattan distance, which is the length of the wire. A grid of pitches px and py
+leaves the centre of each cell of the grid (px + py) / 2 from its nearest point, so the grid is
+laid for a reach of 19.5 um, 0.5 um short of the limit for the cluster's own width. Over the
+core, about 255 by 160 um, that gives 12 by 9 points at 21.2 by 17.7 um. Points that fall
+on a macro or its halo move to the nearest free rows, points that another cluster already covers
+are dropped, and a cluster is added in each gap that remains, such as the 2 um strip between luma
+bank 3 and chroma bank 0. Four clusters more, with twice the logic, stand at the cells of the
+command pins, at the drivers of ``apb_prdata``, and at the register unit's two halves, since
+those hold the block's control logic and are where a functional fix lands first.
+
+.. list-table:: Spare cells (``make floorplan_check`` on the placed A0 of release 1.2)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - clusters
+     - 95: 89 on the grid (59 kept, 30 moved off macros), 2 in gaps, 4 extra
+   * - mix of a cluster, LVT
+     - NAND2x1 2, NOR2x1 2, AOI22x1, OAI22x1, INVx1 2, INVx2, BUFx2, one flop (DFFHQNx1 or
+       SDFHx1 in turn), XNOR2x1 or BUFx3 in turn, TIELOx1, TIEHIx1; the extra clusters hold
+       twice the logic
+   * - spare cells
+     - 1,374, 137.6 um2 (1.48% of the placed standard-cell area, limit 1.5%)
+   * - farthest site from a cluster
+     - 19.55 um (limit 20 um)
+
+The mix follows what a control fix needs: two-input gates, the complex gates that a
+multiplexer or comparator maps to, an XNOR for equality, inverters and buffers in two strengths,
+and flops with and without scan. Whole drives are used, because the flow bars the fractional
+drives (``xp``) for their pin access, and the XNOR2 and the stronger buffer stand in alternate
+clusters to keep the set within 1.5% of the cell area. The C0 change was estimated at 40 to 70
+gates and 3 flops, and every kind is held at least four times over its use in C0 (section C0
+stepping). The spares run at LVT, the threshold voltage that the command path of C0 needs.
+
+Every input is tied low through the tie-low cell of its cluster, the flop's clock pin included,
+and outputs stay open. The tie-high cell is there for the constants of an ECO. Logic and tie
+cells and both tie nets are dont_touch, so no repair sizes, buffers or removes them. The flops
+are not, because a dont_touch flop stops the tree builder; with their clock tied they are no
+sinks of the tree. Spares count in every figure: cells, area and, as leakage, power. The B0 ECO
+uses none of them.
+
+C0 stepping
+-----------
+
+C0 adds the sticky STATUS bit COMMAND_ERROR and reads the ID 0x49565202 (Interface, sections
+Command error and Registers). It is a metal-only change on the base layers of B0, so its masks
+differ from B0 above the cells only. The RTL and testbench changes are patches in ``eco/c0/``
+that make applies to copies in ``build/ivr_c0``; ``rtl/`` and ``tb/`` stay as released.
+
+The ECO (``make eco_c0``, ``mk/eco_c0.mk``) runs on the routed B0 database:
+
+1. Synthesize the patched RTL with the A0 synthesis script. This netlist is the reference of
+   C0's equivalence check.
+2. Compare it with the B0 netlist (``scripts/c0_cones.py``). Every compare point is an output
+   port or a data or enable input of a register, clock gate or macro. A point whose cone has the
+   same structure as in the A0 synthesis netlist, buffers and sizes aside, is equal; the others
+   are simulated in both netlists on 4,096 random patterns and on 262,144 patterns in which
+   each cone input is held at 0 or 1 in blocks of 64, so that a full register address is met.
+   Points that exist only in the new netlist are the new registers. In release 1.2 the
+   difference is ``apb_prdata[0]``, ``[1]`` and ``[6]`` and the three new registers
+   (the sticky flag and its two synchronizer stages).
+3. Take those cones whole, back to registers, macros and ports, and map them a second time
+   with every cell but the spare kinds barred, at LVT, for delay (``tools/c0_map.tcl``).
+4. Give each gate and register a free spare of its kind (``scripts/c0_assign.py``). Gates are
+   pulled to where their connections lie, taken the most constrained first, and then moved
+   between free spares while the wire of the patch, with the nets of the command path counted
+   four times, shrinks. A cone input comes from the copy of its net, behind buffers, that lies
+   nearest its loads, or behind inverters through one spare inverter more, so that no timed
+   net of B0 gets a long branch. A new register joins the nearest leaf of its clock's ungated
+   tree whose arrival lies within 10 ps of the median leaf, and takes its register's name.
+5. Connect the spares in the database, remove the wires of every net whose pins changed, and
+   route them again with incremental global and detailed routing (``flow/eco_c0.tcl``). No cell
+   is added, removed, moved or resized, and the fill stays, which the script checks before it
+   routes.
+
+The result is proved equal to the resynthesized patched RTL and signed off under
+``signoff/ivr_c0.toml`` on the B0 limits, frozen to the B0 base layers. The synchronizer
+stages and the sticky flag stay out of the scan chains: the stages as every crossing
+synchronizer does, the flag because joining it to a chain would reroute the chain, which C0
+does not change.
+
 Cell count and area
 -------------------
 
