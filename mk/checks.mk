@@ -21,7 +21,7 @@ RESET_HANDSHAKE_MAX_PS := 888
 # $(call latest_stage,EXTENSION,STAGES): the last stage, in flow order, whose file exists
 latest_stage = $(or $(lastword $(foreach stage,$(2),$(if $(wildcard $(CHECKS_LAYOUT)/$(stage)/$(TOP).$(1)),$(stage)))),$(firstword $(2)))
 
-.PHONY: checks scan_check reset_check reset_paths reset_paths_fails clock_check cell_check cell_breakdown checks-selftest FORCE
+.PHONY: checks scan_check reset_check reset_paths reset_paths_b0 reset_paths_c0 reset_paths_fails clock_check cell_check cell_breakdown checks-selftest FORCE
 FORCE:
 
 checks: scan_check reset_check clock_check cell_check
@@ -86,10 +86,11 @@ reset_check: $(CELL_MODELS)
 	( $(call reset_run,netlist,SIM_NETLIST_RUN,$(CELL_MODELS) $(MACRO_MODELS) $(RESET_NETLIST)) ) || status=1; \
 	exit $$status
 
-# reset assertion to the handshake outputs at SS, on the routed A0 or, with RESET_STEPPING=b0, on B0
+# reset assertion to the handshake outputs at SS, on the routed A0 or, with RESET_STEPPING=b0 or c0,
+# on that ECO under the B0 constraints
 RESET_STEPPING ?= a0
-RESET_LAYOUT ?= $(if $(filter b0,$(RESET_STEPPING)),$(BUILD)/$(TOP)_b0,$(CHECKS_LAYOUT)/final)
-RESET_SDC ?= constraints/$(TOP)$(if $(filter b0,$(RESET_STEPPING)),_b0)_func.sdc
+RESET_LAYOUT ?= $(if $(filter a0,$(RESET_STEPPING)),$(CHECKS_LAYOUT)/final,$(BUILD)/$(TOP)_$(RESET_STEPPING))
+RESET_SDC ?= constraints/$(TOP)$(if $(filter-out a0,$(RESET_STEPPING)),_b0)_func.sdc
 RESET_HANDSHAKES := core_rst_n=cmd_ready,cur_tready,res_tvalid,m_axi_arvalid,m_axi_rready apb_rst_n=apb_pready
 
 # $(call reset_timing,NAME,DESIGN,SPEF,SDC,FOLDER) passes on the PASS line with a clean exit.
@@ -110,6 +111,9 @@ endef
 reset_paths:
 	$(call require_files,reset_paths,$(RESET_LAYOUT)/$(TOP).odb $(RESET_LAYOUT)/$(TOP).spef)
 	@$(call reset_timing,$(RESET_STEPPING),$(RESET_LAYOUT)/$(TOP).odb,$(RESET_LAYOUT)/$(TOP).spef,$(RESET_SDC),$(CHECKS_BUILD)/reset_paths)
+
+reset_paths_b0 reset_paths_c0: reset_paths_%:
+	$(MAKE) --no-print-directory reset_paths RESET_STEPPING=$*
 
 # The check must reject a block whose core reset reaches res_tvalid through a long buffer chain.
 RESET_PATHS_FAILS = $(call reset_timing,selftest,tests/cases/reset_slow_handshake.v,,tests/cases/reset_slow_handshake.sdc,$(SELFTEST)/reset_paths)
