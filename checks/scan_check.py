@@ -151,7 +151,13 @@ def bench(args):
         for path in [args.models] + args.macro_models + [args.netlist, os.path.join(args.out, "scan_tb.sv")]:
             handle.write(os.path.abspath(path) + "\n")
 
-    outside = census(args.netlist, chains, args.census) if args.census else None
+    listed = []
+    for entry in args.outside:
+        pattern, separator, reason = entry.partition("=")
+        if not separator or not reason.strip():
+            sys.exit(f"scan_check: FAIL, --outside {entry} gives no reason")
+        listed.append((pattern, reason.strip()))
+    outside = census(args.netlist, chains, args.census, listed) if args.census else None
     with open(os.path.join(args.out, "expected.json"), "w") as handle:
         json.dump({"cycles": cycles, "outside": outside,
                    "chains": {str(chain): {"length": lengths[chain], "inverting": inverting[chain],
@@ -162,7 +168,7 @@ def bench(args):
 
 
 # Flops of the netlist outside every chain, each with the reason it stays out, or none.
-def census(netlist, chains, settings):
+def census(netlist, chains, settings, listed):
     with open(settings) as handle:
         match = re.search(r"^set\s+excluded_flops\s+\{([^}]*)\}", handle.read(), re.M)
     if not match:
@@ -178,7 +184,10 @@ def census(netlist, chains, settings):
             name = found.group(2).lstrip("\\")
             if name in in_chains:
                 continue
-            if SPARE_NAME.match(name):
+            given = [reason for pattern, reason in listed if fnmatch.fnmatchcase(name, pattern)]
+            if given:
+                reason = given[0]
+            elif SPARE_NAME.match(name):
                 reason = "spare flop, its clock tied low until an ECO connects it"
             elif any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded):
                 reason = "synchronizer stage, kept out of the chains"
@@ -296,6 +305,8 @@ def main():
     make_bench.add_argument("--seed", type=int, default=1)
     make_bench.add_argument("--census", metavar="SETTINGS",
                             help="scan settings that name the synchronizers; lists every flop outside the chains")
+    make_bench.add_argument("--outside", nargs="*", default=[], metavar="PATTERN=REASON",
+                            help="other flops that stay out of the chains, with the reason")
     make_bench.add_argument("--out", required=True)
 
     make_judgement = commands.add_parser("judge", help="compare the simulation's scan outputs")
