@@ -223,4 +223,5 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,handoff_check,$(HANDOFF_LEF_FAILS),735 signal pins. 736 expected)
 	$(call expect_failure,reset_paths,$(RESET_PATHS_FAILS),FAIL. 1 of 6 paths over .*core_rst_n to res_tvalid)
 	$(call expect_failure,floorplan_check,python3 checks/floorplan_check.py --def tests/cases/spare_cluster_removed.def --settings flow/settings --lef-dir $(CHECKS_PLATFORM)/lef --only spares,clusters 004 of 000 to 013 are missing)
-	@echo "checks-selftest: 7 checks rejected 8 bad inputs"
+	$(call expect_failure,mask_compare,$(MASK_COMPARE_FAILS),FAIL. base layers changed: .*GATE)
+	@echo "checks-selftest: 8 checks rejected 9 bad inputs"

@@ -76,13 +76,14 @@ handoff_b0: $(HANDOFF_B0_DIR)/SHA256SUMS
 # The checks read the views that are there and build none of them. The Liberty of each corner is
 # compared with the sign-off timing of the functional mode at that corner, with the port driver of
 # the constraints put on its pins from the kit's view of that corner, as sign-off times the block.
-# $(call read_back,NAME,FOLDER,GDS,DEF,NETLIST,SDCS,LIBERTY PREFIX,SIGN-OFF RUN) is one shell command.
+# $(call read_back,NAME,FOLDER,GDS,DEF,NETLIST,SDCS,LIBERTY PREFIX,SIGN-OFF RUN[,LEF]) is one shell command,
+# with the A0 LEF when none is given.
 define read_back
 status=0; \
-$(KLAYOUT_PYTHON) checks/handoff_check.py --name $(1)_lef lef --lef $(HANDOFF_DIR)/$(TOP).lef \
+$(KLAYOUT_PYTHON) checks/handoff_check.py --name $(1)_lef lef --lef $(or $(9),$(HANDOFF_DIR)/$(TOP).lef) \
   --platform $(CHECKS_PLATFORM) --outline $(HANDOFF_OUTLINE_UM) --pins $(HANDOFF_SIGNAL_PINS) --netlist $(5) \
   --def $(4) --macro-lef $(addprefix $(CHECKS_PLATFORM)/lef/,$(addsuffix .lef,$(ABSTRACT_MACROS))) || status=1; \
-$(KLAYOUT_PYTHON) checks/handoff_check.py --name $(1)_gds gds --gds $(3) --lef $(HANDOFF_DIR)/$(TOP).lef --def $(4) \
+$(KLAYOUT_PYTHON) checks/handoff_check.py --name $(1)_gds gds --gds $(3) --lef $(or $(9),$(HANDOFF_DIR)/$(TOP).lef) --def $(4) \
   --platform $(CHECKS_PLATFORM) --outline $(HANDOFF_OUTLINE_UM) --pins $(HANDOFF_SIGNAL_PINS) \
   --abstract $(ABSTRACT_MACROS) || status=1; \
 PLATFORM_DIR=$(CHECKS_PLATFORM) MACROS="$(ABSTRACT_MACROS)" MACRO_COUNT=$(HANDOFF_MACRO_COUNT) TOP=$(TOP) \
