@@ -1,20 +1,21 @@
-# whole sign-off: both databases from the sources, the sign-off command on each, and the own checks
+# whole sign-off: every database from the sources, the sign-off command on each, and the own checks
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(TOP) $(TOP)_b0
+SIGNOFF_LEVELS := $(TOP) $(TOP)_b0 $(TOP)_c0
 SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check eco_b0_count eco_b0_equiv equiv_final \
-  handoff_check handoff_b0_check
+  handoff_check handoff_b0_check reset_paths reset_paths_b0 reset_paths_c0 scan_check_c0 reset_check_c0 \
+  handoff_c0_check bench_c0
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
-.PHONY: signoff signoff_a0 signoff_b0 signoff_checks equiv_final
+.PHONY: signoff signoff_a0 signoff_b0 signoff_c0 signoff_checks equiv_final
 
 # One level's failure must not hide the other's verdict, so every step runs and the summary
 # lists each. The run fails on a FAIL or ERROR verdict and on any failing own check.
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY); status=0; \
-	if ! $(MAKE) handoff eco_b0 handoff_b0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
+	if ! $(MAKE) handoff eco_b0 handoff_b0 eco_c0 handoff_c0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -31,6 +32,9 @@ signoff_a0: handoff
 
 signoff_b0: eco_b0
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+signoff_c0: eco_c0
+	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff_checks:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
