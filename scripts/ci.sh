@@ -31,6 +31,11 @@ step() {
 step signoff_function signoff run signoff/ivr.toml -j "$threads" --out build/signoff/ci-function \
     --only lock,design,bench,coverage,mutants
 
+# C0 stepping: patched copies of the RTL and bench, its design description and the bench on them
+step c0_design make c0_design
+step signoff_c0_function signoff run signoff/ivr_c0.toml -j "$threads" --out build/signoff/ci-c0-function \
+    --only lock,design,bench
+
 # the design review's covers on the RTL, and the SRAM models
 step covers make BENCH_THREADS="$threads" bench_covers
 step sram_models make BENCH_THREADS="$threads" bench_sram
