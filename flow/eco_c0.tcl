@@ -96,6 +96,132 @@ set c0_registers {}
 source $::env(ECO_EDITS)
 puts "nets touched: [llength $c0_touched]"
 
+# Transition repair with spare buffers alone. A net of the patch whose pins break the limit gets a
+# free spare buffer, which takes over the patch's loads on that net; the loads of B0 stay where they
+# are, so a net of B0 keeps its timing but for one buffer input.
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match $::spare_tie_net_pattern [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc location_um {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set patch_cells {}
+foreach inst [$block getInsts] {
+  if {([string match $spare_pattern [$inst getName]] && ![spare_is_free $inst])
+      || [lsearch -exact [lmap row $c0_registers {lindex $row 1}] [$inst getName]] >= 0} {
+    dict set patch_cells [$inst getName] 1
+  }
+}
+foreach row $c0_registers {
+  dict set patch_cells [lindex $row 0] 1
+}
+set spare_buffers_used {}
+for {set round 0} {$round < $slew_repair_rounds} {incr round} {
+  estimate_parasitics -placement
+  report_check_types -max_slew -violators > $report_dir/slew_round_$round.rpt
+  set nets {}
+  set handle [open $report_dir/slew_round_$round.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      set slash [string last / $pin]
+      set net NULL
+      if {$slash > 0} {
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $handle
+  set repaired 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $patch_cells $load]
+          && [lsearch -exact [lmap row $spare_buffers_used {lindex $row 0}] $load] < 0} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set others [expr {[llength [$net getITerms]] - 1 - [llength $loads] + [llength [$net getBTerms]]}]
+    # the buffer stands by the driver where B0 loads stay on the net, else between driver and loads
+    lassign [location_um [$driver getInst]] dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach iterm $loads {
+      lassign [location_um [$iterm getInst]] x y
+      set lx [expr {$lx + $x / [llength $loads]}]
+      set ly [expr {$ly + $y / [llength $loads]}]
+    }
+    if {!$others} {
+      set dx [expr {($dx + $lx) / 2.0}]
+      set dy [expr {($dy + $ly) / 2.0}]
+    }
+    set best NULL
+    set best_distance 1e9
+    foreach inst [$block getInsts] {
+      if {![string match $spare_pattern [$inst getName]] || [lsearch -exact $spare_buffer_masters [[$inst getMaster] getName]] < 0
+          || ![spare_is_free $inst]} {
+        continue
+      }
+      lassign [location_um $inst] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $inst
+      }
+    }
+    if {$best eq "NULL" || $best_distance > $spare_buffer_reach} {
+      continue
+    }
+    set name [$best getName]
+    set buffered [odb::dbNet_create $block c0_slew${round}_[$net getName]]
+    foreach iterm $loads {
+      set inst [[$iterm getInst] getName]
+      c0_connect $inst [[$iterm getMTerm] getName] $buffered
+    }
+    c0_connect $name A $net
+    c0_connect $name Y $buffered
+    dict set patch_cells $name 1
+    lappend spare_buffers_used [list $name [$net getName] [llength $loads] [format %.1f $best_distance]]
+    incr repaired
+  }
+  puts "c0: slew round $round, [llength $nets] nets over the limit, $repaired buffered"
+  if {!$repaired} {
+    break
+  }
+}
+set report [open $eco_dir/slew_buffers.txt w]
+foreach row $spare_buffers_used {
+  puts $report [join $row " "]
+}
+close $report
+
 # Nothing may be added, removed, resized or moved. The new registers are spares under new names.
 set spare_name {}
 foreach row $c0_registers {

@@ -90,6 +90,14 @@ def main():
     parser.add_argument("--critical-clock", default="core_clk",
                         help="new registers of this clock have cones that are timed tightly")
     parser.add_argument("--critical-weight", type=float, default=4.0)
+    parser.add_argument("--buffer-reach", type=float, default=8.0,
+                        help="um from the wanted spot within which a free spare buffer must lie")
+    parser.add_argument("--max-edge-net", type=float, default=6.0,
+                        help="um of new branch on a net of B0 beyond which a spare buffer takes the branch")
+    parser.add_argument("--max-net", type=float, default=15.0,
+                        help="um of net, by half perimeter, beyond which a spare buffer drives the loads")
+    parser.add_argument("--buffer-step", type=float, default=4.0, help="um from the driver toward the loads")
+    parser.add_argument("--buffer-kinds", nargs="+", default=["BUFx3", "BUFx2"])
     parser.add_argument("--inverter-cost", type=float, default=5.0,
                         help="um of wire that a spare inverter behind an inverted copy of an edge is worth")
     parser.add_argument("--spare-pattern", default=r"spare_(\d+)_")
@@ -285,6 +293,7 @@ def main():
                 loads.setdefault(net, []).append((name, pin))
     edge_copy = {}
     edge_inverters = {}
+    edge_source = {}
     for identifier, edge in edge_nets.items():
         if edge[0] in description["registers"]:
             continue
@@ -301,7 +310,9 @@ def main():
             continue
         target = (sum(p[0] for p in users) / len(users), sum(p[1] for p in users) / len(users))
         # A copy behind an odd number of inverters costs a spare inverter of its own.
-        best = (abs(start_place[0] - target[0]) + abs(start_place[1] - target[1]), start, 0, start_place)
+        # An input port is read behind its port buffer, never on the port's own net.
+        best = (math.inf if edge[0] == "port" else abs(start_place[0] - target[0]) + abs(start_place[1] - target[1]),
+                start, 0, start_place)
         stack = [(start, 0)]
         seen = set()
         while stack:
@@ -322,6 +333,7 @@ def main():
                 if distance < best[0]:
                     best = (distance, output, flipped, (x, y))
                 stack.append((output, flipped))
+        edge_source[identifier] = best[3]
         if best[1] == start:
             continue
         if not best[2]:
@@ -335,6 +347,61 @@ def main():
         used.add(spare[0])
         edge_copy[identifier] = best[1]
         edge_inverters[identifier] = spare
+        edge_source[identifier] = (spare[2], spare[3])
+
+    # Transition: a net longer than a spare gate can drive gets a spare buffer near its driver,
+    # which then drives every load of the patch on that net.
+    buffers = {}
+    port_driven = {}
+    driver_place = dict(edge_source)
+    for name, item in objects.items():
+        if item["kind"] in TIE_PINS:
+            continue
+        for pin, net in item["pins"].items():
+            if net is not None and pin in ("Y", "QN", "H", "L"):
+                driver_place[net] = place[name]
+    def extent(net):
+        source = driver_place[net]
+        points = [place[other] for other in nets[net]] + ([fixed[net]] if net in fixed else [])
+        xs = [source[0]] + [p[0] for p in points]
+        ys = [source[1]] + [p[1] for p in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    for net in sorted((net for net in nets if net in driver_place), key=extent, reverse=True):
+        source = driver_place[net]
+        sinks = [(other, place[other]) for other in nets[net]
+                 if any(objects[other]["pins"][pin] == net for pin in objects[other]["pins"] if pin not in ("Y", "QN"))]
+        sink_places = [where for _, where in sinks]
+        if net in fixed and net not in edge_nets:
+            sink_places.append(fixed[net])
+        if not sink_places:
+            continue
+        xs = [source[0]] + [p[0] for p in sink_places]
+        ys = [source[1]] + [p[1] for p in sink_places]
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        if length <= (args.max_edge_net if net in edge_nets else args.max_net):
+            continue
+        centre = (sum(p[0] for p in sink_places) / len(sink_places), sum(p[1] for p in sink_places) / len(sink_places))
+        toward = math.hypot(centre[0] - source[0], centre[1] - source[1]) or 1.0
+        step = min(args.buffer_step, toward)
+        spot = (source[0] + (centre[0] - source[0]) * step / toward, source[1] + (centre[1] - source[1]) * step / toward)
+        candidates = [spare for kind in args.buffer_kinds for spare in free.get(kind, []) if spare[0] not in used]
+        if not candidates:
+            sys.exit(f"c0_assign: no free spare buffer for net {net}")
+        spare = min(candidates, key=lambda spare: abs(spare[2] - spot[0]) + abs(spare[3] - spot[1]))
+        if abs(spare[2] - spot[0]) + abs(spare[3] - spot[1]) > args.buffer_reach * (2 if net in edge_nets else 1):
+            continue
+        used.add(spare[0])
+        buffers[net] = (spare, f"{net}_buffered", [other for other, _ in sinks], length)
+        for other, _ in sinks:
+            for pin, value in objects[other]["pins"].items():
+                if value == net and pin not in ("Y", "QN"):
+                    objects[other]["pins"][pin] = f"{net}_buffered"
+        if net in fixed and net not in edge_nets:
+            fixed[f"{net}_buffered"] = fixed.pop(net)
+            for identifier, point in point_nets.items():
+                if resolve(identifier) == net:
+                    port_driven[identifier] = f"{net}_buffered"
 
     # connection changes
     lines = ["set block [ord::get_db_block]", "set c0_touched {}", ""]
@@ -362,6 +429,29 @@ def main():
     lines.append("  $net setDoNotTouch $held_net")
     lines.append("  $cell setDoNotTouch $held_cell")
     lines.append("  c0_touch $net")
+    lines.append("}")
+    lines.append("# An output keeps its port buffer: the patch drives the buffer's input, and the old driver")
+    lines.append("# of that net is taken off.")
+    lines.append("proc c0_port_net {port} {")
+    lines.append("  set net [[$::block findBTerm $port] getNet]")
+    lines.append("  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]")
+    lines.append("  if {[llength $drivers] == 1} {")
+    lines.append("    set buffer [[lindex $drivers 0] getInst]")
+    lines.append("    set input [$buffer findITerm A]")
+    lines.append("    if {[string match BUF* [[$buffer getMaster] getName]] && $input ne \"NULL\" && [$input getNet] ne \"NULL\"")
+    lines.append("        && [llength [[$input getNet] getITerms]] == 2 && ![llength [[$input getNet] getBTerms]]} {")
+    lines.append("      set net [$input getNet]")
+    lines.append("    }")
+    lines.append("  }")
+    lines.append("  foreach iterm [$net getITerms] {")
+    lines.append("    if {[$iterm isOutputSignal]} {")
+    lines.append("      $iterm disconnect")
+    lines.append("    } elseif {[llength [$net getBTerms]]} {")
+    lines.append("      error \"c0: port net of $port with a load\"")
+    lines.append("    }")
+    lines.append("  }")
+    lines.append("  c0_touch $net")
+    lines.append("  return $net")
     lines.append("}")
     lines.append("proc c0_new_net {name} {")
     lines.append("  set net [$::block findNet $name]")
@@ -399,22 +489,32 @@ def main():
             continue
         if net in edge_nets:
             sys.exit(f"c0_assign: port {point[1]} would be driven straight from an edge")
-        lines.append(f"set c0_net({net}) [[$block findBTerm {{{point[1]}}}] getNet]")
-        lines.append(f"foreach iterm [$c0_net({net}) getITerms] {{")
-        lines.append("  if {[$iterm isOutputSignal]} { $iterm disconnect } else { error \"c0: port net with a load\" }")
-        lines.append("}")
-        lines.append(f"c0_touch $c0_net({net})")
+        net = port_driven.get(identifier, net)
+        lines.append(f"set c0_net({net}) [c0_port_net {{{point[1]}}}]")
     lines.append("")
     lines.append("# nets inside the patch")
-    known = set(edge_nets) | {resolve(identifier) for identifier, point in point_nets.items() if point[0] == "port"}
+    known = set(edge_nets) | {port_driven.get(identifier, resolve(identifier))
+                              for identifier, point in point_nets.items() if point[0] == "port"}
+    for net, (spare, buffered, _, _) in sorted(buffers.items()):
+        for each in (net, buffered):
+            if each not in known:
+                known.add(each)
+                lines.append(f"set c0_net({each}) [c0_new_net {{c0_{each}}}]")
     for name, item in sorted(objects.items()):
         for net in item["pins"].values():
             if net is not None and net not in known:
                 known.add(net)
                 lines.append(f"set c0_net({net}) [c0_new_net {{c0_{net}}}]")
     lines.append("")
-    lines.append("# spare cells")
+    lines.append("# spare buffers on long nets")
     report = []
+    for net, (spare, buffered, sinks, length) in sorted(buffers.items()):
+        lines.append(f"c0_connect {{{spare[0]}}} A $c0_net({net})")
+        lines.append(f"c0_connect {{{spare[0]}}} Y $c0_net({buffered})")
+        report.append(f"buffer {spare[0]} {kind_of(spare[1])} at {spare[2]:.2f} {spare[3]:.2f} on net {net} "
+                      f"({length:.1f} um, {len(sinks)} loads)")
+    lines.append("")
+    lines.append("# spare cells")
     for name in order:
         item = objects[name]
         how = assigned[name]
