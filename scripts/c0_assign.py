@@ -90,6 +90,10 @@ def main():
     parser.add_argument("--critical-clock", default="core_clk",
                         help="new registers of this clock have cones that are timed tightly")
     parser.add_argument("--critical-weight", type=float, default=4.0)
+    parser.add_argument("--hold-prefix", default="hold", help="name prefix of the hold buffers of B0")
+    parser.add_argument("--register-cost", type=float, default=20.0,
+                        help="um of wire that a new load on a register's own output is worth")
+    parser.add_argument("--hold-cost", type=float, default=200.0, help="um of wire that a hold buffer is worth")
     parser.add_argument("--buffer-reach", type=float, default=8.0,
                         help="um from the wanted spot within which a free spare buffer must lie")
     parser.add_argument("--max-edge-net", type=float, default=6.0,
@@ -156,10 +160,19 @@ def main():
         if edge[0] in description["registers"]:
             objects[edge[0]]["pins"][edge[1]] = identifier
 
-    # fixed places: edges at their register or port, points at their port
+    # fixed places: edges at their register or port, points at their port, the old value of an
+    # output at its old driver
+    netlist = Design(args.netlist, cells, {"fakeram_256x64": {"rd_out"}, "fakeram_256x128": {"rd_out"}})
+    old_output = {}
     fixed = {}
     for identifier, edge in edge_nets.items():
-        if edge[0] == "port":
+        if edge[0] == "output":
+            buffer_name, _ = netlist.driver[edge[1]]
+            old_net = netlist.instances[buffer_name][1]["A"]
+            old_driver, _ = netlist.driver[old_net]
+            old_output[identifier] = (edge[1], old_net)
+            fixed[identifier] = components[old_driver][1:]
+        elif edge[0] == "port":
             fixed[identifier] = port_places[edge[1]]
         elif edge[0] in components:
             fixed[identifier] = components[edge[0]][1:]
@@ -285,7 +298,6 @@ def main():
             break
 
     # An edge is taken from the buffered copy of its net that lies nearest to its loads.
-    netlist = Design(args.netlist, cells, {"fakeram_256x64": {"rd_out"}, "fakeram_256x128": {"rd_out"}})
     loads = {}
     for name, (master, connections) in netlist.instances.items():
         for pin, net in connections.items():
@@ -296,6 +308,9 @@ def main():
     edge_source = {}
     for identifier, edge in edge_nets.items():
         if edge[0] in description["registers"]:
+            continue
+        if edge[0] == "output":
+            edge_source[identifier] = fixed[identifier]
             continue
         if edge[0] == "port":
             start = edge[1]
@@ -311,12 +326,14 @@ def main():
         target = (sum(p[0] for p in users) / len(users), sum(p[1] for p in users) / len(users))
         # A copy behind an odd number of inverters costs a spare inverter of its own.
         # An input port is read behind its port buffer, never on the port's own net.
-        best = (math.inf if edge[0] == "port" else abs(start_place[0] - target[0]) + abs(start_place[1] - target[1]),
+        # A register's own output is weak, so its buffered copies are preferred by the given length.
+        best = (math.inf if edge[0] == "port"
+                else abs(start_place[0] - target[0]) + abs(start_place[1] - target[1]) + args.register_cost,
                 start, 0, start_place)
-        stack = [(start, 0)]
+        stack = [(start, 0, 0)]
         seen = set()
         while stack:
-            net, parity = stack.pop()
+            net, parity, held = stack.pop()
             if (net, parity) in seen or len(seen) > 2000:
                 continue
             seen.add((net, parity))
@@ -324,15 +341,21 @@ def main():
                 master = netlist.instances[name][0]
                 if name.startswith("spare_") or not (master.startswith("BUF") or master.startswith("INV")):
                     continue
+                # Hold buffers delay on purpose: a copy behind one is taken only for a port, whose
+                # own net must not meet logic, and each costs as much as the given length of wire.
+                behind = held + (1 if name.startswith(args.hold_prefix) else 0)
+                if behind and edge[0] != "port":
+                    continue
                 output = netlist.instances[name][1].get("Y")
                 if output is None:
                     continue
                 flipped = parity ^ (1 if master.startswith("INV") else 0)
                 x, y = components[name][1:]
-                distance = abs(x - target[0]) + abs(y - target[1]) + (args.inverter_cost if flipped else 0.0)
+                distance = (abs(x - target[0]) + abs(y - target[1]) + (args.inverter_cost if flipped else 0.0)
+                            + args.hold_cost * behind)
                 if distance < best[0]:
                     best = (distance, output, flipped, (x, y))
-                stack.append((output, flipped))
+                stack.append((output, flipped, behind))
         edge_source[identifier] = best[3]
         if best[1] == start:
             continue
@@ -453,6 +476,19 @@ def main():
     lines.append("  c0_touch $net")
     lines.append("  return $net")
     lines.append("}")
+    lines.append("# An output corrected on its old value: the port buffer moves to a new net that the patch")
+    lines.append("# drives, and the old net, with its driver, feeds the patch.")
+    lines.append("proc c0_old_output {port} {")
+    lines.append("  set net [[$::block findBTerm $port] getNet]")
+    lines.append("  set buffer [[$net getFirstOutput] getInst]")
+    lines.append("  set input [$buffer findITerm A]")
+    lines.append("  set old [$input getNet]")
+    lines.append("  set new [c0_new_net c0_out_[regsub -all {[][]} $port _]]")
+    lines.append("  c0_connect [$buffer getName] A $new")
+    lines.append("  c0_touch $old")
+    lines.append("  set ::c0_port_out([regsub -all {[][]} $port _]) $new")
+    lines.append("  return $old")
+    lines.append("}")
     lines.append("proc c0_new_net {name} {")
     lines.append("  set net [$::block findNet $name]")
     lines.append("  if {$net eq \"NULL\"} { set net [odb::dbNet_create $::block $name] }")
@@ -464,7 +500,9 @@ def main():
     net_source = {}
     lines.append("# edges of the cones: nets of B0")
     for identifier, edge in sorted(edge_nets.items()):
-        if identifier in edge_inverters:
+        if edge[0] == "output":
+            lines.append(f"set c0_net({identifier}) [c0_old_output {{{edge[1]}}}]")
+        elif identifier in edge_inverters:
             spare = edge_inverters[identifier][0]
             lines.append(f"set c0_net({identifier}) [c0_new_net {{c0_{identifier}}}]")
             lines.append(f"c0_connect {{{spare}}} A [$block findNet {{{edge_copy[identifier]}}}]")
@@ -490,7 +528,11 @@ def main():
         if net in edge_nets:
             sys.exit(f"c0_assign: port {point[1]} would be driven straight from an edge")
         net = port_driven.get(identifier, net)
-        lines.append(f"set c0_net({net}) [c0_port_net {{{point[1]}}}]")
+        if any(edge == ["output", point[1]] for edge in edge_nets.values()):
+            key = re.sub(r"[\[\]]", "_", point[1])
+            lines.append(f"set c0_net({net}) $c0_port_out({key})")
+        else:
+            lines.append(f"set c0_net({net}) [c0_port_net {{{point[1]}}}]")
     lines.append("")
     lines.append("# nets inside the patch")
     known = set(edge_nets) | {port_driven.get(identifier, resolve(identifier))

@@ -308,6 +308,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reference", required=True, help="synthesis netlist of the base's RTL")
+    parser.add_argument("--correct-outputs", type=int, default=1,
+                        help="1: a differing output is its B0 value corrected by the difference; 0: its whole cone")
     parser.add_argument("--blocks", type=int, default=4096, help="blocks of 64 patterns with held edges")
     parser.add_argument("--cone", required=True, help="combinational module written for mapping")
     parser.add_argument("--map", required=True, help="edges and points of the cone, as JSON")
@@ -378,67 +380,82 @@ def main():
     missing_registers = sorted({point[0] for point in missing if point[0] != "port"
                                 and base.kind(base.instances[point[0]][0]) == "register"})
 
-    # cones of the differing and added points, in the new netlist
-    gates = set()
-    edges = {}
+    # Cones of the differing and added points, in the new netlist. A differing output keeps its
+    # B0 cone: it becomes the old output corrected by the difference between the new cone and the
+    # old one of the base's synthesis netlist, which mapping reduces to the decode of the changed
+    # cases, so that the read multiplexer of B0 stays as it is.
+    new_registers = sorted({point[0] for point in added if point[0] != "port"})
+    corrected = [point for point in differing if point[0] == "port" and args.correct_outputs]
+    designs = {"new": new, "ref": reference}
+    gates = {"new": set(), "ref": set()}
+    edges = {"new": {}, "ref": {}}
     outputs = {}
     for point in differing + added:
-        net = new_points[point]
-        outputs[point] = net
-        cone(new, net, gates, edges)
-    new_registers = sorted({point[0] for point in added if point[0] != "port"})
+        outputs[point] = new_points[point]
+        cone(new, new_points[point], gates["new"], edges["new"])
+        if point in corrected:
+            cone(reference, reference_points[point], gates["ref"], edges["ref"])
 
-    # combinational module for mapping
     identifiers = {}
-
-    def identifier(net, prefix):
-        if net not in identifiers:
-            identifiers[net] = f"{prefix}{len(identifiers)}"
-        return identifiers[net]
-
-    lines = []
-    inputs = sorted({net for net, edge in edges.items() if edge[0] not in ("constant", "undriven")})
-    output_names = {}
-    for point, net in sorted(outputs.items()):
-        output_names[point] = f"point{len(output_names)}"
-    for net in inputs:
-        identifier(net, "edge")
-    lines.append("module c0_patch (")
-    ports = [f"  input  logic {identifiers[net]}" for net in inputs]
+    edge_names = {}
+    inputs = []
+    for tag in ("new", "ref"):
+        for net, edge in sorted(edges[tag].items()):
+            if edge[0] == "constant":
+                identifiers[(tag, net)] = "1'b1" if edge[1] == "1" else "1'b0"
+            elif edge[0] == "undriven":
+                identifiers[(tag, net)] = "1'b0"
+            else:
+                if tuple(edge) not in edge_names:
+                    edge_names[tuple(edge)] = f"edge{len(edge_names)}"
+                    inputs.append(tuple(edge))
+                identifiers[(tag, net)] = edge_names[tuple(edge)]
+    old_names = {point: f"old{index}" for index, point in enumerate(corrected)}
+    output_names = {point: f"point{index}" for index, point in enumerate(sorted(outputs))}
+    lines = ["module c0_patch ("]
+    ports = [f"  input  logic {edge_names[edge]}" for edge in inputs]
+    ports += [f"  input  logic {name}" for name in old_names.values()]
     ports += [f"  output logic {name}" for name in output_names.values()]
     lines.append(",\n".join(ports))
     lines.append(");")
-    internal = set()
-    for name in sorted(gates):
-        master, connections = new.instances[name]
-        for pin, function in new.cells[master]["outputs"].items():
-            if pin in connections:
-                internal.add(connections[pin])
-    for net in sorted(internal):
-        identifier(net, "wire")
-        lines.append(f"  logic {identifiers[net]};")
-    for net, edge in sorted(edges.items()):
-        if edge[0] == "constant":
-            identifiers[net] = "1'b1" if edge[1] == "1" else "1'b0"
-    for name in sorted(gates):
-        master, connections = new.instances[name]
-        cell = new.cells[master]
-        operands = {pin: identifiers[connections[pin]] for pin in cell["inputs"] if pin in connections}
-        for pin, function in cell["outputs"].items():
-            if pin not in connections:
-                continue
-            text = function.replace("!", "~").replace("*", "&").replace("+", "|")
-            text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: operands[match.group(1)], text)
-            lines.append(f"  assign {identifiers[connections[pin]]} = {text};")
+    body = []
+    for tag in ("new", "ref"):
+        design = designs[tag]
+        for name in sorted(gates[tag]):
+            master, connections = design.instances[name]
+            for pin in design.cells[master]["outputs"]:
+                if pin in connections:
+                    key = (tag, connections[pin])
+                    identifiers[key] = f"{tag}_wire{len(identifiers)}"
+                    lines.append(f"  logic {identifiers[key]};")
+        for name in sorted(gates[tag]):
+            master, connections = design.instances[name]
+            cell = design.cells[master]
+            operands = {pin: identifiers[(tag, connections[pin])] for pin in cell["inputs"] if pin in connections}
+            for pin, function in cell["outputs"].items():
+                if pin not in connections:
+                    continue
+                text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: operands[match.group(1)], text)
+                body.append(f"  assign {identifiers[(tag, connections[pin])]} = {text};")
+    lines += body
     for point, net in sorted(outputs.items()):
-        lines.append(f"  assign {output_names[point]} = {identifiers[net]};")
+        value = identifiers[("new", net)]
+        if point in corrected:
+            old = identifiers[("ref", reference_points[point])]
+            value = f"{old_names[point]} ^ ({value} ^ {old})"
+        lines.append(f"  assign {output_names[point]} = {value};")
     lines.append("endmodule")
     with open(args.cone, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    inputs_by_name = {edge_names[edge]: list(edge) for edge in inputs}
+    for point, name in old_names.items():
+        inputs_by_name[name] = ["output", point[1]]
+    gate_count = len(gates["new"]) + len(gates["ref"])
 
     # edges and points as the layout names them
     description = {
-        "inputs": {identifiers[net]: list(edges[net]) for net in inputs},
+        "inputs": inputs_by_name,
         "outputs": {name: list(point) for point, name in output_names.items()},
         "registers": {},
     }
@@ -466,9 +483,10 @@ def main():
         for point in missing:
             handle.write(f"  missing {point[0]} {point[1]}\n")
         handle.write(f"new registers: {' '.join(new_registers)}\n")
-        handle.write(f"cone gates: {len(gates)}, cone inputs: {len(inputs)}\n")
-        for net in inputs:
-            handle.write(f"  input {identifiers[net]} {' '.join(edges[net])}\n")
+        handle.write(f"outputs corrected on their B0 value: {' '.join(point[1] for point in corrected)}\n")
+        handle.write(f"cone gates before mapping: {gate_count}, cone inputs: {len(inputs_by_name)}\n")
+        for name, edge in inputs_by_name.items():
+            handle.write(f"  input {name} {' '.join(edge)}\n")
     print(open(args.report).read(), end="")
     if missing_registers:
         sys.exit(f"c0_cones: registers of the base are missing in the new netlist: {' '.join(missing_registers[:10])}")
