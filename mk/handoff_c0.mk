@@ -46,7 +46,7 @@ $(ECO_C0_BUILD)/spares_used.txt: $(ECO_C0_BUILD)/edits.tcl ;
 
 $(HANDOFF_C0_DIR)/spares_used.txt: $(ECO_C0_BUILD)/spares_used.txt $(ECO_C0_BUILD)/$(TOP).def scripts/spares_used.py
 	@mkdir -p $(@D)
-	python3 scripts/spares_used.py --record $< --def $(ECO_C0_BUILD)/$(TOP).def --out $@.new
+	python3 scripts/spares_used.py --record $< --slew $(ECO_C0_BUILD)/slew_buffers.txt --def $(ECO_C0_BUILD)/$(TOP).def --out $@.new
 	mv $@.new $@
 
 $(addprefix $(HANDOFF_C0_DIR)/,$(ECO_C0_VIEWS)): $(HANDOFF_C0_DIR)/%: $(ECO_C0_BUILD)/%

@@ -3,6 +3,8 @@ import re
 import sys
 
 ASSIGNMENT = re.compile(r"^(gate|register) (\S+) (\S+) -> (\S+) (\S+) at ([0-9.]+) ([0-9.]+)$")
+BUFFER = re.compile(r"^buffer (\S+) (\S+) at ([0-9.]+) ([0-9.]+) on net (\S+)")
+INVERTER = re.compile(r"^edge (\S+) .* through (\S+) at ([0-9.]+) ([0-9.]+)$")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 NET = re.compile(r"^\s*- (\S+)")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
@@ -24,6 +26,30 @@ def read_assignments(path):
                 instance = name if role == "register" else spare
                 used.append({"role": role, "name": name, "spare": spare, "kind": kind, "instance": instance,
                              "x": float(x), "y": float(y)})
+                continue
+            match = BUFFER.match(line.strip())
+            if match:
+                spare, kind, x, y, net = match.groups()
+                used.append({"role": "buffer", "name": net, "spare": spare, "kind": kind, "instance": spare,
+                             "x": float(x), "y": float(y)})
+                continue
+            match = INVERTER.match(line.strip())
+            if match:
+                edge, spare, x, y = match.groups()
+                used.append({"role": "inverter", "name": edge, "spare": spare, "kind": "INV", "instance": spare,
+                             "x": float(x), "y": float(y)})
+    return used
+
+
+def read_slew_buffers(path):
+    """Buffers of the transition repair: spare, net, loads, distance."""
+    used = []
+    with open(path) as record:
+        for line in record:
+            words = line.split()
+            if words:
+                used.append({"role": "slew", "name": words[1], "spare": words[0], "kind": "BUF",
+                             "instance": words[0], "x": None, "y": None})
     return used
 
 
@@ -65,9 +91,12 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance-um", type=float, default=0.01)
+    parser.add_argument("--slew", help="buffers of the transition repair")
     arguments = parser.parse_args()
 
     used = read_assignments(arguments.record)
+    if arguments.slew:
+        used += read_slew_buffers(arguments.slew)
     if not used:
         sys.exit("spares_used: FAIL, no spare assignment in %s" % arguments.record)
     wanted = {entry["instance"] for entry in used}
@@ -88,11 +117,14 @@ def main():
             errors.append("%s (%s %s) is not in %s" % (instance, entry["role"], entry["name"], arguments.layout))
             continue
         cell, x, y, orientation = places[instance]
-        if not cell.startswith(entry["kind"] + "_"):
+        generic = entry["kind"] in ("INV", "BUF")
+        if not cell.startswith(entry["kind"] if generic else entry["kind"] + "_"):
             errors.append("%s is a %s in the layout, %s in the record" % (instance, cell, entry["kind"]))
-        if abs(x - entry["x"]) > arguments.tolerance_um or abs(y - entry["y"]) > arguments.tolerance_um:
+        if entry["x"] is not None and (abs(x - entry["x"]) > arguments.tolerance_um
+                                       or abs(y - entry["y"]) > arguments.tolerance_um):
             errors.append("%s lies at %.3f %.3f, %.2f %.2f in the record" % (instance, x, y, entry["x"], entry["y"]))
-        role = "register" if entry["role"] == "register" else "gate %s" % entry["name"]
+        role = {"register": "register", "gate": "gate %s" % entry["name"], "buffer": "buffer of %s" % entry["name"],
+                "inverter": "inverted copy of %s" % entry["name"], "slew": "slew buffer of %s" % entry["name"]}[entry["role"]]
         spare = entry["spare"] if entry["role"] == "register" else ""
         rows.append((instance, cell, role, spare, x, y, orientation, pins.get(instance, {})))
     for tie in ties:
@@ -104,18 +136,20 @@ def main():
         return 1
 
     gates = sum(1 for entry in used if entry["role"] == "gate")
-    registers = len(used) - gates
+    registers = sum(1 for entry in used if entry["role"] == "register")
+    buffers = len(used) - gates - registers
     header = ("instance", "cell", "role", "spare", "x um", "y um", "orient", "nets")
     table = [header] + [(instance, cell, role, spare, "%.3f" % x, "%.3f" % y, orientation,
                          " ".join("%s=%s" % (pin, net) for pin, net in sorted(connections.items())))
                         for instance, cell, role, spare, x, y, orientation, connections in rows]
     widths = [max(len(row[column]) for row in table) for column in range(len(header) - 1)]
     with open(arguments.out, "w") as report:
-        report.write("spare cells used: gates %d, registers %d, tie cells %d (layout %s)\n\n"
-                     % (gates, registers, len(ties), arguments.layout))
+        report.write("spare cells used: gates %d, registers %d, buffers and inverters %d, tie cells %d (layout %s)\n\n"
+                     % (gates, registers, buffers, len(ties), arguments.layout))
         for row in table:
             report.write("  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[-1] + "\n")
-    print("spares_used: gates %d, registers %d, tie cells %d in %s" % (gates, registers, len(ties), arguments.out))
+    print("spares_used: gates %d, registers %d, buffers and inverters %d, tie cells %d in %s"
+          % (gates, registers, buffers, len(ties), arguments.out))
     return 0
 
 
