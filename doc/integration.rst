@@ -601,3 +601,23 @@ sign-off (section Timing views). The sign-off of B0 in the release run measured 
 +21.2 ps at SS, on the path from ``u_interp.g_column[12].u_filter.g_saved[1].vector[2]`` to
 ``u_interp.g_pair[3].vertical[6][15]``, a hold slack of +8.6 ps at FF with 10 ps of uncertainty,
 and a mean ``core_clk`` insertion of 233.8 ps at SS with 21.5 ps of skew.
+
+C0
+--
+
+C0 is a metal-only stepping on the base layers of B0, with a functional change. STATUS bit 6,
+COMMAND_ERROR, is set by an accepted command with layer field 3 or a tile outside the committed
+picture, and the ID reads 0x49565202 (Interface, sections Registers and Command error). Bits 31 to
+7 of STATUS read 0. Every other register and port behaves as in B0, so
+software written for A0 and B0 works on C0 if it reads the revision from the ID's low byte and
+ignores STATUS bit 6. The limits are those of B0, and C0 keeps B0's
+constraints, outline, pins and abstract.
+
+``make handoff_c0`` writes the C0 views into ``build/handoff_c0``, as for B0, and two lists more.
+``changed_masks.txt`` compares every layer of the C0 GDS with B0: the base layers and M1 are
+unchanged, and V1 to M7 changed, so a C0 mask set takes the B0 masks up to M1 and new masks from V1
+to V6 and M2 to M7. ``spares_used.txt`` lists the 119 spare cells that C0 uses (83 gates, 3
+registers, 33 buffers and inverters) with their places and nets. 1,255 of the 1,374 spare cells of
+A0 stay free for a later stepping, spread over 95 clusters so that every standard-cell site lies
+within 20 um of one (Specification, section Spare cells). Each free spare has every input on its
+cluster's tie-low net.

@@ -15,7 +15,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY); status=0; \
-	if ! $(MAKE) handoff eco_b0 handoff_b0 eco_c0 handoff_c0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
+	if ! $(MAKE) handoff eco_b0 handoff_b0 eco_c0 c0_design handoff_c0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \

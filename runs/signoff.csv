@@ -1,30 +1,30 @@
 name,figure,value
 ivr,bench_tile_cycles,768
-ivr,cell_area_um2,9877.37
+ivr,cell_area_um2,10018.6
 ivr,core_area_um2,40611
 ivr,die_area_um2,41579.8
 ivr,excepted_endpoints,626
 ivr,exceptions,11
-ivr,hold_slack_ns,0.013728
+ivr,hold_slack_ns,0.013962
 ivr,max_delays_ns,0.888
 ivr,period_ns,0.88889
-ivr,power_mw,67.4218
-ivr,setup_slack_ns,0.023196
+ivr,power_mw,67.3602
+ivr,setup_slack_ns,0.017051
 ivr,synth_cells,50406
 ivr,timed_endpoints,49098
-ivr,wire_length_um,425319
+ivr,wire_length_um,427232
 ivr_b0,bench_tile_cycles,768
-ivr_b0,cell_area_um2,9911.1
-ivr_b0,cells_changed_pct,0.85986
+ivr_b0,cell_area_um2,10052.4
+ivr_b0,cells_changed_pct,0.848912
 ivr_b0,core_area_um2,40611
 ivr_b0,die_area_um2,41579.8
 ivr_b0,excepted_endpoints,626
 ivr_b0,exceptions,11
-ivr_b0,hold_slack_ns,0.008645
+ivr_b0,hold_slack_ns,0.008956
 ivr_b0,max_delays_ns,0.888
 ivr_b0,period_ns,0.88889
-ivr_b0,power_mw,67.5225
-ivr_b0,setup_slack_ns,0.021186
+ivr_b0,power_mw,67.4602
+ivr_b0,setup_slack_ns,0.016608
 ivr_b0,synth_cells,50406
 ivr_b0,timed_endpoints,49098
-ivr_b0,wire_length_um,425511
+ivr_b0,wire_length_um,427516
