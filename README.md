@@ -10,7 +10,8 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
 
-The routed A0 of release 1.1 (257.094 x 161.730 um, clean run of cbe2209, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
+The routed A0 with spare cells, their 95 clusters ringed in yellow (257.094 x 161.730 um, build of
+commit fd72dac with the first spare mix, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
 the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
 
 ## Targets and results
@@ -60,7 +61,8 @@ no hold buffer, and the worst setup is the scan output path from an APB register
 | version | commit | built from | run records | verdicts |
 |---|---|---|---|---|
 | 1.0 | c208916, tag v1.0 | clean `make signoff` of 557151a | runs/signoff_release.rst, runs/signoff_release_bars.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
-| 1.1 | tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
+| 1.1 | c94903c, tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
+| 1.2, not released | | clean `make signoff` of 0c24527 | runs/signoff_release_1_2.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); ivr_c0 did not run; no `--release` run |
 
 A release is rebuilt from its tag: `git clone` the repository, `git checkout v1.0` (or v1.1),
 make `build/` empty, and run `make signoff`. Every stage is rebuilt from the committed sources with
@@ -79,16 +81,30 @@ SIGNOFF PASS at both levels, 29 checks at A0 and 30 at B0, every goal met and ev
 matched. Of the project's own checks in that run, `make cell_check` failed on utilization and the
 hand-off read-back on four setup arcs at SS, as listed below; every other own check passed.
 
+## Release 1.2: spare cells and the C0 stepping
+
+Release 1.2 places 1,374 spare cells (137.6 um2, 1.48% of the placed cell area) in 95 clusters
+over A0, every site within 20 um of one (runs/spare_cells.rst), lays out A0 and B0 again with
+them, and adds C0, a metal-only ECO on the B0 base that adds STATUS bit 6, COMMAND_ERROR, and
+reads ID 0x49565202 (runs/eco_c0.rst, `make eco_c0`, `signoff/ivr_c0.toml`). In the clean
+`make signoff` of 0c24527 (runs/signoff_release_1_2.rst), A0 and B0 gave SIGNOFF PASS with every
+goal: A0 setup +17.1 ps, hold +14.0 ps, 10,019 um2, 67.36 mW; B0 setup +16.6 ps, hold +9.0 ps,
+543 of 64,082 cells changed (0.85%), no spare used. C0's sign-off did not run in that run, because
+its design description was built after it; the make file is corrected, and the clean run was not
+repeated. A whole sign-off of C0 on an earlier build passed every check but electrical and record.
+C0 uses 119 spares; its base layers and M1 equal B0's, and V1 to M7 changed. Release 1.2 is not
+signed off at C0.
+
 Open, as [signoff/pending](signoff/pending) lists them:
 
+- C0 misses the 80 ps data transition at SS on 25 pins of its patch, worst 98.2 ps, after three
+  attempts (runs/eco_c0.rst). The command-error cone spans 70 um between the command pins and the
+  register unit with x1 spares, and the spare buffers near it are used up.
+- The C0 ECO reroutes the touched nets with the router's incremental mode and does not hold the
+  other nets as the plan describes; the mask list states what changed.
 - Utilization at the floorplan is 50.2% against the 52 +- 1% of `make cell_check`, which fails on
   it. The outline was sized for 52% from the netlist at RTL freeze and is locked; the inferred
   clock gates took 807 um2 of multiplexers out of the netlist, so the same outline starts emptier.
-- `make handoff_check` and `make handoff_b0_check` fail at SS: the Liberty view puts the setup of
-  four inputs (`prog_picture[4]`, `prog_row[17]`, `prog_picture[0]`, `prog_valid[1]`) 31.8 to
-  34.5 ps below the sign-off figure, beyond the check's 30 ps (25.7 ps at worst in 1.0). Every
-  other view and corner reads back within it. The cause was not examined, and the Integration
-  notes tell the SoC to allow for it.
 - Control mutant 93 (`lines_idle <= 1'b0` inverted in `rtl/ivr_seq_lines.sv`) survives the
   mutation check, which still passes with 19 of 20 control mutants caught. Run `commit_busy`
   commits with lines of a queued tile waiting and reads outstanding, and the mutant passes it,
@@ -103,12 +119,9 @@ Weaknesses that no check fails:
 
 - The testbench's window from a releasing progress report to the first read (10 cycles) is the
   RTL's own figure, with no margin and no bound stated in the Interface.
-- The reset exception of the functional constraints (`set_max_delay 888 -from` the reset ports)
-  is meant to cover the paths through the synchronizers' clear pins to the handshake outputs, but
-  a timer follows those arcs only when told to. With them followed, `apb_rst_n` to `apb_pready`
-  misses that bound by about 1.6 ns, because the 2 ns APB output budget leaves less than nothing
-  of 888 ps. Sign-off does not time those arcs. This was found by a path query on the 1.0
-  database and is not recorded as a run.
+- The 888 ps bound from each reset to its handshake outputs is timed pin to pin by `make
+  reset_paths` (worst 472.8 ps at A0, B0 and C0); read with the outputs' external delays, as the
+  1.0 path query did, `apb_pready` could never meet it (runs/reset_paths.rst).
 
 Estimates: every figure through an SRAM rests on its typical-only view derated by 10%. The static
 IR drop is fed over the grid's top straps with no bump map. The SRAM macros have no layout in the
@@ -129,6 +142,8 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make handoff_b0` | the same for B0, with the change count, equivalence and port-arc comparison (`build/handoff_b0`) |
 | `make handoff_check`, `make handoff_b0_check` | read every hand-off view back |
 | `make eco_b0` | the B0 ECO on the routed A0 database (`build/ivr_b0`) |
+| `make eco_c0`, `make handoff_c0`, `make handoff_c0_check` | the C0 ECO on the routed B0 database, its views, changed masks and spares used (`build/ivr_c0`, `build/handoff_c0`) |
+| `make bench_c0`, `make scan_check_c0`, `make reset_check_c0`, `make reset_paths` | the C0 testbench on the patched RTL, and the scan, reset and reset-path checks |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
@@ -141,8 +156,9 @@ its inputs changes. `build/` is not part of the repository.
 The test command, which CI runs, is `.ci/run`: the sign-off command's function checks (lock, design,
 bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global placement with its own checks, equivalence of that
 netlist with the RTL, the early sign-off run on the placed design, and the floorplan and check
-self-tests. In a fresh clone with an empty HOME at commit 08c8b14 (release 1.1 before its
-records), it passed its 8 steps in 10 minutes 28 seconds on 4 threads, beside a whole sign-off run.
+self-tests, and the C0 lock, design and bench checks. In a fresh clone with an empty HOME at
+commit e8ddec9, it passed its 10 steps in 15 minutes 25 seconds on 4 threads, beside a whole
+sign-off run.
 
 ## Tools
 
@@ -161,7 +177,7 @@ rumur (for `make model`) are used as installed.
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC by mode, A0 and B0 |
 | `flow/` | the layout scripts, one per stage, and their settings in `flow/settings/` |
-| `eco/` | the B0 ECO notes |
+| `eco/` | the ECO notes and the C0 RTL and testbench patches |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
