@@ -224,4 +224,5 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,reset_paths,$(RESET_PATHS_FAILS),FAIL. 1 of 6 paths over .*core_rst_n to res_tvalid)
 	$(call expect_failure,floorplan_check,python3 checks/floorplan_check.py --def tests/cases/spare_cluster_removed.def --settings flow/settings --lef-dir $(CHECKS_PLATFORM)/lef --only spares,clusters 004 of 000 to 013 are missing)
 	$(call expect_failure,mask_compare,$(MASK_COMPARE_FAILS),FAIL. base layers changed: .*GATE)
-	@echo "checks-selftest: 8 checks rejected 9 bad inputs"
+	$(call expect_failure,held_nets,python3 checks/held_nets.py --base tests/cases/held_nets_before.def --other tests/cases/held_nets_moved.def --rerouted tests/cases/held_nets_rerouted.txt,FAIL. 0 held nets missing. 1 changed)
+	@echo "checks-selftest: 9 checks rejected 10 bad inputs"

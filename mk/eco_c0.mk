@@ -96,21 +96,55 @@ $(ECO_C0_BUILD)/edits.tcl: $(ECO_C0_BUILD)/map/patch.v $(B0_LAYOUT) scripts/c0_a
 	python3 scripts/c0_assign.py --patch $< --map $(C0_CONES_DIR)/map.json --def $(B0_LAYOUT) --netlist $(B0_NETLIST) --lib $(C0_LIBS) \
 	  --tcl $@ --report $(ECO_C0_BUILD)/spares_used.txt
 
-# the metal-only ECO on the routed B0 database
+# the metal-only ECO on the routed B0 database: the patch, then rounds of transition repair on the
+# extracted result, each routing only the nets that it touched, with every other net held
 ECO_C0_SDC := constraints/$(TOP)_b0_func.sdc
 ECO_C0_THREADS := 8
-ECO_C0_INPUTS := flow/eco_c0.tcl flow/settings/eco_c0.tcl flow/common.tcl flow/settings/route.tcl \
-  flow/settings/floorplan.tcl $(ECO_C0_SDC) $(wildcard $(PNR_HOOKS)/eco_c0_*.tcl) $(B0_DATABASE) $(ECO_C0_BUILD)/edits.tcl
+ECO_C0_FLOW = TOP=$(TOP) FLOW_BUILD=$(BUILD)/$(TOP) SDC=$(ECO_C0_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(ECO_C0_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+ECO_C0_SETTINGS := flow/settings/eco_c0.tcl flow/common.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
+  $(ECO_C0_SDC)
+ECO_C0_REPAIRS := 1 2
+ECO_C0_LAST := $(ECO_C0_BUILD)/pass$(lastword $(ECO_C0_REPAIRS))
+C0_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: eco_c0
 
 eco_c0: $(ECO_C0_BUILD)/$(TOP).gds
 
-$(ECO_C0_BUILD)/$(TOP).odb: $(ECO_C0_INPUTS)
+$(ECO_C0_BUILD)/pass0/edited.def: flow/eco_c0.tcl $(ECO_C0_SETTINGS) $(B0_DATABASE) $(ECO_C0_BUILD)/edits.tcl
 	@mkdir -p $(@D)
-	set -o pipefail; TOP=$(TOP) FLOW_BUILD=$(BUILD)/$(TOP) ECO_BUILD=$(ECO_C0_BUILD) ECO_START=$(B0_DATABASE) \
-	  ECO_EDITS=$(ECO_C0_BUILD)/edits.tcl ECO_START_SPEF=$(BUILD)/$(TOP)_b0/$(TOP).spef SDC=$(ECO_C0_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_C0_THREADS) \
-	  FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -exit flow/eco_c0.tcl 2>&1 | tee $(ECO_C0_BUILD)/eco_c0.log
+	set -o pipefail; $(ECO_C0_FLOW) ECO_BUILD=$(@D) ECO_START=$(B0_DATABASE) ECO_START_SPEF=$(BUILD)/$(TOP)_b0/$(TOP).spef \
+	  ECO_EDITS=$(ECO_C0_BUILD)/edits.tcl $(PNR) -no_init -exit flow/eco_c0.tcl 2>&1 | tee $(@D)/eco_c0.log
+
+define c0_repair
+$$(ECO_C0_BUILD)/pass$(1)/edited.def: flow/eco_c0_repair.tcl $$(ECO_C0_SETTINGS) $$(ECO_C0_BUILD)/pass$(2)/$$(TOP).odb
+	@mkdir -p $$(@D)
+	set -o pipefail; $$(ECO_C0_FLOW) ECO_BUILD=$$(@D) ECO_PASS=$(1) ECO_START=$$(ECO_C0_BUILD)/pass$(2)/$$(TOP).odb \
+	  ECO_START_SPEF=$$(ECO_C0_BUILD)/pass$(2)/$$(TOP).spef ECO_REGISTERS=$$(ECO_C0_BUILD)/pass0/registers.txt \
+	  $$(PNR) -no_init -exit flow/eco_c0_repair.tcl 2>&1 | tee $$(@D)/eco_c0_repair.log
+endef
+$(foreach pass,$(ECO_C0_REPAIRS),$(eval $(call c0_repair,$(pass),$(shell echo $$(($(pass) - 1))))))
+
+# A round that touched nothing keeps its layout as it is.
+.PRECIOUS: $(ECO_C0_BUILD)/pass%/edited.def $(ECO_C0_BUILD)/pass%/routed.def $(ECO_C0_BUILD)/pass%/$(TOP).odb
+$(ECO_C0_BUILD)/pass%/routed.def: $(ECO_C0_BUILD)/pass%/edited.def scripts/c0_hold_nets.py flow/eco_c0_route.tcl $(ECO_C0_SETTINGS)
+	set -e -o pipefail; if [ ! -s $(@D)/touched.txt ]; then cp $< $@; exit 0; fi; \
+	python3 scripts/c0_hold_nets.py hold --def $< --nets $(@D)/touched.txt --lef $(C0_LEF) --out $(@D)/scratch.def; \
+	$(ECO_C0_FLOW) ECO_BUILD=$(@D) $(PNR) -no_init -exit flow/eco_c0_route.tcl > $(@D)/eco_c0_route.log 2>&1 \
+	  || { tail -n 20 $(@D)/eco_c0_route.log; exit 1; }; \
+	python3 scripts/c0_hold_nets.py splice --def $< --routed $(@D)/scratch_routed.def --nets $(@D)/touched.txt --out $@
+
+$(ECO_C0_BUILD)/pass%/$(TOP).odb: $(ECO_C0_BUILD)/pass%/routed.def flow/eco_c0_final.tcl $(ECO_C0_SETTINGS)
+	set -o pipefail; $(ECO_C0_FLOW) ECO_BUILD=$(@D) $(PNR) -no_init -exit flow/eco_c0_final.tcl 2>&1 | tee $(@D)/eco_c0_final.log
+
+# the last round's layout, with the nets routed again and the spares taken over every round
+$(ECO_C0_BUILD)/$(TOP).odb: $(ECO_C0_LAST)/$(TOP).odb
+	cp $(ECO_C0_LAST)/$(TOP).odb $(ECO_C0_LAST)/$(TOP).def $(ECO_C0_LAST)/$(TOP).v $(ECO_C0_LAST)/$(TOP).spef $(@D)/
+	rm -rf $(@D)/reports && cp -r $(ECO_C0_LAST)/reports $(@D)/reports
+	cp $(ECO_C0_BUILD)/pass0/registers.txt $(@D)/registers.txt
+	cat $(addsuffix /slew_buffers.txt,$(addprefix $(ECO_C0_BUILD)/pass,$(ECO_C0_REPAIRS))) > $(@D)/slew_buffers.txt
+	cat $(addsuffix /touched.txt,$(addprefix $(ECO_C0_BUILD)/pass,0 $(ECO_C0_REPAIRS))) | sort -u | sed '/^$$/d' > $(@D)/nets_rerouted.txt
 
 $(addprefix $(ECO_C0_BUILD)/$(TOP).,def v spef): $(ECO_C0_BUILD)/$(TOP).odb
 

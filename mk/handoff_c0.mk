@@ -6,7 +6,7 @@ ECO_C0_VIEWS_DIR := $(ECO_C0_BUILD)/views
 ECO_C0_VIEWS := $(addprefix $(TOP).,odb def gds v spef)
 ECO_C0_WRITTEN_VIEWS := $(TOP).lef $(foreach mode,$(VIEW_MODES),$(TOP)_c0_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_c0_$(corner).lib)
-ECO_C0_RECORDS := changed_masks.txt spares_used.txt
+ECO_C0_RECORDS := changed_masks.txt spares_used.txt nets_rerouted.txt
 HANDOFF_C0_FILES := $(ECO_C0_VIEWS) $(ECO_C0_WRITTEN_VIEWS) $(ECO_C0_RECORDS)
 HANDOFF_C0_SIGNOFF ?= $(SIGNOFF_DIR)/$(TOP)_c0
 MASK_COMPARE_THREADS := 4
@@ -49,7 +49,9 @@ $(HANDOFF_C0_DIR)/spares_used.txt: $(ECO_C0_BUILD)/spares_used.txt $(ECO_C0_BUIL
 	python3 scripts/spares_used.py --record $< --slew $(ECO_C0_BUILD)/slew_buffers.txt --def $(ECO_C0_BUILD)/$(TOP).def --out $@.new
 	mv $@.new $@
 
-$(addprefix $(HANDOFF_C0_DIR)/,$(ECO_C0_VIEWS)): $(HANDOFF_C0_DIR)/%: $(ECO_C0_BUILD)/%
+$(ECO_C0_BUILD)/nets_rerouted.txt: $(ECO_C0_BUILD)/$(TOP).odb ;
+
+$(addprefix $(HANDOFF_C0_DIR)/,$(ECO_C0_VIEWS) nets_rerouted.txt): $(HANDOFF_C0_DIR)/%: $(ECO_C0_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -64,12 +66,14 @@ handoff_c0: $(HANDOFF_C0_DIR)/SHA256SUMS
 	@tail -n 2 $(HANDOFF_C0_DIR)/changed_masks.txt
 	@head -n 1 $(HANDOFF_C0_DIR)/spares_used.txt
 
-# read-back, and no change on a base layer
+# read-back, no change on a base layer, and every net of B0 that C0 did not route again kept as it was
 handoff_c0_check:
 	$(call require_files,handoff_c0_check,$(addprefix $(HANDOFF_C0_DIR)/,$(HANDOFF_C0_FILES)))
 	@status=0; \
 	( $(call read_back,c0,$(HANDOFF_C0_DIR),$(HANDOFF_C0_DIR)/$(TOP).gds,$(HANDOFF_C0_DIR)/$(TOP).def,$(HANDOFF_C0_DIR)/$(TOP).v,$(addprefix $(HANDOFF_C0_DIR)/,$(filter %.sdc,$(HANDOFF_C0_FILES))),$(HANDOFF_C0_DIR)/$(TOP)_c0,$(HANDOFF_C0_SIGNOFF),$(HANDOFF_C0_DIR)/$(TOP).lef) ) || status=1; \
 	python3 checks/mask_compare.py judge --report $(HANDOFF_C0_DIR)/changed_masks.txt || status=1; \
+	python3 checks/held_nets.py --base $(ECO_B0_BUILD)/$(TOP).def --other $(HANDOFF_C0_DIR)/$(TOP).def \
+	  --rerouted $(HANDOFF_C0_DIR)/nets_rerouted.txt || status=1; \
 	exit $$status
 
 # The mask check must reject a layout in which a spare inverter was resized in place.
@@ -91,6 +95,10 @@ handoff_c0_check_fails:
 	@( $(MASK_COMPARE_FAILS) ) > $(MASK_CASE_DIR)/mask_spare_resized.log 2>&1; \
 	  status=$$?; cat $(MASK_CASE_DIR)/mask_spare_resized.log; \
 	  test $$status -ne 0 && grep -q 'FAIL, base layers changed: .*GATE' $(MASK_CASE_DIR)/mask_spare_resized.log
+	@python3 checks/held_nets.py --base tests/cases/held_nets_before.def --other tests/cases/held_nets_moved.def \
+	  --rerouted tests/cases/held_nets_rerouted.txt > $(MASK_CASE_DIR)/held_nets_moved.log 2>&1; \
+	  status=$$?; cat $(MASK_CASE_DIR)/held_nets_moved.log; \
+	  test $$status -ne 0 && grep -q 'FAIL, 0 held nets missing, 1 changed' $(MASK_CASE_DIR)/held_nets_moved.log
 
 # scan shift through the chains of A0, which B0 and C0 keep
 SCAN_C0_NETLIST ?= $(ECO_C0_BUILD)/$(TOP).v

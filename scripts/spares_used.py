@@ -42,13 +42,14 @@ def read_assignments(path):
 
 
 def read_slew_buffers(path):
-    """Buffers of the transition repair: spare, net, loads, distance."""
+    """Drivers of the transition repair, a buffer or one of an inverter pair: spare, net and figures."""
     used = []
     with open(path) as record:
         for line in record:
             words = line.split()
             if words:
-                used.append({"role": "slew", "name": words[1], "spare": words[0], "kind": "BUF",
+                kind = "INV" if re.match(r"spare_\d+_inv", words[0]) else "BUF"
+                used.append({"role": "slew", "name": words[1], "spare": words[0], "kind": kind,
                              "instance": words[0], "x": None, "y": None})
     return used
 
@@ -124,7 +125,7 @@ def main():
                                        or abs(y - entry["y"]) > arguments.tolerance_um):
             errors.append("%s lies at %.3f %.3f, %.2f %.2f in the record" % (instance, x, y, entry["x"], entry["y"]))
         role = {"register": "register", "gate": "gate %s" % entry["name"], "buffer": "buffer of %s" % entry["name"],
-                "inverter": "inverted copy of %s" % entry["name"], "slew": "slew buffer of %s" % entry["name"]}[entry["role"]]
+                "inverter": "inverted copy of %s" % entry["name"], "slew": "transition repair of %s" % entry["name"]}[entry["role"]]
         spare = entry["spare"] if entry["role"] == "register" else ""
         rows.append((instance, cell, role, spare, x, y, orientation, pins.get(instance, {})))
     for tie in ties:

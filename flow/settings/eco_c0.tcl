@@ -13,8 +13,17 @@ set report_path_count 20
 set leaf_window 10
 
 # transition repair with spare buffers only
-set slew_repair_rounds 2
 set spare_buffer_masters {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# strongest first: a cluster's first free inverter drives, its last reads the net
+set spare_inverter_masters {INVx2_ASAP7_75t_L INVx1_ASAP7_75t_L}
 set spare_tie_net_pattern spare_*_lo
-# A buffer further than this from where it is wanted would add more wire than it saves, in um.
-set spare_buffer_reach 6
+# A driver is judged as drive resistance times load, with the wire at this many fF for each um of
+# half perimeter (routed patch nets of the first C0 build came to 0.13 to 0.22) and a load pin at
+# this many fF. A spare must cut that figure to this share of the net's own.
+set slew_wire_capacitance 0.22
+set slew_pin_capacitance 0.6
+set spare_buffer_gain 0.9
+# intrinsic delay of a spare buffer and of an inverter pair at SS, in ps; the repair keeps the
+# routed setup margin on the net's driver
+set spare_buffer_delay 20
+set spare_pair_delay 25
