@@ -2,6 +2,7 @@ set cone_file ""
 set out_dir ""
 set kinds {}
 set vt L
+set constraints ""
 while {[llength $argv]} {
     set argv [lassign $argv word]
     switch -- $word {
@@ -9,6 +10,7 @@ while {[llength $argv]} {
         -out { set argv [lassign $argv out_dir] }
         -kinds { set argv [lassign $argv kinds] }
         -vt { set argv [lassign $argv vt] }
+        -constraints { set argv [lassign $argv constraints] }
         default { error "c0_map: unknown word $word" }
     }
 }
@@ -36,13 +38,11 @@ set_port_buffer -none
 read_rtl -top c0_patch $cone_file
 link_design c0_patch
 
-# The command path has about 500 ps from the port to the sticky flop, so the cones are mapped for
-# delay between a virtual clock's edges.
-create_clock -name cone -period 120
-set_input_delay 0 -clock cone [all_inputs]
-set_output_delay 0 -clock cone [all_outputs]
+# The cones are mapped for delay against a virtual clock: each edge arrives as in B0, and each point
+# is required a short window after the latest edge of its own cone (scripts/c0_timing.py).
+read_sdc $constraints
 synthesize -effort high -goal speed
-report_checks -path_count 3 > $out_dir/paths.rpt
+report_checks -path_count 6 > $out_dir/paths.rpt
 
 report_cell_usage > $out_dir/cells.rpt
 write_netlist $out_dir/patch.v
