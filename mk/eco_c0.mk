@@ -84,10 +84,21 @@ $(C0_CONES_DIR)/cone.sv: $(C0_SYNTH_NETLIST) $(B0_NETLIST) $(SYNTH_NETLIST) scri
 	  --ignore 'TAPCELL*' 'FILLER*' 'DECAP*' 'spare_*' 'scan_lockup*' --skip-port 'scan_out*' \
 	  --cone $@ --map $(@D)/map.json --report $(@D)/cones.rpt
 
+# the arrival of each edge of the cones in B0, and the window after which each point is required
+$(C0_CONES_DIR)/edges.txt: $(C0_CONES_DIR)/cone.sv scripts/c0_timing.py
+	python3 scripts/c0_timing.py edges --map $(C0_CONES_DIR)/map.json --out $@
+
+$(C0_CONES_DIR)/arrivals.txt: $(C0_CONES_DIR)/edges.txt flow/c0_arrivals.tcl $(B0_DATABASE)
+	set -o pipefail; $(ECO_C0_FLOW) ECO_START=$(B0_DATABASE) ECO_START_SPEF=$(BUILD)/$(TOP)_b0/$(TOP).spef EDGES=$< ARRIVALS=$@ \
+	  $(PNR) -no_init -exit flow/c0_arrivals.tcl > $(@D)/arrivals.log 2>&1 || { tail -n 20 $(@D)/arrivals.log; exit 1; }
+
+$(C0_CONES_DIR)/cone.sdc: $(C0_CONES_DIR)/cone.sv $(C0_CONES_DIR)/arrivals.txt scripts/c0_timing.py
+	python3 scripts/c0_timing.py constraints --cone $< --arrivals $(C0_CONES_DIR)/arrivals.txt --out $@
+
 # the cones mapped a second time onto the spare kinds alone
-$(ECO_C0_BUILD)/map/patch.v: $(C0_CONES_DIR)/cone.sv tools/c0_map.tcl flow/settings/spares.tcl
+$(ECO_C0_BUILD)/map/patch.v: $(C0_CONES_DIR)/cone.sv $(C0_CONES_DIR)/cone.sdc tools/c0_map.tcl flow/settings/spares.tcl
 	@mkdir -p $(@D)
-	$(C0_MAP_RUN) -cone $< -out $(@D) -kinds "$(strip $(C0_SPARE_KINDS))" -vt $(C0_SPARE_VT) > $(@D)/map.log 2>&1 \
+	$(C0_MAP_RUN) -cone $< -constraints $(C0_CONES_DIR)/cone.sdc -out $(@D) -kinds "$(strip $(C0_SPARE_KINDS))" -vt $(C0_SPARE_VT) > $(@D)/map.log 2>&1 \
 	  || { tail -n 20 $(@D)/map.log; exit 1; }
 	@cat $(@D)/cells.rpt
 
