@@ -342,10 +342,11 @@ documents and RTL, and worked cases through the release. Every fix below is part
    * - C6. The router also moves neighbouring wires and the clock trunks, so rerouting only
        the touched nets does not hold by itself, and M6 and M7 may join the changed masks.
      - minor
-     - The untouched nets are held as the sign-off command's ECO notes describe, and the
-       mask list states what changed in fact.
-     - The list of changed masks in the C0 hand-off (``make handoff_c0``), from a layer by
-       layer comparison of the B0 and C0 GDS.
+     - The touched nets are routed in a scratch layout in which every other net is special
+       wiring, and only their wiring is spliced back; the mask list states what changed in fact.
+     - ``make handoff_c0_check``: every net of B0 that C0 does not route again is compared
+       line for line (``checks/held_nets.py``), and the list of changed masks comes from a
+       layer by layer comparison of the B0 and C0 GDS.
    * - C7. The scan stitch stops at an SDFH with a tied clock, and the plan placed the
        spares before the stitch.
      - minor

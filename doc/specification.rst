@@ -1230,7 +1230,11 @@ The ECO (``make eco_c0``, ``mk/eco_c0.mk``) runs on the routed B0 database:
    difference is ``apb_prdata[0]``, ``[1]`` and ``[6]`` and the three new registers
    (the sticky flag and its two synchronizer stages).
 3. Take those cones whole, back to registers, macros and ports, and map them a second time
-   with every cell but the spare kinds barred, at LVT, for delay (``tools/c0_map.tcl``).
+   with every cell but the spare kinds barred, at LVT, for delay (``tools/c0_map.tcl``). Each
+   cone input arrives as it does in B0 at SS (``flow/c0_arrivals.tcl``), and each output is
+   required 120 ps after the latest input of its own cone (``scripts/c0_timing.py``). The
+   command ports arrive 210 to 250 ps after the registers of the committed picture size, so
+   the comparisons are built from the register side and the command fields enter late.
 4. Give each gate and register a free spare of its kind (``scripts/c0_assign.py``). Gates are
    pulled to where their connections lie, taken the most constrained first, and then moved
    between free spares while the wire of the patch, with the nets of the command path counted
@@ -1238,10 +1242,18 @@ The ECO (``make eco_c0``, ``mk/eco_c0.mk``) runs on the routed B0 database:
    nearest its loads, or behind inverters through one spare inverter more, so that no timed
    net of B0 gets a long branch. A new register joins the nearest leaf of its clock's ungated
    tree whose arrival lies within 10 ps of the median leaf, and takes its register's name.
-5. Connect the spares in the database, remove the wires of every net whose pins changed, and
-   route them again with incremental global and detailed routing (``flow/eco_c0.tcl``). No cell
-   is added, removed, moved or resized, and the fill stays, which the script checks before it
-   routes.
+5. Connect the spares in the database and remove the wires of every net whose pins changed
+   (``flow/eco_c0.tcl``). No cell is added, removed, moved or resized, and the fill stays, which
+   the script checks. The touched nets are then routed in a scratch layout in which every other
+   net is special wiring with its shapes as drawn, and their wiring is spliced into the edited
+   layout (``scripts/c0_hold_nets.py``, ``flow/eco_c0_route.tcl``). Every net of B0 that C0
+   does not route again keeps its wiring line for line, which ``make handoff_c0_check`` checks.
+6. Repair transitions on the extracted result in two rounds (``flow/eco_c0_repair.tcl``). A net
+   over the limit hands its loads in the patch to a free spare buffer, or to two spare inverters
+   of one cluster with the INVx2 driving, chosen by drive resistance times estimated load
+   (0.22 fF per um of half perimeter and 0.6 fF a pin) and taken only where it cuts that figure
+   by a tenth and the delay it adds leaves the routed setup margin of 15 ps. Each round routes
+   only the nets it touched, as in step 5.
 
 The result is proved equal to the resynthesized patched RTL and signed off under
 ``signoff/ivr_c0.toml`` on the B0 limits, frozen to the B0 base layers. The synchronizer

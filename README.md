@@ -92,16 +92,15 @@ goal: A0 setup +17.1 ps, hold +14.0 ps, 10,019 um2, 67.36 mW; B0 setup +16.6 ps,
 543 of 64,082 cells changed (0.85%), no spare used. C0's sign-off did not run in that run, because
 its design description was built after it; the make file is corrected, and the clean run was not
 repeated. A whole sign-off of C0 on an earlier build passed every check but electrical and record.
-C0 uses 119 spares; its base layers and M1 equal B0's, and V1 to M7 changed. Release 1.2 is not
-signed off at C0.
+C0 uses 119 spares and routes 197 nets again, with every other net of B0 held line for line; its
+base layers and M1 equal B0's, and V1 to M7 changed. Release 1.2 is not signed off at C0.
 
 Open, as [signoff/pending](signoff/pending) lists them:
 
-- C0 misses the 80 ps data transition at SS on 25 pins of its patch, worst 98.2 ps, after three
-  attempts (runs/eco_c0.rst). The command-error cone spans 70 um between the command pins and the
-  register unit with x1 spares, and the spare buffers near it are used up.
-- The C0 ECO reroutes the touched nets with the router's incremental mode and does not hold the
-  other nets as the plan describes; the mask list states what changed.
+- C0 misses the 80 ps data transition at SS on 8 pins of its patch, worst 113.0 ps, after five
+  attempts (runs/eco_c0.rst, partial sign-off of the build of 2abc9a8). The command-error cone
+  spans 70 um between the command pins and the register unit with x1 spares in clusters 21 um
+  apart, and every free spare buffer and INVx2 near the nets that are left is in use.
 - Utilization at the floorplan is 50.2% against the 52 +- 1% of `make cell_check`, which fails on
   it. The outline was sized for 52% from the netlist at RTL freeze and is locked; the inferred
   clock gates took 807 um2 of multiplexers out of the netlist, so the same outline starts emptier.
