@@ -1264,9 +1264,9 @@ does not change.
 Cell count and area
 -------------------
 
-In the release 1.1 run (clean ``make signoff`` of commit cbe2209) the routed A0 holds 62,452
-standard cells with 9,877.4 um2 of area, against 50,406 cells and 7,549.3 um2 in the synthesized
-netlist of the frozen RTL. Cell area grows by 31% and the instance count by 24%. Taps, end caps,
+In the layout of commit 6d12475 (release 1.2) the routed A0 holds 64,082 standard cells, the 1,374
+spares among them, with 10,018.6 um2 of area, against 50,406 cells and 7,549.3 um2 in the
+synthesized netlist of the frozen RTL. Cell area grows by 33% and the instance count by 27%. Taps, end caps,
 fill and the SRAM macros are counted apart. The kinds are told apart by master where the library
 fixes the function, and otherwise by the instance names that the flow and the tool give the cells
 that they insert:

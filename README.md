@@ -11,7 +11,7 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 ![routed A0 layout](doc/layout_routed.png)
 
 The routed A0 with spare cells, their 95 clusters ringed in yellow (257.094 x 161.730 um, build of
-commit fd72dac with the first spare mix, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
+commit 6d12475, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
 the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
 
 ## Targets and results
