@@ -48,3 +48,7 @@ reset_paths,2026-12-23,a75619c,final,,,,,,9877.4,62452,reset assertion to handsh
 handoff_liberty_setup,2026-12-23,9c470d7,handoff,23.2,0,13.7,,,9877.4,62452,read-back of the Liberty views on the 1.1 A0 and B0 copies with sign-off's port driver put on each pin: handoff_check and handoff_b0_check pass at SS TT FF; SS setup -9.4 to +78.2 ps against sign-off (was -34.4 to +79.0); setup arcs within -2.4 to +8.4 ps of path reports from 464 inputs; rejects tests/cases/handoff_setup_low (-69.0 ps)
 spare_cells,2026-12-23,2f09c1f,final,-10.6,-18.8,11.9,,0,10032.7,64369,95 spare clusters (1473 cells; 126.0 um2; 1.26%) after the stitch; every site within 19.55 um of a cluster; partial sign-off: electrical pass; setup misses at A0 (-10.6 ps) and B0 (-10.9 ps; hold +6.9; 560 cells changed; no spare) on cur_tvalid into the current-view store behind 4 hold buffers
 spare_cells_setup_margin,2026-12-23,uncommitted,final,8.6,0,11.9,,0,10025.0,64402,routed stages and B0 ECO of spare_cells again with a 15 ps setup margin in the routed repairs: partial sign-off passes at A0 and B0 (setup +8.6 ps; hold +6.9 ps; 576 cells changed)
+eco_c0_held,2026-12-24,357f489,eco_c0,17.0,0,9.0,,,10052.4,64536,C0 routed with every untouched net held (68786 nets line for line) and two transition-repair rounds on the extracted layout; partial sign-off: frozen and slack pass; slew at SS 15 pins over (worst 106.9 ps) against 25 (98.2 ps) with the incremental router
+eco_c0_arrivals,2026-12-24,2abc9a8,eco_c0,15.4,0,9.0,,,10052.4,64536,cones mapped with the B0 arrivals (74 gates for 83); partial sign-off: equiv frozen and slack pass; slew at SS 8 pins over (worst 113.0 ps); a 5 ps repair margin changed nothing
+signoff_release_1_2,2026-12-24,6d12475,signoff,17.1,0,14.0,0,0,10018.6,64082,clean make signoff: SIGNOFF PASS ivr (28) and ivr_b0 (29); SIGNOFF OPEN ivr_c0 (28; electrical: slew at SS 8 pins; listed); C0 setup +15.4 ps hold +9.0 ps; own checks pass but cell_check (utilization; listed)
+signoff_release_1_2_bars,2026-12-24,6d12475,signoff,17.1,0,14.0,0,0,10018.6,64082,signoff run --release on the clean build: SIGNOFF PASS ivr (29) and ivr_b0 (30); SIGNOFF FAIL ivr_c0 (29; electrical: the listed slew miss); goals 6 7 6 and record 16 17 16 pass

@@ -28,3 +28,17 @@ ivr_b0,setup_slack_ns,0.016608
 ivr_b0,synth_cells,50406
 ivr_b0,timed_endpoints,49098
 ivr_b0,wire_length_um,427516
+ivr_c0,bench_tile_cycles,768
+ivr_c0,cell_area_um2,10052.4
+ivr_c0,core_area_um2,40611
+ivr_c0,die_area_um2,41579.8
+ivr_c0,excepted_endpoints,628
+ivr_c0,exceptions,11
+ivr_c0,hold_slack_ns,0.008956
+ivr_c0,max_delays_ns,0.888
+ivr_c0,period_ns,0.88889
+ivr_c0,power_mw,67.4728
+ivr_c0,setup_slack_ns,0.01541
+ivr_c0,synth_cells,50613
+ivr_c0,timed_endpoints,49104
+ivr_c0,wire_length_um,430202

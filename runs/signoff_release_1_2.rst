@@ -1,49 +1,87 @@
 Release 1.2: clean make signoff
 ===============================
 
-``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 0c24527, with ``build/`` empty,
-from 22:39 to 23:55 (76.7 minutes, 8 threads). It built A0 with the spare cells, the B0 ECO and
-the C0 ECO, their hand-offs, ran the sign-off command on the three levels and then every own check.
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6d12475, with ``build/`` empty
+and the lock beside it, from 04:03 to 06:01 (117.7 minutes, 8 threads). It built A0 with the spare
+cells, the B0 ECO and the C0 ECO, their hand-offs, ran the sign-off command on the three levels and
+then every own check. The A0 and B0 figures equal those of the clean run of 0c24527 to the last
+digit, since neither level changed between the two commits.
 
 .. code-block:: text
 
    SIGNOFF PASS ivr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ivr_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL ivr_c0 (not signed off): 1 passed; failed: design, bench, coverage, mutants, gatesim, ...
+   SIGNOFF OPEN ivr_c0 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-The C0 sign-off could not run: ``build/ivr_c0/design.json``, which its configuration names, was
-built only later by ``bench_c0``, so every check but lock stopped with "there is no file
-build/ivr_c0/design.json". The build step of ``make signoff`` now makes ``c0_design`` first
-(mk/signoff.mk). For the same reason ``handoff_c0_check`` failed on its Liberty comparison, which
-reads C0's sign-off timing. The clean run was not repeated, and ``signoff run --release`` was run on
-no level. A whole ``signoff run signoff/ivr_c0.toml`` on the build of 15d1e5f gave 28 passed,
-failed electrical (transitions and port buffers, since changed) and record (no row).
+C0 is open on one listed item, the data transition at SS (signoff/pending, runs/eco_c0.rst)::
+
+   OPEN  electrical   11 of 13 items passed, 367 s
+           fail slew/func/SS: 8 pins over; worst spare_019_aoi22x1_0/B1 0.113 ns (at most 0.08),
+           spare_001_nor2x1_1/B 0.1128 ns (at most 0.08)
+           fail slew/shift/SS: 8 pins over; the same pins
+
+Every other C0 check passed, the frozen base layers, equivalence with the resynthesized patched
+RTL, crossings, the patched testbench with its coverage and mutants, DRC and LVS among them.
 
 Own checks, from the run's summary:
 
 .. code-block:: text
 
    scan_check: PASS, 8 chains, 11245 flops, 2051 bits compared, 0 mismatches, 115 flops outside the chains (95 spare flops, 20 synchronizer stages)
+   reset_check: PASS, handshakes low in 90 samples during reset, 8 control outputs known in 476 samples over 64 core_clk cycles after reset
    clock_check: PASS, insertion delay 304.6 ps at SS (limit 350), skew 41.7 ps at SS, the worst of 3 corners (limit 80)
    cell_check: FAIL (utilization), SLVT 8.1% at final (limit 28%), hold buffers 2.91% of cell area at final (limit 10%), utilization 50.2% at the floorplan (target 52 +- 1%)
    floorplan_check: PASS, 6841 passed, 0 failed (utilization, keepouts, pins, macros, chains, layers, spares)
-   eco_count: PASS, changed 543 of 64082 (0.85%, limit 4%), hold buffers 2.93% of cell area (limit 10%)
-   handoff_check: PASS; handoff_b0_check: PASS
-   reset_paths, reset_paths_b0, reset_paths_c0: PASS, worst 472.8 ps (core_rst_n to res_tvalid) against 888 ps
-   scan_check_c0: PASS, 115 flops outside the chains (1 C0 sticky flop, 92 spare flops, 22 synchronizer stages)
+   eco_b0_count: PASS, changed 543 of 64082 (0.85%, limit 4%), hold buffers 2.93% of cell area (limit 10%)
+   eco_b0_equiv, equiv_final: PASS, 1545 points (244 outputs, 1295 macro pins, 6 other)
+   handoff_check, handoff_b0_check: PASS
+   reset_paths, reset_paths_b0, reset_paths_c0: PASS, 6 paths within 888 ps at SS, worst 472.8 ps (core_rst_n to res_tvalid)
+   scan_check_c0: PASS, 8 chains, 2051 bits compared, 0 mismatches, 115 flops outside the chains (1 C0 sticky flop, 92 spare flops, 22 synchronizer stages)
    reset_check_c0: PASS
-   handoff_c0_check: FAIL (no C0 sign-off timing); mask_compare: PASS, base layers unchanged; changed: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+   handoff_c0_check: PASS, held_nets: PASS, 68788 nets held line for line, 197 rerouted
    bench_c0: PASS
-   equiv final, eco_b0_equiv: PASS, 1545 points
 
-==========================================  ==============  ============  ============
-figure (sign-off)                           limit           A0            B0
-==========================================  ==============  ============  ============
-setup slack, SS, 27 ps uncertainty          >= 0            +17.1 ps      +16.6 ps
-hold slack, worst corner                    >= 0            +14.0 ps      +9.0 ps
-power, run workload, TT                     <= 74.0 mW      67.36 mW      67.46 mW
-standard-cell area                          <= 10,600 um2   10,019 um2    10,052 um2
-==========================================  ==============  ============  ============
+``cell_check`` fails on utilization at the floorplan, as listed since release 1.1; every other own
+check passed. ``make signoff`` therefore ended with status 2.
 
-CI (``.ci/run``, 10 steps, the C0 lock, design and bench checks among them) passed in a fresh clone
-of e8ddec9 with an empty HOME in 925 s on 4 threads, beside this run.
+==========================================  ==============  ============  ============  ============
+figure (sign-off)                           limit           A0            B0            C0
+==========================================  ==============  ============  ============  ============
+setup slack, SS, 27 ps uncertainty          >= 0            +17.1 ps      +16.6 ps      +15.4 ps
+hold slack, worst corner                    >= 0            +14.0 ps      +9.0 ps       +9.0 ps
+data transition, SS                         100 / 80 ps     met           met           8 pins over
+clock transition                            60 / 50 ps      37.9 ps       35.4 ps       35.4 ps
+core_clk insertion, SS                      <= 350 ps       242.6 ps      242.6 ps      242.7 ps
+core_clk skew                               <= 80 ps        19.5 ps       20.7 ps       27.8 ps
+port registers against the mean             <= 44.4 ps      10.3 ps       10.3 ps       22.6 ps
+power, run workload, TT                     <= 74.0 mW      67.36 mW      67.46 mW      67.47 mW
+standard cells                              <= 75,000       64,082        64,536        64,536
+standard-cell area                          <= 10,600 um2   10,018.6 um2  10,052.4 um2  10,052.4 um2
+static IR drop                              <= 2%           0.433%        0.472%        0.472%
+==========================================  ==============  ============  ============  ============
+
+The limits that differ by stepping are given as A0 / B0; C0 has the limits of B0. C0 keeps B0's
+cells, the 119 spares that it uses included, so its count and area are B0's.
+
+CI (``.ci/run``, 10 steps) passed in a fresh clone of 6d12475 with an empty HOME in 12 minutes 5
+seconds on 4 threads, beside this run.
+
+Release runs
+------------
+
+``signoff run --release`` on each level in the same clone and build, one after the other, from
+06:01 to 07:27:
+
+.. code-block:: text
+
+   SIGNOFF PASS ivr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ivr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ivr_c0 (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Goals passed at every level (6 at A0 and C0, 7 at B0), and the record check matched every figure
+of runs/signoff.csv (16, 17 and 16). Under the release bars an open item fails, so C0 fails on the
+listed transition miss alone.
+
+The clean run of 0c24527, the first of release 1.2, gave the same A0 and B0 verdicts and figures,
+but C0's sign-off could not run there: its design description was built only after it. The build
+step of ``make signoff`` has made it first since then.
