@@ -16,6 +16,8 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_START_SPEF)
+# The repair acts below the limit, by the margin that the flow's extraction reads under sign-off's.
+set_max_transition $slew_repair_limit [current_design]
 
 proc location_um {inst} {
   lassign [$inst getLocation] x y
@@ -89,9 +91,11 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# free drivers: a spare buffer, or two spare inverters of one cluster in series, an INVx2 driving
+# free drivers: a spare buffer, or a spare INVx2 behind an inverting reader of the same cluster (an
+# INVx1, or a NAND2 or NOR2 with its inputs joined), which drives as the INVx2 does
 set drivers {}
-set inverters {}
+set pair_drivers {}
+set pair_readers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $spare_pattern $name] || ![spare_is_free $inst]} {
@@ -100,17 +104,23 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $spare_buffer_masters $master] >= 0} {
     lappend drivers [list [list $inst] {*}[location_um $inst] [drive_resistance $inst]]
-  } elseif {[lsearch -exact $spare_inverter_masters $master] >= 0 && [regexp {^spare_(\d+)_} $name -> cluster]} {
-    dict lappend inverters $cluster [list [lsearch -exact $spare_inverter_masters $master] $inst]
+  } elseif {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    continue
+  } elseif {$master eq $spare_pair_driver} {
+    dict lappend pair_drivers $cluster $inst
+  } elseif {[set rank [lsearch -exact $spare_pair_readers $master]] >= 0} {
+    dict lappend pair_readers $cluster [list $rank $name $inst]
   }
 }
-dict for {cluster members} $inverters {
-  set members [lsort -integer -index 0 $members]
-  if {[llength $members] >= 2 && [lindex $members 0 0] == 0} {
-    set output [lindex $members 0 1]
-    set input [lindex $members end 1]
-    lappend drivers [list [list $input $output] {*}[location_um $output] [drive_resistance $output]]
+dict for {cluster members} $pair_drivers {
+  if {![dict exists $pair_readers $cluster]} {
+    continue
   }
+  set readers [lsort -index 1 [dict get $pair_readers $cluster]]
+  set readers [lsort -integer -index 0 $readers]
+  set output [lindex $members 0]
+  set input [lindex $readers 0 2]
+  lappend drivers [list [list $input $output] {*}[location_um $output] [drive_resistance $output]]
 }
 
 # nets with a transition over the limit, from the extracted layout
@@ -214,7 +224,11 @@ foreach item [lsort -real -decreasing -index 0 $wanted] {
   } else {
     lassign [lmap cell $cells {$cell getName}] first second
     set middle [odb::dbNet_create $block c0_slew$::env(ECO_PASS)_[$net getName]_inverted]
-    connect $first A $net
+    foreach iterm [[lindex $cells 0] getITerms] {
+      if {[$iterm isInputSignal]} {
+        connect $first [[$iterm getMTerm] getName] $net
+      }
+    }
     connect $first Y $middle
     connect $second A $middle
     connect $second Y $buffered

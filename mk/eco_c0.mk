@@ -103,8 +103,10 @@ $(ECO_C0_BUILD)/map/patch.v: $(C0_CONES_DIR)/cone.sv $(C0_CONES_DIR)/cone.sdc to
 	@cat $(@D)/cells.rpt
 
 # each gate and new register on a spare of its kind in B0
-$(ECO_C0_BUILD)/edits.tcl: $(ECO_C0_BUILD)/map/patch.v $(B0_LAYOUT) scripts/c0_assign.py
+$(ECO_C0_BUILD)/edits.tcl: $(ECO_C0_BUILD)/map/patch.v $(B0_LAYOUT) $(C0_CONES_DIR)/arrivals.txt scripts/c0_assign.py \
+  scripts/c0_place_timing.py
 	python3 scripts/c0_assign.py --patch $< --map $(C0_CONES_DIR)/map.json --def $(B0_LAYOUT) --netlist $(B0_NETLIST) --lib $(C0_LIBS) \
+	  --arrivals $(C0_CONES_DIR)/arrivals.txt \
 	  --tcl $@ --report $(ECO_C0_BUILD)/spares_used.txt
 
 # the metal-only ECO on the routed B0 database: the patch, then rounds of transition repair on the

@@ -4,16 +4,21 @@ and write the connection changes as a Tcl script for the layout database.
 
 Each gate is first placed where its connections pull it, with the cone's edges and ports fixed at
 their places in B0. The gates are then taken one at a time, the most constrained first, and each
-gets the nearest free spare of its kind; the rest are pulled again after each choice."""
+gets the nearest free spare of its kind; the rest are pulled again after each choice. Gates then
+move to free spares while the weighted wire shrinks, and, given the edges' arrivals, the choice is
+made again in a seeded annealing against the patch's timing and the transitions of the nets that
+spare gates drive (scripts/c0_place_timing.py)."""
 import argparse
 import json
 import math
 import os
+import random
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from c0_cones import Design, read_liberty  # noqa: E402
+from c0_place_timing import PatchTiming, read_timing  # noqa: E402
 
 FLOP_KINDS = {"DFFHQNx1": ["DFFHQNx1", "SDFHx1"]}
 TIE_PINS = {"TIEHIx1": ("hi", "H"), "TIELOx1": ("lo", "L")}
@@ -105,6 +110,20 @@ def main():
     parser.add_argument("--inverter-cost", type=float, default=5.0,
                         help="um of wire that a spare inverter behind an inverted copy of an edge is worth")
     parser.add_argument("--spare-pattern", default=r"spare_(\d+)_")
+    parser.add_argument("--arrivals", help="arrival of each edge in B0 at the slow corner, in ps; with it the "
+                        "spares are chosen again by the patch's timing")
+    parser.add_argument("--timing-moves", type=int, default=40000, help="moves of the timing-driven choice")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--move-reach", type=float, default=45.0, help="um within which a gate may move in one step")
+    parser.add_argument("--slew-target", type=float, default=75.0,
+                        help="ps of transition at a net's far end above which the choice pays")
+    parser.add_argument("--slew-weight", type=float, default=4.0, help="cost of each ps squared above the target")
+    parser.add_argument("--wire-weight", type=float, default=0.05, help="cost of each um of weighted wire")
+    # the platform's signal wire in its RC settings, kohm and fF per um
+    parser.add_argument("--wire-r", type=float, default=0.0323)
+    parser.add_argument("--wire-c", type=float, default=0.173)
+    parser.add_argument("--timing-report", help="the model's figures of each net after the choice")
+    parser.add_argument("--port-load", type=float, default=0.6, help="fF of a port buffer's input")
     parser.add_argument("--tcl", required=True, help="connection changes for the layout database")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -296,6 +315,148 @@ def main():
                 improved += 1
         if not improved:
             break
+
+    # The choice is then made again by the patch's timing: gates move to free spares of their kind or
+    # swap with another gate of it, in a seeded annealing, against the weighted arrival at each point
+    # (scripts/c0_place_timing.py), the transition over a target at each net's far end, and the wire.
+    if args.arrivals:
+        arrivals = {}
+        for line in open(args.arrivals):
+            if line.split():
+                arrivals[line.split()[0]] = float(line.split()[1])
+
+        def master_of(name):
+            how = assigned[name]
+            return how[3] if how[0] == "cell" else objects[name]["master"]
+
+        movable = [name for name in sorted(objects) if assigned[name][0] == "cell"]
+        masters = {name: master_of(name) for name in movable}
+        spare_masters = {spare[1] for group in free.values() for spare in group}
+        models = read_timing(args.lib, set(masters.values()) | spare_masters | {"BUFx2_ASAP7_75t_L"})
+        drivers = {}
+        sinks = {}
+        points = {}
+        for name in movable:
+            item = objects[name]
+            model = models[masters[name]]
+            outputs = {output for _, output in model["arcs"]}
+            for pin, net in item["pins"].items():
+                if net is None:
+                    continue
+                if pin in outputs:
+                    drivers[net] = ("cell", name, pin)
+                elif pin in model["caps"]:
+                    sinks.setdefault(net, []).append((name, pin))
+            if item.get("register"):
+                qn = item["pins"].get("QN")
+                item["qn_arrival"] = arrivals.get(qn, 0.0)
+        for identifier in edge_nets:
+            if identifier in drivers or identifier not in nets:
+                continue
+            if identifier not in fixed:
+                continue
+            if identifier not in arrivals:
+                sys.exit(f"c0_assign: no arrival for edge {identifier}")
+            drivers[identifier] = ("edge", identifier, arrivals[identifier])
+        for identifier, point in point_nets.items():
+            net = resolve(identifier)
+            if point[0] == "port":
+                sinks.setdefault(net, []).append(("point", net))
+            else:
+                points[identifier] = (point[0], point[1])
+        for net in list(sinks):
+            if net not in drivers:
+                sys.exit(f"c0_assign: net {net} of the patch has no driver")
+        weights = {}
+        for identifier, point in point_nets.items():
+            critical = point[0] in objects and objects[point[0]].get("clock") == args.critical_clock
+            weights[identifier if point[0] != "port" else resolve(identifier)] = \
+                args.critical_weight if critical else 1.0
+        timing = PatchTiming(models, objects, masters, drivers, sinks, points, args.wire_r, args.wire_c,
+                             "BUFx2_ASAP7_75t_L", 30.0, args.port_load)
+
+        def where(key):
+            return place[key] if key in place else fixed[key]
+
+        # Only the nets that a spare gate drives pay for their transition: an edge reaches the patch
+        # through a spare buffer near its source, and the buffers and the transition repair that come
+        # later take the long edges, while a gate's own net has no other driver.
+        gate_nets = [net for net, driver in drivers.items() if driver[0] == "cell"]
+
+        def cost():
+            arrival, net_slew, net_length_now = timing.evaluate(where)
+            value = sum(weights.get(point, 1.0) * time for point, time in arrival.items())
+            value += args.slew_weight * sum(max(0.0, net_slew[net] - args.slew_target) ** 2 for net in gate_nets)
+            value += args.wire_weight * sum(weight.get(net, 1.0) * length for net, length in net_length_now.items())
+            return value, arrival, net_slew
+
+        def summary(label):
+            value, arrival, net_slew = cost()
+            worst = max(((net, net_slew[net]) for net in gate_nets), key=lambda item: item[1])
+            over = sum(1 for net in gate_nets if net_slew[net] > args.slew_target)
+            late = ", ".join(f"{point} {arrival[point]:.0f}" for point in sorted(arrival))
+            print(f"c0_assign: {label}: cost {value:.0f}; arrival {late} ps; {over} nets over "
+                  f"{args.slew_target:.0f} ps of {len(gate_nets)} that gates drive, worst {worst[1]:.0f} ps on {worst[0]}")
+            return value
+
+        # A register keeps the kind of flop that it was first given, so that the synchronizer stages
+        # stay on plain flops.
+        kinds_of = {name: [kind_of(assigned[name][3])] if objects[name].get("register")
+                    else [objects[name]["kind"]] for name in movable}
+        holder = {assigned[name][1]: name for name in movable}
+        spares_by_name = {spare[0]: spare for group in free.values() for spare in group}
+        candidates_of = {name: [spare for kind in kinds_of[name] for spare in free.get(kind, [])] for name in movable}
+        current = summary("timing before")
+        generator = random.Random(args.seed)
+        temperature_start, temperature_end = 20.0, 0.2
+        for step in range(args.timing_moves):
+            temperature = temperature_start * (temperature_end / temperature_start) ** (step / args.timing_moves)
+            name = generator.choice(movable)
+            x, y = place[name]
+            near = [spare for spare in candidates_of[name]
+                    if abs(spare[2] - x) + abs(spare[3] - y) <= args.move_reach and spare[0] != assigned[name][1]]
+            if not near:
+                continue
+            spare = generator.choice(near)
+            other = holder.get(spare[0])
+            if other is not None and spares_by_name[assigned[name][1]][1] not in \
+                    [each[1] for each in candidates_of[other]]:
+                continue
+            mine = spares_by_name[assigned[name][1]]
+            saved = (assigned[name], place[name], None if other is None else (assigned[other], place[other]))
+            assigned[name] = ("cell", spare[0], (spare[2], spare[3]), spare[1])
+            place[name] = (spare[2], spare[3])
+            if other is not None:
+                assigned[other] = ("cell", mine[0], (mine[2], mine[3]), mine[1])
+                place[other] = (mine[2], mine[3])
+            masters[name] = spare[1]
+            if other is not None:
+                masters[other] = mine[1]
+            value = cost()[0]
+            if value <= current or generator.random() < math.exp((current - value) / temperature):
+                current = value
+                holder[spare[0]] = name
+                if other is not None:
+                    holder[mine[0]] = other
+                else:
+                    del holder[mine[0]]
+                    used.discard(mine[0])
+                    used.add(spare[0])
+            else:
+                assigned[name], place[name] = saved[0], saved[1]
+                masters[name] = saved[0][3]
+                if other is not None:
+                    assigned[other], place[other] = saved[2]
+                    masters[other] = saved[2][0][3]
+        summary("timing after")
+        if args.timing_report:
+            arrival, net_slew, net_length_now = timing.evaluate(where)
+            with open(args.timing_report, "w") as handle:
+                handle.write("# net, half perimeter in um and transition at its far end in ps, by the model\n")
+                for net in sorted(net_slew):
+                    handle.write(f"{net} {net_length_now[net]:.1f} {net_slew[net]:.1f}\n")
+                for point in sorted(arrival):
+                    handle.write(f"arrival {point} {arrival[point]:.1f}\n")
 
     # An edge is taken from the buffered copy of its net that lies nearest to its loads.
     loads = {}

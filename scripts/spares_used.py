@@ -42,13 +42,15 @@ def read_assignments(path):
 
 
 def read_slew_buffers(path):
-    """Drivers of the transition repair, a buffer or one of an inverter pair: spare, net and figures."""
+    """Drivers of the transition repair, a buffer or one of an inverter pair (an INVx2 behind an
+    INVx1, or behind a NAND2 or NOR2 with its inputs joined): spare, net and figures."""
     used = []
     with open(path) as record:
         for line in record:
             words = line.split()
             if words:
-                kind = "INV" if re.match(r"spare_\d+_inv", words[0]) else "BUF"
+                match = re.match(r"spare_\d+_(inv|buf|nand2|nor2)", words[0])
+                kind = match.group(1).upper() if match else "unknown"
                 used.append({"role": "slew", "name": words[1], "spare": words[0], "kind": kind,
                              "instance": words[0], "x": None, "y": None})
     return used
@@ -118,7 +120,7 @@ def main():
             errors.append("%s (%s %s) is not in %s" % (instance, entry["role"], entry["name"], arguments.layout))
             continue
         cell, x, y, orientation = places[instance]
-        generic = entry["kind"] in ("INV", "BUF")
+        generic = entry["kind"] in ("INV", "BUF", "NAND2", "NOR2")
         if not cell.startswith(entry["kind"] if generic else entry["kind"] + "_"):
             errors.append("%s is a %s in the layout, %s in the record" % (instance, cell, entry["kind"]))
         if entry["x"] is not None and (abs(x - entry["x"]) > arguments.tolerance_um

@@ -13,9 +13,15 @@ set report_path_count 20
 set leaf_window 10
 
 # transition repair with spare buffers only
+# Data transition at which the repair takes a net, in ps, under the 80 ps limit of B0: the flow's
+# extraction read the patch's transitions up to 3% under sign-off's (79.9 against 81.8 ps, 110.4
+# against 113.0 ps).
+set slew_repair_limit 75
 set spare_buffer_masters {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-# strongest first: a cluster's first free inverter drives, its last reads the net
-set spare_inverter_masters {INVx2_ASAP7_75t_L INVx1_ASAP7_75t_L}
+# An inverter pair drives with a cluster's INVx2; the net is read by the first free cell of these, an
+# INVx1 or a two-input gate with its inputs joined, which inverts as well.
+set spare_pair_driver INVx2_ASAP7_75t_L
+set spare_pair_readers {INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
 set spare_tie_net_pattern spare_*_lo
 # A driver is judged as drive resistance times load, with the wire at this many fF for each um of
 # half perimeter (routed patch nets of the first C0 build came to 0.13 to 0.22) and a load pin at
