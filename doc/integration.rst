@@ -616,9 +616,10 @@ constraints, outline, pins and abstract.
 ``make handoff_c0`` writes the C0 views into ``build/handoff_c0``, as for B0, and two lists more.
 ``changed_masks.txt`` compares every layer of the C0 GDS with B0: the base layers and M1 are
 unchanged, and V1 to M7 changed, so a C0 mask set takes the B0 masks up to M1 and new masks from V1
-to V6 and M2 to M7. ``spares_used.txt`` lists the 119 spare cells that C0 uses (74 gates, 3
-registers, 42 buffers and inverters) with their places and nets, and ``nets_rerouted.txt`` the 197
-nets that C0 routed again. Every other net keeps the wiring it has in B0. 1,255 of the 1,374 spare cells of
+to V6 and M2 to M7. ``spares_used.txt`` lists the 123 spare cells that C0 uses (74 gates, 3
+registers, 46 buffers, inverters and inverter-pair inputs, two of these a NAND2 with its inputs
+joined) with their places and nets, and ``nets_rerouted.txt`` the 201
+nets that C0 routed again. Every other net keeps the wiring it has in B0. 1,251 of the 1,374 spare cells of
 A0 stay free for a later stepping, spread over 95 clusters so that every standard-cell site lies
 within 20 um of one (Specification, section Spare cells). Each free spare has every input on its
 cluster's tie-low net.

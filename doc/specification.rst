@@ -1238,7 +1238,13 @@ The ECO (``make eco_c0``, ``mk/eco_c0.mk``) runs on the routed B0 database:
 4. Give each gate and register a free spare of its kind (``scripts/c0_assign.py``). Gates are
    pulled to where their connections lie, taken the most constrained first, and then moved
    between free spares while the wire of the patch, with the nets of the command path counted
-   four times, shrinks. A cone input comes from the copy of its net, behind buffers, that lies
+   four times, shrinks. The choice is then made again by timing (``scripts/c0_place_timing.py``):
+   the patch is timed on its spares from the slow NLDM tables with half-perimeter wires at the
+   platform's signal RC, each input arriving as in B0, and a seeded annealing moves gates and
+   registers among free spares of their kind, or swaps two, against the sum of the arrivals at
+   the outputs (the sticky flag's four times) and the square of each ps over 75 ps at the far
+   end of a net that a spare gate drives. A register keeps its kind of flop, so that the
+   synchronizer stages stay on plain flops. A cone input comes from the copy of its net, behind buffers, that lies
    nearest its loads, or behind inverters through one spare inverter more, so that no timed
    net of B0 gets a long branch. A new register joins the nearest leaf of its clock's ungated
    tree whose arrival lies within 10 ps of the median leaf, and takes its register's name.
@@ -1249,8 +1255,9 @@ The ECO (``make eco_c0``, ``mk/eco_c0.mk``) runs on the routed B0 database:
    layout (``scripts/c0_hold_nets.py``, ``flow/eco_c0_route.tcl``). Every net of B0 that C0
    does not route again keeps its wiring line for line, which ``make handoff_c0_check`` checks.
 6. Repair transitions on the extracted result in two rounds (``flow/eco_c0_repair.tcl``). A net
-   over the limit hands its loads in the patch to a free spare buffer, or to two spare inverters
-   of one cluster with the INVx2 driving, chosen by drive resistance times estimated load
+   over 75 ps, 5 ps under the limit since the flow's extraction reads up to 3% under sign-off's,
+   hands its loads in the patch to a free spare buffer, or to a pair of one cluster: its INVx2
+   driving, behind an INVx1 or a NAND2 or NOR2 with its inputs joined, chosen by drive resistance times estimated load
    (0.22 fF per um of half perimeter and 0.6 fF a pin) and taken only where it cuts that figure
    by a tenth and the delay it adds leaves the routed setup margin of 15 ps. Each round routes
    only the nets it touched, as in step 5.
