@@ -52,3 +52,6 @@ eco_c0_held,2026-12-24,357f489,eco_c0,17.0,0,9.0,,,10052.4,64536,C0 routed with 
 eco_c0_arrivals,2026-12-24,2abc9a8,eco_c0,15.4,0,9.0,,,10052.4,64536,cones mapped with the B0 arrivals (74 gates for 83); partial sign-off: equiv frozen and slack pass; slew at SS 8 pins over (worst 113.0 ps); a 5 ps repair margin changed nothing
 signoff_release_1_2,2026-12-24,6d12475,signoff,17.1,0,14.0,0,0,10018.6,64082,clean make signoff: SIGNOFF PASS ivr (28) and ivr_b0 (29); SIGNOFF OPEN ivr_c0 (28; electrical: slew at SS 8 pins; listed); C0 setup +15.4 ps hold +9.0 ps; own checks pass but cell_check (utilization; listed)
 signoff_release_1_2_bars,2026-12-24,6d12475,signoff,17.1,0,14.0,0,0,10018.6,64082,signoff run --release on the clean build: SIGNOFF PASS ivr (29) and ivr_b0 (30); SIGNOFF FAIL ivr_c0 (29; electrical: the listed slew miss); goals 6 7 6 and record 16 17 16 pass
+eco_c0_timing_choice,2026-12-24,2ba2f92,eco_c0,15.6,0,9.0,,,10052.4,64536,spares chosen again by the patch's timing and the transitions of gate-driven nets; repair limit 75 ps and INVx2 pairs read through NAND2 or NOR2; whole ivr_c0 sign-off: SIGNOFF PASS (30); slew at SS met (worst 77.0 ps on a B0 pin); 123 spares; 201 nets rerouted
+signoff_release_1_2_c0,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) and ivr_c0 (29); C0 setup +15.6 ps hold +9.0 ps; own checks pass but cell_check (utilization; listed)
+signoff_release_1_2_c0_bars,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,signoff run --release on the clean build: SIGNOFF PASS ivr (29) ivr_b0 (30) and ivr_c0 (30); goals 6 7 6 and record 16 17 16 pass

@@ -37,8 +37,8 @@ ivr_c0,exceptions,11
 ivr_c0,hold_slack_ns,0.008956
 ivr_c0,max_delays_ns,0.888
 ivr_c0,period_ns,0.88889
-ivr_c0,power_mw,67.4728
-ivr_c0,setup_slack_ns,0.01541
+ivr_c0,power_mw,67.4735
+ivr_c0,setup_slack_ns,0.015558
 ivr_c0,synth_cells,50613
 ivr_c0,timed_endpoints,49104
-ivr_c0,wire_length_um,430202
+ivr_c0,wire_length_um,430066

@@ -28,21 +28,22 @@ below).
 
 Each column is from one clean `make signoff` in a fresh clone with `build/` empty: 1.0 from commit
 557151a (runs/signoff_release.rst), 1.1 from commit cbe2209 (runs/signoff_release_1_1.rst), 1.2
-from commit 6d12475 (runs/signoff_release_1_2.rst).
+from commit 2ba2f92 (runs/signoff_release_1_2.rst; its A0 and B0 figures equal those of the
+earlier clean run of 6d12475, since neither level changed).
 
 | target | limit | A0 1.0 | A0 1.1 | A0 1.2 | B0 1.0 | B0 1.1 | B0 1.2 | C0 1.2 |
 |---|---|---|---|---|---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.4 ps |
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps |
 | hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | data unmet on 8 pins, worst 113.0 ps; clock 35.4 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps |
 | core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps |
-| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 27.8 ps |
-| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 22.6 ps |
+| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps |
+| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps |
 | SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | |
 | utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline |
 | static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate |
 | hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 |
-| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 119 spares connected, 197 nets routed again |
+| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again |
 | cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 |
 | router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
 | scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches |
@@ -51,7 +52,7 @@ from commit 6d12475 (runs/signoff_release_1_2.rst).
 | power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW |
 | of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | |
 
-The 1.2 counts and areas include the 1,374 spare cells (137.6 um2), which C0 keeps, the 119 that it
+The 1.2 counts and areas include the 1,374 spare cells (137.6 um2), which C0 keeps, the 123 that it
 uses among them.
 The cell counts are those of the placement check of the sign-off command, as `make
 cell_breakdown` gives them (no fill, tap or macro). The cache hit (3 cycles) and the progress
@@ -68,7 +69,7 @@ no hold buffer, and the worst setup is the scan output path from an APB register
 |---|---|---|---|---|
 | 1.0 | c208916, tag v1.0 | clean `make signoff` of 557151a | runs/signoff_release.rst, runs/signoff_release_bars.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.1 | c94903c, tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
-| 1.2 | 2cc9277, tag v1.2 | clean `make signoff` of 6d12475 | runs/signoff_release_1_2.rst, runs/eco_c0.rst, runs/spare_cells.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29), SIGNOFF OPEN ivr_c0 (28; electrical listed); `--release` PASS 29 and 30, FAIL ivr_c0 (29; electrical) |
+| 1.2 | the commit that adds this row (named in the next), tag v1.2; 2cc9277 before it, with C0 open | clean `make signoff` of 2ba2f92 | runs/signoff_release_1_2.rst, runs/eco_c0.rst, runs/spare_cells.rst | SIGNOFF PASS ivr (28), ivr_b0 (29) and ivr_c0 (29); `--release` PASS 29, 30 and 30 |
 
 A release is rebuilt from its commit: `git clone` the repository, `git checkout` the release commit,
 make `build/` empty, and run `make signoff`. Every stage is rebuilt from the committed sources with
@@ -94,28 +95,23 @@ hand-off read-back on four setup arcs at SS, as listed below; every other own ch
 Release 1.2 places 1,374 spare cells (137.6 um2, 1.48% of the placed cell area) in 95 clusters
 over A0, every site within 20 um of one (runs/spare_cells.rst), lays out A0 and B0 again with
 them, and adds C0, a metal-only ECO on the B0 base that adds STATUS bit 6, COMMAND_ERROR, and
-reads ID 0x49565202 (runs/eco_c0.rst, `make eco_c0`, `signoff/ivr_c0.toml`). C0 uses 119 spares
-and routes 197 nets again, with every other net of B0 held line for line; its base layers and M1
-equal B0's, and V1 to M7 changed.
+reads ID 0x49565202 (runs/eco_c0.rst, `make eco_c0`, `signoff/ivr_c0.toml`). C0 uses 123 spares
+and routes 201 nets again, with every other net of B0 held line for line; its base layers and M1
+equal B0's, and V1 to M7 changed. Its spares are chosen by the patch's timing and the transitions
+of the nets that spare gates drive, which closed the transition miss of the earlier 1.2 builds
+(8 pins at SS, worst 113.0 ps, in the clean run of 6d12475).
 
-Signed off in 1.2: A0 and B0, by SIGNOFF PASS in the clean `make signoff` of 6d12475
-(runs/signoff_release_1_2.rst), with every goal: A0 setup +17.1 ps, hold +14.0 ps, 10,018.6 um2,
-67.36 mW; B0 setup +16.6 ps, hold +9.0 ps, 543 of 64,082 cells changed (0.85%), no spare used.
-The release runs on that build gave SIGNOFF PASS at both, 29 checks at A0 and 30 at B0.
-
-Not signed off in 1.2: C0. Its sign-off in the same run is SIGNOFF OPEN, with 28 checks passed and
-electrical open on the listed transition miss below; its release run fails on that item alone.
-C0 setup is +15.4 ps and hold +9.0 ps, and it passes frozen, equivalence, crossings, its bench
-with coverage and mutants, DRC and LVS. C0's hand-off is written from this database, as the best
-routed C0. Of the project's own checks in the run, `make cell_check` failed on utilization as
-listed below; every other own check passed, `make handoff_c0_check` with every untouched net held.
+Signed off in 1.2: A0, B0 and C0, by SIGNOFF PASS at all three in the clean `make signoff` of
+2ba2f92 (runs/signoff_release_1_2.rst), with every goal: A0 setup +17.1 ps, hold +14.0 ps,
+10,018.6 um2, 67.36 mW; B0 setup +16.6 ps, hold +9.0 ps, 543 of 64,082 cells changed (0.85%), no
+spare used; C0 setup +15.6 ps, hold +9.0 ps, every data transition within 80 ps (worst 77.0 ps at
+SS), 10,052.4 um2, 67.47 mW. The release runs on that build gave SIGNOFF PASS at all three, 29 checks at A0 and 30 at B0 and
+C0, every goal met and every recorded figure matched. Of the project's own checks in the run, `make cell_check`
+failed on utilization as listed below; every other own check passed, `make handoff_c0_check` with
+every untouched net held.
 
 Open, as [signoff/pending](signoff/pending) lists them:
 
-- C0 misses the 80 ps data transition at SS on 8 pins of its patch, worst 113.0 ps, after five
-  attempts (runs/eco_c0.rst; the same 8 pins in the clean run of 6d12475). The command-error cone
-  spans 70 um between the command pins and the register unit with x1 spares in clusters 21 um
-  apart, and every free spare buffer and INVx2 near the nets that are left is in use.
 - Utilization at the floorplan is 50.2% against the 52 +- 1% of `make cell_check`, which fails on
   it. The outline was sized for 52% from the netlist at RTL freeze and is locked; the inferred
   clock gates took 807 um2 of multiplexers out of the netlist, so the same outline starts emptier.
@@ -171,8 +167,8 @@ The test command, which CI runs, is `.ci/run`: the sign-off command's function c
 bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global placement with its own checks, equivalence of that
 netlist with the RTL, the early sign-off run on the placed design, and the floorplan and check
 self-tests, and the C0 lock, design and bench checks. In a fresh clone with an empty HOME at
-commit 6d12475, it passed its 10 steps in 12 minutes 5 seconds on 4 threads, beside a whole
-sign-off run.
+commit 2ba2f92, it passed its 10 steps in 11 minutes 40 seconds on 4 threads, beside a whole
+`make signoff`.
 
 ## Tools
 
