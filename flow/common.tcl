@@ -3,6 +3,19 @@ set build_dir $::env(FLOW_BUILD)
 set top $::env(TOP)
 set_thread_count $::env(THREADS)
 
+# Settings come by stage from flow/settings. A grade of the block names a folder of its own in
+# GRADE_SETTINGS, whose file of the same stage is read after the released one and overrides it.
+set flow_dir [file dirname [info script]]
+proc source_settings {name} {
+  uplevel #0 [list source [file join $::flow_dir settings $name.tcl]]
+  if {[info exists ::env(GRADE_SETTINGS)]} {
+    set grade [file join $::env(GRADE_SETTINGS) $name.tcl]
+    if {[file exists $grade]} {
+      uplevel #0 [list source $grade]
+    }
+  }
+}
+
 # The functional constraints leave scan_en free for the layout, so that scan paths are timed and
 # repaired in the same pass.
 if {![info exists ::flow_scan_free]} {

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings cts.tcl]
+source_settings floorplan
+source_settings cts
 
 open_stage detail_place $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers

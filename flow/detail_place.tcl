@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings detail_place.tcl]
+source_settings floorplan
+source_settings detail_place
 
 # Placement is timed in the functional mode as sign-off reads it, with scan_en held low.
 set ::flow_scan_free 0

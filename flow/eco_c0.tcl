@@ -1,7 +1,7 @@
 set ::flow_scan_free 0
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings eco_c0.tcl]
+source_settings floorplan
+source_settings eco_c0
 
 set eco_dir $::env(ECO_BUILD)
 

@@ -1,8 +1,8 @@
 set ::flow_scan_free 0
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings eco_c0.tcl]
+source_settings floorplan
+source_settings route
+source_settings eco_c0
 
 set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports

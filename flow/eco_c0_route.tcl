@@ -1,6 +1,6 @@
 set ::flow_scan_free 0
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
+source_settings floorplan
 
 set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports

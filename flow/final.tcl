@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings final.tcl]
+source_settings route
+source_settings final
 
 set ::clock_tree_built 1
 open_stage route_eco

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
+source_settings floorplan
 
 read_physical
 read_libraries

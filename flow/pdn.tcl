@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings pdn.tcl]
+source_settings pdn
 
 open_stage floorplan
 flow_hook pdn_setup

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings place.tcl]
-source [file join [file dirname [info script]] settings scan.tcl]
+source_settings floorplan
+source_settings place
+source_settings scan
 
 # scan_en is held low and left untouched through global placement, whose timing repairs would
 # string the enable's thousands of loads into long chains of buffers. Its tree is built with the

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
+source_settings floorplan
+source_settings route
 
 set ::clock_tree_built 1
 open_stage cts $repair_corners

@@ -3,9 +3,9 @@
 # the scan output paths from apb_clk flops to core_clk outputs are timed in the shift mode alone.
 set ::flow_scan_free 0
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings route_eco.tcl]
+source_settings floorplan
+source_settings route
+source_settings route_eco
 
 set ::clock_tree_built 1
 read_libraries $repair_corners

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings scan.tcl]
+source_settings scan
 
 open_stage pdn
 flow_hook scan_swap_setup

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings spares.tcl]
+source_settings spares
 
 # Spares come after the stitch, which stops on a scan flop whose clock is tied.
 open_stage stitch

@@ -1,9 +1,9 @@
-EQUIV_DIR = $(BUILD)/$(TOP)/equiv
+EQUIV_DIR = $(FLOW_BUILD)/equiv
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_BUDGET_S ?= 240
 EQUIV_MEMORY_GB ?= 8
 EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-EQUIV_HINTS = $(BUILD)/$(TOP)/synth/hints
+EQUIV_HINTS = $(SYNTH_DIR)/hints
 EQUIV_CLOCKS := core_clk apb_clk
 
 # slow-corner views, as synthesis reads them
@@ -22,7 +22,7 @@ EQUIV_LAYOUT_OPTIONS = --constant $(SCAN_ENABLE_PORT)=0 --remove-port $(SCAN_OUT
   --ignore-cell $(foreach cell,$(PHYSICAL_CELLS),'$(cell)')
 
 STAGE ?= route
-stage_netlist = $(BUILD)/$(TOP)/$(1)/$(TOP).v
+stage_netlist = $(FLOW_BUILD)/$(1)/$(TOP).v
 
 # $(call equiv_check,NAME,STAGE,NETLIST) is one shell command.
 layout_stage = $(filter-out synth,$(1))

@@ -10,8 +10,12 @@ IMAGE_CONVERT ?= convert
 PNR_HOOKS ?= tools/pnr_hooks
 PNR_THREADS := 8
 
+# A grade of the block passes GRADE_SETTINGS, its folder of settings that override the released ones.
+GRADE_SETTINGS ?=
+
 FLOW_ENV = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+  $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 FLOW_COMMON := flow/common.tcl
 floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(NETLIST) $(SDC)
@@ -20,7 +24,7 @@ scan_swap_inputs := flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/pdn/
 place_inputs := flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(FLOW_BUILD)/scan_swap/$(TOP).odb $(SDC)
 stitch_inputs := flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_BUILD)/place/$(TOP).odb $(SDC)
 spares_inputs := flow/spares.tcl flow/settings/spares.tcl $(FLOW_BUILD)/stitch/$(TOP).odb $(SDC)
-detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl $(FLOW_BUILD)/spares/$(TOP).odb $(SDC)
+detail_place_inputs := flow/detail_place.tcl flow/settings/detail_place.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/spares/$(TOP).odb $(SDC)
 cts_inputs := flow/cts.tcl flow/settings/cts.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/detail_place/$(TOP).odb $(SDC)
 route_inputs := flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/cts/$(TOP).odb $(SDC)
 route_eco_inputs := flow/route_eco.tcl flow/settings/route_eco.tcl flow/settings/route.tcl flow/settings/floorplan.tcl \
@@ -44,13 +48,16 @@ FLOW_STAGES := floorplan pdn scan_swap place stitch spares detail_place cts rout
 .PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed floorplan_check floorplan_check_fails \
   floorplan_spares_fails FORCE
 
+# the grade's files of the settings that a stage reads
+grade_settings = $(if $(GRADE_SETTINGS),$(wildcard $(patsubst flow/settings/%,$(GRADE_SETTINGS)/%,$(filter flow/settings/%,$($(1)_inputs)))))
+
 # A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
 # restarts nothing.
 define stage_rules
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_COMMON) $$($(1)_inputs) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$(PNR) $(PNR_THREADS) $(NETLIST) $(SDC)"; \
-	   sha256sum $(FLOW_COMMON) $$($(1)_inputs) $$(wildcard $(PNR_HOOKS)/$(1)_*.tcl); } > $$@.new
+	   sha256sum $(FLOW_COMMON) $$($(1)_inputs) $$(wildcard $(PNR_HOOKS)/$(1)_*.tcl) $$(call grade_settings,$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(FLOW_BUILD)/$(1)/$(TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
