@@ -55,3 +55,4 @@ signoff_release_1_2_bars,2026-12-24,6d12475,signoff,17.1,0,14.0,0,0,10018.6,6408
 eco_c0_timing_choice,2026-12-24,2ba2f92,eco_c0,15.6,0,9.0,,,10052.4,64536,spares chosen again by the patch's timing and the transitions of gate-driven nets; repair limit 75 ps and INVx2 pairs read through NAND2 or NOR2; whole ivr_c0 sign-off: SIGNOFF PASS (30); slew at SS met (worst 77.0 ps on a B0 pin); 123 spares; 201 nets rerouted
 signoff_release_1_2_c0,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) and ivr_c0 (29); C0 setup +15.6 ps hold +9.0 ps; own checks pass but cell_check (utilization; listed)
 signoff_release_1_2_c0_bars,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,signoff run --release on the clean build: SIGNOFF PASS ivr (29) ivr_b0 (30) and ivr_c0 (30); goals 6 7 6 and record 16 17 16 pass
+trial_1g25,2026-12-24,uncommitted,detail_place,-110.1,-15458.4,-8.6,,,9641.9,64127,C0 RTL at 800 ps with the grade's constraints and the released settings; 540 failing endpoints; worst class progress compare and grant (-110.1); read cycle SRAM path +19.6 ps with an ideal clock
