@@ -214,6 +214,30 @@ Pins
 
 Every port meets a buffer inside the block. The supply pins lie on the M8 and M9 mesh.
 
+In the released levels the registers of the progress reports do not stand at their pins. In the
+A0 of release 1.2 (clean run of 2ba2f92) the 24 registers of ``prog_row`` and ``prog_picture`` lie
+38 to 84 um from their north pins, about 62 um on average, each behind three or four buffers, two
+to four of them hold buffers. The first of these buffers stands 37 to 77 um from the pin, so the port
+net carries that wire, and the timing views give it to the SoC as the capacitance of the pin. The
+three ``prog_valid`` pins pass a buffer 46 um away, then the synchronous reset gate of their
+registers 89 um away and a hold buffer.
+
+.. list-table:: Progress inputs in release 1.2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - wire capacitance of each ``prog_*`` port net, routed A0 (SPEF)
+     - 4.5 to 11.4 fF
+   * - pin capacitance of ``prog_*`` in the SS views of A0, B0 and C0
+     - 5.0 to 11.9 fF
+   * - pin capacitance of ``prog_*`` in the TT and FF views of A0
+     - 5.0 to 11.9 fF and 5.0 to 12.0 fF
+
+The SoC drives these pins with that load. The 1.25 GHz grade places every port register beside
+its pin, the progress reports included.
+
 Port timing
 -----------
 
@@ -350,8 +374,8 @@ no setup more than 21.5 ps (TT) and 16.7 ps (FF) below sign-off in A0, and 22.1 
 These differences lie in the comparison, not in the views. Sign-off's figure for an input starts
 at the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put on every port, so it holds the
 delay of that driver into the port net and the slower edge that it leaves at the pin. The progress
-inputs run up to about 60 um from the pin to their first buffer, 9 to 13 fF, which takes 22 to
-29 ps of the driver at SS. The views leave the driver to the SoC and give the port net as the pin's
+inputs run up to about 60 um from the pin to their first buffer, 9 to 13 fF in release 1.1 and 5 to
+12 fF in release 1.2, which took 22 to 29 ps of the driver at SS in 1.1. The views leave the driver to the SoC and give the port net as the pin's
 capacitance. With that driver on their pins, the setup arcs of every input lie within -2.4 to
 +8.4 ps of sign-off's path reports at SS, and the read-back now compares them so (run record
 "Setup of the progress inputs in the SS timing views"). The SoC takes the setup of the ``prog_*``

@@ -95,9 +95,50 @@ within 888 ps, 90.4 ps would have to come from the two parts above that placemen
 reset pin's buffer run to the synchronizer, and the reset tree between the synchronizer and the
 AND gates.
 
+Release 1.2
+-----------
+
+The clean ``make signoff`` of 2ba2f92 (release 1.2) ran ``make reset_paths``, ``make
+reset_paths_b0`` and ``make reset_paths_c0`` on the routed A0 with spare cells, the B0 ECO and the
+C0 ECO, each with its own SPEF and the functional constraints of its stepping. All three passed:
+
+.. code-block:: text
+
+   reset_paths: PASS, 6 paths within 888 ps at SS with extracted parasitics, worst 472.8 ps (core_rst_n to res_tvalid)
+
+==============  =================  ========  ========  ========  =====================
+reset           output             A0        B0        C0        margin to 888 ps (A0)
+==============  =================  ========  ========  ========  =====================
+``core_rst_n``  ``cmd_ready``      463.6 ps  463.5 ps  463.5 ps  424.4 ps
+``core_rst_n``  ``cur_tready``     376.9 ps  376.9 ps  376.9 ps  511.1 ps
+``core_rst_n``  ``res_tvalid``     472.8 ps  472.8 ps  472.8 ps  415.2 ps
+``core_rst_n``  ``m_axi_arvalid``  468.0 ps  468.0 ps  467.9 ps  420.0 ps
+``core_rst_n``  ``m_axi_rready``   462.5 ps  462.5 ps  462.4 ps  425.5 ps
+``apb_rst_n``   ``apb_pready``     333.0 ps  333.0 ps  333.7 ps  555.0 ps
+==============  =================  ========  ========  ========  =====================
+
+Every path again enters its synchronizer at the second flop's ``RESETN`` pin. The paths are 16.5 to
+23.9 ps shorter than in 1.1 at the core outputs and 3.1 ps at ``apb_pready``, and the worst moved
+from ``m_axi_arvalid`` to ``res_tvalid``. The B0 ECO and the C0 ECO move no path by more than
+0.7 ps. The worst path of A0 splits as follows:
+
+======================================================  =========
+part                                                    delay
+======================================================  =========
+port to the clear pin, four buffers                     145.2 ps
+clear arc of ``stage2`` (SLVT), ``RESETN`` to ``QN``     71.8 ps
+reset tree to the AND gate, five cells                  181.4 ps
+AND gate, slew buffer and wire to the pin                74.4 ps
+======================================================  =========
+
+Read with the outputs' external delays, as in the section above, the paths of A0 give -69.0 ps at
+``m_axi_arvalid``, -63.5 ps at ``m_axi_rready``, +59.2 ps at ``res_tvalid``, +67.1 ps at
+``cur_tready``, +113.4 ps at ``cmd_ready`` and -1,445.0 ps at ``apb_pready``, and those of B0 and C0
+within 0.7 ps of them. A partner that needed the AXI outputs low at its own flops within 888 ps
+would now need 69.0 ps from the placement.
+
 Not checked
 -----------
 
 Only SS was run, and only the assertion. The release is synchronous and is timed by sign-off from
-the synchronizers' clocks. The SPEF is the flow's single extraction. The A0 of release 1.2 with
-spare cells and the C0 database were not built at the time and were not checked.
+the synchronizers' clocks. The SPEF is the flow's single extraction of each stepping.
