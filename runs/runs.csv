@@ -56,3 +56,4 @@ eco_c0_timing_choice,2026-12-24,2ba2f92,eco_c0,15.6,0,9.0,,,10052.4,64536,spares
 signoff_release_1_2_c0,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) and ivr_c0 (29); C0 setup +15.6 ps hold +9.0 ps; own checks pass but cell_check (utilization; listed)
 signoff_release_1_2_c0_bars,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,signoff run --release on the clean build: SIGNOFF PASS ivr (29) ivr_b0 (30) and ivr_c0 (30); goals 6 7 6 and record 16 17 16 pass
 trial_1g25,2026-12-24,uncommitted,detail_place,-110.1,-15458.4,-8.6,,,9641.9,64127,C0 RTL at 800 ps with the grade's constraints and the released settings; 540 failing endpoints; worst class progress compare and grant (-110.1); read cycle SRAM path +19.6 ps with an ideal clock
+trial_1g25_routed,2026-12-24,a9d70e9,final,14.7,0,12.2,,,10742.4,70041,trial continued to final with the released settings; signoff --only slack electrical clocks PASS; insertion 237.1 ps skew 22.0 ps clock slew 34.7 ps

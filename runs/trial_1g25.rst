@@ -75,12 +75,42 @@ Scan ports in the functional mode and the crossings have more than 40 ps at plac
 clock. The scan output path ``scan_out[0]`` has 113.9 ps against its 360 ps bound here, and is
 judged again once the clock tree is built.
 
+The same netlist routed
+-----------------------
+
+The trial went on through the clock tree and routing with the released settings (``make
+final_1g25``). The repairs after the tree (setup, then hold) took the placed miss up: the flow's
+own report after the routed repair reads +15.4 ps at SS (its 15 ps margin) and +12.3 ps of hold at
+FF, with 70,041 instances and 10,742 um2 of cells. A partial sign-off run on that layout (``signoff
+run signoff/ivr_1g25.toml --only slack,electrical,clocks`` with the trial's build folder) passed all
+three groups:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.8 setup_slack_ns=0.014727 hold_slack_ns=0.012196
+
+Insertion delay was 237.1 ps at SS, skew 22.0 ps, port skew 10.9 ps and the worst clock-pin slew
+34.7 ps. The plan's expected miss of about 72 ps at 800 ps did not appear after routing, because
+placement here leaves the netlist alone and the repair after the tree sizes and buffers the failing
+paths; the cost is in cells and area. The scan output path of class 5 also passed with the chains
+as the released stitch orders them.
+
 What follows
 ------------
 
-The read cycle's 19.6 ps at placement does not survive the clock tree: the banks' clock arrivals
-spread by about 40 ps and the bank wires grow in routing, so the band register stays planned (the
-plan's class 1). The interpolator, the port paths and the command path take the plan's changes.
-Two classes were not foreseen and need changes of their own: the progress compare and grant,
-whose report row must reach the slots without a buffer tree, and the fetch path into the cache
-write data.
+The SRAM paths passed once routed as well: the worst luma bank reached ``u_xbar.lwin_data[69]``
+with 51.8 ps to spare, its clock 23 ps later than the window register's, and the chroma banks with
+129.8 ps (the layout tool at SS on the routed trial, with its extraction).
+
+The grade's changes are made at the RTL all the same, class by class, until the placed miss is
+within 40 ps, so that the repairs after the tree do not carry the closure, and for the function that
+the plan asks of the grade: the command register's valid bit in ``core_idle``, and port registers
+at their pins. The band register of the read cycle stays as the plan has it, since the tree of the
+grade has no designed offset at the macros and the read cycle is the block's main path in every
+later change. The interpolator, the port paths and the command path take the plan's changes. Two
+classes were not foreseen and need changes of their own: the progress compare and grant, whose
+report row must reach the slots without a buffer tree, and the fetch path into the cache write
+data.
