@@ -1,14 +1,15 @@
 include = "signoff/ivr_1g25.limits.toml"
 name = "ivr_1g25"
-design = "build/ivr_1g25/design.json"
+design = "$build/design.json"
 
 [vars]
-layout = "build/ivr_1g25/final/ivr.def"
+build = "build/ivr_1g25"
+layout = "$build/final/ivr.def"
 
 [files]
-synth = "build/ivr_1g25/synth/ivr.v"
+synth = "$build/synth/ivr.v"
 def = "$layout"
-gds = "build/ivr_1g25/final/ivr.gds"
+gds = "$build/final/ivr.gds"
 
 [[mode]]
 name = "func"
