@@ -49,6 +49,15 @@ step equivalence make THREADS="$threads" equiv_place
 # constraints and taps on the placed design
 step signoff_early signoff run signoff/ivr.toml -j "$threads" --early build/ivr/place/ivr.def
 
+# the 1.25 GHz grade: its design description, function, flow through global placement, equivalence
+# and early sign-off
+step grade_design make grade_design
+step signoff_1g25_function signoff run signoff/ivr_1g25.toml -j "$threads" --out build/signoff/ci-1g25-function \
+    --only lock,design,bench
+step flow_1g25 make THREADS="$threads" place_1g25 flow_checks_1g25
+step equivalence_1g25 make THREADS="$threads" equiv_place_1g25
+step signoff_early_1g25 signoff run signoff/ivr_1g25.toml -j "$threads" --early build/ivr_1g25/place/ivr.def
+
 # floorplan and scan targets, and the project's own checks on bad inputs
 step floorplan_check make floorplan_check
 step checks_selftest make checks-selftest
