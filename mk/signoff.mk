@@ -2,20 +2,21 @@
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(TOP) $(TOP)_b0 $(TOP)_c0
+SIGNOFF_LEVELS := $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_1g25
 SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check eco_b0_count eco_b0_equiv equiv_final \
   handoff_check handoff_b0_check reset_paths reset_paths_b0 reset_paths_c0 scan_check_c0 reset_check_c0 \
-  handoff_c0_check bench_c0
+  handoff_c0_check bench_c0 scan_check_1g25 reset_check_1g25 clock_check_1g25 cell_check_1g25 floorplan_check_1g25 \
+  reset_paths_1g25 equiv_final_1g25 handoff_check_1g25 bench_1g25 commit_window commit_window_fails
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
-.PHONY: signoff signoff_a0 signoff_b0 signoff_c0 signoff_checks equiv_final
+.PHONY: signoff signoff_a0 signoff_b0 signoff_c0 signoff_1g25 signoff_checks equiv_final equiv_final_1g25
 
 # One level's failure must not hide the other's verdict, so every step runs and the summary
 # lists each. The run fails on a FAIL or ERROR verdict and on any failing own check.
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_SUMMARY); status=0; \
-	if ! $(MAKE) handoff eco_b0 handoff_b0 eco_c0 c0_design handoff_c0; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
+	if ! $(MAKE) handoff eco_b0 handoff_b0 eco_c0 c0_design handoff_c0 grade_design handoff_1g25; then echo "build: FAIL" >> $(SIGNOFF_SUMMARY); status=1; fi; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -36,8 +37,14 @@ signoff_b0: eco_b0
 signoff_c0: eco_c0
 	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
+signoff_1g25: handoff_1g25
+	signoff run signoff/$(TOP)_1g25.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
 signoff_checks:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
 equiv_final:
 	$(MAKE) equiv STAGE=final
+
+equiv_final_1g25:
+	$(MAKE) equiv_1g25 STAGE=final
