@@ -24,19 +24,21 @@ TOP_SIGNAL_LAYER = 7
 UTILIZATION_TOLERANCE = 3.0
 CHAIN_COUNT = 8
 SUPPLY_NETS = {"VDD", "VSS"}
-TARGETS = ("utilization", "keepouts", "pins", "macros", "chains", "layers", "spares")
+TARGETS = ("utilization", "keepouts", "pins", "macros", "chains", "chain_ends", "layers", "spares")
 SPARE_NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_(\d+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
-def read_settings(folder):
+# Settings of a later folder, such as a grade's, override those of an earlier one.
+def read_settings(folders):
     settings = {}
-    for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
-        with open(path) as file:
-            for line in file:
-                match = re.match(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
-                if match:
-                    settings[match.group(1)] = match.group(2)
+    for folder in folders:
+        for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
+            with open(path) as file:
+                for line in file:
+                    match = re.match(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
+                    if match:
+                        settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -342,16 +344,21 @@ def check_macros(check, design, sizes, classes):
                          f"{name} is turned {macro['orient']}, so its read data does not face the rotate band")
 
 
-def check_chains(check, design, path, settings):
-    if not path or not os.path.exists(path):
-        check.expect(False, "chains", f"no chain list at {path}")
-        return
+def read_chains(path):
     chains = {}
     with open(path) as file:
         header = file.readline().split()
         for line in file:
             fields = dict(zip(header, line.split()))
             chains.setdefault(int(fields["chain"]), []).append(fields)
+    return chains
+
+
+def check_chains(check, design, path, settings):
+    if not path or not os.path.exists(path):
+        check.expect(False, "chains", f"no chain list at {path}")
+        return
+    chains = read_chains(path)
     lockup_master = settings["lockup_master"]
     check.expect(sorted(chains) == list(range(CHAIN_COUNT)), "chains",
                  f"chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
@@ -384,6 +391,49 @@ def check_chains(check, design, path, settings):
                      if component["master"].startswith("SDFH") and not SPARE_NAME.match(name))
     check.expect(scan_flops == sum(lengths.values()), "chains",
                  f"{scan_flops} scan flops in the layout, {sum(lengths.values())} in the chains")
+
+
+# Each chain's first flop stands beside its scan_in pin and its last flop beside its scan_out pin,
+# counted from the pin's centre to the flop's, and the APB chain ends on an apb_clk flop.
+def check_chain_ends(check, design, sizes, path, settings):
+    reach = float(settings.get("chain_end_reach", "0"))
+    if reach <= 0:
+        print("chain ends: not held, chain_end_reach is 0")
+        return
+    if not path or not os.path.exists(path):
+        check.expect(False, "chain_ends", f"no chain list at {path}")
+        return
+    dbu = design["dbu"]
+    components = {name.replace("\\", ""): component for name, component in design["components"].items()}
+    chains = read_chains(path)
+    check.expect(sorted(chains) == list(range(CHAIN_COUNT)), "chain_ends",
+                 f"chains {sorted(chains)}, expected 0 to {CHAIN_COUNT - 1}")
+    farthest = 0.0
+    for chain, cells in sorted(chains.items()):
+        flops = [cell for cell in cells if cell["master"] != settings["lockup_master"]]
+        ends = ((flops[0], settings["scan_in_format"]), (flops[-1], settings["scan_out_format"]))
+        for cell, pin_format in ends:
+            port = pin_format.strip("{}").replace("%d", str(chain))
+            component = components.get(cell["instance"])
+            pin = design["pins"].get(port)
+            if component is None or component["x"] is None or not pin or not pin["place"]:
+                check.expect(False, "chain_ends", f"chain {chain}: {cell['instance']} or {port} is not placed")
+                continue
+            width, height = sizes[component["master"]]
+            box = pin_box(pin)
+            distance = (abs(component["x"] / dbu + width / 2 - (box[0] + box[2]) / 2 / dbu)
+                        + abs(component["y"] / dbu + height / 2 - (box[1] + box[3]) / 2 / dbu))
+            farthest = max(farthest, distance)
+            check.expect(distance <= reach, "chain_ends",
+                         f"chain {chain} {'starts' if pin_format == settings['scan_in_format'] else 'ends'} "
+                         f"{distance:.1f} um from {port} ({cell['instance']}), limit {reach:g} um")
+    apb_chain = int(settings["apb_chain"])
+    if apb_chain in chains:
+        last = [cell for cell in chains[apb_chain] if cell["master"] != settings["lockup_master"]][-1]
+        check.expect(last["clock"] == settings["apb_clock_port"], "chain_ends",
+                     f"chain {apb_chain} ends on {last['instance']}, a {last['clock']} flop, "
+                     f"not on {settings['apb_clock_port']}")
+    print(f"chain ends: the farthest {farthest:.1f} um from its scan pin (limit {reach:g} um)")
 
 
 def check_layers(check, design, settings):
@@ -563,7 +613,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--floorplan")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="folder of settings; a later one overrides an earlier one")
     parser.add_argument("--chains")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--only", default=",".join(TARGETS))
@@ -587,6 +638,8 @@ def main():
         check_macros(check, design, sizes, classes)
     if "chains" in targets:
         check_chains(check, design, arguments.chains, settings)
+    if "chain_ends" in targets:
+        check_chain_ends(check, design, sizes, arguments.chains, settings)
     if "layers" in targets:
         check_layers(check, design, settings)
     if "spares" in targets:

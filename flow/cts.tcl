@@ -73,7 +73,12 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 merge_inverter_pairs $pair_merge_slack
-repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_branch_cells]} {
+  repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
+    $hold_branch_drive_cell $hold_branch_max_slew hold_branch_cts $build_dir/cts/hold_branches.rpt
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

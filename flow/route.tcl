@@ -29,7 +29,12 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 merge_inverter_pairs $pair_merge_slack
-repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_branch_cells]} {
+  repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
+    $hold_branch_drive_cell $hold_branch_max_slew hold_branch_global $report_dir/global_repair/hold_branches.rpt
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -57,7 +62,12 @@ write_stage_reports $report_dir/detailed $repair_corners
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_branch_cells]} {
+  repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
+    $hold_branch_drive_cell $hold_branch_max_slew hold_branch_routed $report_dir/detailed/hold_branches.rpt
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1

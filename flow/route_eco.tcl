@@ -85,7 +85,12 @@ puts "port buffers: $index"
 # repair of what the buffers moved
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_branch_cells]} {
+  repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
+    $hold_branch_drive_cell $hold_branch_max_slew hold_branch_eco $report_dir/hold_branches.rpt
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1

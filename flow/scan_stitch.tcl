@@ -147,6 +147,38 @@ proc end_clear {flops} {
   error "every flop of a chain is a synchronizer's first stage"
 }
 
+# A chain end is the flop nearest its pin that is no synchronizer's first stage, put on the free
+# sites beside the pin.
+proc end_beside_pin {flops port first} {
+  lassign [pin_point [$::block findBTerm $port]] x y
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach inst $flops {
+    lassign [location $inst] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance && ![first_stage $inst]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop can end a chain at $port"
+  }
+  set inst [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  set moved [take_pin_site $inst $x $y [ord::microns_to_dbu $::chain_end_reach]]
+  if {$moved < 0} {
+    error "no free site within $::chain_end_reach um of $port"
+  }
+  puts $::report "chain end at $port: [$inst getName], moved [format %.1f [ord::dbu_to_microns $best_distance]] um"
+  return [expr {$first ? [concat [list $inst] $flops] : [concat $flops [list $inst]]}]
+}
+if {$chain_end_reach > 0} {
+  init_pin_sites
+}
+
 # stitching
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "chain\tposition\tinstance\tmaster\tclock"
@@ -154,11 +186,18 @@ set report [open $build_dir/stitch/scan_stitch.rpt w]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops $segment($chain)
-  if {$chain == $apb_chain} {
+  set tail {}
+  if {$chain_end_reach > 0} {
+    set flops [end_beside_pin $flops [format $scan_in_format $chain] 1]
+    if {$chain == $apb_chain} {
+      set tail [end_beside_pin [serpentine $apb_flops] [format $scan_out_format $chain] 0]
+    } else {
+      set flops [concat [lrange $flops 0 0] [end_beside_pin [lrange $flops 1 end] [format $scan_out_format $chain] 0]]
+    }
+  } elseif {$chain == $apb_chain} {
     set tail [end_clear [serpentine $apb_flops]]
   } else {
     set flops [end_clear $flops]
-    set tail {}
   }
 
   set scan_in [$block findBTerm [format $scan_in_format $chain]]

@@ -223,6 +223,7 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_failure,handoff_check,$(HANDOFF_LEF_FAILS),735 signal pins. 736 expected)
 	$(call expect_failure,reset_paths,$(RESET_PATHS_FAILS),FAIL. 1 of 6 paths over .*core_rst_n to res_tvalid)
 	$(call expect_failure,floorplan_check,python3 checks/floorplan_check.py --def tests/cases/spare_cluster_removed.def --settings flow/settings --lef-dir $(CHECKS_PLATFORM)/lef --only spares,clusters 004 of 000 to 013 are missing)
+	$(call expect_failure,floorplan_chain_ends,python3 checks/floorplan_check.py --def tests/cases/chain_end_moved.def --settings flow/settings --settings $(GRADE_SETTINGS_DIR) --chains tests/cases/chain_end_moved_chains.txt --lef-dir $(CHECKS_PLATFORM)/lef --only chain_ends,chain 5 ends 31.8 um from scan_out.5.)
 	$(call expect_failure,mask_compare,$(MASK_COMPARE_FAILS),FAIL. base layers changed: .*GATE)
 	$(call expect_failure,held_nets,python3 checks/held_nets.py --base tests/cases/held_nets_before.def --other tests/cases/held_nets_moved.def --rerouted tests/cases/held_nets_rerouted.txt,FAIL. 0 held nets missing. 1 changed)
-	@echo "checks-selftest: 9 checks rejected 10 bad inputs"
+	@echo "checks-selftest: 9 checks rejected 11 bad inputs"

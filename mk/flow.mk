@@ -46,7 +46,7 @@ final_script := flow/final.tcl
 FLOW_STAGES := floorplan pdn scan_swap place stitch spares detail_place cts route route_eco final
 
 .PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed floorplan_check floorplan_check_fails \
-  floorplan_spares_fails FORCE
+  floorplan_spares_fails floorplan_chain_ends_fails FORCE
 
 # the grade's files of the settings that a stage reads
 grade_settings = $(if $(GRADE_SETTINGS),$(wildcard $(patsubst flow/settings/%,$(GRADE_SETTINGS)/%,$(filter flow/settings/%,$($(1)_inputs)))))
@@ -96,11 +96,12 @@ flow_picture_routed: $(FLOW_BUILD)/final/$(TOP).odb
 
 floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \
-	  --floorplan $(FLOW_BUILD)/floorplan/$(TOP).def --settings flow/settings \
+	  --floorplan $(FLOW_BUILD)/floorplan/$(TOP).def --settings flow/settings $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS)) \
 	  --chains $(FLOW_BUILD)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
 
-# The check must reject a layout with a pin on the wrong side, and one with a spare cluster taken out.
-floorplan_check_fails: floorplan_spares_fails
+# The check must reject a layout with a pin on the wrong side, and one with a spare cluster taken out,
+# on coverage alone.
+floorplan_check_fails: floorplan_spares_fails floorplan_chain_ends_fails
 	@mkdir -p $(FLOW_BUILD)
 	@python3 checks/floorplan_check.py --def tests/cases/pin_wrong_side.def --settings flow/settings \
 	  --lef-dir $(PLATFORM_DIR)/lef --only pins > $(FLOW_BUILD)/pin_wrong_side.log; \
@@ -113,7 +114,18 @@ floorplan_spares_fails:
 	  --lef-dir $(PLATFORM_DIR)/lef --only spares > $(FLOW_BUILD)/spare_cluster_removed.log; \
 	  status=$$?; cat $(FLOW_BUILD)/spare_cluster_removed.log; \
 	  test $$status -ne 0 && grep -q 'clusters 004 of 000 to 013 are missing' $(FLOW_BUILD)/spare_cluster_removed.log \
-	    && grep -q 'sites lie beyond 20 um of every spare cluster' $(FLOW_BUILD)/spare_cluster_removed.log
+	    && grep -q 'sites lie beyond 20 um of every spare cluster' $(FLOW_BUILD)/spare_cluster_removed.log \
+	    && grep -q 'floorplan_check: FAIL, [0-9]* passed, 2 failed' $(FLOW_BUILD)/spare_cluster_removed.log
+
+# Under the grade's settings the check must reject a chain whose last flop stands 30 um from its
+# scan_out pin.
+floorplan_chain_ends_fails:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 checks/floorplan_check.py --def tests/cases/chain_end_moved.def --settings flow/settings \
+	  --settings $(GRADE_SETTINGS_DIR) --chains tests/cases/chain_end_moved_chains.txt --lef-dir $(PLATFORM_DIR)/lef \
+	  --only chain_ends > $(FLOW_BUILD)/chain_end_moved.log; \
+	  status=$$?; cat $(FLOW_BUILD)/chain_end_moved.log; \
+	  test $$status -ne 0 && grep -q 'chain 5 ends 31.8 um from scan_out\[5\]' $(FLOW_BUILD)/chain_end_moved.log
 
 # hand-off views
 KLAYOUT ?= klayout
@@ -123,6 +135,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS := 4
+# the constraints of each mode, VIEW_CONSTRAINTS_MODE.sdc
+VIEW_CONSTRAINTS ?= constraints/$(TOP)
 # the corner at which the SDC of each mode names its reference registers
 VIEW_SDC_CORNER := SS
 # the kit ships these macros without a layout, so they stay empty cells in the GDS
@@ -147,7 +161,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb flow/abstract.tcl
 	set -o pipefail; $(call view_env,$<,) VIEW_LEF=$@ $(PNR) -no_init -exit flow/abstract.tcl 2>&1 | tee $(@D)/abstract.log
 
 # The SDC of each mode names the reference registers of its port budgets, so it needs the routed block.
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/mode_sdc.tcl
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_CONSTRAINTS)_%.sdc $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/mode_sdc.tcl
 	@mkdir -p $(@D)
 	set -o pipefail; $(call view_env,$(FINAL_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP).spef) CORNER=$(VIEW_SDC_CORNER) \
 	  MODE_SDC=$< VIEW_SDC=$@ $(PNR) -no_init -exit flow/mode_sdc.tcl 2>&1 | tee $(@D)/sdc_$*.log

@@ -10,6 +10,13 @@ set slew_margin 10
 set capacitance_margin 0
 # inverter pairs with this much setup slack in ps become one buffer
 set pair_merge_slack 0
+# Hold is repaired by branch in place of the plain repair where delay cells are named, smallest
+# first, keeping this much setup slack in ps on a delayed branch. A load that the delay cells drive
+# slower than the slew in ps gets the drive cell.
+set hold_branch_cells {}
+set hold_branch_reserve 40
+set hold_branch_drive_cell BUFx2_ASAP7_75t_R
+set hold_branch_max_slew 90
 
 # clock trunk, as the tree stage named and ruled it
 set trunk_rule clock_trunk

@@ -18,6 +18,9 @@ set apb_chain 0
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set stripe_height 4.0
+# the farthest that a chain's first and last flops stand from their scan pins, in um, or 0 to leave
+# the ends where the chain order puts them
+set chain_end_reach 0
 set scan_master_pattern SDFH*
 set clock_gate_clock_pin CLK
 set clock_gate_test_pin SE

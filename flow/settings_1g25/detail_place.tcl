@@ -1,0 +1,2 @@
+# 10% under the 80 ps data limit is 72 ps.
+set slew_margin 10
