@@ -406,12 +406,25 @@ module ivr (
   );
 
   // The synchronized resets force every handshake output low from the instant they assert,
-  // before the first clock edge can clear the flops behind them.
-  assign cmd_ready = seq_cmd_ready & core_reset_n;
-  assign m_axi_arvalid = seq_arvalid & core_reset_n;
-  assign m_axi_rready = seq_rready & core_reset_n;
-  assign cur_tready = resid_cur_tready & core_reset_n;
-  assign res_tvalid = resid_res_tvalid & core_reset_n;
+  // before the first clock edge can clear the flops behind them. Each core output has its own
+  // gate register, cleared with the synchronized reset, so that it can sit at its pin instead of
+  // at the end of the reset tree. The gates open one edge after the release, at the same edge at
+  // which the flops behind them can first leave 0, so the ports see no change.
+  logic [4:0] port_gate;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      port_gate <= '0;
+    end else begin
+      port_gate <= {5{core_reset_n}};
+    end
+  end
+
+  assign cmd_ready = seq_cmd_ready & port_gate[0];
+  assign m_axi_arvalid = seq_arvalid & port_gate[1];
+  assign m_axi_rready = seq_rready & port_gate[2];
+  assign cur_tready = resid_cur_tready & port_gate[3];
+  assign res_tvalid = resid_res_tvalid & port_gate[4];
   assign apb_pready = apb_reset_n;
 
   // fixed burst of 16-byte beats, incrementing

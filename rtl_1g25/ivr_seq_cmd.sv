@@ -215,6 +215,71 @@ module ivr_seq_cmd (
     end
   end
 
+  // queue entry selects of the strip jobs, one-hot
+  // Each job decode keeps its queue and vector select as one-hot registers beside the pointers,
+  // because the decoded pointer bits fed the whole queue read through a buffer tree ahead of the
+  // job's address arithmetic.
+  logic [3:0]  luma_tile_select;
+  logic [15:0] luma_vector_select;
+  logic [3:0]  chroma_tile_select;
+  logic [15:0] chroma_vector_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_tile_select <= 4'd1;
+      luma_vector_select <= 16'd1;
+      chroma_tile_select <= 4'd1;
+      chroma_vector_select <= 16'd1;
+    end else begin
+      if (luma_next) begin
+        if (!luma_end) begin
+          luma_vector_select <= {luma_vector_select[14:0], luma_vector_select[15]};
+        end else if (luma_strip_index == 3'd7) begin
+          luma_tile_select <= {luma_tile_select[2:0], luma_tile_select[3]};
+          luma_vector_select <= 16'd1 << {luma_tile[1:0] + 2'd1, 2'd0};
+        end else begin
+          luma_vector_select <= 16'd1 << {luma_tile[1:0], 2'd0};
+        end
+      end
+      if (chroma_next) begin
+        if (!chroma_end) begin
+          chroma_vector_select <= {chroma_vector_select[14:0], chroma_vector_select[15]};
+        end else if (chroma_strip_index == 3'd7) begin
+          chroma_tile_select <= {chroma_tile_select[2:0], chroma_tile_select[3]};
+          chroma_vector_select <= 16'd1 << {chroma_tile[1:0] + 2'd1, 2'd0};
+        end else begin
+          chroma_vector_select <= 16'd1 << {chroma_tile[1:0], 2'd0};
+        end
+      end
+    end
+  end
+
+  logic [23:0] luma_vector;
+  logic [5:0]  luma_tile_x;
+  logic [5:0]  luma_tile_y;
+  logic [23:0] chroma_vector;
+  logic [5:0]  chroma_tile_x;
+  logic [5:0]  chroma_tile_y;
+
+  always_comb begin
+    luma_vector = '0;
+    chroma_vector = '0;
+    for (int e = 0; e < 16; e++) begin
+      luma_vector = luma_vector | ({24{luma_vector_select[e]}} & queue_vectors[e/4][24*(e%4) +: 24]);
+      chroma_vector = chroma_vector | ({24{chroma_vector_select[e]}} & queue_vectors[e/4][24*(e%4) +: 24]);
+    end
+    luma_tile_x = '0;
+    luma_tile_y = '0;
+    chroma_tile_x = '0;
+    chroma_tile_y = '0;
+    for (int t = 0; t < 4; t++) begin
+      luma_tile_x = luma_tile_x | ({6{luma_tile_select[t]}} & queue_tile_x[t]);
+      luma_tile_y = luma_tile_y | ({6{luma_tile_select[t]}} & queue_tile_y[t]);
+      chroma_tile_x = chroma_tile_x | ({6{chroma_tile_select[t]}} & queue_tile_x[t]);
+      chroma_tile_y = chroma_tile_y | ({6{chroma_tile_select[t]}} & queue_tile_y[t]);
+    end
+  end
+
   // job numbers and the oldest unfinished job
   function automatic logic older(input logic [9:0] first, input logic [9:0] second);
     logic [9:0] distance;
@@ -282,9 +347,6 @@ module ivr_seq_cmd (
   );
 
   // luma strip job decode
-  logic [23:0] luma_vector;
-
-  assign luma_vector = queue_vectors[luma_tile[1:0]][24*luma_cand_index +: 24];
   assign luma_strip = luma_strip_index;
   assign luma_cand = luma_cand_index;
   assign luma_slot = luma_tile[0];
@@ -299,8 +361,8 @@ module ivr_seq_cmd (
     .flush          (luma_next),
     .in_valid       (luma_tile != write_tile),
     .chroma         (1'b0),
-    .tile_x         (queue_tile_x[luma_tile[1:0]]),
-    .tile_y         (queue_tile_y[luma_tile[1:0]]),
+    .tile_x         (luma_tile_x),
+    .tile_y         (luma_tile_y),
     .strip          (luma_strip_index),
     .dvx_integer    (luma_vector[13:2]),
     .dvy_integer    (luma_vector[23:16]),
@@ -322,9 +384,6 @@ module ivr_seq_cmd (
   );
 
   // chroma strip job decode
-  logic [23:0] chroma_vector;
-
-  assign chroma_vector = queue_vectors[chroma_tile[1:0]][24*chroma_cand_index +: 24];
   assign chroma_strip = chroma_strip_index;
   assign chroma_cand = chroma_cand_index;
   assign chroma_slot = chroma_tile[0];
@@ -341,8 +400,8 @@ module ivr_seq_cmd (
     .flush          (chroma_next),
     .in_valid       (chroma_tile != write_tile),
     .chroma         (1'b1),
-    .tile_x         (queue_tile_x[chroma_tile[1:0]]),
-    .tile_y         (queue_tile_y[chroma_tile[1:0]]),
+    .tile_x         (chroma_tile_x),
+    .tile_y         (chroma_tile_y),
     .strip          (chroma_strip_index),
     .dvx_integer    (chroma_vector[13:2]),
     .dvy_integer    (chroma_vector[23:16]),

@@ -49,22 +49,28 @@ module ivr_seq_lines (
     return (distance != 10'd0) && !distance[9];
   endfunction
 
-  // progress pin registers
-  logic [2:0]  pin_valid;
-  logic [17:0] pin_row;
-  logic [5:0]  pin_picture;
+  // progress pin registers, a copy for each group of eight slots
+  localparam int GROUPS = 4;
+
+  logic [2:0]  pin_valid [GROUPS];
+  logic [17:0] pin_row [GROUPS];
+  logic [5:0]  pin_picture [GROUPS];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pin_valid <= '0;
-    end else begin
-      pin_valid <= prog_valid;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        pin_valid[g] <= '0;
+      end else begin
+        pin_valid[g] <= prog_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pin_row <= prog_row;
-    pin_picture <= prog_picture;
+    for (int g = 0; g < GROUPS; g++) begin
+      pin_row[g] <= prog_row;
+      pin_picture[g] <= prog_picture;
+    end
   end
 
   // compare-and-grant, every waiting slot in parallel
@@ -81,19 +87,19 @@ module ivr_seq_lines (
       logic       ahead;
       case (slot_layer[2*s +: 2])
         2'd0: begin
-          layer_valid = pin_valid[0];
-          layer_row = pin_row[5:0];
-          layer_picture = pin_picture[1:0];
+          layer_valid = pin_valid[s/8][0];
+          layer_row = pin_row[s/8][5:0];
+          layer_picture = pin_picture[s/8][1:0];
         end
         2'd1: begin
-          layer_valid = pin_valid[1];
-          layer_row = pin_row[11:6];
-          layer_picture = pin_picture[3:2];
+          layer_valid = pin_valid[s/8][1];
+          layer_row = pin_row[s/8][11:6];
+          layer_picture = pin_picture[s/8][3:2];
         end
         default: begin
-          layer_valid = pin_valid[2];
-          layer_row = pin_row[17:12];
-          layer_picture = pin_picture[5:4];
+          layer_valid = pin_valid[s/8][2];
+          layer_row = pin_row[s/8][17:12];
+          layer_picture = pin_picture[s/8][5:4];
         end
       endcase
       picture = slot_picture[2*s +: 2];
@@ -107,42 +113,44 @@ module ivr_seq_lines (
   // allocator walk: one line of the job a cycle, lower column first
   logic       walk_active;
   logic       walk_second;
-  logic [5:0] walk_column;
-  logic [8:0] walk_line_row;
-  logic [1:0] walk_picture;
-  logic [1:0] walk_layer;
   logic [31:0] hit;
   logic [31:0] evictable;
-  logic [4:0]  hit_slot;
-  logic [4:0]  victim_slot;
+  logic [31:0] victim;
+  logic        any_hit;
   logic        victim_found;
   logic        walk_step;
   logic        walk_row_end;
   logic        walk_end;
 
+  // the line under the walk, a copy for each group of eight slots
+  logic [5:0] group_column [GROUPS];
+  logic [8:0] group_line_row [GROUPS];
+  logic [1:0] group_picture [GROUPS];
+  logic [1:0] group_layer [GROUPS];
+
   always_comb begin
-    hit_slot = '0;
-    victim_slot = '0;
-    victim_found = 1'b0;
     for (int s = 0; s < 32; s++) begin
-      hit[s] = (state[s] != SLOT_FREE) && (slot_column[6*s +: 6] == walk_column)
-            && (slot_line_row[9*s +: 9] == walk_line_row) && (slot_picture[2*s +: 2] == walk_picture)
-            && (slot_layer[2*s +: 2] == walk_layer);
+      hit[s] = (state[s] != SLOT_FREE) && (slot_column[6*s +: 6] == group_column[s/8])
+            && (slot_line_row[9*s +: 9] == group_line_row[s/8]) && (slot_picture[2*s +: 2] == group_picture[s/8])
+            && (slot_layer[2*s +: 2] == group_layer[s/8]);
       evictable[s] = (state[s] == SLOT_FREE) || ((state[s] == SLOT_VALID) && released[s]);
-      if (hit[s]) begin
-        hit_slot = hit_slot | 5'(s);
-      end
-    end
-    for (int s = 31; s >= 0; s--) begin
-      if (evictable[s]) begin
-        victim_slot = 5'(s);
-        victim_found = 1'b1;
-      end
     end
   end
 
-  assign walk_step = walk_active && ((|hit) || victim_found);
-  assign walk_row_end = walk_line_row == alloc_line_row_high;
+  // lowest evictable slot, from registers alone
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int s = 0; s < 32; s++) begin
+      victim[s] = evictable[s] && !lower;
+      lower = lower || evictable[s];
+    end
+  end
+
+  assign any_hit = |hit;
+  assign victim_found = |evictable;
+  assign walk_step = walk_active && (any_hit || victim_found);
+  assign walk_row_end = group_line_row[0] == alloc_line_row_high;
   assign walk_end = walk_row_end && (walk_second || (alloc_column_high == alloc_column_low));
   assign alloc_next = walk_step && walk_end;
 
@@ -165,17 +173,19 @@ module ivr_seq_lines (
   end
 
   always_ff @(posedge clk) begin
-    if (!walk_active) begin
-      walk_column <= alloc_column_low;
-      walk_line_row <= alloc_line_row_low;
-      walk_picture <= alloc_picture;
-      walk_layer <= alloc_layer;
-    end else if (walk_step) begin
-      if (walk_row_end) begin
-        walk_column <= alloc_column_high;
-        walk_line_row <= alloc_line_row_low;
-      end else begin
-        walk_line_row <= walk_line_row + 9'd1;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!walk_active) begin
+        group_column[g] <= alloc_column_low;
+        group_line_row[g] <= alloc_line_row_low;
+        group_picture[g] <= alloc_picture;
+        group_layer[g] <= alloc_layer;
+      end else if (walk_step) begin
+        if (walk_row_end) begin
+          group_column[g] <= alloc_column_high;
+          group_line_row[g] <= alloc_line_row_low;
+        end else begin
+          group_line_row[g] <= group_line_row[g] + 9'd1;
+        end
       end
     end
   end
@@ -188,17 +198,21 @@ module ivr_seq_lines (
   always_comb begin
     for (int s = 0; s < 32; s++) begin
       stale[s] = (state[s] == SLOT_VALID) && released[s]
-              && (behind_report[s] || (walk_active && (slot_layer[2*s +: 2] == walk_layer)
-                                       && (walk_picture == slot_picture[2*s +: 2] + 2'd2)));
+              && (behind_report[s] || (walk_active && (slot_layer[2*s +: 2] == group_layer[s/8])
+                                       && (group_picture[s/8] == slot_picture[2*s +: 2] + 2'd2)));
     end
   end
 
   // slot updates
+  // Tags are unique among slots in use, because a line is only allocated when nothing hits it, so
+  // at most one slot hits.
+  logic [31:0] allocate;
   logic [31:0] touched;
 
   always_comb begin
     for (int s = 0; s < 32; s++) begin
-      touched[s] = walk_step && ((|hit) ? (hit_slot == 5'(s)) : (victim_slot == 5'(s)));
+      allocate[s] = walk_active && !any_hit && victim[s];
+      touched[s] = (walk_active && hit[s]) || allocate[s];
     end
   end
 
@@ -209,10 +223,10 @@ module ivr_seq_lines (
       end
     end else begin
       for (int s = 0; s < 32; s++) begin
-        if (touched[s] && !(|hit)) begin
-          state[s] <= SLOT_WAIT;
-        end else if (grant[s]) begin
+        if (grant[s]) begin
           state[s] <= SLOT_GRANTED;
+        end else if (allocate[s]) begin
+          state[s] <= SLOT_WAIT;
         end else if (pick_valid && (pick_slot == 5'(s)) && (state[s] == SLOT_GRANTED)) begin
           state[s] <= SLOT_FILLING;
         end else if (fill_done && (fill_done_slot == 5'(s)) && (state[s] == SLOT_FILLING)) begin
@@ -246,11 +260,11 @@ module ivr_seq_lines (
     for (int s = 0; s < 32; s++) begin
       if (touched[s]) begin
         last_use[s] <= alloc_job;
-        if (!(|hit)) begin
-          slot_column[6*s +: 6] <= walk_column;
-          slot_line_row[9*s +: 9] <= walk_line_row;
-          slot_picture[2*s +: 2] <= walk_picture;
-          slot_layer[2*s +: 2] <= walk_layer;
+        if (allocate[s]) begin
+          slot_column[6*s +: 6] <= group_column[s/8];
+          slot_line_row[9*s +: 9] <= group_line_row[s/8];
+          slot_picture[2*s +: 2] <= group_picture[s/8];
+          slot_layer[2*s +: 2] <= group_layer[s/8];
         end
       end
     end
