@@ -42,6 +42,8 @@ $(CELL_MODELS): checks/cell_models.py
 SCAN_STAGE ?= $(call latest_stage,v,detail_place cts route final eco)
 SCAN_NETLIST ?= $(CHECKS_LAYOUT)/$(SCAN_STAGE)/$(TOP).v
 SCAN_CHAINS ?= $(CHECKS_LAYOUT)/scan_chains.txt
+# other flops outside the chains, PATTERN=REASON
+SCAN_OUTSIDE ?=
 
 # $(call scan_simulation,NETLIST,CHAINS,FOLDER,BENCH_OPTIONS)
 define scan_simulation
@@ -52,7 +54,7 @@ endef
 
 scan_check: $(CELL_MODELS)
 	$(call require_files,scan_check,$(SCAN_NETLIST) $(SCAN_CHAINS))
-	$(call scan_simulation,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECKS_BUILD)/scan,--census flow/settings/scan.tcl)
+	$(call scan_simulation,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECKS_BUILD)/scan,--census flow/settings/scan.tcl $(if $(SCAN_OUTSIDE),--outside '$(SCAN_OUTSIDE)'))
 	python3 checks/scan_check.py judge --out $(CHECKS_BUILD)/scan --log $(CHECKS_BUILD)/scan/sim.log
 
 # four-state reset from power-up, on the RTL and on the synthesized netlist

@@ -50,7 +50,11 @@ GRADE_HANDOFF_DIR := $(BUILD)/handoff_$(GRADE)
 GRADE_CHECKS := $(addsuffix _$(GRADE),scan_check reset_check clock_check cell_check reset_paths floorplan_check handoff)
 GRADE_CHECK_MAKE = $(GRADE_MAKE) CHECKS_LAYOUT=$(GRADE_BUILD) CHECKS_BUILD=$(BUILD)/checks_$(GRADE) \
   CLOCK_SDC=$(GRADE_SDC) RESET_SDC=$(GRADE_SDC) RESET_HANDSHAKE_MAX_PS=800 RESET_RTL="$(grade_rtl_files)" \
-  HANDOFF_DIR=$(GRADE_HANDOFF_DIR) VIEW_CONSTRAINTS=constraints/$(TOP)_$(GRADE)
+  HANDOFF_DIR=$(GRADE_HANDOFF_DIR) VIEW_CONSTRAINTS=constraints/$(TOP)_$(GRADE) SCAN_OUTSIDE='$(GRADE_SCAN_OUTSIDE)'
+
+# The gate registers of the core handshake outputs follow the synchronized core reset a stage
+# later and clear with it at once, and no scan flop of the kit has an asynchronous clear.
+GRADE_SCAN_OUTSIDE := port_gate*=reset gate of a core handshake output, a third stage of the core reset synchronizer
 
 .PHONY: $(GRADE_CHECKS) handoff_check_$(GRADE)
 
