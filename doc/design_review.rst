@@ -364,3 +364,93 @@ The reviewer also worked these through and found them sound:
 * the cell, area and power budgets with about 1,000 spare cells, and 82 to 90 clusters at a
   20 um pitch within 1.5% of the cell area,
 * rewiring in V1 and above, and the room in clock transition for a new sink.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 adds a grade of the block for the SoC's 1.25 GHz bin: the function of C0 with
+``core_clk`` at 800 ps, in the outline and pins of A0, built as a new design on all layers and
+signed off on the B0 limits with no ECO (level ``ivr_1g25``). One reviewer who had no part in the
+change read the requirements, the plan, the grade's limits and the released design's documents,
+run records and locked testbench, and worked cases through the grade. Every fix below is part of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - case
+     - severity
+     - resolution
+     - covered by
+   * - D1. A command register at the pins holds a command that the queue does not yet hold. A
+       command accepted at the last edge at which ``cmd_ready`` is 1 makes ``core_idle`` fall two
+       cycles after that edge, too late for the two-cycle wait, so the configuration request
+       rises. The copy then invalidates the cache under that tile, which runs with a mixed
+       configuration. Every COMMIT
+       of the released testbench waits until no command is offered, so no run meets the case.
+     - serious
+     - ``core_idle`` and BUSY count the valid bit of the pin register. An assertion in the RTL
+       holds that no command is in the pin register or in the queue when the configuration
+       request rises.
+     - The assertion in the configuration core, active in every testbench run of the grade;
+       ``make commit_window``, which offers a command at each core edge from 4 before to 12 after
+       a COMMIT and judges each tile by its reads and residuals, and ``make commit_window_fails``,
+       in which it fails on a copy without the valid bit in ``core_idle``
+   * - D2. An early clock of up to 60 ps at the macros adds to the tree's spread of about 40 ps,
+       so skew reaches about 100 ps against 80 ps. A skew group of the macros alone would only
+       stop counting them. Delaying the registers instead raises the insertion delay from
+       304.6 ps to about 365 ps, over the 350 ps limit.
+     - serious
+     - No designed clock offset. The read data is registered at the band before the rotate, so
+       the cache hit takes 4 cycles, and skew counts every ``core_clk`` sink.
+     - Placed timing of the read cycle (run record "The grade's RTL, class by class, at
+       placement"), the grade's sign-off slack and clocks, and ``make clock_check_1g25``
+   * - D3. The worst path of release 1.1, ``u_regs.u_apb.transfer[43]`` to ``scan_out[0]`` in
+       ``func``, has the crossing bound less the output delay, 800 - 440 ps where it had
+       888 - 489 ps. It misses by about 17 ps, and no change of the RTL helps a register that
+       drives a pin.
+     - serious
+     - The last flop of each chain is placed beside its ``scan_out`` pin and the first beside its
+       ``scan_in`` pin. Chain 0 ends on an ``apb_clk`` flop at its pin.
+     - Sign-off setup of the scan ports in ``func`` for ``ivr_1g25``, and the floorplan check of
+       the chain ends (``make floorplan_check_1g25``, with a bad input 31.8 um away)
+   * - D4. The grade was to be built with the flow settings of A0 and no ECO. A0's repairs aim at
+       90 ps on data and its tree at 50 ps, and B0 met 80 and 50 ps only through the 543 cells
+       that its ECO changed (two clock leaves of A0 at 50.6 and 50.4 ps).
+     - serious
+     - The grade's settings aim inside the B0 limits at every repair: data to about 72 ps, the
+       tree to about 45 ps, hold to the 10 ps uncertainty and the flow's margin, with the scenes
+       of the shift mode. The insertion-delay and area budgets are derived again.
+     - The electrical and hold checks of the grade's sign-off
+   * - D5. The plan put the miss at 800 ps at about 90 ps and the room of the read cycle at
+       738 ps. From the 17.1 ps of release 1.2 the worst path misses by about 72 ps, and the read
+       cycle has 725 to 732 ps after a scan flop's setup, which the top of its estimate of 650 to
+       750 ps exceeds.
+     - minor
+     - The figures are corrected, and the band register is part of the plan, not a fallback.
+     - The trial at placement (run record "Trial of the C0 RTL at 800 ps")
+   * - D6. The first remedy for the interpolator was a copy of the vertical registers for each
+       group of lanes, but each pair of lanes already has its own copy of the nine vertical
+       results.
+     - minor
+     - The carry-save tree is cut again, and the lanes gain a cycle.
+     - The trial at placement (run record "Trial of the C0 RTL at 800 ps"), which put 123 of
+       the 147 failing interpolator endpoints in the column filters' second stage, and the
+       placement after the cut (run record "The grade's RTL, class by class, at placement")
+
+The reviewer also worked these through and found them sound:
+
+* 902 million cycles a second for a 3840x2160 view at 144 fps with four candidates, 72% of
+  1.25 GHz,
+* the port budgets, which keep their shares of the period,
+* the grade's limits against the plan (uncertainties, transitions, the 800 ps bound, the goals and
+  the 40 ps for the port registers),
+* 66.4 pJ a cycle for power, with the macros at about 45.7 mW at 1.25 GHz, and the macro power
+  for IR scaled to the clock,
+* the progress report to grant, which stays at 2 cycles,
+* COMMAND_ERROR set a cycle later, which still follows the edge table of the Interface,
+* the core reset of 16 cycles, which still covers the configuration handshake at 800 ps,
+* the testbench's window of 10 cycles from a progress report to the read, which no change
+  touches,
+* an early clock at the macros, which would ease their hold.

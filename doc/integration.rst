@@ -647,3 +647,54 @@ nets that C0 routed again. Every other net keeps the wiring it has in B0. 1,251 
 A0 stay free for a later stepping, spread over 95 clusters so that every standard-cell site lies
 within 20 um of one (Specification, section Spare cells). Each free spare has every input on its
 cluster's tie-low net.
+
+The 1.25 GHz grade
+------------------
+
+The grade takes the slot of A0 in the SoC's faster bin: the same outline, pins, pin order, ports,
+supplies, modes and scan ports, with ``core_clk`` at 800 ps. ``make handoff_1g25`` writes its views
+into ``build/handoff_1g25`` under the same file names as A0's (database, DEF, GDS, netlist, SPEF,
+LEF, the SDC of each mode and the Liberty of SS, TT and FF), and ``make handoff_check_1g25`` reads
+them back. The grade's own LEF is written from its routed database.
+
+What differs for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - A0, B0, C0
+     - grade
+   * - ``core_clk`` period
+     - 888.89 ps
+     - 800 ps
+   * - port budgets (Interface, section The 1.25 GHz grade)
+     - 311 to 489 ps
+     - 280 to 440 ps
+   * - crossings and reset inputs bounded to
+     - 888 ps
+     - 800 ps
+   * - cache hit, row request to window row
+     - 3 cycles
+     - 4 cycles
+   * - interpolator latency
+     - 5 cycles
+     - 6 cycles
+   * - command accepted to its first read
+     - 14 cycles
+     - 15 cycles
+   * - ``core_clk`` insertion delay at SS, sign-off mean
+     - 242.6 ps (A0 of release 1.2)
+     - 242.2 ps (first build)
+   * - pin capacitance of ``prog_*`` in the SS view
+     - 5.0 to 11.9 fF
+     - 4.5 to 8.0 fF (first build)
+   * - ID register
+     - 0x49565201 (A0, B0), 0x49565202 (C0)
+     - 0x49565202, told apart from C0 by the fuse bin
+
+Every register on a port path of the grade stands within 20 um of its pin where a free site lies
+there, and each scan chain starts and ends beside its pins. The grade's views come from its first
+build, which is not signed off (README), so they serve floorplanning and timing budgets at the
+SoC, not its sign-off.

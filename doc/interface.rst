@@ -17,7 +17,8 @@ outputs are 0. Data outputs carry meaning only while their valid is 1.
 
 This description holds for the steppings A0, B0 and C0. B0 differs from A0 only in its layout.
 C0 adds the status bit COMMAND_ERROR and a new ID value (sections Registers and Command error),
-and is otherwise the same as B0.
+and is otherwise the same as B0. The 1.25 GHz grade has the function of C0 on a shorter
+``core_clk``, and the figures that differ are given in section The 1.25 GHz grade.
 
 Ports
 -----
@@ -922,3 +923,104 @@ Requests that meet
    * - APB access during a core reset
      - Served as usual. Writes reach the programmed registers, and STATUS reads
        CORE_IN_RESET = 1 with the other core bits at 0.
+
+The 1.25 GHz grade
+------------------
+
+The grade serves the SoC's faster bin. Its ports, pins, registers and behaviour are those of C0,
+and every rule above holds for it except the figures in this section. It reads the ID 0x49565202,
+as C0 does, because the low byte of the ID counts revisions of the function, and the SoC tells the
+grade apart from C0 by its fuse bin.
+
+``core_clk`` runs at 1.25 GHz (800 ps) in the functional mode. ``apb_clk`` stays at 200 MHz
+(5 ns), asynchronous to it, and both clocks run at 100 MHz in the shift mode, as before.
+
+.. list-table:: Port budgets of the grade, counted from the mean clock arrival at the registers
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - interface
+     - ports
+     - budget, in and out
+   * - tile commands
+     - ``cmd_valid``, ``cmd_data``, ``cmd_ready``
+     - 280 ps
+   * - progress reports
+     - ``prog_*``
+     - 360 ps (in)
+   * - current-view stream
+     - ``cur_tvalid``, ``cur_tdata``, ``cur_tlast``, ``cur_tready``
+     - 400 ps
+   * - AXI4 read master
+     - ``m_axi_*``
+     - 440 ps
+   * - residual stream
+     - ``res_*``
+     - 320 ps
+   * - APB
+     - ``apb_*``
+     - 2.0 ns
+   * - scan, functional mode
+     - ``scan_en``, ``scan_in``, ``scan_out`` (against both clocks)
+     - 440 ps
+   * - scan, shift mode
+     - every port
+     - 3 ns
+
+Each budget keeps its share of the period, because the partners run on the same clock. The
+crossings between the clocks and the reset inputs are bounded to 800 ps.
+
+.. list-table:: Figures that differ in the grade
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - A0, B0 and C0
+     - grade
+   * - ``core_clk`` period
+     - 888.89 ps
+     - 800 ps
+   * - cache hit, from the granted row request to the aligned window row
+     - 3 cycles
+     - 4 cycles, the most that the requirements allow
+   * - window row to predicted samples in the interpolator
+     - 5 cycles
+     - 6 cycles
+   * - an accepted command enters the command queue
+     - at the accepting edge
+     - one cycle after the accepting edge
+   * - command accepted to its first read on the AXI address channel
+     - 14 cycles
+     - 15 cycles
+   * - beats of the current view that the store takes behind a blocked head
+     - 2
+     - 4 (pin register and a queue of three)
+   * - COMMAND_ERROR is set
+     - at the accepting edge
+     - at the edge after it
+   * - a STATUS read that ends this long after the accepting edge shows a set COMMAND_ERROR
+     - 15.9 ns
+     - 16.6 ns
+   * - a STATUS read that ends this long after the clearing edge shows COMMAND_ERROR cleared
+     - 15.9 ns
+     - 15.8 ns
+   * - handshake outputs at 0 after a reset input falls
+     - 888 ps
+     - 800 ps
+
+The progress report to grant stays within 2 cycles: a report at the ports in cycle n grants every
+line that it releases at the end of cycle n+1, with the compare and grant in one cycle. With no read
+in flight, the first read of such a line is presented in cycle n+9, within 10 cycles of
+the report. The table of STATUS reads in section Command error holds for the grade unchanged,
+counted in ``apb_clk`` edges from the accepting edge. In time, the set is seen one ``core_clk``
+cycle later, 3 x 5 ns + 800 ps + 800 ps after the accepting edge, and the clear 3 x 5 ns + 800 ps
+after the clearing edge. The minimum reset lengths stay at 16 ``core_clk`` cycles (12.8 ns) and 4
+``apb_clk`` cycles, and ``m_axi_rready`` stays low for at most 78 cycles while a beat is offered.
+
+``cmd_ready`` and ``cur_tready`` are registers that do not see the cycle's ``cmd_valid`` or
+``cur_tvalid``. While the source keeps its valid high they fall and rise at the same edges as in
+C0. After a cycle in which a ready is 1 and the valid is 0 they may fall for one cycle more than in
+C0: ``cmd_ready`` when three tiles are held, and ``cur_tready`` when two beats wait in the queue or
+when the next beat would end a tile while the other buffer is still in use. A source must not
+read anything into those cycles beyond the rule that a transfer takes place where valid and ready
+are both 1.

@@ -1327,3 +1327,322 @@ swap adds 820 um2 to the flops, the scan enable and scan output buffers 157.5 um
 tree 65.6 um2. The synthesized logic loses 610 cells, 602 of them inverters that stood in pairs on
 nets of one load and that are merged into 301 buffers after setup repair, but its cells gain
 24.7 um2 in resizing. The B0 ECO adds 458 cells and 33.7 um2.
+
+The 1.25 GHz grade
+------------------
+
+The grade runs ``core_clk`` at 800 ps for the SoC's faster bin, in the slot of A0: the same
+outline of 257.094 x 161.730 um, the same pins in the same order, the same ports, ``apb_clk``,
+modes and scan ports. Its function is that of C0, so it reads the ID 0x49565202, and the SoC tells
+it apart from C0 by its fuse bin. It is a new design on all layers, signed off as the level
+``ivr_1g25`` on the B0 limits (10 ps of hold uncertainty, 80 ps data and 50 ps clock transitions)
+with setup at SS with 27 ps of uncertainty and 5% OCV, and no ECO follows it. A 3840x2160 view at
+144 pictures a second with four candidates takes 2,040 x 4 x 768 x 144 = 902,430,720 cycles a
+second, 72.2% of 1.25 GHz, so ``LANES`` stays at 8 and 768 cycles a tile-candidate stays the
+target.
+
+The grade's RTL is the released RTL with the C0 patch, with whole files of the modules that it
+changes in ``rtl_1g25/``. The floorplan keeps A0's outline, pins and clock trunk and may move
+macros. The spare cells are placed as in A0 of release 1.2, after the stitch, with the same reach
+and mix.
+
+Figures marked as estimates rest on the SRAM view or on the plan; the cycle counts are those of
+the grade's RTL. The figures of the released A0 that they start from are those of the routed A0
+of release 1.2 (clean run of 2ba2f92), timed at SS with its extraction.
+
+Timing at 800 ps
+~~~~~~~~~~~~~~~~
+
+A register-to-register path has 800 ps less 27 ps of setup uncertainty and the setup of a scan
+flop, 41 to 48 ps, which leaves 725 to 732 ps before OCV. OCV makes every cell and net of the data
+path and the launching clock 5% slower and the capturing clock 5% faster. On the part of the two
+clock paths that is not shared it takes about 20 ps (16.2 ps on the luma read of the released A0),
+which leaves 705 to 712 ps of derated delay for the clock-to-output, the logic and the wire, or
+671 to 678 ps before the derate.
+
+At a port the budget counts from the mean clock arrival, which sign-off takes at a reference
+register with the late derate against a capturing register with the early derate, and no common
+path is credited. At a mean arrival of about 250 ps at SS that takes 5% twice, about 25 ps. A port
+register may also lie up to 40 ps from the mean, and a register that lies early takes that from
+the path as well.
+
+.. list-table:: Port budgets at 800 ps, derated delay left inside the block
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - interface
+     - budget
+     - input, pin to register
+     - output, register to pin
+     - released path
+   * - tile commands
+     - 280 ps
+     - 420 to 427 ps
+     - 468 ps
+     - the command fields fan out into the queue and the C0 comparisons
+   * - progress reports
+     - 360 ps
+     - 340 to 347 ps
+     -
+     - registers 38 to 84 um from the pins behind hold buffers
+   * - current-view stream
+     - 400 ps
+     - 300 to 307 ps
+     - 348 ps
+     - ``cur_tvalid`` enables the store, the worst path of A0
+   * - AXI read channels and address channel
+     - 440 ps
+     - 260 to 267 ps
+     - 308 ps
+     - the read data enters the fill path, the handshakes leave through the reset gate
+   * - residual stream
+     - 320 ps
+     - 380 to 387 ps
+     - 428 ps
+     - ``res_tready`` returns the credits
+   * - APB (``apb_clk``, 5 ns)
+     - 2.0 ns
+     - 2,915 to 2,922 ps
+     - 2,963 ps
+     - unchanged, and 973 ps from the address to the read data
+
+Every input that fans out widely or decides a handshake is registered beside its pin before any
+fan-out or decision: ``cur_tvalid``, ``cur_tdata`` and ``cur_tlast`` into a pin register ahead of
+the store's write queue, which grows from two to three beats, so that ``cur_tready`` stays a
+register output formed without the cycle's ``cur_tvalid``; the command into a pin register; and the
+progress reports into pin registers, kept once for each group of eight line slots. Every
+``core_clk`` output leaves a register through at most the reset gate of its handshake. A path from a pin to a register
+beside it holds the port buffer and a few um of wire, about 40 to 60 ps, and a path from a register
+to its pin the register's clock-to-output of 85 to 115 ps, the reset gate and the port buffer,
+about 150 to 200 ps, which leaves at least 100 ps at the tightest budget (AXI, 308 ps out). In the trial at
+placement the core reset synchronizer reached the gate of ``cur_tready`` at the end of the
+synchronous reset's distribution tree, in 476 ps against 373 ps (run ``trial_1g25``). Each of the
+five core handshake outputs therefore has a gate register of its own, cleared by the synchronized
+reset and placed with its port register. It opens at the edge after the release, the first edge at
+which the registers behind it can leave 0, so the ports behave as in C0.
+
+The read cycle
+~~~~~~~~~~~~~~
+
+On the released A0 the luma read takes 680.5 ps from the macro's clock to the window register: the
+SRAM clock-to-output of 239.8 ps (218 ps derated by 10%) and 440.7 ps of bank wire, six-level rotate
+and edge select. In one cycle of 800 ps that would leave 25 to 32 ps, too little against a
+typical-only SRAM view and the change of the tree, so the read data is registered at the band
+before the rotate. At the placement of the trial, with an ideal clock, the same luma read passes by
+19.6 ps (240 ps and 474 ps of rotate and select) and the chroma read by 87.4 ps (run
+``trial_1g25``). The band register holds each bank's read word at its read pins, 512 bits of luma
+and 256 of chroma, 768 flops, and loads only in the cycle after its bank is read, behind one clock
+gate a bank.
+
+.. list-table:: Read cycle of the grade (estimates)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - delay
+     - room
+     - left
+   * - cycle 1: SRAM clock-to-output and up to about 60 um of buffered bank wire into the band
+       register
+     - 240 ps and 60 to 80 ps
+     - 705 to 712 ps
+     - about 385 to 410 ps
+   * - cycle 2: band register clock-to-output, rotate and edge select into the window register
+     - 85 to 115 ps and 360 to 380 ps
+     - 705 to 712 ps
+     - about 210 to 265 ps
+
+The edge select travels with each request in registers of the crossbar instead of coming from
+the sequencer in the cycle of the rotate, and the rotate amount is registered once for every 32
+multiplexer bits of each step. The chroma read has the same two cycles with its 32-to-1 rotate. The cache hit, from the granted row request to the aligned window
+row, becomes 4 cycles, the most that the requirements allow.
+
+Interpolator
+~~~~~~~~~~~~
+
+Each filter registers its carry-save tree after level 4 of 6, and levels 5 and 6 with the
+carry-propagate add (and in the lanes the rounding and clipping) form the next stage. On the
+released A0 those second stages take about 765 ps (769.3 ps from a column filter into the vertical
+registers of a lane pair, and 763.5 ps from a lane filter into the predicted samples), which at
+800 ps leaves them 46 and 30 ps short. At the placement of the trial the same stage from a column
+filter into a lane pair's registers is 70.5 ps short, and 123 of the 147 failing endpoints of the
+interpolator lay in that stage (run ``trial_1g25``). The column filters therefore register their
+sum after the carry-propagate add, which gives the mirror select and the fan-out to the lane pairs
+a cycle of their own, and the lane filters move their cut from level 4 to level 5, with the
+enables that drive more than 32 partial-product bits registered in copies. ``INTERP_LATENCY`` goes
+from 5 to 6, which the strip schedule absorbs. Each pair of lanes keeps its own copy of the nine
+vertical results.
+
+Command register and configuration handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command is registered beside its pins and enters the queue one cycle after the edge that
+accepts it. COMMAND_ERROR is compared in that register and set one edge later, which
+the Interface's table of STATUS reads still holds. The queue and the pin register together hold at
+most four tiles. The queue's read selects and the jobs' vector selects are kept one-hot. The two-cycle wait of the configuration handshake
+(section Configuration crossing) needs ``cmd_ready`` to fall no later than one cycle after
+``cfg_hold`` rises and ``core_idle`` no later than one cycle after the edge that accepts a command.
+A command in the pin register is not yet in the queue, so ``core_idle`` and BUSY count the pin
+register's valid bit. ``core_idle`` then falls one cycle after the accepting edge, as in A0, and
+``cmd_ready`` stays a register that follows ``cfg_hold`` one cycle late. An assertion in the
+sequencer holds that no command is in the pin register or in the queue when the configuration
+request rises.
+
+The minimum core reset of 16 cycles still covers the handshake at 800 ps. A core reset asserted at
+time A drops the request at the first core edge T0, no later than A + 0.8 ns. APB answers an old
+request by T0 + 10 ns, and the acknowledge synchronizer shows it by
+T0 + 10 + 3 x 0.8 = T0 + 12.4 ns. The synchronized reset releases at T0 + 17 cycles, T0 + 13.6 ns,
+1.2 ns after that.
+
+Scan ports and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Crossings between the clocks and the reset ports are bounded to one ``core_clk`` period, 800 ps.
+On the released A0 every path under the bound inside the block has more than 89 ps to spare at
+888 ps, so none needs a change at 800 ps, and the reset assertion reaches its handshake outputs in
+at most 472.8 ps (run record "Reset assertion to the handshake outputs").
+
+A scan output in ``func`` has the bound less the output delay, 800 - 440 = 360 ps, from the clock
+pin of the last flop of the chain to the pin, with no uncertainty. On the released A0 the path from
+``u_regs.u_apb.transfer[43]`` to ``scan_out[0]`` takes 373.7 ps: 101.3 ps of clock-to-output,
+166.3 ps in five hold buffers, and 106.1 ps of scan output buffer, slew buffer and wire to the pin.
+The hold buffers serve the shift mode, in which the ``apb_clk`` flop launches about 110 ps (at FF)
+ahead of the mean ``core_clk`` arrival that the output is held against. The last flop of each chain
+is placed beside its ``scan_out`` pin and the first beside its ``scan_in`` pin, and chain 0 ends on
+an ``apb_clk`` flop at ``scan_out[0]``. Without the wire the path holds the clock-to-output, the
+hold delay of the shift mode (about 35 to 45 ps at FF, 90 to 110 ps at SS) and the port buffer,
+about 240 to 260 ps.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A clock gate stands one or two buffer levels above its flops, so its clock arrives earlier than
+theirs, and its enable must settle before the gate's own edge. On the released A0 the worst enable
+path leaves a flop 56.3 ps after the gate's clock (after the common path is credited), and the gate
+(``ICGx2``) takes 50.7 ps of setup. At 800 ps that leaves 800 - 27 - 50.7 - 56.3 = 666.0 ps for the
+flop's clock-to-output and the enable logic, which took 684.8 ps there, so the slowest enables must
+become at least 19 ps shorter.
+
+Clock tree
+~~~~~~~~~~
+
+The clock keeps A0's trunk and budget (port buffer and trunk 90 ps, tree 220 ps, 40 ps of margin)
+with no designed offset. The tree is built to about 45 ps at the clock pins instead of 50 ps. The tree
+builder already aimed at 45 ps from the 50 ps limit, and extraction and the repairs after the tree
+added up to 8 ps, so the grade asks it for 38 ps. Sign-off read 27.5 ps at the clock pins at TT on
+the first build.
+
+.. list-table:: core_clk insertion delay and skew of the grade
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - A0 of release 1.2
+     - grade, first build
+   * - insertion delay at SS (``make clock_check``, latest register)
+     - 350 ps
+     - 304.6 ps
+     - 303.7 ps (planned 325 to 335 ps)
+   * - skew (``make clock_check``, worst corner)
+     - 80 ps
+     - 41.7 ps
+     - 41.0 ps
+   * - port registers from the mean arrival (sign-off)
+     - 40 ps
+     - 10.3 ps
+     - 10.2 ps
+
+An early clock at the macros is not used. Skew counts every ``core_clk`` sink, the macros included,
+and an offset of 60 ps on the tree's spread of about 40 ps would reach about 100 ps.
+
+Residual credits
+~~~~~~~~~~~~~~~~
+
+The residual output FIFO keeps its 16 entries and the sequencer its 16 credits. The strip
+pipeline sustains one row a cycle while the loop from the credit that a row request takes to the
+cycle in which the returned credit can be taken again is at most 16 cycles. A loop of 17 would give
+16 rows in 17 cycles and 816 cycles a tile-candidate. The grade's loop is 15 cycles against 13 in
+C0, measured with ``res_tready`` high on every row of the testbench's workload; a copy of the RTL
+with the credit return delayed by one more cycle still gave 768 cycles, and by two gave 816.
+
+.. list-table:: Credit loop of the grade (``res_tready`` high)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - step
+   * - 0
+     - the row request takes a credit
+   * - 1
+     - bank addresses at the macros
+   * - 2
+     - read words into the band register
+   * - 3
+     - rotate and edge select into the window register
+   * - 4
+     - the window row (cache hit, 4 cycles)
+   * - 5 to 10
+     - interpolator (``INTERP_LATENCY`` 6)
+   * - 10 to 12
+     - residual, absolute sums and SAD
+   * - 13
+     - the beat leaves on ``res_tvalid``
+   * - 14
+     - ``credit_return``
+   * - 15
+     - the credit can be taken again
+
+The read-pointer copies of the residual FIFO add no cycle to the loop.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The grade holds at most 75,000 cells in at most 11,100 um2, the cell area that the outline held in
+A0 of release 1.0 (11,095.5 um2, routed with no violation). The A0 of release 1.2 holds 64,082
+cells in 10,018.6 um2, which leaves 1,081 um2.
+
+The grade's RTL adds 1,860 flops to C0's 11,268 (band register 768, the pin registers and the
+store's third queue entry, and the copies of the rotate amount, the interpolator enables, the
+lookup keys, the progress reports, the walk line and the FIFO read pointer), about 680 um2 as scan
+flops. Its first build came to 72,661 cells in 11,613 um2 (run record "First build of the 1.25 GHz
+grade"), 513 um2 over the 11,100 um2 held for it.
+
+.. list-table:: Cell area of the grade's first build, by stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - cells
+     - area
+   * - synthesis
+     - 53,311
+     - 8,231.1 um2
+   * - scan flops swapped in, placed
+     - 53,311
+     - 9,186.1 um2
+   * - spare cells
+     - 55,670
+     - 9,447.7 um2
+   * - repaired to 72 ps after legalization
+     - 69,685
+     - 10,606.4 um2
+   * - clock tree and its repairs
+     - 71,540
+     - 11,489.7 um2
+   * - routed, repaired and filled
+     - 72,661
+     - 11,613.2 um2
+
+Workload power at TT is held to 83.0 mW, 66.4 pJ a cycle at 1.25 GHz against 59.9 pJ for A0 of
+release 1.2 (67.36 mW at 1.125 GHz). The first build took 78.90 mW, 45.61 mW of it in the macros
+and 8.47 mW in the clock. The macros take 41.32 mW at 1.125 GHz, 1.68 mW of it leakage,
+so about 45.7 mW at 1.25 GHz. The rest of A0 takes 26.04 mW, about 28.9 mW at 1.25 GHz, which
+leaves about 8.4 mW for the grade's flops, their clock and the stronger and SLVT cells. A flop's
+clock pin takes about 1.4 uW at 1.25 GHz (14.50 mW for about 11,300 flops at 1.125 GHz in the run
+record "Standard cells and power of release 1.0"), so 2,400 more flops take about 3.4 mW.
+
+The macro power for IR scales with the clock: 1.6 x 1.25 / 1.125 = 1.78 mW for each 256x64 and
+2.8 x 1.25 / 1.125 = 3.11 mW for each 256x128. The kit's Liberty gives each macro about 3.49 mW at
+1.25 GHz (1.345 pJ on each of both edges and 129 uW of leakage), more than either figure, so the
+sign-off power setting again adds nothing to the macros.

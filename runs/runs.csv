@@ -57,3 +57,6 @@ signoff_release_1_2_c0,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,
 signoff_release_1_2_c0_bars,2026-12-24,2ba2f92,signoff,17.1,0,14.0,0,0,10018.6,64082,signoff run --release on the clean build: SIGNOFF PASS ivr (29) ivr_b0 (30) and ivr_c0 (30); goals 6 7 6 and record 16 17 16 pass
 trial_1g25,2026-12-24,uncommitted,detail_place,-110.1,-15458.4,-8.6,,,9641.9,64127,C0 RTL at 800 ps with the grade's constraints and the released settings; 540 failing endpoints; worst class progress compare and grant (-110.1); read cycle SRAM path +19.6 ps with an ideal clock
 trial_1g25_routed,2026-12-24,a9d70e9,final,14.7,0,12.2,,,10742.4,70041,trial continued to final with the released settings; signoff --only slack electrical clocks PASS; insertion 237.1 ps skew 22.0 ps clock slew 34.7 ps
+grade_rtl_plan,2026-12-24,905d099,detail_place,-116.5,-10745.5,-8.7,,,10456.8,68323,grade RTL with the plan's changes (band register, interpolator, pin registers, D1); released settings; 297 failing
+grade_rtl_classes,2026-12-24,851739b,detail_place,-87.9,-2939.3,,,,10573.0,69253,progress and walk copies, output gate registers, FIFO pointer copies, one-hot job selects; 172 failing; worst allocator any-hit
+grade_first_build,2026-12-24,851739b,signoff,19.7,0,5.6,0,0,11613.2,72661,whole signoff run of ivr_1g25: 27 passed; goals fail on cell_area_um2 11613 (at most 11100); record without --record; power 78.90 mW; own checks pass

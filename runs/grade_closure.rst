@@ -1,0 +1,106 @@
+First build of the 1.25 GHz grade
+=================================
+
+The grade was built at commit 851739b, its RTL and its layout settings (``make handoff_1g25`` in
+the main build folder, pinned to 8 threads), and judged there by a whole sign-off run, ``signoff
+run signoff/ivr_1g25.toml``. Its own checks ran on the same build at b785770, which changes only
+the scan check's list of flops outside the chains.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed
+           fail cell_area_um2: 11613 (at most 11100)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for ivr_1g25: run once with --record, and commit it
+   figures: bench_tile_cycles=768 synth_cells=53311 die_area_um2=41580 core_area_um2=40611
+            cell_area_um2=11613 power_mw=78.898 period_ns=0.8 setup_slack_ns=0.019726
+            hold_slack_ns=0.005552
+   SIGNOFF FAIL ivr_1g25 (not signed off): 27 passed; failed: goals, record
+
+Every other check passed: lock, size, placement, structure, design, equivalence, crossings, LVS,
+parasitics, electrical, slack (48 items, both modes, three corners), corners, coverage, grid,
+exceptions, constrained, clocks, sdc, bench (16 items), macros, routing, power, RTL, IR, gate-level
+simulation (24 items), DRC (no violation in the 89 windows drawn) and mutants. The record check
+fails in every run without ``--record`` until the grade's row is written by the clean run.
+
+================================  ===========  ================  ==============================
+figure                            limit        grade             C0 RTL, released settings
+================================  ===========  ================  ==============================
+setup at SS                       >= 0         +19.7 ps          +14.7 ps
+hold, worst corner                >= 0         +5.6 ps           +12.2 ps
+worst data transition, SS         80 ps        70.7 ps           not read
+clock-pin transition (sign-off)   50 ps        27.5 ps           34.7 ps
+insertion delay, SS               350 ps       242.2 ps          237.1 ps
+skew                              80 ps        21.6 ps           22.0 ps
+port registers from the mean      40 ps        10.2 ps           10.9 ps
+static IR drop                    2%           0.51%             not run
+power at the workload, TT         83.0 mW      78.90 mW          not run
+standard cells                    75,000       72,661            70,041 (flow)
+standard-cell area                11,100 um2   11,613 um2        10,742 um2 (flow)
+================================  ===========  ================  ==============================
+
+The right column is the trial of run record "Trial of the C0 RTL at 800 ps", whose sign-off run
+judged slack, electrical and clocks only.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   scan_check: PASS, 8 chains, 13101 flops, 2051 bits compared, 0 mismatches, 122 flops outside the chains
+   reset_check rtl: PASS; reset_check netlist: PASS
+   clock_check: PASS, insertion delay 303.7 ps at SS (limit 350), skew 41.0 ps at SS, the worst of 3 corners (limit 80)
+   cell_check: PASS, SLVT 5.4% at final (limit 28%), hold buffers 1.02% of cell area at final (limit 10%), utilization 51.9% at the floorplan (target 52 +- 1%)
+   floorplan_check: PASS, 6859 passed, 0 failed (utilization, keepouts, pins, macros, chains, chain_ends, layers, spares)
+   reset_paths: PASS, 6 paths within 800 ps at SS with extracted parasitics, worst 750.8 ps (core_rst_n to res_tvalid)
+   equiv final: PASS, 1545 points, registers 13138 in the RTL and 13854 in the netlist
+   handoff_check 1g25: lef, gds, netlist and the Liberty of SS, TT and FF PASS
+   bench_1g25: 12 runs BENCH PASS, tile_cycles 768
+   commit_window: PASS, 34 COMMITs with a command offered at core edges -4 to 12, 2 taken at the last edge before the copy
+   commit_window_fails: PASS, the test fails on the copy for a mixed configuration
+
+The first scan check failed on five flops outside the chains with no reason: the gate registers
+of the core handshake outputs, which carry the synchronized reset's asynchronous clear and have no
+scan twin in the kit. They are now listed with their reason (b785770).
+
+The cell area
+-------------
+
+The grade misses its area goal by 513 um2 (4.6%). By stage (``make cell_check_1g25``):
+
+=============  ===========  ===========
+stage          cells        area
+=============  ===========  ===========
+synthesis      53,311       8,231.1 um2
+place          53,311       9,186.1 um2
+spares         55,670       9,447.7 um2
+detail_place   69,685       10,606.4 um2
+cts            71,540       11,489.7 um2
+final          72,661       11,613.2 um2
+=============  ===========  ===========
+
+Against the routed trial of the C0 RTL (10,742 um2), logic and flops grew by 732 um2, almost all
+of it the 1,860 flops that the grade's RTL adds (the band register's 768, the pin registers and
+the store's third queue entry, the copies of the rotate amount, the enables, the lookup keys, the
+progress reports, the walk line and the read pointer), each a scan flop of 0.3645 um2. The slew
+buffers grew by 204 um2 (14,112 against 12,167, with the repairs aimed at 72 ps instead of 90 ps),
+while the hold cells fell by 294 um2 with the repair by branch. The outline was sized for this
+area; the estimate of the specification left about 30 um2 at its upper end.
+
+Other findings
+--------------
+
+- The flow's own report after the routed repair read -1.2 ps of hold at FF in the shift mode, at
+  ``scan_out[0]`` from the last flop of chain 0, an ``apb_clk`` register, against the mean
+  ``core_clk`` arrival (177.6 ps against 54.8 ps at FF); its branch repair left that endpoint one
+  delay cell short. Sign-off timed the same path within its hold limit.
+- The mutation check passed with two survivors among the control mutants: mutant 93, as in the
+  released levels, and mutant 108, ``walk_active`` stuck at 1 in ``walk_active && hit[s]`` of the
+  grade's allocator (``rtl_1g25/ivr_seq_lines.sv``).
+- The reset paths now pass through the clear arcs of two registers, the synchronizer's and the
+  output gate's, and reach ``res_tvalid`` in 750.8 ps of the 800 ps bound.
+- The progress pins carry 4.5 to 8.0 fF in the SS view, against 5.0 to 11.9 fF in A0 of release
+  1.2: each report bit feeds the four copies of its pin register.
