@@ -5,7 +5,8 @@ tile of the dependent view it fetches the base-view lines that up to four dispar
 point at, as the base encoder's progress reports allow, interpolates them with the H.265
 quarter-pel luma and eighth-pel chroma filters, subtracts the prediction from the current tile and
 streams the residuals out with an 8x8 SAD for each candidate. It is one flat block in ASAP7 at
-1.125 GHz with 13 SRAM macros. The specification is in [doc/specification.rst](doc/specification.rst),
+1.125 GHz with 13 SRAM macros, and a grade of it at 1.25 GHz (level `ivr_1g25`) is being closed
+for release 1.3. The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
@@ -24,33 +25,39 @@ runs/causes_1_0.rst, runs/place_without_repair.rst, runs/inverter_pairs.rst and
 runs/clock_gating.rst.
 
 Release 1.2 adds spare cells to A0 and B0 and the metal-only stepping C0 (section Release 1.2
-below).
+below). Release 1.3, in progress, adds the 1.25 GHz grade (section Release 1.3 below); its column
+is from its first build, not from a clean run, and it is not signed off.
 
 Each column is from one clean `make signoff` in a fresh clone with `build/` empty: 1.0 from commit
 557151a (runs/signoff_release.rst), 1.1 from commit cbe2209 (runs/signoff_release_1_1.rst), 1.2
 from commit 2ba2f92 (runs/signoff_release_1_2.rst; its A0 and B0 figures equal those of the
 earlier clean run of 6d12475, since neither level changed).
 
-| target | limit | A0 1.0 | A0 1.1 | A0 1.2 | B0 1.0 | B0 1.1 | B0 1.2 | C0 1.2 |
-|---|---|---|---|---|---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps |
-| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps |
-| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps |
-| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps |
-| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps |
-| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | |
-| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline |
-| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate |
-| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 |
-| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again |
-| cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 |
-| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
-| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches |
-| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 |
-| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 |
-| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW |
-| of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | |
+| target | limit | A0 1.0 | A0 1.1 | A0 1.2 | B0 1.0 | B0 1.1 | B0 1.2 | C0 1.2 | grade 1.3, first build |
+|---|---|---|---|---|---|---|---|---|---|
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps | +19.7 ps |
+| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps | +5.6 ps at 10 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps | met, data 70.7 ps; clock 27.5 ps (80 / 50 ps) |
+| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps | 242.2 ps; 303.7 ps by `make clock_check_1g25` |
+| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps | 21.6 ps; 41.0 ps by `make clock_check_1g25` |
+| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps | 10.2 ps (40 ps) |
+| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | | 5.4% |
+| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline | 51.9% |
+| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate | 0.51%, estimate |
+| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 | 1.02% |
+| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again | no ECO |
+| cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 | 768 |
+| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
+| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches |
+| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 | 72,661 (<= 75,000) |
+| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 | 11,613 um2, unmet (<= 11,100) |
+| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW | 78.90 mW (<= 83.0) |
+| of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | | 45.61 mW |
+
+The grade's column is from run record runs/grade_closure.rst, the whole sign-off run of
+`signoff/ivr_1g25.toml` on the build of commit 851739b (SIGNOFF FAIL: the area goal, and the record
+check, which has no row before the clean run); its limits differ where the column says so, and
+the grade's cache hit is 4 cycles.
 
 The 1.2 counts and areas include the 1,374 spare cells (137.6 um2), which C0 keeps, the 123 that it
 uses among them.
@@ -66,7 +73,7 @@ no hold buffer, and the worst setup is the scan output path from an APB register
 ## Releases
 
 | version | commit | built from | run records | verdicts |
-|---|---|---|---|---|
+|---|---|---|---|---| ---|
 | 1.0 | c208916, tag v1.0 | clean `make signoff` of 557151a | runs/signoff_release.rst, runs/signoff_release_bars.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.1 | c94903c, tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.2 | 89a1790, tag v1.2; 2cc9277 before it, with C0 open | clean `make signoff` of 2ba2f92 | runs/signoff_release_1_2.rst, runs/eco_c0.rst, runs/spare_cells.rst | SIGNOFF PASS ivr (28), ivr_b0 (29) and ivr_c0 (29); `--release` PASS 29, 30 and 30 |
@@ -139,12 +146,37 @@ kit, so DRC and LVS take them as black boxes. Power leaves out glitches, since t
 comes from a run without cell delays. DRC runs the flow's deck on 89 of the die's 442 windows a draw; release 1.1 was
 checked on three draws, and the rest of the die was not (runs/signoff_release_1_1.rst).
 
+## Release 1.3: the 1.25 GHz grade
+
+The grade (`signoff/ivr_1g25.toml`, locked limits `signoff/ivr_1g25.limits.toml`) is C0's function
+with `core_clk` at 800 ps in A0's outline and pins, on the B0 limits with no ECO. Its RTL is the
+released RTL with C0's patch and whole modules in `rtl_1g25/` in their place; its layout runs the
+released scripts with the overrides of `flow/settings_1g25/` and the constraints
+`constraints/ivr_1g25_*.sdc` (`make final_1g25`, `make handoff_1g25`, the `*_1g25` checks).
+
+- Trial (runs/trial_1g25.rst): the C0 RTL at 800 ps placed at -110.1 ps (540 failing endpoints),
+  and, routed with the released settings, passed sign-off slack, electrical and clocks.
+- RTL, class by class (runs/grade_rtl_classes.rst): band register at each bank and a 4-cycle
+  cache hit, the interpolator cut again (6 cycles), pin registers for the command, the current-view
+  stream and the progress reports, `core_idle` and BUSY counting the command pin register (D1,
+  `make commit_window` and its failing copy), copies of wide fan-outs, a gate register at each core
+  handshake output. Placed WNS went from -110.1 to -87.9 ps and TNS from -15,458 to -2,939 ps; the
+  -40 ps aimed at was not reached.
+- Layout: port registers and chain ends beside their pins, hold repair on the branch that needs it
+  (2,298 hold cells against 4,078 on the trial), repairs aimed at 72 ps and the tree at 45 ps.
+- First build (runs/grade_closure.rst): 27 sign-off checks passed, every own check of the grade
+  passed. Open: the area goal (11,613 um2 against 11,100), and the release itself: no clean `make
+  signoff` of all four levels and no `signoff run --release` of the grade have been run, so 1.3
+  has no release commit and A0, B0 and C0 stay as released in 1.2.
+
+A0, B0 and C0 rebuilt from the changed shared scripts gave byte-identical final DEFs.
+
 ## Building
 
 The flow is driven by make from a clean checkout, with the tools installed on the machine:
 
 | target | does |
-|---|---|
+|---|---| ---|
 | `make synth` | synthesis at the slow corner (`build/ivr/synth`) |
 | `make floorplan pdn scan_swap place stitch detail_place` | floorplan, power grid, scan swap, global placement, chain stitching, detailed placement |
 | `make cts route route_eco final` | clock tree, routing, the routed repair stage, fill, GDS and extraction |
@@ -154,6 +186,9 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make eco_b0` | the B0 ECO on the routed A0 database (`build/ivr_b0`) |
 | `make eco_c0`, `make handoff_c0`, `make handoff_c0_check` | the C0 ECO on the routed B0 database, its views, changed masks and spares used (`build/ivr_c0`, `build/handoff_c0`) |
 | `make bench_c0`, `make scan_check_c0`, `make reset_check_c0`, `make reset_paths` | the C0 testbench on the patched RTL, and the scan, reset and reset-path checks |
+| `make synth_1g25`, `make place_1g25` ... `make final_1g25`, `make handoff_1g25` | the grade's synthesis, every layout stage and its views (`build/ivr_1g25`, `build/handoff_1g25`) |
+| `make bench_1g25`, `make commit_window`, `make commit_window_fails` | the C0 testbench on the grade at 0.8 ns, and the directed test of a command offered across a COMMIT with its failing copy |
+| `make scan_check_1g25 reset_check_1g25 clock_check_1g25 cell_check_1g25 floorplan_check_1g25 reset_paths_1g25 handoff_check_1g25` | the grade's own checks |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
@@ -180,13 +215,14 @@ rumur (for `make model`) are used as installed.
 ## Layout of the repository
 
 | folder | holds |
-|---|---|
+|---|---| ---|
 | `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl_1g25/` | the modules that the 1.25 GHz grade changes, whole |
 | `sim/` | simulation models of the SRAM macros (a write overwrites the word) |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/` | SDC by mode, A0 and B0 |
-| `flow/` | the layout scripts, one per stage, and their settings in `flow/settings/` |
+| `constraints/` | SDC by mode, A0, B0 and the grade |
+| `flow/` | the layout scripts, one per stage, their settings in `flow/settings/` and the grade's overrides in `flow/settings_1g25/` |
 | `eco/` | the ECO notes and the C0 RTL and testbench patches |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, limits and the pending list |
