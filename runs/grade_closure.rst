@@ -104,3 +104,29 @@ Other findings
   output gate's, and reach ``res_tvalid`` in 750.8 ps of the 800 ps bound.
 - The progress pins carry 4.5 to 8.0 fF in the SS view, against 5.0 to 11.9 fF in A0 of release
   1.2: each report bit feeds the four copies of its pin register.
+
+A first attempt at the area
+---------------------------
+
+Of the 14,112 slew buffers at the routed repair, 4,688 (509 um2) serve scan flop outputs, mostly
+``SDFHx1`` with three to ten loads on about 17 um of net, 3,538 (452 um2) serve ``INVx1`` drivers,
+and 4,408 (322 um2) serve ``FAx1`` outputs, for which the kit has no stronger size. The repair after
+legalization resized 2,203 drivers and buffered the rest, while a size step of a scan flop costs
+0.015 um2 against 0.073 um2 for the smallest buffer. A step ahead of that repair gave every flop
+and inverter over 72 ps the smallest stronger size that meets it, in a build of its own from the
+grade's netlist to the routed repair (worktree at b785770, not committed):
+
+=========================================  ===========  =========  ============  ===============
+build, routed repair                       cell area    instances  setup at SS   hold FF, shift
+=========================================  ===========  =========  ============  ===============
+as built (851739b)                         11,603.0     72,428     +8.0 ps       -1.2 ps
+flops and inverters sized first            11,458.1     68,737     +25.7 ps      -10.1 ps
+flops only sized first                     11,561.1     70,409     +21.2 ps      -6.3 ps
+=========================================  ===========  =========  ============  ===============
+
+The sizing saves 145 um2, a third of the miss, and breaks the hold of the shift mode at
+``scan_out[0]``: the last flop of chain 0, now stronger and without its slew buffer, reaches the pin
+earlier, and the repair stops five delay cells short. It was not adopted. The flop that drives an
+output port should be left out of the sizing; that build was not run. About 360 um2 would remain,
+which points at the register copies of the RTL and at the adders' buffers. The flow's setup at SS
+after the routed repair reads +8.0 ps here against +19.7 ps at sign-off.

@@ -199,11 +199,12 @@ Each layout stage writes its database under `build/ivr/STAGE/` and is redone onl
 its inputs changes. `build/` is not part of the repository.
 
 The test command, which CI runs, is `.ci/run`: the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global placement with its own checks, equivalence of that
-netlist with the RTL, the early sign-off run on the placed design, and the floorplan and check
-self-tests, and the C0 lock, design and bench checks. In a fresh clone with an empty HOME at
-commit 2ba2f92, it passed its 10 steps in 11 minutes 40 seconds on 4 threads, beside a whole
-`make signoff`.
+bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global
+placement with its own checks, equivalence of that netlist with the RTL, the early sign-off run on
+the placed design, the C0 lock, design and bench checks, the grade's lock, design and bench checks,
+its flow through global placement with the flow checks, equivalence of its placed netlist and its
+early sign-off run, and the floorplan and check self-tests. In a fresh clone with an empty HOME at
+commit 57f0e0e, it passed its 15 steps in 18 minutes 55 seconds on 4 threads.
 
 ## Tools
 
