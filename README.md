@@ -167,7 +167,9 @@ released scripts with the overrides of `flow/settings_1g25/` and the constraints
 - First build (runs/grade_closure.rst): 27 sign-off checks passed, every own check of the grade
   passed. Open: the area goal (11,613 um2 against 11,100), and the release itself: no clean `make
   signoff` of all four levels and no `signoff run --release` of the grade have been run, so 1.3
-  has no release commit and A0, B0 and C0 stay as released in 1.2.
+  has no release commit and A0, B0 and C0 stay as released in 1.2. Also open: control mutant 108
+  of the grade survives (signoff/pending), and the flow's own report reads -1.2 ps of shift-mode
+  hold at `scan_out[0]`, which sign-off passes (runs/grade_closure.rst).
 
 A0, B0 and C0 rebuilt from the changed shared scripts gave byte-identical final DEFs.
 
