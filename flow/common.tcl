@@ -16,6 +16,9 @@ proc source_settings {name} {
   }
 }
 
+# options that the tool's hooks add to the setup repair
+set setup_repair_options {}
+
 # The functional constraints leave scan_en free for the layout, so that scan paths are timed and
 # repaired in the same pass.
 if {![info exists ::flow_scan_free]} {
@@ -276,7 +279,11 @@ proc pin_point {bterm} {
 # worst setup slack through a pin, with a large number for no constraint
 proc setup_slack {pin} {
   set slack [get_property $pin slack_max]
-  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+  # An unconstrained pin reads as infinite slack, whose differences are no numbers.
+  if {![string is double -strict $slack] || abs($slack) > 1e9} {
+    return 1e9
+  }
+  return $slack
 }
 
 # the shortest path to an endpoint over every scene and mode

@@ -71,7 +71,7 @@ read_sdc $::env(SDC)
 # repair at both corners
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 merge_inverter_pairs $pair_merge_slack
 if {[llength $hold_branch_cells]} {
   repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \

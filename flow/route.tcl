@@ -27,7 +27,7 @@ write_stage_reports $report_dir/global $repair_corners
 # repair on global routes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 merge_inverter_pairs $pair_merge_slack
 if {[llength $hold_branch_cells]} {
   repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
@@ -61,7 +61,7 @@ write_stage_reports $report_dir/detailed $repair_corners
 # repair touches are routed again.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 if {[llength $hold_branch_cells]} {
   repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
     $hold_branch_drive_cell $hold_branch_max_slew hold_branch_routed $report_dir/detailed/hold_branches.rpt

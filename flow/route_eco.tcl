@@ -84,7 +84,7 @@ puts "port buffers: $index"
 
 # repair of what the buffers moved
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 if {[llength $hold_branch_cells]} {
   repair_hold_branches $hold_margin $hold_branch_reserve $setup_margin $hold_branch_cells \
     $hold_branch_drive_cell $hold_branch_max_slew hold_branch_eco $report_dir/hold_branches.rpt

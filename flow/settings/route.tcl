@@ -10,6 +10,9 @@ set slew_margin 10
 set capacitance_margin 0
 # inverter pairs with this much setup slack in ps become one buffer
 set pair_merge_slack 0
+# With 1, setup repair changes only the cells of failing paths. Otherwise it sizes every cell
+# together, most of them on paths that meet.
+set setup_repair_failing_only 0
 # Hold is repaired by branch in place of the plain repair where delay cells are named, smallest
 # first, keeping this much setup slack in ps on a delayed branch. A load that the delay cells drive
 # slower than the slew in ps gets the drive cell.

@@ -15,3 +15,6 @@ set hold_branch_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 set hold_branch_reserve 40
 # 10% under the 80 ps data limit, as the slew repair aims
 set hold_branch_max_slew 72
+# Setup repair after the tree sized 18,320 cells up, most of them on paths that met, and took the
+# grade over its area goal. Here and on the routes it changes the cells of failing paths alone.
+set setup_repair_failing_only 1

@@ -8,3 +8,5 @@ set hold_branch_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 set hold_branch_reserve 40
 # 10% under the 80 ps data limit, as the slew repair aims
 set hold_branch_max_slew 72
+# setup repair on the cells of failing paths alone, as after the tree
+set setup_repair_failing_only 1
