@@ -6,7 +6,8 @@ SIGNOFF_LEVELS := $(TOP) $(TOP)_b0 $(TOP)_c0 $(TOP)_1g25
 SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check eco_b0_count eco_b0_equiv equiv_final \
   handoff_check handoff_b0_check reset_paths reset_paths_b0 reset_paths_c0 scan_check_c0 reset_check_c0 \
   handoff_c0_check bench_c0 scan_check_1g25 reset_check_1g25 clock_check_1g25 cell_check_1g25 floorplan_check_1g25 \
-  reset_paths_1g25 equiv_final_1g25 handoff_check_1g25 bench_1g25 commit_window commit_window_fails
+  reset_paths_1g25 equiv_final_1g25 handoff_check_1g25 bench_1g25 commit_window commit_window_fails \
+  walk_hit walk_hit_fails
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff signoff_a0 signoff_b0 signoff_c0 signoff_1g25 signoff_checks equiv_final equiv_final_1g25

@@ -57,6 +57,7 @@ step signoff_1g25_function signoff run signoff/ivr_1g25.toml -j "$threads" --out
 step flow_1g25 make THREADS="$threads" place_1g25 flow_checks_1g25
 step equivalence_1g25 make THREADS="$threads" equiv_place_1g25
 step signoff_early_1g25 signoff run signoff/ivr_1g25.toml -j "$threads" --early build/ivr_1g25/place/ivr.def
+step directed_1g25 make SIM_THREADS="$threads" commit_window commit_window_fails walk_hit walk_hit_fails
 
 # floorplan and scan targets, and the project's own checks on bad inputs
 step floorplan_check make floorplan_check
