@@ -91,8 +91,11 @@ endef
 flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	$(call picture,detail_place,placed,flow_picture,doc/layout_placed.png)
 
+PICTURE_ROUTED ?= doc/layout_routed.png
+PICTURE_ROUTED_TARGET ?= flow_picture_routed
+
 flow_picture_routed: $(FLOW_BUILD)/final/$(TOP).odb
-	$(call picture,final,routed,flow_picture_routed,doc/layout_routed.png)
+	$(call picture,final,routed,$(PICTURE_ROUTED_TARGET),$(PICTURE_ROUTED))
 
 floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \

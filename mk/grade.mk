@@ -11,7 +11,7 @@ GRADE_SHIFT_SDC := constraints/$(TOP)_$(GRADE)_shift.sdc
 GRADE_SETTINGS_DIR := flow/settings_$(GRADE)
 GRADE_STAGES := $(addsuffix _$(GRADE),synth $(FLOW_STAGES) flow_checks equiv_synth equiv_place equiv_route equiv)
 
-.PHONY: grade_design bench_$(GRADE) $(GRADE_STAGES)
+.PHONY: grade_design bench_$(GRADE) flow_picture_routed_$(GRADE) $(GRADE_STAGES)
 
 # The description is written again when the grade's modules change in content, or another folder
 # of them is named.
@@ -39,6 +39,11 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) SYNTH_DIR=$(
 
 $(GRADE_STAGES): %_$(GRADE): $(GRADE_DESIGN)
 	$(GRADE_MAKE) $*
+
+# the grade's routed picture, beside A0's
+flow_picture_routed_$(GRADE): $(GRADE_DESIGN)
+	$(GRADE_MAKE) flow_picture_routed PICTURE_ROUTED=doc/layout_routed_$(GRADE).png \
+	  PICTURE_ROUTED_TARGET=flow_picture_routed_$(GRADE)
 
 # the C0 bench at the grade's period, on every run of the grade's design description
 bench_$(GRADE): $(GRADE_DESIGN)
