@@ -130,3 +130,44 @@ earlier, and the repair stops five delay cells short. It was not adopted. The fl
 output port should be left out of the sizing; that build was not run. About 360 um2 would remain,
 which points at the register copies of the RTL and at the adders' buffers. The flow's setup at SS
 after the routed repair reads +8.0 ps here against +19.7 ps at sign-off.
+
+Attempts 2 to 4 at the area
+---------------------------
+
+Each attempt is a build of its own from the stage before the change, pinned to 8 threads, through
+the routed repair; the figures are the flow's own (``route_eco/metrics.txt``, extracted parasitics,
+SS for setup, FF for hold in both modes).
+
+==============================================  ===========  =========  ===========  ===============
+build, routed repair                            cell area    instances  setup at SS  hold FF, shift
+==============================================  ===========  =========  ===========  ===============
+as built (851739b)                              11,603.0     72,428     +8.0 ps      -1.2 ps
+2: flops and inverters sized, port drivers      11,582.4     73,375     +28.0 ps     -1.5 ps
+kept
+3: setup repair gives spare slack for area      11,717.3     73,663     +14.5 ps     +1.0 ps
+4: setup repair on failing paths alone          10,979.3     72,723     +4.5 ps      +10.0 ps
+==============================================  ===========  =========  ===========  ===============
+
+Attempt 2 is attempt 1 with the drivers of an output port, directly or through one buffer, left at
+their size. It sized 5,518 scan flops and inverters before the slew repair, left 659 to it, and
+ended the placement 164 um2 smaller than the build of 851739b (10,442.8 um2 against 10,596.2). The
+tree stage then took the saving back: after it the two builds differ by 2 um2. Its log shows why.
+The setup repair after the tree sized 40,975 cells of the build of 851739b, 18,320 of them up,
+and the router states that before detailed routing it sizes every cell together, most of them on
+paths that met. The first run of attempt 2 also stopped in the hold repair by branch, on a pin
+whose setup slack read as infinite; that repair now reads such a slack as a large number.
+
+Attempt 3 keeps the full sizing and lets the repair give slack beyond its margin for area and
+power, the router's own setting for that. It grew by 114 um2 and lost setup, and was dropped.
+
+Attempt 4 limits the setup repair after the tree and on the routes to the cells of failing paths
+(``setup_repair_failing_only`` in ``flow/settings_1g25/``, which the router's hooks turn into its
+option, tools/README.rst). The tree stage now ends 110.9 ps short at SS, about as placement did, and the
+repair on the global routes closes it to +16.8 ps, resizing 384 cells (222 of them up). The grade ends at
+10,989.5 um2 at final (``make cell_check_1g25``), 110 um2 inside its goal and 624 um2 under the
+build of 851739b, and the shift-mode hold at ``scan_out[0]`` now meets the flow's 10 ps margin. A
+build at f5c2e0c, where the option comes through the hooks, gave the same DEF byte for byte.
+Sign-off, ``--only`` slack, electrical, corners, routing, power, IR, placement, size and
+crossings on that build, passed each of them; the grade's own checks passed there too, except
+the read-back of the hand-off's Liberty, which needs a whole sign-off run's timing and was not
+run. The setting is adopted; the whole sign-off of the grade is in the clean run of release 1.3.

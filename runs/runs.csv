@@ -60,3 +60,6 @@ trial_1g25_routed,2026-12-24,a9d70e9,final,14.7,0,12.2,,,10742.4,70041,trial con
 grade_rtl_plan,2026-12-24,905d099,detail_place,-116.5,-10745.5,-8.7,,,10456.8,68323,grade RTL with the plan's changes (band register, interpolator, pin registers, D1); released settings; 297 failing
 grade_rtl_classes,2026-12-24,851739b,detail_place,-87.9,-2939.3,,,,10573.0,69253,progress and walk copies, output gate registers, FIFO pointer copies, one-hot job selects; 172 failing; worst allocator any-hit
 grade_first_build,2026-12-24,851739b,signoff,19.7,0,5.6,0,0,11613.2,72661,whole signoff run of ivr_1g25: 27 passed; goals fail on cell_area_um2 11613 (at most 11100); record without --record; power 78.90 mW; own checks pass
+grade_area_sizing_ports,2026-12-24,uncommitted,route_eco,28.0,0,-1.5,,,11582.4,73375,area attempt 2: SDFH and INV drivers over 72 ps sized before the slew repair except those of an output port; -164 um2 at detail_place and -2 um2 after the tree's setup repair; shift hold at FF -1.5 ps at scan_out[0]; not adopted
+grade_area_spend_slack,2026-12-24,uncommitted,route_eco,14.5,0,1.0,,,11717.3,73663,area attempt 3: setup repair after the tree and on the routes gives slack beyond its margin for area and power (the router's own setting); +114 um2; not adopted
+grade_area_failing_only,2026-12-24,f5c2e0c,route_eco,4.5,0,10.0,,,10979.3,72723,area attempt 4: setup repair after the tree and on the routes changes the cells of failing paths alone; -624 um2; 10989.5 um2 at final; signoff --only slack electrical corners routing power ir PASS; adopted
