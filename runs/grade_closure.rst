@@ -167,7 +167,10 @@ repair on the global routes closes it to +16.8 ps, resizing 384 cells (222 of th
 10,989.5 um2 at final (``make cell_check_1g25``), 110 um2 inside its goal and 624 um2 under the
 build of 851739b, and the shift-mode hold at ``scan_out[0]`` now meets the flow's 10 ps margin. A
 build at f5c2e0c, where the option comes through the hooks, gave the same DEF byte for byte.
-Sign-off, ``--only`` slack, electrical, corners, routing, power, IR, placement, size and
-crossings on that build, passed each of them; the grade's own checks passed there too, except
-the read-back of the hand-off's Liberty, which needs a whole sign-off run's timing and was not
-run. The setting is adopted; the whole sign-off of the grade is in the clean run of release 1.3.
+A sign-off run on that build with ``--only`` slack, electrical, corners, routing, power, IR,
+placement, size, crossings, exceptions, clocks and goals passed each check but goals, which
+measured 10,989 um2 against at most 11,100 and failed only on the tile cycles that the bench, left
+out, would give: setup +9.5 ps at SS, hold +5.6 ps, 77.50 mW. The grade's own checks passed on it
+too, except the read-back of the hand-off's Liberty, which needs a whole sign-off run's timing and
+was not run there. The setting is adopted; the whole sign-off of the grade is in the clean run of
+release 1.3.
