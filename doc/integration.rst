@@ -686,15 +686,14 @@ What differs for the SoC:
      - 15 cycles
    * - ``core_clk`` insertion delay at SS, sign-off mean
      - 242.6 ps (A0 of release 1.2)
-     - 242.2 ps (first build)
+     - 241.8 ps (release 1.3)
    * - pin capacitance of ``prog_*`` in the SS view
      - 5.0 to 11.9 fF
-     - 4.5 to 8.0 fF (first build)
+     - 3.4 to 6.3 fF (release 1.3)
    * - ID register
      - 0x49565201 (A0, B0), 0x49565202 (C0)
      - 0x49565202, told apart from C0 by the fuse bin
 
 Every register on a port path of the grade stands within 20 um of its pin where a free site lies
-there, and each scan chain starts and ends beside its pins. The grade's views come from its first
-build, which is not signed off (README), so they serve floorplanning and timing budgets at the
-SoC, not its sign-off.
+there, and each scan chain starts and ends beside its pins. The grade's views come from the clean
+sign-off run of release 1.3 (README, Releases).

@@ -1529,8 +1529,8 @@ Clock tree
 The clock keeps A0's trunk and budget (port buffer and trunk 90 ps, tree 220 ps, 40 ps of margin)
 with no designed offset. The tree is built to about 45 ps at the clock pins instead of 50 ps. The tree
 builder already aimed at 45 ps from the 50 ps limit, and extraction and the repairs after the tree
-added up to 8 ps, so the grade asks it for 38 ps. Sign-off read 27.5 ps at the clock pins at TT on
-the first build.
+added up to 8 ps, so the grade asks it for 38 ps. Sign-off read 29.5 ps at the clock pins at TT in
+the clean run of release 1.3.
 
 .. list-table:: core_clk insertion delay and skew of the grade
    :header-rows: 1
@@ -1539,19 +1539,19 @@ the first build.
    * - figure
      - limit
      - A0 of release 1.2
-     - grade, first build
+     - grade, release 1.3
    * - insertion delay at SS (``make clock_check``, latest register)
      - 350 ps
      - 304.6 ps
-     - 303.7 ps (planned 325 to 335 ps)
+     - 303.6 ps (planned 325 to 335 ps)
    * - skew (``make clock_check``, worst corner)
      - 80 ps
      - 41.7 ps
-     - 41.0 ps
+     - 40.9 ps
    * - port registers from the mean arrival (sign-off)
      - 40 ps
      - 10.3 ps
-     - 10.2 ps
+     - 12.4 ps
 
 An early clock at the macros is not used. Skew counts every ``core_clk`` sink, the macros included,
 and an offset of 60 ps on the tree's spread of about 40 ps would reach about 100 ps.
@@ -1605,10 +1605,12 @@ cells in 10,018.6 um2, which leaves 1,081 um2.
 The grade's RTL adds 1,860 flops to C0's 11,268 (band register 768, the pin registers and the
 store's third queue entry, and the copies of the rotate amount, the interpolator enables, the
 lookup keys, the progress reports, the walk line and the FIFO read pointer), about 680 um2 as scan
-flops. Its first build came to 72,661 cells in 11,613 um2 (run record "First build of the 1.25 GHz
-grade"), 513 um2 over the 11,100 um2 held for it.
+flops. The first build came to 72,661 cells in 11,613 um2, 513 um2 over the 11,100 um2 held for
+it, because setup repair after the clock tree sized every cell together, most of them on paths
+that met. With setup repair limited to the cells of failing paths, the grade of release 1.3 holds
+72,956 cells in 10,989.5 um2 (run record "First build of the 1.25 GHz grade", attempts 2 to 4).
 
-.. list-table:: Cell area of the grade's first build, by stage
+.. list-table:: Cell area of the grade, release 1.3, by stage
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1628,19 +1630,23 @@ grade"), 513 um2 over the 11,100 um2 held for it.
      - 69,685
      - 10,606.4 um2
    * - clock tree and its repairs
-     - 71,540
-     - 11,489.7 um2
-   * - routed, repaired and filled
-     - 72,661
-     - 11,613.2 um2
+     - 71,721
+     - 10,864.1 um2
+   * - routed and repaired
+     - 72,241
+     - 10,906.1 um2
+   * - port buffers and the routing ECO, final
+     - 72,956
+     - 10,989.5 um2
 
 Workload power at TT is held to 83.0 mW, 66.4 pJ a cycle at 1.25 GHz against 59.9 pJ for A0 of
-release 1.2 (67.36 mW at 1.125 GHz). The first build took 78.90 mW, 45.61 mW of it in the macros
-and 8.47 mW in the clock. The macros take 41.32 mW at 1.125 GHz, 1.68 mW of it leakage,
-so about 45.7 mW at 1.25 GHz. The rest of A0 takes 26.04 mW, about 28.9 mW at 1.25 GHz, which
-leaves about 8.4 mW for the grade's flops, their clock and the stronger and SLVT cells. A flop's
-clock pin takes about 1.4 uW at 1.25 GHz (14.50 mW for about 11,300 flops at 1.125 GHz in the run
-record "Standard cells and power of release 1.0"), so 2,400 more flops take about 3.4 mW.
+release 1.2 (67.36 mW at 1.125 GHz). The grade of release 1.3 takes 77.50 mW, 45.61 mW of it in
+the macros and 8.46 mW in the clock (78.90 mW in the first build). The macros take 41.32 mW at
+1.125 GHz, 1.68 mW of it leakage, so about 45.7 mW at 1.25 GHz. The rest of A0 takes 26.04 mW,
+about 28.9 mW at 1.25 GHz, which leaves about 8.4 mW for the grade's flops, their clock and the
+stronger and SLVT cells. A flop's clock pin takes about 1.4 uW at 1.25 GHz (14.50 mW for about
+11,300 flops at 1.125 GHz in the run record "Standard cells and power of release 1.0"), so 2,400
+more flops take about 3.4 mW.
 
 The macro power for IR scales with the clock: 1.6 x 1.25 / 1.125 = 1.78 mW for each 256x64 and
 2.8 x 1.25 / 1.125 = 3.11 mW for each 256x128. The kit's Liberty gives each macro about 3.49 mW at

@@ -174,3 +174,12 @@ out, would give: setup +9.5 ps at SS, hold +5.6 ps, 77.50 mW. The grade's own ch
 too, except the read-back of the hand-off's Liberty, which needs a whole sign-off run's timing and
 was not run there. The setting is adopted; the whole sign-off of the grade is in the clean run of
 release 1.3.
+
+The grade in the clean run of release 1.3
+-----------------------------------------
+
+The clean ``make signoff`` of 9fb720e built the grade to the same final DEF as the build of
+attempt 4 and gave SIGNOFF PASS ivr_1g25 with 28 checks and every goal met: setup +9.5 ps, hold
++5.6 ps, worst data transition 71.8 ps, clock transition 29.5 ps, insertion 241.8 ps, skew
+25.1 ps, port registers 12.4 ps from the mean, IR 0.539%, 77.50 mW, 72,956 cells in 10,989.5 um2.
+Every own check of the grade passed there (run record "Release 1.3: clean make signoff").

@@ -63,3 +63,4 @@ grade_first_build,2026-12-24,851739b,signoff,19.7,0,5.6,0,0,11613.2,72661,whole 
 grade_area_sizing_ports,2026-12-24,uncommitted,route_eco,28.0,0,-1.5,,,11582.4,73375,area attempt 2: SDFH and INV drivers over 72 ps sized before the slew repair except those of an output port; -164 um2 at detail_place and -2 um2 after the tree's setup repair; shift hold at FF -1.5 ps at scan_out[0]; not adopted
 grade_area_spend_slack,2026-12-24,uncommitted,route_eco,14.5,0,1.0,,,11717.3,73663,area attempt 3: setup repair after the tree and on the routes gives slack beyond its margin for area and power (the router's own setting); +114 um2; not adopted
 grade_area_failing_only,2026-12-24,f5c2e0c,route_eco,4.5,0,10.0,,,10979.3,72723,area attempt 4: setup repair after the tree and on the routes changes the cells of failing paths alone; -624 um2; 10989.5 um2 at final; signoff --only slack electrical corners routing power ir PASS; adopted
+signoff_release_1_3_1g25,2026-12-24,9fb720e,signoff,9.5,0,5.6,0,0,10989.5,72956,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) ivr_c0 (29) and ivr_1g25 (28); A0 B0 C0 DEFs and figures as in 1.2; grade goals met (10989.5 um2; 72956 cells; 77.50 mW); own checks pass but cell_check of A0 (utilization; listed)

@@ -13,6 +13,20 @@ ivr,setup_slack_ns,0.017051
 ivr,synth_cells,50406
 ivr,timed_endpoints,49098
 ivr,wire_length_um,427232
+ivr_1g25,bench_tile_cycles,768
+ivr_1g25,cell_area_um2,10989.5
+ivr_1g25,core_area_um2,40611
+ivr_1g25,die_area_um2,41579.8
+ivr_1g25,excepted_endpoints,628
+ivr_1g25,exceptions,11
+ivr_1g25,hold_slack_ns,0.005579
+ivr_1g25,max_delays_ns,0.8
+ivr_1g25,period_ns,0.8
+ivr_1g25,power_mw,77.4967
+ivr_1g25,setup_slack_ns,0.009454
+ivr_1g25,synth_cells,53311
+ivr_1g25,timed_endpoints,56726
+ivr_1g25,wire_length_um,490220
 ivr_b0,bench_tile_cycles,768
 ivr_b0,cell_area_um2,10052.4
 ivr_b0,cells_changed_pct,0.848912

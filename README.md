@@ -5,8 +5,7 @@ tile of the dependent view it fetches the base-view lines that up to four dispar
 point at, as the base encoder's progress reports allow, interpolates them with the H.265
 quarter-pel luma and eighth-pel chroma filters, subtracts the prediction from the current tile and
 streams the residuals out with an 8x8 SAD for each candidate. It is one flat block in ASAP7 at
-1.125 GHz with 13 SRAM macros, and a grade of it at 1.25 GHz (level `ivr_1g25`) is being closed
-for release 1.3. The specification is in [doc/specification.rst](doc/specification.rst),
+1.125 GHz with 13 SRAM macros, with a grade of it at 1.25 GHz (level `ivr_1g25`) from release 1.3. The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
@@ -14,6 +13,12 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 The routed A0 with spare cells, their 95 clusters ringed in yellow (257.094 x 161.730 um, build of
 commit 6d12475, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
 the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
+
+![routed layout of the 1.25 GHz grade](doc/layout_routed_1g25.png)
+
+The routed grade in the same outline, pins and macro places, with the same 95 spare clusters
+(`make flow_picture_routed_1g25` on the build of commit f5c2e0c, whose final DEF is that of the
+clean run of 9fb720e byte for byte).
 
 ## Targets and results
 
@@ -25,39 +30,40 @@ runs/causes_1_0.rst, runs/place_without_repair.rst, runs/inverter_pairs.rst and
 runs/clock_gating.rst.
 
 Release 1.2 adds spare cells to A0 and B0 and the metal-only stepping C0 (section Release 1.2
-below). Release 1.3, in progress, adds the 1.25 GHz grade (section Release 1.3 below); its column
-is from its first build, not from a clean run, and it is not signed off.
+below). Release 1.3 adds the 1.25 GHz grade (section Release 1.3 below) and leaves A0, B0 and C0
+as they were.
 
 Each column is from one clean `make signoff` in a fresh clone with `build/` empty: 1.0 from commit
 557151a (runs/signoff_release.rst), 1.1 from commit cbe2209 (runs/signoff_release_1_1.rst), 1.2
 from commit 2ba2f92 (runs/signoff_release_1_2.rst; its A0 and B0 figures equal those of the
-earlier clean run of 6d12475, since neither level changed).
+earlier clean run of 6d12475, since neither level changed), 1.3 from commit 9fb720e
+(runs/signoff_release_1_3.rst), whose A0, B0 and C0 rebuilt to the same DEFs, byte for byte, and
+the same figures as in 1.2.
 
-| target | limit | A0 1.0 | A0 1.1 | A0 1.2 | B0 1.0 | B0 1.1 | B0 1.2 | C0 1.2 | grade 1.3, first build |
+| target | limit | A0 1.0 | A0 1.1 | A0 1.2, 1.3 | B0 1.0 | B0 1.1 | B0 1.2, 1.3 | C0 1.2, 1.3 | grade 1.3 |
 |---|---|---|---|---|---|---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps | +19.7 ps |
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps | +9.5 ps |
 | hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps | +5.6 ps at 10 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps | met, data 70.7 ps; clock 27.5 ps (80 / 50 ps) |
-| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps | 242.2 ps; 303.7 ps by `make clock_check_1g25` |
-| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps | 21.6 ps; 41.0 ps by `make clock_check_1g25` |
-| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps | 10.2 ps (40 ps) |
-| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | | 5.4% |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps | met, data 71.8 ps; clock 29.5 ps (80 / 50 ps) |
+| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps | 241.8 ps; 303.6 ps by `make clock_check_1g25` |
+| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps | 25.1 ps; 40.9 ps by `make clock_check_1g25` |
+| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps | 12.4 ps (40 ps) |
+| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | | 5.6% |
 | utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline | 51.9% |
-| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate | 0.51%, estimate |
-| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 | 1.02% |
+| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate | 0.539%, estimate |
+| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 | 1.18% |
 | cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again | no ECO |
 | cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 | 768 |
 | router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
 | scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches |
-| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 | 72,661 (<= 75,000) |
-| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 | 11,613 um2, unmet (<= 11,100) |
-| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW | 78.90 mW (<= 83.0) |
+| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 | 72,956 (<= 75,000) |
+| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 | 10,989.5 um2 (<= 11,100) |
+| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW | 77.50 mW (<= 83.0) |
 | of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | | 45.61 mW |
 
-The grade's column is from run record runs/grade_closure.rst, the whole sign-off run of
-`signoff/ivr_1g25.toml` on the build of commit 851739b (SIGNOFF FAIL: the area goal, and the record
-check, which has no row before the clean run); its limits differ where the column says so, and
-the grade's cache hit is 4 cycles.
+The grade's limits differ from A0's where its column says so, and its cache hit is 4 cycles. Its
+first build (commit 851739b, runs/grade_closure.rst) missed the area goal with 11,613 um2 at setup
++19.7 ps; setup repair on failing paths alone took 624 um2 off.
 
 The 1.2 counts and areas include the 1,374 spare cells (137.6 um2), which C0 keeps, the 123 that it
 uses among them.
@@ -164,14 +170,35 @@ released scripts with the overrides of `flow/settings_1g25/` and the constraints
   -40 ps aimed at was not reached.
 - Layout: port registers and chain ends beside their pins, hold repair on the branch that needs it
   (2,298 hold cells against 4,078 on the trial), repairs aimed at 72 ps and the tree at 45 ps.
-- First build (runs/grade_closure.rst): 27 sign-off checks passed, every own check of the grade
-  passed. Open: the area goal (11,613 um2 against 11,100), and the release itself: no clean `make
-  signoff` of all four levels and no `signoff run --release` of the grade have been run, so 1.3
-  has no release commit and A0, B0 and C0 stay as released in 1.2. Also open: control mutant 108
-  of the grade survives (signoff/pending), and the flow's own report reads -1.2 ps of shift-mode
-  hold at `scan_out[0]`, which sign-off passes (runs/grade_closure.rst).
+- Area (runs/grade_closure.rst): the first build missed the area goal with 11,613 um2, because setup
+  repair after the tree sized every cell together, most of them on paths that met. Of four
+  attempts, sizing the drivers ahead of the slew repair (twice) and letting the repair spend slack
+  on area did not hold; setup repair on the cells of failing paths alone gave 10,989.5 um2 and is
+  the grade's setting.
+- Control mutant 108 of the grade (`walk_active` stuck at 1 in the allocator) survives the
+  sign-off mutation check, which passes with 18 of 20 control mutants caught. The directed test
+  `make walk_hit` shows what it breaks, a stale line found again by a tile four pictures on, and
+  fails on a copy with the mutant (`make walk_hit_fails`, runs/tb_mutant_108.rst). The sign-off
+  check does not run it, so it still lists the survivor.
 
-A0, B0 and C0 rebuilt from the changed shared scripts gave byte-identical final DEFs.
+Signed off in 1.3: A0, B0, C0 and the grade, by SIGNOFF PASS at all four in the clean `make
+signoff` of 9fb720e (runs/signoff_release_1_3.rst). The grade met every goal: setup +9.5 ps, hold
++5.6 ps at 10 ps, data transitions within 80 ps (worst 71.8 ps), clock transitions 29.5 ps,
+72,956 cells in 10,989.5 um2, 77.50 mW. Every own check of the grade passed (scan, reset, clock
+303.6 / 40.9 ps, cells, floorplan, reset paths worst 750.2 of 800 ps, equivalence, hand-off
+read-back, bench, commit_window and walk_hit with their failing copies). A0, B0 and C0 rebuilt to
+the DEFs and figures of 1.2; `make cell_check` of A0 fails on utilization as listed.
+
+Open in 1.3: the items of 1.2 above, with mutant 93 surviving in the grade too
+(`rtl_1g25/ivr_seq_lines.sv`). Weaknesses that no check fails, found with mutant 108:
+
+- In the grade, the allocator's tag registers load from the job decode in every cycle, so while the
+  unit is idle its 32 comparators match against the queue entry written four commands earlier
+  (unknown after reset until four commands are written), and for about three cycles after a job
+  the picture and layer of the next tile meet the line range of the last. Only the `walk_active`
+  term of the slot update keeps both harmless, and the idle comparisons cost switching power.
+- The locked testbench's case for the picture four later repeats the tile ahead, so it never asks
+  again for the line that an idle hit would pin; `make walk_hit` covers that case.
 
 ## Building
 
@@ -190,6 +217,8 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make bench_c0`, `make scan_check_c0`, `make reset_check_c0`, `make reset_paths` | the C0 testbench on the patched RTL, and the scan, reset and reset-path checks |
 | `make synth_1g25`, `make place_1g25` ... `make final_1g25`, `make handoff_1g25` | the grade's synthesis, every layout stage and its views (`build/ivr_1g25`, `build/handoff_1g25`) |
 | `make bench_1g25`, `make commit_window`, `make commit_window_fails` | the C0 testbench on the grade at 0.8 ns, and the directed test of a command offered across a COMMIT with its failing copy |
+| `make walk_hit`, `make walk_hit_fails`, `make walk_hit_c0` | the directed test of a stale line under the idle allocator's tag registers, its failing copy with mutant 108, and the test on C0 |
+| `make flow_picture_routed_1g25` | the grade's routed picture, `doc/layout_routed_1g25.png` |
 | `make scan_check_1g25 reset_check_1g25 clock_check_1g25 cell_check_1g25 floorplan_check_1g25 reset_paths_1g25 handoff_check_1g25` | the grade's own checks |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
@@ -205,8 +234,9 @@ bench, coverage, mutants), the cover counts and the SRAM model test, the flow th
 placement with its own checks, equivalence of that netlist with the RTL, the early sign-off run on
 the placed design, the C0 lock, design and bench checks, the grade's lock, design and bench checks,
 its flow through global placement with the flow checks, equivalence of its placed netlist and its
-early sign-off run, and the floorplan and check self-tests. In a fresh clone with an empty HOME at
-commit 57f0e0e, it passed its 15 steps in 18 minutes 55 seconds on 4 threads.
+early sign-off run, the grade's directed tests (`commit_window`, `walk_hit` and their failing
+copies), and the floorplan and check self-tests. In a fresh clone with an empty HOME at commit
+1019408, it passed its 16 steps in 16 minutes 45 seconds on 4 threads.
 
 ## Tools
 
