@@ -88,7 +88,8 @@ A release is rebuilt from its commit: `git clone` the repository, `git checkout`
 make `build/` empty, and run `make signoff`. Every stage is rebuilt from the committed sources with
 the thread counts that the make files pin, and the record check of `signoff run --release`
 compares the figures with runs/signoff.csv. A release commit differs from the commit of its clean
-run only in documents, records and the pending list.
+run only in documents, records and the pending list (in 1.3 also in the make target that draws the
+grade's picture, which builds nothing).
 
 Each release is the A0 database and GDS on the base limits and the B0 ECO database and GDS on the
 B0 limits, with the ECO's change count, and the views that integration reads (`make handoff`,
@@ -187,7 +188,9 @@ signoff` of 9fb720e (runs/signoff_release_1_3.rst). The grade met every goal: se
 72,956 cells in 10,989.5 um2, 77.50 mW. Every own check of the grade passed (scan, reset, clock
 303.6 / 40.9 ps, cells, floorplan, reset paths worst 750.2 of 800 ps, equivalence, hand-off
 read-back, bench, commit_window and walk_hit with their failing copies). A0, B0 and C0 rebuilt to
-the DEFs and figures of 1.2; `make cell_check` of A0 fails on utilization as listed.
+the DEFs and figures of 1.2; `make cell_check` of A0 fails on utilization as listed. The release
+runs on that build gave SIGNOFF PASS at all four levels (29 checks at A0 and the grade, 30 at B0
+and C0), every goal met and every recorded figure matched.
 
 Open in 1.3: the items of 1.2 above, with mutant 93 surviving in the grade too
 (`rtl_1g25/ivr_seq_lines.sv`). Weaknesses that no check fails, found with mutant 108:
