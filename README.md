@@ -83,6 +83,7 @@ no hold buffer, and the worst setup is the scan output path from an APB register
 | 1.0 | c208916, tag v1.0 | clean `make signoff` of 557151a | runs/signoff_release.rst, runs/signoff_release_bars.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.1 | c94903c, tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.2 | 89a1790, tag v1.2; 2cc9277 before it, with C0 open | clean `make signoff` of 2ba2f92 | runs/signoff_release_1_2.rst, runs/eco_c0.rst, runs/spare_cells.rst | SIGNOFF PASS ivr (28), ivr_b0 (29) and ivr_c0 (29); `--release` PASS 29, 30 and 30 |
+| 1.3 | 2a34e3f, tag v1.3 | clean `make signoff` of 9fb720e | runs/signoff_release_1_3.rst, runs/grade_closure.rst, runs/tb_mutant_108.rst | SIGNOFF PASS ivr (28), ivr_b0 (29), ivr_c0 (29) and ivr_1g25 (28); `--release` PASS 29, 30, 30 and 29 |
 
 A release is rebuilt from its commit: `git clone` the repository, `git checkout` the release commit,
 make `build/` empty, and run `make signoff`. Every stage is rebuilt from the committed sources with
