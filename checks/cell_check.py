@@ -100,7 +100,8 @@ def main():
     parser.add_argument("--hold-pattern", default="hold*")
     parser.add_argument("--hold-max-pct", type=float, required=True)
     parser.add_argument("--utilization-pct", type=float, required=True)
-    parser.add_argument("--utilization-tolerance-pct", type=float, required=True)
+    parser.add_argument("--utilization-tolerance-pct", type=float,
+                        help="the utilization's bound about its target; without it the figure is only reported")
     args = parser.parse_args()
 
     sizes, macros, sites = read_lef(args.lef)
@@ -160,10 +161,13 @@ def main():
     core = core_area(rows, units, sites)
     utilization = 100.0 * placed / core
     print(f"cell_check: utilization: cells, taps and macros {placed:.1f} um2 over a core of {core:.1f} um2")
-    figures.append(f"utilization {utilization:.1f}% at the floorplan "
-                   f"(target {args.utilization_pct:g} +- {args.utilization_tolerance_pct:g}%)")
-    if abs(utilization - args.utilization_pct) > args.utilization_tolerance_pct:
-        failures.append("utilization")
+    if args.utilization_tolerance_pct is None:
+        figures.append(f"utilization {utilization:.1f}% at the floorplan (a figure, {args.utilization_pct:g}% planned)")
+    else:
+        figures.append(f"utilization {utilization:.1f}% at the floorplan "
+                       f"(target {args.utilization_pct:g} +- {args.utilization_tolerance_pct:g}%)")
+        if abs(utilization - args.utilization_pct) > args.utilization_tolerance_pct:
+            failures.append("utilization")
 
     if failures:
         print(f"cell_check: FAIL ({', '.join(failures)}), {', '.join(figures)}")

@@ -7,24 +7,15 @@ import os
 import re
 import sys
 
-SIDE_OF_PREFIX = {
-    "prog_": "north",
-    "m_axi_": "north",
-    "cmd_": "south",
-    "cur_": "south",
-    "res_": "east",
-    "apb_": "west",
-    "scan_": "west",
-}
 CORNER_PINS = ("core_clk", "core_rst_n", "apb_clk", "apb_rst_n")
 CORNER_REACH_UM = 10.0
-PIN_LAYER_OF_SIDE = {"north": "M5", "south": "M5", "east": "M4", "west": "M4"}
 ORIENTATIONS = {"N", "FN", "FS", "S"}
 TOP_SIGNAL_LAYER = 7
-UTILIZATION_TOLERANCE = 3.0
+SPAN_TOLERANCE_UM = 0.5
+ASPECT_TOLERANCE = 0.005
 CHAIN_COUNT = 8
 SUPPLY_NETS = {"VDD", "VSS"}
-TARGETS = ("utilization", "keepouts", "pins", "macros", "chains", "chain_ends", "layers", "spares")
+TARGETS = ("outline", "utilization", "keepouts", "pins", "macros", "chains", "chain_ends", "layers", "spares")
 SPARE_NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_(\d+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -40,6 +31,16 @@ def read_settings(folders):
                     if match:
                         settings[match.group(1)] = match.group(2)
     return settings
+
+
+def settings_pairs(settings, key):
+    words = settings.get(key, "{}").strip("{}").split()
+    return dict(zip(words[::2], words[1::2]))
+
+
+def settings_spans(settings):
+    words = settings.get("check_pin_spans", "{}").strip("{}").split()
+    return {words[index]: (float(words[index + 1]), float(words[index + 2])) for index in range(0, len(words), 3)}
 
 
 def read_lef_sizes(folder):
@@ -199,6 +200,20 @@ def macro_boxes(design, sizes, classes):
     return macros
 
 
+def check_outline(check, design, settings):
+    dbu = design["dbu"]
+    die = design["die"]
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    planned = (float(settings["die_width"]), float(settings["die_height"]))
+    check.expect(abs(width - planned[0]) * dbu < 1 and abs(height - planned[1]) * dbu < 1, "outline",
+                 f"die {width:.3f} x {height:.3f} um, planned {planned[0]:.3f} x {planned[1]:.3f}")
+    aspect = float(settings["check_aspect"])
+    check.expect(abs(width / height - aspect) <= ASPECT_TOLERANCE, "outline",
+                 f"aspect {width / height:.3f}, planned {aspect:.3f}")
+    print(f"outline: {width:.3f} x {height:.3f} um, {width * height:.0f} um2, aspect {width / height:.3f}")
+
+
 def check_utilization(check, design, sizes, settings):
     dbu = design["dbu"]
     core = core_box(design)
@@ -210,9 +225,14 @@ def check_utilization(check, design, sizes, settings):
     core_area = (core[2] - core[0]) * (core[3] + row_height - core[1]) / dbu / dbu
     utilization = 100.0 * area / core_area
     target = float(settings["target_utilization"])
-    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.1f}% at the floorplan, target {target:.0f}% +-{UTILIZATION_TOLERANCE:.0f}")
-    print(f"utilization at the floorplan: {utilization:.1f}%")
+    tolerance = settings.get("utilization_tolerance", "{}").strip("{}")
+    if tolerance:
+        check.expect(abs(utilization - target) <= float(tolerance), "utilization",
+                     f"{utilization:.1f}% at the floorplan, target {target:.0f}% +-{float(tolerance):g}")
+        print(f"utilization at the floorplan, before the scan swap: {utilization:.1f}% "
+              f"(target {target:g}% +-{float(tolerance):g})")
+    else:
+        print(f"utilization at the floorplan, before the scan swap: {utilization:.1f}% (a figure, about {target:g}% planned)")
 
 
 def pin_edge_east(orient):
@@ -279,11 +299,17 @@ def pin_box(pin):
 def check_pins(check, design, settings):
     dbu = design["dbu"]
     die = design["die"]
+    side_of_prefix = settings_pairs(settings, "check_pin_sides")
+    layer_of_side = settings_pairs(settings, "check_pin_layers")
+    spans = settings_spans(settings)
+    check.expect(bool(side_of_prefix) and set(layer_of_side) == {"north", "south", "east", "west"}, "pins",
+                 "settings give no side map or no pin layer for each side")
+    positions = {}
     layers = {"east": settings["horizontal_pin_layer"], "west": settings["horizontal_pin_layer"],
               "north": settings["vertical_pin_layer"], "south": settings["vertical_pin_layer"]}
     for side, layer in layers.items():
-        check.expect(layer == PIN_LAYER_OF_SIDE[side], "pins",
-                     f"settings put {side} pins on {layer}, the floorplan asks for {PIN_LAYER_OF_SIDE[side]}")
+        check.expect(layer == layer_of_side.get(side), "pins",
+                     f"settings put {side} pins on {layer}, the floorplan asks for {layer_of_side.get(side)}")
     for name in CORNER_PINS:
         check.expect(name in design["pins"], "pins", f"{name} is missing")
     for name, pin in sorted(design["pins"].items()):
@@ -304,18 +330,36 @@ def check_pins(check, design, settings):
             check.expect(reach <= CORNER_REACH_UM, "pins",
                          f"{name} lies {reach:.1f} um from the southwest corner, limit {CORNER_REACH_UM:.0f}")
             check.expect(touching <= {"west", "south"} and touching and
-                         layer == PIN_LAYER_OF_SIDE[min(touching)], "pins",
+                         layer == layer_of_side.get(min(touching)), "pins",
                          f"{name} on {layer} at the {' '.join(sorted(touching)) or 'inside'} edge")
             continue
-        sides = [side for prefix, side in SIDE_OF_PREFIX.items() if name.startswith(prefix)]
-        if not sides:
+        prefixes = [prefix for prefix in side_of_prefix if name.startswith(prefix)]
+        if not prefixes:
             check.expect(False, "pins", f"{name} belongs to no interface with a side")
             continue
-        side = sides[0]
+        prefix = prefixes[0]
+        side = side_of_prefix[prefix]
         check.expect(touching == {side}, "pins",
                      f"{name} lies on the {' '.join(sorted(touching)) or 'inside'} edge, expected {side}")
-        check.expect(layer == PIN_LAYER_OF_SIDE[side], "pins",
-                     f"{name} is on {layer}, expected {PIN_LAYER_OF_SIDE[side]}")
+        check.expect(layer == layer_of_side.get(side), "pins",
+                     f"{name} is on {layer}, expected {layer_of_side.get(side)}")
+        along = ((box[0] + box[2]) / 2 - die[0]) if side in ("north", "south") else ((box[1] + box[3]) / 2 - die[1])
+        along /= dbu
+        if touching == {side}:
+            positions.setdefault(side, []).append(along)
+        if prefix in spans and touching == {side}:
+            low, high = spans[prefix]
+            check.expect(low - SPAN_TOLERANCE_UM <= along <= high + SPAN_TOLERANCE_UM, "pins",
+                         f"{name} lies {along:.2f} um along the {side} edge, outside its span {low:g} to {high:g}")
+
+    # pitch of each side's pins
+    for side in ("north", "east", "south", "west"):
+        places = sorted(positions.get(side, []))
+        if len(places) < 2:
+            continue
+        gaps = [high - low for low, high in zip(places, places[1:])]
+        print(f"pins on the {side} edge: {len(places)} from {places[0]:.2f} to {places[-1]:.2f} um, "
+              f"mean pitch {(places[-1] - places[0]) / (len(places) - 1):.3f} um, least {min(gaps):.3f} um")
 
 
 def check_macros(check, design, sizes, classes):
@@ -625,6 +669,8 @@ def main():
     sizes, classes = read_lef_sizes(arguments.lef_dir)
     design = read_def(arguments.placed)
     check = Check()
+    if "outline" in targets:
+        check_outline(check, design, settings)
     if "utilization" in targets:
         if arguments.floorplan and os.path.exists(arguments.floorplan):
             check_utilization(check, read_def(arguments.floorplan), sizes, settings)

@@ -3,15 +3,18 @@ set build_dir $::env(FLOW_BUILD)
 set top $::env(TOP)
 set_thread_count $::env(THREADS)
 
-# Settings come by stage from flow/settings. A grade of the block names a folder of its own in
-# GRADE_SETTINGS, whose file of the same stage is read after the released one and overrides it.
+# Settings come by stage from flow/settings. Another level of the block names folders of its own in
+# LEVEL_SETTINGS, whose files of the same stage are read after the released one, each overriding
+# those before it.
 set flow_dir [file dirname [info script]]
 proc source_settings {name} {
   uplevel #0 [list source [file join $::flow_dir settings $name.tcl]]
-  if {[info exists ::env(GRADE_SETTINGS)]} {
-    set grade [file join $::env(GRADE_SETTINGS) $name.tcl]
-    if {[file exists $grade]} {
-      uplevel #0 [list source $grade]
+  if {[info exists ::env(LEVEL_SETTINGS)]} {
+    foreach folder $::env(LEVEL_SETTINGS) {
+      set level [file join $folder $name.tcl]
+      if {[file exists $level]} {
+        uplevel #0 [list source $level]
+      }
     }
   }
 }

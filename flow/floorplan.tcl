@@ -106,40 +106,37 @@ proc put_macro {name x y orientation} {
 set upper_y [expr {$core_height - $luma_height}]
 set lower_y [expr {$upper_y - $rotate_band - $luma_height}]
 set luma_x {}
-set x $seq_width
+set x $luma_west
 foreach step [list $pin_channel $back_gap $pin_channel 0] {
   lappend luma_x $x
   set x [expr {$x + $luma_width + $step}]
 }
 set luma_east $x
-foreach index {0 1 2 3} orientation {MY R0 MY R0} {
+foreach index {0 1 2 3} orientation $luma_upper_orientations {
   put_macro [lindex $luma $index] [lindex $luma_x $index] $upper_y $orientation
 }
-foreach index {4 5 6 7} orientation {R180 MX R180 MX} {
+foreach index {4 5 6 7} orientation $luma_lower_orientations {
   put_macro [lindex $luma $index] [lindex $luma_x [expr {$index - 4}]] $lower_y $orientation
 }
 
 # chroma banks
 set chroma_x [expr {$luma_east + $luma_chroma_gap}]
 set chroma_y [expr {$core_height - $wide_height}]
-put_macro [lindex $chroma 0] $chroma_x $chroma_y MY
-put_macro [lindex $chroma 1] [expr {$chroma_x + $wide_width + $pin_channel}] $chroma_y R0
+put_macro [lindex $chroma 0] $chroma_x $chroma_y [lindex $chroma_orientations 0]
+put_macro [lindex $chroma 1] [expr {$chroma_x + $wide_width + $pin_channel}] $chroma_y [lindex $chroma_orientations 1]
 set chroma_east [expr {$chroma_x + 2 * $wide_width + $pin_channel}]
 
 # current-view banks
-set view2_x [expr {$core_width - $wide_width}]
+set view2_x [expr {$core_width - $view_east_margin - $wide_width}]
 set view1_x [expr {$view2_x - $pin_channel - $wide_width}]
 set view0_x [expr {$view1_x - $back_gap - $wide_width}]
-if {$view0_x < $chroma_east + 2 * $macro_halo} {
+set view_top [expr {$view_lift + $wide_height}]
+if {$view0_x < $chroma_east + 2 * $macro_halo && $view_top + 2 * $macro_halo > $chroma_y} {
   error "current-view banks overlap the chroma column ([format %.2f $view0_x] < [format %.2f $chroma_east])"
 }
-# A strip of rows under the banks keeps their channel open at both ends, for the current-view
-# write logic next to the south pins. The banks are flipped to bring the read-data pins north,
-# next to the residual unit.
-put_macro [lindex $view 0] $view0_x $view_lift MX
-put_macro [lindex $view 1] $view1_x $view_lift R180
-put_macro [lindex $view 2] $view2_x $view_lift MX
-set view_top [expr {$view_lift + $wide_height}]
+foreach bank $view x [list $view0_x $view1_x $view2_x] orientation $view_orientations {
+  put_macro $bank $x $view_lift $orientation
+}
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -160,11 +157,9 @@ proc block_channel {west east} {
   set y2 [ord::dbu_to_microns [$west_box yMax]]
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::channel_place_density
 }
-foreach {west east} {0 1 2 3 4 5 6 7} {
-  block_channel [lindex $luma $west] [lindex $luma $east]
+foreach {group west east} $blocked_channels {
+  block_channel [lindex [set $group] $west] [lindex [set $group] $east]
 }
-block_channel [lindex $chroma 0] [lindex $chroma 1]
-block_channel [lindex $view 1] [lindex $view 2]
 
 # clock and reset pins at the southwest corner
 # The pins stand on tracks of their layer, which have the same origin and pitch on M4 and M5.
@@ -180,11 +175,12 @@ foreach {port offset} [list apb_clk $corner_pin_offset apb_rst_n [expr {2 * $cor
 # scan pins
 # The stitching gives chain i the i-th band of flops from the south, so its pins stand beside it.
 set chains [llength [get_ports scan_in*]]
+lassign [lmap term $scan_pin_span {expr $term}] scan_pin_base scan_pin_height
 set track_offset 0.012
 set track_pitch 0.048
 for {set chain 0} {$chain < $chains} {incr chain} {
   foreach {port share} [list scan_in\[$chain\] 0.4 scan_out\[$chain\] 0.6] {
-    set y [expr {$core_margin + ($chain + $share) * $core_height / $chains}]
+    set y [expr {$core_margin + $scan_pin_base + ($chain + $share) * $scan_pin_height / $chains}]
     set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
     place_pin -pin_name $port -layer $horizontal_pin_layer -location [list [expr {$pin_depth / 2}] $y] -pin_size [list $pin_depth 0.024]
   }
@@ -200,15 +196,15 @@ proc port_names {patterns} {
   }
   return $names
 }
-set north_split [expr {$core_margin + $seq_width}]
-set south_split [expr {$core_margin + $view0_x / 2}]
-set east_start [expr {$core_margin + $view_top + $macro_halo + 2}]
-set_io_pin_constraint -pin_names [port_names {prog_*}] -region top:0-$north_split
-set_io_pin_constraint -pin_names [port_names {m_axi_*}] -region top:$north_split-[expr {$core_margin + $chroma_east}]
-set_io_pin_constraint -pin_names [port_names {cmd_*}] -region bottom:0-$south_split
-set_io_pin_constraint -pin_names [port_names {cur_*}] -region bottom:$south_split-$die_width
-set_io_pin_constraint -pin_names [port_names {res_*}] -region right:$east_start-$die_height
-set_io_pin_constraint -pin_names [port_names {apb_p* scan_en}] -region left:*
+# The spans are expressions of the places above.
+set edge_of_side {north top south bottom east right west left}
+foreach {patterns side from to} $pin_regions {
+  set span *
+  if {$from ne "*"} {
+    set span [expr $from]-[expr $to]
+  }
+  set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $edge_of_side $side]:$span
+}
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_avoidance
 
 flow_hook floorplan_done

@@ -117,23 +117,62 @@ if {[llength $apb_flops] >= [lindex $lengths $apb_chain]} {
   error "[llength $apb_flops] apb_clk flops do not fit one chain of [lindex $lengths $apb_chain]"
 }
 
-# Chains take horizontal bands of core flops from south to north; the APB chain takes the
-# southern band, next to the APB registers.
-set by_height [lmap inst $core_flops {list [lindex [location $inst] 1] $inst}]
-set by_height [lmap item [lsort -integer -index 0 $by_height] {lindex $item 1}]
 set order [list $apb_chain]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$chain != $apb_chain} {
     lappend order $chain
   }
 }
+
+# Where the scan pins stand beside only some of the bands, each chain first takes the core flops
+# nearest its pins as its ends, and the bands are cut from the rest.
+proc take_nearest {port} {
+  lassign [pin_point [$::block findBTerm $port]] x y
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach inst $::core_flops {
+    lassign [location $inst] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance && ![first_stage $inst]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop can end a chain at $port"
+  }
+  set inst [lindex $::core_flops $best]
+  set ::core_flops [lreplace $::core_flops $best $best]
+  return $inst
+}
+foreach chain $order {
+  set head($chain) {}
+  set foot($chain) {}
+}
+if {$chain_end_reach > 0 && $chain_end_source eq "nearest"} {
+  foreach chain $order {
+    set head($chain) [take_nearest [format $scan_in_format $chain]]
+    if {$chain != $apb_chain} {
+      set foot($chain) [take_nearest [format $scan_out_format $chain]]
+    }
+  }
+}
+
+# Chains take horizontal bands of core flops from south to north; the APB chain takes the
+# southern band, next to the APB registers.
+set by_height [lmap inst $core_flops {list [lindex [location $inst] 1] $inst}]
+set by_height [lmap item [lsort -integer -index 0 $by_height] {lindex $item 1}]
 set start 0
 foreach chain $order {
   set core_length [lindex $lengths $chain]
   if {$chain == $apb_chain} {
     set core_length [expr {$core_length - [llength $apb_flops]}]
   }
-  set segment($chain) [serpentine [lrange $by_height $start [expr {$start + $core_length - 1}]]]
+  set core_length [expr {$core_length - [llength $head($chain)] - [llength $foot($chain)]}]
+  set band [serpentine [lrange $by_height $start [expr {$start + $core_length - 1}]]]
+  set segment($chain) [concat $head($chain) $band $foot($chain)]
   incr start $core_length
 }
 

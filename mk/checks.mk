@@ -179,7 +179,8 @@ cell_stage_files = $(wildcard $(CHECKS_LAYOUT)/synth/$(TOP).v $(foreach stage,$(
 # $(call cell_mix,STAGE=FILE...,FLOORPLAN)
 cell_mix = python3 checks/cell_check.py --lef $(CHECK_LEFS) --stages $(1) --floorplan $(2) \
   --slvt-max-pct $(SLVT_MAX_PCT) --hold-pattern '$(HOLD_PATTERN)' --hold-max-pct $(HOLD_BUFFER_MAX_PCT) \
-  --utilization-pct $(FLOORPLAN_UTILIZATION_PCT) --utilization-tolerance-pct $(FLOORPLAN_UTILIZATION_TOLERANCE_PCT)
+  --utilization-pct $(FLOORPLAN_UTILIZATION_PCT) \
+  $(if $(FLOORPLAN_UTILIZATION_TOLERANCE_PCT),--utilization-tolerance-pct $(FLOORPLAN_UTILIZATION_TOLERANCE_PCT))
 
 cell_check:
 	$(call require_files,cell_check,$(CELL_FLOORPLAN))

@@ -10,12 +10,13 @@ IMAGE_CONVERT ?= convert
 PNR_HOOKS ?= tools/pnr_hooks
 PNR_THREADS := 8
 
-# A grade of the block passes GRADE_SETTINGS, its folder of settings that override the released ones.
-GRADE_SETTINGS ?=
+# Another level of the block passes LEVEL_SETTINGS, its folders of settings, each overriding the
+# released ones and the folders before it.
+LEVEL_SETTINGS ?=
 
 FLOW_ENV = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-  $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
+  $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS="$(LEVEL_SETTINGS)")
 
 FLOW_COMMON := flow/common.tcl
 floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(NETLIST) $(SDC)
@@ -45,11 +46,11 @@ final_script := flow/final.tcl
 
 FLOW_STAGES := floorplan pdn scan_swap place stitch spares detail_place cts route route_eco final
 
-.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed floorplan_check floorplan_check_fails \
+.PHONY: $(FLOW_STAGES) handoff flow_checks flow_picture flow_picture_routed congestion_map floorplan_check floorplan_check_fails \
   floorplan_spares_fails floorplan_chain_ends_fails FORCE
 
-# the grade's files of the settings that a stage reads
-grade_settings = $(if $(GRADE_SETTINGS),$(wildcard $(patsubst flow/settings/%,$(GRADE_SETTINGS)/%,$(filter flow/settings/%,$($(1)_inputs)))))
+# the level's files of the settings that a stage reads
+level_settings = $(foreach folder,$(LEVEL_SETTINGS),$(wildcard $(patsubst flow/settings/%,$(folder)/%,$(filter flow/settings/%,$($(1)_inputs)))))
 
 # A stage runs again only when the checksum of its inputs changes, so a touched but unchanged file
 # restarts nothing.
@@ -57,7 +58,7 @@ define stage_rules
 $(FLOW_BUILD)/$(1)/inputs.sha256: $(FLOW_COMMON) $$($(1)_inputs) FORCE
 	@mkdir -p $$(@D)
 	@{ echo "$(PNR) $(PNR_THREADS) $(NETLIST) $(SDC)"; \
-	   sha256sum $(FLOW_COMMON) $$($(1)_inputs) $$(wildcard $(PNR_HOOKS)/$(1)_*.tcl) $$(call grade_settings,$(1)); } > $$@.new
+	   sha256sum $(FLOW_COMMON) $$($(1)_inputs) $$(wildcard $(PNR_HOOKS)/$(1)_*.tcl) $$(call level_settings,$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(FLOW_BUILD)/$(1)/$(TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
@@ -88,8 +89,23 @@ define picture
 	  -set comment "$(2) layout of $(TOP), drawn by make $(3) (flow/picture.tcl)" $(4)
 endef
 
+PICTURE_PLACED ?= doc/layout_placed.png
+PICTURE_PLACED_TARGET ?= flow_picture
+
 flow_picture: $(FLOW_BUILD)/detail_place/$(TOP).odb
-	$(call picture,detail_place,placed,flow_picture,doc/layout_placed.png)
+	$(call picture,detail_place,placed,$(PICTURE_PLACED_TARGET),$(PICTURE_PLACED))
+
+# routing demand of the placement's global route, with the edges over capacity
+CONGESTION_MAP ?= $(FLOW_BUILD)/congestion/congestion.png
+CONGESTION_MAP_TARGET ?= congestion_map
+
+congestion_map: $(FLOW_BUILD)/detail_place/$(TOP).odb flow/congestion_map.tcl scripts/congestion_map.py
+	@mkdir -p $(FLOW_BUILD)/congestion
+	set -o pipefail; $(FLOW_ENV) $(PNR) -no_init -exit flow/congestion_map.tcl 2>&1 | tee $(FLOW_BUILD)/congestion/congestion_map.log
+	python3 scripts/congestion_map.py --segments $(FLOW_BUILD)/congestion/segments.txt \
+	  --def $(FLOW_BUILD)/detail_place/$(TOP).def --report $(FLOW_BUILD)/congestion/congestion.rpt \
+	  --title "routing demand of $(TOP) at global route after placement, drawn by make $(CONGESTION_MAP_TARGET)" \
+	  --out $(CONGESTION_MAP)
 
 PICTURE_ROUTED ?= doc/layout_routed.png
 PICTURE_ROUTED_TARGET ?= flow_picture_routed
@@ -99,7 +115,7 @@ flow_picture_routed: $(FLOW_BUILD)/final/$(TOP).odb
 
 floorplan_check: $(FLOW_BUILD)/detail_place/$(TOP).odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/$(TOP).def \
-	  --floorplan $(FLOW_BUILD)/floorplan/$(TOP).def --settings flow/settings $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS)) \
+	  --floorplan $(FLOW_BUILD)/floorplan/$(TOP).def --settings flow/settings $(addprefix --settings ,$(LEVEL_SETTINGS)) \
 	  --chains $(FLOW_BUILD)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
 
 # The check must reject a layout with a pin on the wrong side, and one with a spare cluster taken out,

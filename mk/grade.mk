@@ -34,7 +34,7 @@ grade_rtl_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open
 
 # Synthesis and every layout stage run in a make of their own on the grade's build folder.
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) SYNTH_DIR=$(GRADE_BUILD)/synth \
-  SYNTH_SDC=$(GRADE_SDC) SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_DIR) \
+  SYNTH_SDC=$(GRADE_SDC) SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) LEVEL_SETTINGS=$(GRADE_SETTINGS_DIR) \
   RTL_FILES="$(grade_rtl_files)" EQUIV_RTL="$(grade_rtl_files)"
 
 $(GRADE_STAGES): %_$(GRADE): $(GRADE_DESIGN)

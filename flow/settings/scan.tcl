@@ -21,6 +21,8 @@ set stripe_height 4.0
 # the farthest that a chain's first and last flops stand from their scan pins, in um, or 0 to leave
 # the ends where the chain order puts them
 set chain_end_reach 0
+# chain ends taken from the chain's own band, or the core flops nearest the pins (nearest)
+set chain_end_source band
 set scan_master_pattern SDFH*
 set clock_gate_clock_pin CLK
 set clock_gate_test_pin SE
