@@ -454,3 +454,114 @@ The reviewer also worked these through and found them sound:
 * the testbench's window of 10 cycles from a progress report to the read, which no change
   touches,
 * an early clock at the macros, which would ease their hold.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 adds a derivative of the block for a second, lower-cost SoC: the function of C0 with
+the clocks and port budgets of A0, in a square slot of 189.0 x 189.0 um with the interfaces on other
+sides, built as a new design on all layers and signed off on the B0 limits with no ECO (level
+``ivr_sq``). One reviewer who had no part in the change read the requirements, the plan, the locked
+limits and the released design's documents, run records, floorplan scripts and floorplan check,
+and worked cases through the derivative. Every fix below is part of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - case
+     - severity
+     - resolution
+     - covered by
+   * - E1. The 196 AXI and 27 progress pins stood in the east half of the north side. Clear of the
+       12 um kept free at the corner that leaves 81 um, 0.36 um a pin against 0.72 and 0.63 um in
+       A0, and 353 port nets, with the commands, would meet in the sequencer's corner.
+     - serious
+     - The north pins spread over the east 150 um of the side, about 0.62 um a pin, with the
+       progress pins at the east end. The AXI read-data pins stand over the banks and reach their
+       registers over the macros on M5 to M7, as in A0.
+     - ``make floorplan_check_sq``, pin sides, spans and pitch, and the congestion map at global
+       route (run record of the derivative's floorplan trials), planned
+   * - E2. A starting utilization of 60%, a die of about 34,750 um2, ends near 68% after the
+       repairs. The first A0 outline, 241 x 151 um with a larger netlist, routed with 9 edges over
+       capacity on M4 and M6 above the luma banks, and its least feasible placement density was
+       the released 0.60. The derivative adds the repairs of the B0 limits and more crowded pins.
+     - serious
+     - The outline is the second SoC's slot, 189.0 x 189.0 um (35,721 um2, 14% under A0), about
+       58% at the floorplan and 66% after the repairs. Each floorplan trial is judged first at
+       global route, with the congestion map.
+     - Global route of each floorplan trial, overflow by layer, before detailed routing (run
+       record of the derivative's floorplan trials), planned
+   * - E3. The outline was sized to 60 +- 1% from A0's synthesis of the C0 RTL, while the
+       derivative's synthesis maps with the 80 ps transition limit in view. About 600 um2 of
+       buffers moved into synthesis would put every die of the locked band over 61%.
+     - serious
+     - The slot is fixed, and utilization at the floorplan is reported as a figure, not held to a
+       band, so the synthesis settings move no limit.
+     - ``make floorplan_check_sq`` reports the utilization with no tolerance, and the die-area
+       goal of the locked limits (35,711 to 35,731 um2) holds the outline, planned
+   * - E4. With the luma block against the west side from about 83 um up, scan pins spread over
+       eighths of the side, as in A0, put the ends of chains 4, 6 and 7 beside banks L0 or L4, 7
+       to 22 um from a free site against a reach of 5 um, and the floorplan check fails on the
+       chain ends.
+     - serious
+     - All 98 west pins stand in the lower 80 um of the side, below the luma block, about 0.69 um
+       a pin, and each chain takes the flops nearest its pins as its ends.
+     - ``make floorplan_check_sq``, chain ends, planned
+   * - E5. The released floorplan script places the pins of each interface on A0's sides in its
+       code and fixes A0's macro columns, and the floorplan check maps ``cmd_`` and ``cur_`` to the
+       south and ``res_`` to the east, with a utilization tolerance of 3% and no check of the
+       aspect. A derivative built from a settings folder alone gets A0's sides and passes the
+       check.
+     - serious
+     - Pin sides and spans, macro places, channel settings and the check's side map, outline and
+       utilization target are settings of each level, with A0's values as the defaults. A0, B0,
+       C0 and the grade rebuild to the same DEFs.
+     - ``make floorplan_check_sq_fails``, in which the check fails on the derivative with A0's
+       sides, and the released DEFs rebuilt byte for byte (run record of the floorplan
+       settings), planned
+   * - E6. The sequencer was given about 45 um, but the luma block (about 91 x 100 um), the chroma
+       pair (about 43 x 84 um) and their gaps take about 144 um of the 186.84 um core, which
+       leaves about 40 um. The current-view block, about 64 um wide, stands partly under the
+       chroma pair, which narrows the channel between them.
+     - minor
+     - The widths are derived from the macro places in the Specification, section The square
+       derivative, and the places are set from the congestion map.
+     - The congestion map at global route (run record of the derivative's floorplan trials),
+       planned
+   * - E7. Reset synchronizers in the southwest would fix the core synchronizer at the corner,
+       280 to 360 um of reset tree from ``m_axi_arvalid`` and ``m_axi_rready``, which have 373 ps
+       once their output delay is counted. From that place A0 missed ``res_tvalid`` by 31 to
+       66 ps.
+     - minor
+     - Each synchronizer is placed where its reset tree reaches the handshake outputs soonest, the
+       core synchronizer in the east half among the five core handshake outputs.
+     - ``make reset_paths_sq``, each reset to its handshake outputs within 888 ps, planned
+   * - E8. The grade's repairs filled a luma channel to 28% against the 25% limit and needed a
+       lower channel fill at placement.
+     - minor
+     - The derivative takes the grade's channel fill, 10% at placement.
+     - ``make floorplan_check_sq``, channel density, planned
+   * - E9. The check measures utilization before the scan swap, which adds about 820 um2.
+     - minor
+     - The figure is stated at the floorplan, before the swap.
+     - ``make floorplan_check_sq`` states the figure at the floorplan, before the scan swap,
+       planned
+   * - E10. With the current-view pins on the east side beyond the current-view banks,
+       ``cur_tvalid`` into the store, the worst path of release 1.0, would cross the banks.
+     - minor
+     - The store's logic stands between the east pins and its banks, about 22 um wide.
+     - Setup of the current-view input paths at placement and at sign-off (the derivative's
+       closure record), planned
+
+The reviewer also worked these through and found them sound:
+
+* the outline arithmetic and the die-area band of the first plan,
+* the fit of the macros in a core of 184 um, less than the slot gives,
+* the pin densities of the east and south sides,
+* about 65,000 cells, 10,200 um2 and 68.4 mW against the goals (estimates),
+* the IR margin from A0's 0.433% and the grade's 0.539%,
+* the insertion delay and skew with shorter paths,
+* about 90 spare clusters within 1.5% of the cell area,
+* the 888 ps reset bound and ``scan_out[0]`` in ``func``,
+* the port budgets and the B0 limits against the plan.

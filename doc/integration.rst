@@ -697,3 +697,88 @@ What differs for the SoC:
 Every register on a port path of the grade stands within 20 um of its pin where a free site lies
 there, and each scan chain starts and ends beside its pins. The grade's views come from the clean
 sign-off run of release 1.3 (README, Releases).
+
+The square derivative
+---------------------
+
+The derivative takes the block into a second, lower-cost SoC, in a square slot of 189.0 x 189.0 um
+with the NoC on its north side, the frame fetch on its east side, the transform stage on its south
+side, and the control bus and the test controller on its west side. Its function, ports, clocks,
+modes, port budgets, scan ports and supplies are those of C0, and it is signed off as the level
+``ivr_sq`` on the B0 limits, with no ECO. ``make handoff_sq`` writes its views into
+``build/handoff_sq`` under the file names of A0 (database, DEF, GDS, netlist, SPEF, LEF, the SDC of
+each mode and the Liberty of SS, TT and FF), and ``make handoff_check_sq`` reads them back. The LEF
+is written from the derivative's routed database.
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - side
+     - ports
+     - pins
+     - placement
+   * - north
+     - ``m_axi_*``, ``prog_*``
+     - 223
+     - the east 150 um of the side, ``prog_*`` at the east end, M5
+   * - east
+     - ``cur_*``, ``cmd_*``
+     - 261
+     - ``cur_*`` in the south part beside the current-view banks, ``cmd_*`` in the north part, M4
+   * - south
+     - ``res_*``
+     - 150
+     - east half, M5
+   * - west
+     - ``apb_*``, ``scan_*``
+     - 98
+     - lower 80 um of the side, below the luma banks, M4
+   * - southwest corner
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
+     - 4
+     - at the places of A0, within 10 um of the corner
+
+The spans and pitches are given in the Interface, section The square derivative.
+
+What differs for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - A0, B0, C0
+     - derivative
+   * - outline
+     - 257.094 x 161.730 um
+     - 189.0 x 189.0 um
+   * - tile commands and current-view stream
+     - south side
+     - east side
+   * - residual stream
+     - east side
+     - south side, east half
+   * - AXI read master and progress reports
+     - north side, progress at the west end
+     - north side, east 150 um, progress at the east end
+   * - APB and scan
+     - west side, whole length
+     - west side, lower 80 um
+   * - limits
+     - base limits (A0), B0 limits (B0, C0)
+     - B0 limits, with no ECO
+   * - ID register
+     - 0x49565201 (A0, B0), 0x49565202 (C0)
+     - 0x49565202
+   * - hand-off folder
+     - ``build/handoff``, ``build/handoff_b0``, ``build/handoff_c0``
+     - ``build/handoff_sq``
+
+Everything else that the SoC sees is as for C0: the port names and pin layers, the 736 signal
+pins, the clock and reset pins at the southwest corner, the supply pins on the M8 and M9 mesh, the
+form and exceptions of the timing views, and what the SoC must provide. The SoC's own IR drop to
+the mesh pins adds to the block's, as for A0.
+
+The figures of the closed layout, among them the clock arrivals, the pin capacitances, the power
+and the IR drop, follow in the derivative's closure record.

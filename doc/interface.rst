@@ -18,7 +18,9 @@ outputs are 0. Data outputs carry meaning only while their valid is 1.
 This description holds for the steppings A0, B0 and C0. B0 differs from A0 only in its layout.
 C0 adds the status bit COMMAND_ERROR and a new ID value (sections Registers and Command error),
 and is otherwise the same as B0. The 1.25 GHz grade has the function of C0 on a shorter
-``core_clk``, and the figures that differ are given in section The 1.25 GHz grade.
+``core_clk``, and the figures that differ are given in section The 1.25 GHz grade. The square
+derivative has the function and clocks of C0 in another outline, with the interfaces on other
+sides (section The square derivative).
 
 Ports
 -----
@@ -1024,3 +1026,77 @@ C0: ``cmd_ready`` when three tiles are held, and ``cur_tready`` when two beats w
 when the next beat would end a tile while the other buffer is still in use. A source must not
 read anything into those cycles beyond the rule that a transfer takes place where valid and ready
 are both 1.
+
+The square derivative
+---------------------
+
+The square derivative serves a second SoC in an outline of 189.0 x 189.0 um. Its ports, registers
+and behaviour are those of C0, with the ID 0x49565202, and ``core_clk`` and ``apb_clk`` run at the
+periods of A0 with the port budgets of A0 (Integration notes, section Port timing). Only the sides
+of the interfaces differ, because that SoC has its frame fetch to the east and its transform stage
+to the south.
+
+Spans are in die coordinates, from the west end of the north and south sides and from the south
+end of the east and west sides. The 12 um next to each corner carry no interface pin, and the pitch
+is the span over the pins. The spans of A0 follow from its floorplan settings.
+
+.. list-table:: Pins by interface, A0 and the derivative
+   :header-rows: 1
+   :widths: 20 8 26 30 16
+
+   * - ports
+     - pins
+     - A0: side, layer, span
+     - derivative: side, layer, span
+     - derivative pitch
+   * - ``m_axi_*`` (59 address-channel and 137 read-channel pins)
+     - 196
+     - north, M5, 29.1 to 169.4 um
+     - north, M5, 39.0 to 160.3 um
+     - 0.62 um
+   * - ``prog_*``
+     - 27
+     - north, M5, 12.0 to 29.1 um
+     - north, M5, 160.3 to 177.0 um
+     - 0.62 um
+   * - ``cur_*``
+     - 131
+     - south, M5, 96.5 to 245.1 um
+     - east, M4, 12.0 to 94.8 um
+     - 0.63 um
+   * - ``cmd_*``
+     - 130
+     - south, M5, 12.0 to 96.5 um
+     - east, M4, 94.8 to 177.0 um
+     - 0.63 um
+   * - ``res_*``
+     - 150
+     - east, M4, 97.1 to 149.7 um
+     - south, M5, 94.5 to 177.0 um
+     - 0.55 um
+   * - ``apb_*``, ``scan_en``
+     - 82
+     - west, M4, 12.0 to 149.7 um
+     - west, M4, 12.0 to 80.0 um, shared with the scan chain pins
+     - 0.69 um
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - west, M4, the pins of chain i at (i + 0.4) / 8 and (i + 0.6) / 8 of the core height
+       (9.1 to 152.7 um)
+     - west, M4, within 12.0 to 80.0 um
+     - 0.69 um
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - south, M5, 1.980 and 3.948 um
+     - as A0
+     -
+   * - ``apb_clk``, ``apb_rst_n``
+     - 2
+     - west, M4, 1.980 and 3.948 um
+     - as A0
+     -
+
+The port names and their order in the module header are those of section Ports. As in A0, the pin
+placer places the pins of each interface within its span, so the order of the pins along a side
+follows the cells that they meet, and the LEF of each level gives the place of every pin. Signals
+stay on M1 to M7 in both.

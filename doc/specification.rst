@@ -1652,3 +1652,394 @@ The macro power for IR scales with the clock: 1.6 x 1.25 / 1.125 = 1.78 mW for e
 2.8 x 1.25 / 1.125 = 3.11 mW for each 256x128. The kit's Liberty gives each macro about 3.49 mW at
 1.25 GHz (1.345 pJ on each of both edges and 129 uW of leakage), more than either figure, so the
 sign-off power setting again adds nothing to the macros.
+
+The square derivative
+---------------------
+
+The derivative takes the block into a second, lower-cost SoC, in a square slot of 189.0 x 189.0 um
+north of that SoC's transform stage and with its frame fetch to the east. The slot is the SoC's and
+is not sized for a utilization. The function is that of C0, so the block reads the ID 0x49565202
+and has STATUS bit 6, COMMAND_ERROR. The clocks and modes are A0's (``core_clk`` at 888.89 ps,
+``apb_clk`` at 5 ns asynchronous to it, both at 10 ns in ``shift``), and so are the ports and their
+budgets (Integration notes, section Port timing). Only the outline, the pin sides and everything
+placed inside differ from A0. The derivative is a new design on all layers, signed off as the level
+``ivr_sq`` on the B0 limits from the start (10 ps of hold uncertainty, 80 ps data and 50 ps clock
+transitions) with setup at SS with 27 ps of uncertainty and 5% OCV. No ECO follows it.
+
+Its RTL is the released RTL with the C0 patch, and the locked testbench with the C0 patch judges
+it unchanged at 768 cycles a tile-candidate. A module changes only where a path report of the
+derivative calls for it, and then goes whole into ``rtl_sq/``, as the grade's modules went into
+``rtl_1g25/``. The constraints ``constraints/ivr_sq_func.sdc`` and ``constraints/ivr_sq_shift.sdc``
+hold A0's clocks and budgets with the B0 limits. The layout runs the released scripts with the
+released settings, the grade's repair settings (``flow/settings_1g25/``) and the derivative's own
+(``flow/settings_sq/``), so its repairs aim inside the B0 limits as the grade's do: data
+transitions to about 72 ps, the tree to about 45 ps at the clock pins, hold to the 10 ps
+uncertainty and the flow's margin with the scenes of the shift mode, hold delay on the branch that
+needs it, setup repair after the tree on the cells of failing paths alone, and the grade's lower
+fill of the pin channels. Pin sides and spans, macro places, channel settings and the floorplan
+check's side map, outline and utilization target are settings of each level with A0's values as
+the defaults, and A0, B0, C0 and the grade must rebuild from them to the same DEFs.
+
+Figures marked as estimates are derived from A0 of release 1.2 (clean run of 2ba2f92) and the grade
+of release 1.3 (clean run of 9fb720e). The others are measured by the derivative's sign-off.
+
+The figures of the closed layout follow in the derivative's closure record.
+
+Outline
+~~~~~~~
+
+The die is 700 rows of 0.27 um high and 3,500 sites of 0.054 um wide. With A0's core margin of
+1.08 um the core is 186.84 um a side, 692 rows of 3,460 sites.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - A0
+     - derivative
+   * - die
+     - 257.094 x 161.730 um, 41,580 um2
+     - 189.0 x 189.0 um, 35,721 um2 (14% less)
+   * - core
+     - 254.934 x 159.570 um, 40,680 um2
+     - 186.84 x 186.84 um, 34,909 um2
+   * - aspect
+     - 1.59:1
+     - 1:1
+   * - SRAM macros, LEF outlines
+     - 12,640 um2, 31% of the core
+     - 12,640 um2, 36% of the core
+   * - core outside the macros
+     - 28,040 um2
+     - 22,269 um2
+
+Pins
+~~~~
+
+The sides follow the second SoC: the NoC on the north, the frame fetch on the east, the transform
+stage on the south, and the control bus and the test controller on the west. The clock and reset
+pins keep A0's places within 10 um of the southwest corner. The 12 um next to each corner carry no
+interface pin. Spans are in die coordinates, from the west end of the north and south sides and
+from the south end of the east and west sides, and the pitch is the span over the pins.
+
+.. list-table:: Pin map of the derivative
+   :header-rows: 1
+   :widths: 12 34 8 22 8 16
+
+   * - side
+     - interfaces
+     - layer
+     - span
+     - pins
+     - pitch
+   * - north
+     - ``m_axi_*`` (59 address-channel and 137 read-channel pins), then ``prog_*`` at the east end
+     - M5
+     - 39.0 to 177.0 um, ``prog_*`` from about 160.3 um
+     - 223
+     - 138.0 / 223, about 0.62 um
+   * - east
+     - ``cur_*`` in the south part, ``cmd_*`` in the north part
+     - M4
+     - 12.0 to 177.0 um, ``cmd_*`` from about 94.8 um
+     - 261
+     - 165.0 / 261, about 0.63 um
+   * - south
+     - ``res_*`` in the east half
+     - M5
+     - 94.5 to 177.0 um
+     - 150
+     - 82.5 / 150, about 0.55 um
+   * - west
+     - ``apb_*``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M4
+     - 12.0 to 80.0 um
+     - 98
+     - 68.0 / 98, about 0.69 um
+   * - southwest corner
+     - ``core_clk`` and ``core_rst_n`` on the south side, ``apb_clk`` and ``apb_rst_n`` on the west
+       side
+     - M5, M4
+     - 1.980 and 3.948 um from the corner
+     - 4
+     -
+
+The AXI and progress pins take the east 150 um of the north side, so that they end over the
+sequencer's corner. Held to the east half of the side, 223 pins would get 81 um, 0.36 um each,
+against 0.63 um (progress) and 0.72 um (AXI) in A0, and their wires would meet with the 130
+command wires in that corner. The progress pins stand at the east end, above the compare-and-grant,
+so the reports are registered beside their pins. The AXI pins stand over the luma block and the
+chroma pair and reach the sequencer's address and read registers over the macros on M5 to M7, as
+in A0. The westmost of them lies about 104 um from the sequencer's corner, against about 140 um in
+A0.
+
+The east side splits at about 94.8 um, which gives both interfaces the same pitch. The current-view
+pins in the south part face the current-view store, and the command pins in the north part face
+the command queue in the sequencer's corner. The residual pins take the east half of the south
+side, toward the transform stage. They stand under the current-view banks, and their wires reach
+the residual unit west of the banks along the rows that the banks' lift keeps free and over the
+banks on M5 to M7. All 98 APB and scan pins stand below the luma block, whose halo starts about
+86 um up the west side, so that the scan chains can end on free rows beside their pins.
+
+Every pitch is wider than the 0.35 um of A0's residual pins. As in A0, the pin placer places the
+pins of each interface within its span, and the order of the pins follows from it.
+
+Macro places
+~~~~~~~~~~~~
+
+The places follow the data flow. The sequencer meets three interfaces, AXI and progress from the
+north and commands from the east, so it takes the northeast corner, where they meet. The banks are
+filled from the sequencer's read-channel registers and read southward into the rotates and the
+interpolator, so they stand west of the sequencer along the north side: the luma block flush with
+the west and north core edges, the chroma pair east of it, and the interpolator lanes in the centre
+below them. The current-view store takes its beats from the east pins and feeds the residual and
+cost unit, whose pins leave south. Its three banks therefore stand in the southeast, with the
+store's logic between them and the east pins. The APB registers, the crossings and the scan ends
+stay in the southwest with the clock pins and the west pins.
+
+::
+
+      north: AXI pins (39 to 160 um), progress pins (160 to 177 um)
+     +--------------------------------------------------------------+
+     | L0 FN  L1 N   L2 FN  L3 N | C0 FN  C1 N  | sequencer, tags,  |
+     |    luma rotate, window    |              | AXI, fill,        |  east:
+     | L4 S   L5 FS  L6 S   L7 FS|              | progress,         |  commands
+     |                           | chroma rotate| command queue     |
+     |    interpolator lanes    +---------------------------+------|
+     |                          | V0 FS   V1 S   V2 FS      | store|  east:
+     | registers,  residual,    |                           | logic|  current
+     | crossings   SAD, cost    |                           |      |  view
+     +--------------------------------------------------------------+
+      west, below 80 um: APB and scan pins
+      southwest: clocks and resets      south: residual pins (east half)
+
+The banks keep A0's spacing and orientations. Each has a halo of 2 um. Facing banks (L0 and L1,
+L2 and L3, L4 and L5, L6 and L7, C0 and C1, V1 and V2) turn their pins toward a channel of 10 um,
+and banks back to back (L1 and L2, L5 and L6, V0 and V1) stand 4 um apart. The lower luma row is
+mirrored top to bottom, so that the read-data pins of both rows face the rotate band of 16 um
+between them. The table gives the starting places of the floorplan, in core coordinates of each
+bank's southwest corner before the bank is lowered by up to seven rows onto the M4 tracks (section
+Floorplan). The floorplan trials set the final places from the congestion map, and the derivative's
+closure record gives them.
+
+.. list-table:: Starting places of the macros (um, from the core's southwest corner)
+   :header-rows: 1
+   :widths: 30 34 16 20
+
+   * - banks
+     - x
+     - y
+     - orientation
+   * - luma L0 to L3, upper row
+     - 0, 26.72, 47.44, 74.16 (east edge 90.88)
+     - 144.84 to 186.84
+     - FN, N, FN, N
+   * - luma L4 to L7, lower row
+     - as the upper row
+     - 86.84 to 128.84
+     - S, FS, S, FS
+   * - chroma C0 and C1
+     - 96.88, 123.60 (east edge 140.32)
+     - 102.84 to 186.84
+     - FN, N
+   * - current view V0 to V2
+     - 100.68, 121.40, 148.12 (east edge 164.84)
+     - 8.0 to 92.0
+     - FS, S, FS
+
+The luma block is about 91 x 100 um and the chroma pair about 43 x 84 um, 6 um east of it. East of
+the chroma pair's halo, from about 142.3 um, the sequencer's corner is about 44.5 um wide. The
+current-view block is about 64 um wide and leaves 22 um of store logic between its east edge and
+the east pins. It stands under the chroma pair for about 40 um of its width, 10.84 um below it
+(6.84 um between the halos). The chroma rotate and window stand below the chroma channel in those
+rows and west of the current-view block toward the interpolator, which makes that strip the
+narrowest place of the floorplan. The lift of 8 um keeps rows under the current-view banks, as in
+A0, for the wires of the residual pins. V1 and V2 face each other across their channel, while V0
+turns its pins west, toward the residual unit that reads it, so the store's write bus reaches V0
+around the banks or over V1 on M5 to M7.
+
+Each pin channel carries a partial blockage with a limit of 25%, and placement fills the channels
+to 10%, the grade's setting, because the repairs inside the B0 limits put more buffers at the macro
+pins than A0's.
+
+Placement density and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With A0's synthesis of the C0 RTL (about 7,550 um2 of cells), 12,640 um2 of macros and about
+170 um2 of taps (A0's 6,627 routed taps scaled to the core), the derivative starts at about 58% at
+the floorplan, before the scan swap, which adds about 820 um2. The repairs inside the B0 limits are
+expected to bring the cells to about 10,200 um2 (section Area and power of the derivative), about
+66% of the core. Because the slot is fixed, utilization is a figure of the netlist: the floorplan
+check reports it at the floorplan, before the scan swap, and holds no band. The check holds the
+outline, the aspect, the pin sides and spans, the chain ends and the channel density.
+
+.. list-table:: Placement density, derivative against A0
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - A0 of release 1.2
+     - derivative (estimate)
+   * - utilization at the floorplan
+     - 50.2% (``make cell_check``)
+     - about 58%
+   * - utilization after the repairs
+     - about 56%
+     - about 66%
+   * - cells and taps over the core outside the macros, at the floorplan
+     - 28%
+     - 35%
+   * - cells and taps over the core outside the macros, after the repairs
+     - 36%
+     - 47%
+   * - routed wire
+     - 427,232 um (sign-off)
+     - about 396,000 um
+
+Wire length is taken to scale with the side of the core, so the derivative needs about 7% less
+wire than A0 on 14% fewer tracks. Demand against capacity rises by about 8% over the whole core,
+and by about 17% on M2 to M4 outside the macros, which block M1 to M4 (estimates). The derivative
+starts about where the first A0 outline did (241 x 151 um, 59.4% at the floorplan and 66% placed,
+run record "Outline at 52% utilization"). That outline routed with 9 edges over capacity on M4 and
+M6 above the luma banks, where the north pins' wires cross them (run record "Routing capacity in
+placement"), and its least feasible placement density was 0.60, the released setting. The
+derivative has less room outside the macros than that outline (22,269 against about 22,900 um2),
+so its placement density is a setting that the floorplan trials decide.
+
+Congestion, not the clock period, is the main risk of the derivative, in three places:
+
+* The AXI wires cross the luma banks and the chroma pair to the sequencer on M5 to M7.
+* The bank read buses, 8 x 64 bits into the rotate band and 2 x 128 bits into the chroma rotate,
+  and the fill write bus from the sequencer cross the band and the channels on M2 to M5.
+* The 223 north pins and the 130 command pins funnel into the sequencer's corner.
+
+Each floorplan trial is therefore judged first at global route, with the congestion map, the
+overflow by layer and placed timing. The remedies, in that order, are the pin order, the macro
+places and channels, the placement density and, with a path report, the RTL. Synthesis maps with
+the 80 ps transition limit and realistic loads in view, so that placement has few slews to repair.
+The grade's 14,112 slew buffers, 19% of its cells, are the figure to beat.
+
+Clock tree and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the southwest corner, as in A0, and its trunk on M6 and M7 runs to the
+centroid of the registers. That centroid is expected nearer the corner than in A0, because the
+interpolator lanes, the residual unit and the registers in the southwest hold most of the flops,
+and the luma block in the northwest holds only those of the rotate band. The trunk is then about
+150 to 170 um of wire, against 190 um to A0's trunk end at (122.0, 68.3) um, and the farthest
+sinks lie about 320 um of wire from the pin, A0's 355 um scaled by the half perimeter of the die,
+378 against 419 um (estimates). The tree keeps A0's budget with no designed offset, and it is
+built to about 45 ps at the clock pins, as in the grade. Skew counts every ``core_clk`` sink, the
+SRAM clock pins included. ``apb_clk`` keeps its own small tree in the southwest.
+
+.. list-table:: core_clk tree of the derivative
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - figure
+     - budget or limit
+     - A0 of release 1.2
+     - derivative
+   * - insertion delay at SS (``make clock_check``, latest register)
+     - 350 ps: port buffer and trunk 90 ps, tree 220 ps, margin 40 ps
+     - 304.6 ps
+     - measured by its sign-off
+   * - skew over every ``core_clk`` sink, worst corner
+     - 80 ps
+     - 41.7 ps
+     - measured by its sign-off
+   * - port registers from the mean arrival
+     - 44 ps, 5% of the period
+     - 10.3 ps
+     - measured by its sign-off
+   * - clock transition
+     - 50 ps
+     - 37.9 ps (limit 60 ps)
+     - measured by its sign-off
+
+The reset synchronizers are placed where their reset trees reach the handshake outputs soonest,
+not at the corner. The five core handshake outputs leave on the north (``m_axi_arvalid`` and
+``m_axi_rready``), the east (``cmd_ready`` and ``cur_tready``) and the south (``res_tvalid``), all
+in the east half of the die, so the core synchronizer stands in the east half among their gates.
+The APB synchronizer stands near the west pins and ``apb_pready``. Each reset must reach its
+handshake outputs within 888 ps at SS (``make reset_paths_sq``). A0 takes at most 472.8 ps.
+
+Scan keeps eight chains. Each chain takes the flops nearest its pins as its first and last flop,
+so that its ends stand beside ``scan_in`` and ``scan_out`` below the luma block, and chain 0 ends on
+an ``apb_clk`` flop at ``scan_out[0]``, behind the lockup latch, as in A0.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps A0's layers, widths and pitches (section Power grid and IR drop) over the smaller
+die, and the supply pins lie on the M8 and M9 mesh. The macro power for IR stays at 1.6 mW for each
+256x64 and 2.8 mW for each 256x128, since the clock is A0's. The Liberty's figure of about 3.2 mW
+a macro exceeds both, so the sign-off power setting adds nothing to the macros.
+
+The same macros and about the same cells stand on 14% less area, so the power density rises. Scaled
+by power density at the power goal of 70.0 mW, A0's 0.433% (67.36 mW on 41,580 um2) gives about
+0.52%, and the grade's 0.539% (77.50 mW on the same die) about 0.57% (estimates), against 2% per
+rail. The drop is measured by the derivative's sign-off, fed over the top straps with no bump map,
+and rests on the typical-only SRAM view, so it is an estimate as A0's is.
+
+Area and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Goals and limits of the derivative
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - goal or limit
+     - A0 of release 1.2
+     - grade, release 1.3
+     - derivative (estimate)
+   * - standard cells
+     - at most 70,000
+     - 64,082
+     - 72,956
+     - about 66,000
+   * - standard-cell area
+     - at most 10,600 um2
+     - 10,018.6 um2
+     - 10,989.5 um2
+     - about 10,200 um2
+   * - SLVT share of cells
+     - under 28%
+     - 8.1%
+     - 5.6%
+     - measured by its sign-off
+   * - hold buffers, share of cell area
+     - under 10%
+     - 2.91%
+     - 1.18%
+     - measured by its sign-off
+   * - workload power at TT
+     - at most 70.0 mW
+     - 67.36 mW
+     - 77.50 mW at 1.25 GHz
+     - about 68 mW
+
+The estimate starts from A0 of release 1.2. Aimed at 72 ps, the grade's slew repair left 14,112
+buffers where the released settings left 12,167 (run record "First build of the 1.25 GHz grade"),
+about 1,950 cells and 204 um2 more, and the B0 ECO added 458 cells and 33.7 um2 for the B0 hold and
+transitions. The shorter wires take part of that back. At 10,600 um2 the cells fill about 67% of the
+core.
+
+The power goal is A0's 67.36 mW with about 2.6 mW of room for the repairs inside the B0 limits,
+less what the shorter wires save. The macros take 41.32 mW of A0's power at the same clock, and the
+cells outside them 26.04 mW, about 2.6 uW for each um2 of cells, so 240 um2 more takes about
+0.6 mW.
+
+Spare cells are placed as in A0 of release 1.2, after the stitch, with the same reach of 20 um and
+the same mix, and their count follows from the die. A grid for a reach of 19.5 um over the core
+takes 10 by 10 points 18.7 um apart, since 9 by 10 would leave 19.7 um. After the points on macros
+move or drop, about 90 clusters remain, about 1,300 cells and 130 um2 (estimate), within 1.5% of
+the cell area.
+
+The derivative is signed off under ``signoff/ivr_sq.toml`` in the same clean ``make signoff`` as
+the other four levels, and by ``signoff run --release``. Its own checks are the scan, reset, clock,
+cell, floorplan and reset-path checks (``make scan_check_sq`` and the others), the read-back of its
+hand-off views (``make handoff_sq``, ``make handoff_check_sq``) and the equivalence of its final
+netlist with the C0 RTL.
