@@ -3,6 +3,7 @@ set out_dir build/ivr/synth
 set sdc_file constraints/ivr_func.sdc
 set threads 1
 set effort medium
+set min_flop_drive 1
 set rtl_files {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -12,6 +13,7 @@ while {[llength $argv]} {
         -sdc { set argv [lassign $argv sdc_file] }
         -threads { set argv [lassign $argv threads] }
         -effort { set argv [lassign $argv effort] }
+        -min-flop-drive { set argv [lassign $argv min_flop_drive] }
         default { lappend rtl_files $word }
     }
 }
@@ -45,6 +47,18 @@ flow_source $platform/setRC.tcl
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN for the later swap to SDFH.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* ICG*_L ICG*_SL DFFHQx4* DFFLQx4*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Each flop also drives the scan input of its successor once the chains are stitched, a load that
+# synthesis never sees, so a level may keep its flops at x2 and up instead of leaving them to the
+# slew repair. The design's transition limit cannot do this, because any limit under about 102 ps
+# is raised to that figure.
+if {$min_flop_drive > 1} {
+    set weak_flops {}
+    for {set drive 1} {$drive < $min_flop_drive} {incr drive} {
+        lappend weak_flops DFFHQNx${drive}_ASAP7*
+    }
+    set_dont_use $weak_flops
+}
 
 # registers
 # Every register keeps its name and polarity, constant and equal ones included, so that the netlist pairs

@@ -1,7 +1,9 @@
 # synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) -threads $(THREADS)
+# options of one level, such as -min-flop-drive 2
+SYNTH_OPTIONS ?=
+SYNTH_RUN = $(strip $(SYNTH) $(SYNTH_SCRIPT) -threads $(THREADS) $(SYNTH_OPTIONS))
 
 # place and route
 PNR := laypnr
