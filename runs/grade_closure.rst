@@ -183,3 +183,73 @@ attempt 4 and gave SIGNOFF PASS ivr_1g25 with 28 checks and every goal met: setu
 +5.6 ps, worst data transition 71.8 ps, clock transition 29.5 ps, insertion 241.8 ps, skew
 25.1 ps, port registers 12.4 ps from the mean, IR 0.539%, 77.50 mW, 72,956 cells in 10,989.5 um2.
 Every own check of the grade passed there (run record "Release 1.3: clean make signoff").
+
+Slew buffers at placement
+-------------------------
+
+The slew buffers of the grade are those that the repair after legalization adds in the detailed
+placement stage, aimed at 72 ps (10% under the 80 ps limit, ``slew_margin`` in the grade's
+placement settings). In the grade's build of the clean ``make signoff`` of 9fb720e it added 13,974
+(``load_slew*``, 1,167.7 um2, 19% of the 72,956 cells), and 14,479 stand in the final netlist:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 12011 slew violations.
+   [INFO RSZ-0039] Resized 2203 instances.
+   [INFO RSZ-0038] Inserted 13812 buffers in 11225 nets.
+   [INFO RSZ-0034] Found 109 slew violations.
+   [INFO RSZ-0038] Inserted 162 buffers in 162 nets.
+
+Each buffer was traced back through the buffers ahead of it to the cell that drives its tree, in
+the database of the detailed placement stage. That driver's net was then read in the database
+before the repair (after spares, with its placement parasitics) and in the synthesized netlist,
+timed by synthesis with its own wire estimate. The figures are medians over the drivers of a kind.
+
+===========  =======  ========  =======  =======  =======  ==============  =============
+driver       buffers  area um2  nets     fan-out  net box  placed          synthesis
+===========  =======  ========  =======  =======  =======  ==============  =============
+flop         4,727    389.6     4,137    5        16.2 um  100 ps, 6.3 fF  67 ps, 3.6 fF
+full adder   4,411    321.6     4,411    1        1.3 um   84 ps, 2.0 fF   88 ps, 2.1 fF
+inverter     3,563    334.8     1,973    6        16.6 um  107 ps, 10 fF   91 ps, 8.3 fF
+other logic  819      73.5      666      3        39.4 um  131 ps, 9.4 fF  59 ps, 2.7 fF
+buffer       437      46.6      149      35       36.6 um  104 ps, 31 fF   107 ps, 33 fF
+input port   17       1.6       12
+total        13,974   1,167.7   11,348
+===========  =======  ========  =======  =======  =======  ==============  =============
+
+No buffer serves a half adder, because the fractional drives, among them the kit's only half
+adder, are barred in synthesis, and none serves a macro output. Of the flop drivers, 3,788 are
+``SDFHx1`` and 99% carry the scan input of the next flop in their chain. The 4,411 full adder
+outputs belong to 2,737 ``FAx1`` cells, and 3,883 of them drive a single input of another
+full adder.
+
+Three things left these nets over 72 ps in the synthesized netlist:
+
+- Synthesis reads the 80 ps limit of the grade's constraints, but raises any design transition
+  limit under about 102 ps to that figure. On the grade's inputs a limit of 72 ps or of 30 ps, set
+  after the constraints, gives the released netlist byte for byte. On the C0 RTL at 888.9 ps every
+  limit tried from 30 to 101 ps gave the same netlist, and 103 ps a different one. At 800 ps, 72 and
+  95 ps gave the same. Synthesis does not hold every net even to its raised limit. Timed by
+  synthesis itself, the grade's netlist holds 7,863 nets over 80 ps and 9,862 over 72 ps, and the
+  buffer trees that it built (the buffer row) already stand at 107 ps.
+- Synthesis maps the flops to ``DFFHQN`` without a scan input and knows nothing of the chains.
+  The swap to ``SDFH`` and the stitching by location add a scan input pin and a chain wire to
+  every flop output (13,092 of them), so the repaired flop nets grow from 3.6 to 6.3 fF and from
+  67 to 100 ps. Its wire estimate (0.19 fF a sink and 0.16 fF a micron of a rough placement) also
+  falls short on the long nets of other logic, 2.7 fF against 9.4 fF over a 39 um box.
+- The kit has one full adder, ``FAx1``, whose outputs reach 84 to 88 ps into the 1.6 to 1.9 fF
+  of a single full adder input 1.3 um away. Synthesis counts such a carry-save row as within its
+  raised limit, and neither it nor the layout tool can size the cell, so each such output gets a
+  buffer. Synthesis's own estimate of the grade's latest path shows the same:
+
+.. code-block:: text
+
+   arrival      load      slew  pins  cell
+   155.599    1.7854    75.738     1  FAx1_ASAP7_75t_SL (_061097_)
+   226.612    1.8706    81.184     2  FAx1_ASAP7_75t_SL (_061098_)
+   419.986    1.7166    88.465     1  FAx1_ASAP7_75t_R (_090182_)
+
+The inverters are mostly ``INVx1`` at fan-out 6, which synthesis saw at 8.3 fF and 91 ps, inside
+its raised limit. No setting of the transition limit can therefore aim the grade's synthesis at
+72 ps. What synthesis offers instead was measured on the derivative (run record "Synthesis of
+the square derivative"). The grade stays as released.
