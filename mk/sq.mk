@@ -9,6 +9,8 @@ SQ_DESIGN := $(SQ_BUILD)/design.json
 SQ_SDC := constraints/$(TOP)_$(SQ)_func.sdc
 SQ_SHIFT_SDC := constraints/$(TOP)_$(SQ)_shift.sdc
 SQ_SETTINGS := flow/settings_1g25 flow/settings_$(SQ)
+# Every flop drives a scan input after stitching, which synthesis never sees, so the flops start at x2.
+SQ_SYNTH_OPTIONS := -min-flop-drive 2
 SQ_STAGES := $(addsuffix _$(SQ),synth $(FLOW_STAGES) flow_checks equiv_synth equiv_place equiv_route equiv)
 
 .PHONY: sq_design floorplan_check_sq_fails path_classes_$(SQ) bench_$(SQ) flow_picture_routed_$(SQ) flow_picture_$(SQ) congestion_map_$(SQ) $(SQ_STAGES)
@@ -30,7 +32,7 @@ sq_design: $(SQ_DESIGN)
 sq_rtl_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SQ_DESIGN))
 
 SQ_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(SQ_BUILD) SYNTH_DIR=$(SQ_BUILD)/synth \
-  SYNTH_SDC=$(SQ_SDC) SDC=$(SQ_SDC) SHIFT_SDC=$(SQ_SHIFT_SDC) LEVEL_SETTINGS="$(SQ_SETTINGS)" \
+  SYNTH_SDC=$(SQ_SDC) SDC=$(SQ_SDC) SHIFT_SDC=$(SQ_SHIFT_SDC) LEVEL_SETTINGS="$(SQ_SETTINGS)" SYNTH_OPTIONS="$(SQ_SYNTH_OPTIONS)" \
   RTL_FILES="$(sq_rtl_files)" EQUIV_RTL="$(sq_rtl_files)"
 
 $(SQ_STAGES): %_$(SQ): $(SQ_DESIGN)

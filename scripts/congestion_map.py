@@ -92,7 +92,9 @@ def colour(value):
 
 # overflowed edges from the report
 overflow = []
-if args.report:
+if args.report and not os.path.exists(args.report):
+    print(f"congestion map: {args.report} is missing; the router writes it only for edges over capacity")
+elif args.report:
     for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(args.report).read()):
         overflow.append([round(float(value) * units) for value in match.groups()])
 
