@@ -64,3 +64,9 @@ grade_area_sizing_ports,2026-12-24,uncommitted,route_eco,28.0,0,-1.5,,,11582.4,7
 grade_area_spend_slack,2026-12-24,uncommitted,route_eco,14.5,0,1.0,,,11717.3,73663,area attempt 3: setup repair after the tree and on the routes gives slack beyond its margin for area and power (the router's own setting); +114 um2; not adopted
 grade_area_failing_only,2026-12-24,f5c2e0c,route_eco,4.5,0,10.0,,,10979.3,72723,area attempt 4: setup repair after the tree and on the routes changes the cells of failing paths alone; -624 um2; 10989.5 um2 at final; signoff --only slack electrical corners routing power ir PASS; adopted
 signoff_release_1_3_1g25,2026-12-24,9fb720e,signoff,9.5,0,5.6,0,0,10989.5,72956,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) ivr_c0 (29) and ivr_1g25 (28); A0 B0 C0 DEFs and figures as in 1.2; grade goals met (10989.5 um2; 72956 cells; 77.50 mW); own checks pass but cell_check of A0 (utilization; listed)
+sq_trial_1,2026-12-25,2668388,detail_place,-229.4,-12979.9,-11.6,21,,9705.5,65473,derivative floorplan trial 1: the plan's start with A0's synthesis; 21 edges over capacity at the east command and current-view pins; select tree and full-adder slew buffers in the SAD and cost paths
+sq_trial_2,2026-12-25,d435f6e,detail_place,-224.7,-20332.6,-11.6,3,,9690.1,65394,derivative floorplan trial 2: current-view banks 10 um from the east edge and 4 um up; interpolator-to-store and read cycle fail; not kept
+sq_trial_3,2026-12-25,d435f6e,detail_place,-300.9,-10858.2,-11.3,0,,9716.6,63649,derivative floorplan trial 3: flops at x2 and up in synthesis; select tree 535 ps
+sq_trial_4,2026-12-25,d435f6e,detail_place,-132.7,-7088.1,-11.3,0,,9693.3,62954,derivative floorplan trial 4: select copy for each cost lane (rtl_sq/ivr_resid_banks.sv); kept
+sq_trial_5,2026-12-25,d435f6e,detail_place,-152.7,-17608.4,-11.3,2,,9714.9,63230,derivative floorplan trial 5: placement density 0.55; not kept
+sq_trial_6,2026-12-25,d435f6e,detail_place,-143.0,-7622.5,-11.3,2,,9705.0,63103,derivative floorplan trial 6: 5 um between the current-view and command pins; reset to cur_tready -143 ps; not kept
