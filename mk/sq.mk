@@ -57,6 +57,9 @@ SQ_CHECK_MAKE = $(SQ_MAKE) CHECKS_LAYOUT=$(SQ_BUILD) CHECKS_BUILD=$(BUILD)/check
 $(SQ_CHECKS): %_$(SQ): $(SQ_DESIGN)
 	$(SQ_CHECK_MAKE) $*
 
+# the second SoC's slot
+handoff_check_$(SQ): HANDOFF_OUTLINE_UM := 189.0 189.0
+
 handoff_check_$(SQ):
 	$(call require_files,handoff_check_$(SQ),$(addprefix $(SQ_HANDOFF_DIR)/,$(HANDOFF_FILES)))
 	@$(call read_back,$(SQ),$(SQ_HANDOFF_DIR),$(SQ_HANDOFF_DIR)/$(TOP).gds,$(SQ_HANDOFF_DIR)/$(TOP).def,$(SQ_HANDOFF_DIR)/$(TOP).v,$(addprefix $(SQ_HANDOFF_DIR)/,$(filter %.sdc,$(HANDOFF_FILES))),$(SQ_HANDOFF_DIR)/$(TOP),$(SIGNOFF_DIR)/$(TOP)_$(SQ),$(SQ_HANDOFF_DIR)/$(TOP).lef)
