@@ -480,8 +480,9 @@ and worked cases through the derivative. Every fix below is part of the plan.
      - The north pins spread over the east 150 um of the side, about 0.62 um a pin, with the
        progress pins at the east end. The AXI read-data pins stand over the banks and reach their
        registers over the macros on M5 to M7, as in A0.
-     - ``make floorplan_check_sq``, pin sides, spans and pitch, and the congestion map at global
-       route (run record of the derivative's floorplan trials), planned
+     - ``make floorplan_check_sq``: the north pins stand from 39.1 to 176.6 um at a mean pitch of
+       0.619 um, within their spans. Global route of the kept floorplan has no edge over capacity
+       (run record "Floorplan trials of the square derivative", and the map in the Specification).
    * - E2. A starting utilization of 60%, a die of about 34,750 um2, ends near 68% after the
        repairs. The first A0 outline, 241 x 151 um with a larger netlist, routed with 9 edges over
        capacity on M4 and M6 above the luma banks, and its least feasible placement density was
@@ -490,16 +491,17 @@ and worked cases through the derivative. Every fix below is part of the plan.
      - The outline is the second SoC's slot, 189.0 x 189.0 um (35,721 um2, 14% under A0), about
        58% at the floorplan and 66% after the repairs. Each floorplan trial is judged first at
        global route, with the congestion map.
-     - Global route of each floorplan trial, overflow by layer, before detailed routing (run
-       record of the derivative's floorplan trials), planned
+     - Global route of six floorplan trials, overflow by layer, before detailed routing
+       (run record "Floorplan trials of the square derivative"). The kept trial has no edge over capacity, and sign-off
+       reads 65.8% utilization on the routed layout.
    * - E3. The outline was sized to 60 +- 1% from A0's synthesis of the C0 RTL, while the
        derivative's synthesis maps with the 80 ps transition limit in view. About 600 um2 of
        buffers moved into synthesis would put every die of the locked band over 61%.
      - serious
      - The slot is fixed, and utilization at the floorplan is reported as a figure, not held to a
        band, so the synthesis settings move no limit.
-     - ``make floorplan_check_sq`` reports the utilization with no tolerance, and the die-area
-       goal of the locked limits (35,711 to 35,731 um2) holds the outline, planned
+     - ``make floorplan_check_sq`` reports 58.7% at the floorplan with no tolerance, and the
+       die-area goal of the locked limits (35,711 to 35,731 um2) passes at 35,721 um2.
    * - E4. With the luma block against the west side from about 83 um up, scan pins spread over
        eighths of the side, as in A0, put the ends of chains 4, 6 and 7 beside banks L0 or L4, 7
        to 22 um from a free site against a reach of 5 um, and the floorplan check fails on the
@@ -507,7 +509,7 @@ and worked cases through the derivative. Every fix below is part of the plan.
      - serious
      - All 98 west pins stand in the lower 80 um of the side, below the luma block, about 0.69 um
        a pin, and each chain takes the flops nearest its pins as its ends.
-     - ``make floorplan_check_sq``, chain ends, planned
+     - ``make floorplan_check_sq``: every chain end within 2.1 um of its pin, against 5 um.
    * - E5. The released floorplan script places the pins of each interface on A0's sides in its
        code and fixes A0's macro columns, and the floorplan check maps ``cmd_`` and ``cur_`` to the
        south and ``res_`` to the east, with a utilization tolerance of 3% and no check of the
@@ -518,8 +520,8 @@ and worked cases through the derivative. Every fix below is part of the plan.
        utilization target are settings of each level, with A0's values as the defaults. A0, B0,
        C0 and the grade rebuild to the same DEFs.
      - ``make floorplan_check_sq_fails``, in which the check fails on the derivative with A0's
-       sides, and the released DEFs rebuilt byte for byte (run record of the floorplan
-       settings), planned
+       sides (1,369 items, the first ``cmd_data[0]`` on the south edge), and the four released
+       final DEFs rebuilt byte for byte (run record "Floorplan settings per level").
    * - E6. The sequencer was given about 45 um, but the luma block (about 91 x 100 um), the chroma
        pair (about 43 x 84 um) and their gaps take about 144 um of the 186.84 um core, which
        leaves about 40 um. The current-view block, about 64 um wide, stands partly under the
@@ -527,8 +529,8 @@ and worked cases through the derivative. Every fix below is part of the plan.
      - minor
      - The widths are derived from the macro places in the Specification, section The square
        derivative, and the places are set from the congestion map.
-     - The congestion map at global route (run record of the derivative's floorplan trials),
-       planned
+     - The congestion maps at global route (run record "Floorplan trials of the square derivative"): the strip below the
+       chroma pair is among the warmest places, with no edge over capacity.
    * - E7. Reset synchronizers in the southwest would fix the core synchronizer at the corner,
        280 to 360 um of reset tree from ``m_axi_arvalid`` and ``m_axi_rready``, which have 373 ps
        once their output delay is counted. From that place A0 missed ``res_tvalid`` by 31 to
@@ -536,23 +538,24 @@ and worked cases through the derivative. Every fix below is part of the plan.
      - minor
      - Each synchronizer is placed where its reset tree reaches the handshake outputs soonest, the
        core synchronizer in the east half among the five core handshake outputs.
-     - ``make reset_paths_sq``, each reset to its handshake outputs within 888 ps, planned
+     - ``make reset_paths_sq``: 6 paths within 888 ps, the worst 866.1 ps from ``core_rst_n`` to
+       ``res_tvalid``.
    * - E8. The grade's repairs filled a luma channel to 28% against the 25% limit and needed a
        lower channel fill at placement.
      - minor
      - The derivative takes the grade's channel fill, 10% at placement.
-     - ``make floorplan_check_sq``, channel density, planned
+     - ``make floorplan_check_sq``: each of the 6 pin channels under its 25% limit.
    * - E9. The check measures utilization before the scan swap, which adds about 820 um2.
      - minor
      - The figure is stated at the floorplan, before the swap.
-     - ``make floorplan_check_sq`` states the figure at the floorplan, before the scan swap,
-       planned
+     - ``make floorplan_check_sq`` states 58.7% at the floorplan, before the scan swap.
    * - E10. With the current-view pins on the east side beyond the current-view banks,
        ``cur_tvalid`` into the store, the worst path of release 1.0, would cross the banks.
      - minor
      - The store's logic stands between the east pins and its banks, about 22 um wide.
-     - Setup of the current-view input paths at placement and at sign-off (the derivative's
-       closure record), planned
+     - Setup of the current-view input paths: +7.1 ps at placement with an ideal clock
+       (run record "Floorplan trials of the square derivative", trial 4) and +24.0 ps at sign-off, SS
+       (run record "Closure of the square derivative").
 
 The reviewer also worked these through and found them sound:
 

@@ -1683,7 +1683,8 @@ the defaults, and A0, B0, C0 and the grade must rebuild from them to the same DE
 Figures marked as estimates are derived from A0 of release 1.2 (clean run of 2ba2f92) and the grade
 of release 1.3 (clean run of 9fb720e). The others are measured by the derivative's sign-off.
 
-The figures of the closed layout follow in the derivative's closure record.
+The figures of the closed layout come from the derivative's sign-off (run record "Closure of the
+square derivative") and stand beside the estimates below.
 
 Outline
 ~~~~~~~
@@ -1820,10 +1821,12 @@ and banks back to back (L1 and L2, L5 and L6, V0 and V1) stand 4 um apart. The l
 mirrored top to bottom, so that the read-data pins of both rows face the rotate band of 16 um
 between them. The table gives the starting places of the floorplan, in core coordinates of each
 bank's southwest corner before the bank is lowered by up to seven rows onto the M4 tracks (section
-Floorplan). The floorplan trials set the final places from the congestion map, and the derivative's
-closure record gives them.
+Floorplan). Of six floorplan trials judged at global route (run record "Floorplan trials of the
+square derivative"), these places routed with no edge over capacity once the bank select was
+copied for each lane of the cost unit. Banks 12 um further east and 4 um lower, a lower placement
+density and a gap between the east interfaces each did worse, so the places stand.
 
-.. list-table:: Starting places of the macros (um, from the core's southwest corner)
+.. list-table:: Places of the macros (um, from the core's southwest corner)
    :header-rows: 1
    :widths: 30 34 16 20
 
@@ -1918,7 +1921,11 @@ Each floorplan trial is therefore judged first at global route, with the congest
 overflow by layer and placed timing. The remedies, in that order, are the pin order, the macro
 places and channels, the placement density and, with a path report, the RTL. Synthesis maps with
 the 80 ps transition limit and realistic loads in view, so that placement has few slews to repair.
-The grade's 14,112 slew buffers, 19% of its cells, are the figure to beat.
+The grade's 14,112 slew buffers, 19% of its cells, are the figure to beat. Synthesis raises any
+transition limit under about 102 ps to that figure, so the derivative's synthesis keeps its flops
+at x2 and up for the scan load that it never sees, and placement repaired 11,379 slews against the
+grade's 13,974 at the same stage. Most of the rest follow full adders, whose only size cannot drive
+another adder within 80 ps (run record "Closure of the square derivative").
 
 Clock tree and resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1944,19 +1951,19 @@ SRAM clock pins included. ``apb_clk`` keeps its own small tree in the southwest.
    * - insertion delay at SS (``make clock_check``, latest register)
      - 350 ps: port buffer and trunk 90 ps, tree 220 ps, margin 40 ps
      - 304.6 ps
-     - measured by its sign-off
+     - 296.4 ps
    * - skew over every ``core_clk`` sink, worst corner
      - 80 ps
      - 41.7 ps
-     - measured by its sign-off
+     - 48.3 ps
    * - port registers from the mean arrival
      - 44 ps, 5% of the period
      - 10.3 ps
-     - measured by its sign-off
+     - 10.0 ps
    * - clock transition
      - 50 ps
      - 37.9 ps (limit 60 ps)
-     - measured by its sign-off
+     - 28.5 ps
 
 The reset synchronizers are placed where their reset trees reach the handshake outputs soonest,
 not at the corner. The five core handshake outputs leave on the north (``m_axi_arvalid`` and
@@ -1980,8 +1987,10 @@ a macro exceeds both, so the sign-off power setting adds nothing to the macros.
 The same macros and about the same cells stand on 14% less area, so the power density rises. Scaled
 by power density at the power goal of 70.0 mW, A0's 0.433% (67.36 mW on 41,580 um2) gives about
 0.52%, and the grade's 0.539% (77.50 mW on the same die) about 0.57% (estimates), against 2% per
-rail. The drop is measured by the derivative's sign-off, fed over the top straps with no bump map,
-and rests on the typical-only SRAM view, so it is an estimate as A0's is.
+rail. The derivative's sign-off measures 0.336%, fed over the top straps with no bump map and
+resting on the typical-only SRAM view, so it is an estimate as A0's is. It is below A0's although
+the power density is higher. Sign-off feeds each rail over its pin shapes on M9, which are nearer
+every cell on the smaller die; that cause was not examined further.
 
 Area and power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1994,32 +2003,32 @@ Area and power of the derivative
      - goal or limit
      - A0 of release 1.2
      - grade, release 1.3
-     - derivative (estimate)
+     - derivative, estimate and sign-off
    * - standard cells
      - at most 70,000
      - 64,082
      - 72,956
-     - about 66,000
+     - about 66,000; 66,988
    * - standard-cell area
      - at most 10,600 um2
      - 10,018.6 um2
      - 10,989.5 um2
-     - about 10,200 um2
+     - about 10,200 um2; 10,145.1 um2
    * - SLVT share of cells
      - under 28%
      - 8.1%
      - 5.6%
-     - measured by its sign-off
+     - 6.4%
    * - hold buffers, share of cell area
      - under 10%
      - 2.91%
      - 1.18%
-     - measured by its sign-off
+     - 1.65%
    * - workload power at TT
      - at most 70.0 mW
      - 67.36 mW
      - 77.50 mW at 1.25 GHz
-     - about 68 mW
+     - about 68 mW; 68.58 mW, of it 41.30 mW in the macros
 
 The estimate starts from A0 of release 1.2. Aimed at 72 ps, the grade's slew repair left 14,112
 buffers where the released settings left 12,167 (run record "First build of the 1.25 GHz grade"),
@@ -2036,7 +2045,8 @@ Spare cells are placed as in A0 of release 1.2, after the stitch, with the same 
 the same mix, and their count follows from the die. A grid for a reach of 19.5 um over the core
 takes 10 by 10 points 18.7 um apart, since 9 by 10 would leave 19.7 um. After the points on macros
 move or drop, about 90 clusters remain, about 1,300 cells and 130 um2 (estimate), within 1.5% of
-the cell area.
+the cell area. The layout has 84 clusters, 1,220 cells and 122.2 um2, 1.26% of the cell area, with
+no site farther than 19.57 um from a cluster (``make floorplan_check_sq``).
 
 The derivative is signed off under ``signoff/ivr_sq.toml`` in the same clean ``make signoff`` as
 the other four levels, and by ``signoff run --release``. Its own checks are the scan, reset, clock,
