@@ -780,5 +780,7 @@ pins, the clock and reset pins at the southwest corner, the supply pins on the M
 form and exceptions of the timing views, and what the SoC must provide. The SoC's own IR drop to
 the mesh pins adds to the block's, as for A0.
 
-The figures of the closed layout, among them the clock arrivals, the pin capacitances, the power
-and the IR drop, follow in the derivative's closure record.
+At sign-off, ``core_clk`` reaches the derivative's registers 240.2 ps after its pin at SS (mean
+arrival; 187.3 ps at TT, 159.8 ps at FF), and ``apb_clk`` 173.8 ps. Its workload power is
+68.58 mW at TT, 41.30 mW of it in the macros, and its static IR drop 0.336% per rail, both
+estimates on the typical-only SRAM views (run record "Closure of the square derivative").
