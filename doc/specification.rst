@@ -1918,7 +1918,16 @@ Congestion, not the clock period, is the main risk of the derivative, in three p
 * The 223 north pins and the 130 command pins funnel into the sequencer's corner.
 
 Each floorplan trial is therefore judged first at global route, with the congestion map, the
-overflow by layer and placed timing. The remedies, in that order, are the pin order, the macro
+overflow by layer and placed timing.
+
+.. figure:: congestion_sq.png
+
+   Routing demand of the kept floorplan at global route after placement (``make
+   congestion_map_sq``): in each 2.28 um bin, the highest share of the adjusted tracks that a
+   signal layer uses, from blue to red at the full share, with the macros grey. No edge is over
+   capacity. The warmest places are the east edge where the command and current-view pins meet,
+   the sequencer's corner, the strip below the chroma pair and the west end of the luma rotate
+   band. The remedies, in that order, are the pin order, the macro
 places and channels, the placement density and, with a path report, the RTL. Synthesis maps with
 the 80 ps transition limit and realistic loads in view, so that placement has few slews to repair.
 The grade's 14,112 slew buffers, 19% of its cells, are the figure to beat. Synthesis raises any
