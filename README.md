@@ -5,7 +5,8 @@ tile of the dependent view it fetches the base-view lines that up to four dispar
 point at, as the base encoder's progress reports allow, interpolates them with the H.265
 quarter-pel luma and eighth-pel chroma filters, subtracts the prediction from the current tile and
 streams the residuals out with an 8x8 SAD for each candidate. It is one flat block in ASAP7 at
-1.125 GHz with 13 SRAM macros, with a grade of it at 1.25 GHz (level `ivr_1g25`) from release 1.3. The specification is in [doc/specification.rst](doc/specification.rst),
+1.125 GHz with 13 SRAM macros, with a grade of it at 1.25 GHz (level `ivr_1g25`) from release 1.3
+and a derivative in a second SoC's square slot (level `ivr_sq`) from release 1.4. The specification is in [doc/specification.rst](doc/specification.rst),
 the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
@@ -20,6 +21,13 @@ The routed grade in the same outline, pins and macro places, with the same 95 sp
 (`make flow_picture_routed_1g25` on the build of commit f5c2e0c, whose final DEF is that of the
 clean run of 9fb720e byte for byte).
 
+![routed layout of the square derivative](doc/layout_routed_sq.png)
+
+The routed derivative in the second SoC's 189.0 x 189.0 um slot, with its 84 spare clusters
+(`make flow_picture_routed_sq` on the build of commit d435f6e): the luma block in the northwest,
+the chroma pair beside it, the sequencer in the northeast corner, the current-view banks in the
+southeast with the store's logic between them and the east pins.
+
 ## Targets and results
 
 Release 1.1 is an implementation change on the RTL of release 1.0: synthesis infers clock gates
@@ -31,35 +39,38 @@ runs/clock_gating.rst.
 
 Release 1.2 adds spare cells to A0 and B0 and the metal-only stepping C0 (section Release 1.2
 below). Release 1.3 adds the 1.25 GHz grade (section Release 1.3 below) and leaves A0, B0 and C0
-as they were.
+as they were. Release 1.4 adds the square derivative (section Release 1.4 below) and leaves the
+other four levels as they were.
 
 Each column is from one clean `make signoff` in a fresh clone with `build/` empty: 1.0 from commit
 557151a (runs/signoff_release.rst), 1.1 from commit cbe2209 (runs/signoff_release_1_1.rst), 1.2
 from commit 2ba2f92 (runs/signoff_release_1_2.rst; its A0 and B0 figures equal those of the
 earlier clean run of 6d12475, since neither level changed), 1.3 from commit 9fb720e
 (runs/signoff_release_1_3.rst), whose A0, B0 and C0 rebuilt to the same DEFs, byte for byte, and
-the same figures as in 1.2.
+the same figures as in 1.2. The derivative's column is from the sign-off run on the working build of
+d435f6e (runs/sq_closure.rst), which passed every check but the record, since the level had no
+recorded row yet; the clean run of release 1.4 follows.
 
-| target | limit | A0 1.0 | A0 1.1 | A0 1.2, 1.3 | B0 1.0 | B0 1.1 | B0 1.2, 1.3 | C0 1.2, 1.3 | grade 1.3 |
-|---|---|---|---|---|---|---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps | +9.5 ps |
-| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps | +5.6 ps at 10 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps | met, data 71.8 ps; clock 29.5 ps (80 / 50 ps) |
-| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps | 241.8 ps; 303.6 ps by `make clock_check_1g25` |
-| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps | 25.1 ps; 40.9 ps by `make clock_check_1g25` |
-| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps | 12.4 ps (40 ps) |
-| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | | 5.6% |
-| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline | 51.9% |
-| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate | 0.539%, estimate |
-| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 | 1.18% |
-| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again | no ECO |
-| cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 | 768 |
-| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
-| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches |
-| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 | 72,956 (<= 75,000) |
-| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 | 10,989.5 um2 (<= 11,100) |
-| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW | 77.50 mW (<= 83.0) |
-| of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | | 45.61 mW |
+| target | limit | A0 1.0 | A0 1.1 | A0 1.2, 1.3 | B0 1.0 | B0 1.1 | B0 1.2, 1.3 | C0 1.2, 1.3 | grade 1.3 | derivative 1.4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps | +9.5 ps | +21.5 ps |
+| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0, grade, derivative) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps | +5.6 ps at 10 ps | +8.2 ps at 10 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0, grade, derivative) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps | met, data 71.8 ps; clock 29.5 ps (80 / 50 ps) | met, data 72.8 ps; clock 28.5 ps (80 / 50 ps) |
+| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps | 241.8 ps; 303.6 ps by `make clock_check_1g25` | 240.2 ps; 296.4 ps by `make clock_check_sq` |
+| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps | 25.1 ps; 40.9 ps by `make clock_check_1g25` | 21.4 ps; 48.3 ps by `make clock_check_sq` |
+| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps | 12.4 ps (40 ps) | 10.0 ps (44 ps) |
+| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | | 5.6% | 6.4% |
+| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline | 51.9% | 58.7%, a figure (the slot is fixed) |
+| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate | 0.539%, estimate | 0.336%, estimate |
+| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 | 1.18% | 1.65% |
+| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again | no ECO | no ECO |
+| cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 | 768 | 768 |
+| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
+| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,053 bits, 0 mismatches |
+| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 | 72,956 (<= 75,000) | 66,988 (<= 70,000) |
+| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 | 10,989.5 um2 (<= 11,100) | 10,145.1 um2 (<= 10,600) |
+| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW | 77.50 mW (<= 83.0) | 68.58 mW (<= 70.0) |
+| of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | | 45.61 mW | 41.30 mW |
 
 The grade's limits differ from A0's where its column says so, and its cache hit is 4 cycles. Its
 first build (commit 851739b, runs/grade_closure.rst) missed the area goal with 11,613 um2 at setup
@@ -204,6 +215,38 @@ Open in 1.3: the items of 1.2 above, with mutant 93 surviving in the grade too
 - The locked testbench's case for the picture four later repeats the tile ahead, so it never asks
   again for the line that an idle hit would pin; `make walk_hit` covers that case.
 
+## Release 1.4: the square derivative
+
+The derivative (`signoff/ivr_sq.toml`, locked limits `signoff/ivr_sq.limits.toml`) is C0's function
+with A0's clocks and port budgets in the second SoC's slot of 189.0 x 189.0 um, with the pins on
+other sides (AXI and progress north, commands and current view east, residual south, APB and scan
+west), on the B0 limits with no ECO. Its RTL is the released RTL with C0's patch and
+`rtl_sq/ivr_resid_banks.sv`; its layout runs the released scripts with the grade's repair settings
+and `flow/settings_sq/`, under `constraints/ivr_sq_*.sdc` (`make final_sq`, `make handoff_sq`,
+the `*_sq` checks). Its pin map is in the Interface and the Integration notes.
+
+- Floorplan settings per level (runs/floorplan_settings.rst): pin sides and spans, macro places,
+  channels and the floorplan check's side map, outline, aspect and utilization bound are settings
+  with A0's values as defaults, and A0, B0, C0 and the grade rebuilt to their 1.3 DEFs byte for
+  byte. The floorplan check fails on the derivative laid out with A0's pin sides
+  (`make floorplan_check_sq_fails`).
+- Synthesis (runs/sq_synthesis.rst): the synthesis tool raises any transition limit under about
+  102 ps to that figure, so the 80 ps limit cannot steer its mapping. The derivative keeps its flops
+  at x2 and up for the scan load that synthesis never sees. Placement then repaired 11,379 slews
+  (967.7 um2) against the grade's 13,974 at the same stage; the rest follow full adders, which
+  have one size only, and x1 inverters (runs/sq_closure.rst).
+- Floorplan trials (runs/sq_floorplan_trials.rst): six trials judged at global route with their
+  congestion maps. The plan's start overflowed 21 edges at the east edge where the command and
+  current-view pins meet; the flops at x2 and a copy of the bank select for each lane of the cost
+  unit (the select's buffer tree took 535 ps) routed with no overflow and placed at -132.7 ps.
+  Moving the current-view banks, a lower placement density and a gap between the east interfaces
+  did worse.
+- Closure (runs/sq_closure.rst): the repair on the global routes closed the sequencer's paths;
+  sign-off of the working build gave setup +21.5 ps, hold +8.2 ps at 10 ps, 66,988 cells in
+  10,145.1 um2 and 68.58 mW.
+- The grade's sign-off worst paths are in runs/signoff_paths_1g25.rst, and the cause of its slew
+  buffers in runs/grade_closure.rst.
+
 ## Building
 
 The flow is driven by make from a clean checkout, with the tools installed on the machine:
@@ -224,6 +267,9 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make walk_hit`, `make walk_hit_fails`, `make walk_hit_c0` | the directed test of a stale line under the idle allocator's tag registers, its failing copy with mutant 108, and the test on C0 |
 | `make flow_picture_routed_1g25` | the grade's routed picture, `doc/layout_routed_1g25.png` |
 | `make scan_check_1g25 reset_check_1g25 clock_check_1g25 cell_check_1g25 floorplan_check_1g25 reset_paths_1g25 handoff_check_1g25` | the grade's own checks |
+| `make synth_sq`, `make place_sq` ... `make final_sq`, `make handoff_sq` | the derivative's synthesis, every layout stage and its views (`build/ivr_sq`, `build/handoff_sq`) |
+| `make bench_sq`, `make congestion_map_sq`, `make path_classes_sq`, `make flow_picture_routed_sq` | the C0 testbench on the derivative, the routing-demand map of its placement (`doc/congestion_sq.png`), its placed paths by class, its routed picture |
+| `make scan_check_sq reset_check_sq clock_check_sq cell_check_sq floorplan_check_sq floorplan_check_sq_fails reset_paths_sq equiv_final_sq handoff_check_sq` | the derivative's own checks, and the floorplan check on the derivative with A0's pin sides |
 | `make signoff` | every level from a clean checkout to GDS, ECO included, then the sign-off command and the project's own checks |
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
@@ -239,8 +285,9 @@ placement with its own checks, equivalence of that netlist with the RTL, the ear
 the placed design, the C0 lock, design and bench checks, the grade's lock, design and bench checks,
 its flow through global placement with the flow checks, equivalence of its placed netlist and its
 early sign-off run, the grade's directed tests (`commit_window`, `walk_hit` and their failing
-copies), and the floorplan and check self-tests. In a fresh clone with an empty HOME at commit
-1019408, it passed its 16 steps in 16 minutes 45 seconds on 4 threads.
+copies), the derivative's lock, design and bench checks with its floorplan, floorplan check and
+the check's failing input, and the floorplan and check self-tests. In a fresh clone with an empty HOME at commit
+1370351, it passed its 19 steps in 18 minutes 16 seconds on 4 threads.
 
 ## Tools
 
@@ -255,11 +302,12 @@ rumur (for `make model`) are used as installed.
 |---|---| ---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `rtl_1g25/` | the modules that the 1.25 GHz grade changes, whole |
+| `rtl_sq/` | the module that the square derivative changes, whole |
 | `sim/` | simulation models of the SRAM macros (a write overwrites the word) |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/` | SDC by mode, A0, B0 and the grade |
-| `flow/` | the layout scripts, one per stage, their settings in `flow/settings/` and the grade's overrides in `flow/settings_1g25/` |
+| `constraints/` | SDC by mode, A0, B0, the grade and the derivative |
+| `flow/` | the layout scripts, one per stage, their settings in `flow/settings/`, the grade's overrides in `flow/settings_1g25/` and the derivative's in `flow/settings_sq/` |
 | `eco/` | the ECO notes and the C0 RTL and testbench patches |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, limits and the pending list |
