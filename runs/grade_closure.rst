@@ -190,15 +190,10 @@ Slew buffers at placement
 The slew buffers of the grade are those that the repair after legalization adds in the detailed
 placement stage, aimed at 72 ps (10% under the 80 ps limit, ``slew_margin`` in the grade's
 placement settings). In the grade's build of the clean ``make signoff`` of 9fb720e it added 13,974
-(``load_slew*``, 1,167.7 um2, 19% of the 72,956 cells), and 14,479 stand in the final netlist:
-
-.. code-block:: text
-
-   [INFO RSZ-0034] Found 12011 slew violations.
-   [INFO RSZ-0039] Resized 2203 instances.
-   [INFO RSZ-0038] Inserted 13812 buffers in 11225 nets.
-   [INFO RSZ-0034] Found 109 slew violations.
-   [INFO RSZ-0038] Inserted 162 buffers in 162 nets.
+(``load_slew*``, 1,167.7 um2, 19% of the 72,956 cells), and 14,479 stand in the final netlist. The
+first repair found 12,011 nets over the aim, resized 2,203 cells and inserted 13,812 buffers on
+11,225 nets; the second, after legalization again, inserted 162 more (the router's lines are in
+tools/log_excerpts/slew_repair_1g25.txt).
 
 Each buffer was traced back through the buffers ahead of it to the cell that drives its tree, in
 the database of the detailed placement stage. That driver's net was then read in the database

@@ -92,16 +92,9 @@ worst slack after the clock tree stage, SS       -147.3 ps     -224.8 ps
 total negative slack after the clock tree stage  -13,451.5 ps  -8,486.7 ps
 ===============================================  ============  =====================
 
-.. code-block:: text
-
-   as released
-   [INFO RSZ-0034] Found 9489 slew violations.
-   [INFO RSZ-0038] Inserted 11575 buffers in 8840 nets.
-   [INFO RSZ-0038] Inserted 154 buffers in 152 nets.
-   -min-flop-drive 2
-   [INFO RSZ-0034] Found 7715 slew violations.
-   [INFO RSZ-0038] Inserted 9694 buffers in 7162 nets.
-   [INFO RSZ-0038] Inserted 92 buffers in 90 nets.
+As released, the repair found 9,489 nets over the aim and inserted 11,575 buffers on 8,840 nets,
+then 154 more; with ``-min-flop-drive 2`` it found 7,715 and inserted 9,694 on 7,162 nets, then 92
+more (the router's lines are in tools/log_excerpts/slew_repair_sq_synthesis.txt).
 
 By driver, the flops lose 1,513 of their 3,521 buffers (285.3 to 170.5 um2), while the inverters
 (3,418 and 3,307), full adders (3,217 and 3,060), other logic and synthesized buffers stay within
