@@ -38,3 +38,42 @@ formal_lines_idle_selftest:
 	  grep -E 'summary|DONE' $(FORMAL_BUILD)/lines_idle_fault.log; \
 	  echo "formal_lines_idle_selftest: FAIL, the bad input was not rejected"; exit 1; \
 	fi
+
+# The derivative's copy of ivr_resid_banks against the released module: from corresponding states,
+# every register and output stays equal. With the equivalence of the derivative's netlist with its
+# own RTL this ties the netlist to the C0 RTL, which no register pairing can do for the copies.
+BANKS_FORMAL_DIR := $(FORMAL_BUILD)/resid_banks
+BANKS_FAULT_FROM := ({8{select_2\[c\]\[0\]}} \& bank_data\[0\]\[Low +: 8\])
+BANKS_FAULT_TO := ({8{select_2[c][0]}} \& bank_data[1][Low +: 8])
+
+.PHONY: formal_resid_banks formal_resid_banks_selftest
+
+# $(call banks_run,NAME,DERIVATIVE MODULE)
+define banks_run
+	@rm -rf $(BANKS_FORMAL_DIR)/$(1) && mkdir -p $(BANKS_FORMAL_DIR)/$(1)
+	@python3 tests/formal/open_banks.py rtl/ivr_resid_banks.sv $(BANKS_FORMAL_DIR)/$(1)/banks_released.sv --name banks_released
+	@python3 tests/formal/open_banks.py $(2) $(BANKS_FORMAL_DIR)/$(1)/banks_derivative.sv --name banks_derivative
+	@BANKS_DIR=$(abspath $(BANKS_FORMAL_DIR)/$(1)) sby -f -d $(BANKS_FORMAL_DIR)/$(1)/run tests/formal/resid_banks.sby \
+	  > $(BANKS_FORMAL_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(BANKS_FORMAL_DIR)/$(1).log
+endef
+
+formal_resid_banks:
+	$(call banks_run,proof,rtl_sq/ivr_resid_banks.sv)
+	@grep -E 'summary: successful|DONE' $(BANKS_FORMAL_DIR)/proof.log | sed 's/^SBY *[0-9:]* //'
+	@grep -q 'DONE (PASS, rc=0)' $(BANKS_FORMAL_DIR)/proof.log && grep -qx 'exit 0' $(BANKS_FORMAL_DIR)/proof.log \
+	  && echo "formal_resid_banks: PASS" || { echo "formal_resid_banks: FAIL ($(BANKS_FORMAL_DIR)/proof.log)"; exit 1; }
+
+# The bad input takes one bank's byte from the wrong bank.
+formal_resid_banks_selftest:
+	@mkdir -p $(BANKS_FORMAL_DIR)
+	@sed 's/$(BANKS_FAULT_FROM)/$(BANKS_FAULT_TO)/' rtl_sq/ivr_resid_banks.sv > $(BANKS_FORMAL_DIR)/fault.sv
+	@! cmp -s rtl_sq/ivr_resid_banks.sv $(BANKS_FORMAL_DIR)/fault.sv \
+	  || { echo "formal_resid_banks_selftest: FAIL, the fault was not applied"; exit 1; }
+	$(call banks_run,fault,$(BANKS_FORMAL_DIR)/fault.sv)
+	@if grep -q 'DONE (FAIL, rc=2)' $(BANKS_FORMAL_DIR)/fault.log; then \
+	  echo "formal_resid_banks_selftest: the proof rejects its bad input:"; \
+	  grep -m1 'failed assertion' $(BANKS_FORMAL_DIR)/fault.log | sed 's/^SBY *[0-9:]* //'; \
+	else \
+	  grep -E 'summary|DONE' $(BANKS_FORMAL_DIR)/fault.log; \
+	  echo "formal_resid_banks_selftest: FAIL, the bad input was not rejected"; exit 1; \
+	fi

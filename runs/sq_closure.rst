@@ -93,7 +93,14 @@ chain ends within 2.1 um of their pins, 84 spare clusters with no site beyond 19
 chains, 11,267 flops, 2,053 bits, 0 mismatches), ``make reset_check_sq``, ``make clock_check_sq``,
 ``make reset_paths_sq`` (6 paths, the worst 866.1 ps from ``core_rst_n`` to ``res_tvalid`` against
 888 ps), ``make equiv_final_sq`` (final netlist against the derivative's RTL, 1,545 points),
-``make bench_sq`` and ``make handoff_check_sq`` all pass. ``make floorplan_check_sq_fails`` lays
+``make bench_sq`` and ``make handoff_check_sq`` all pass. The equivalence checker found no relation between the registers
+when the final netlist was compared with the C0 RTL itself (no answer after 216.6 s), because the
+derivative keeps eight copies of the bank select where C0 keeps one. ``make formal_resid_banks``
+proves instead that ``rtl_sq/ivr_resid_banks.sv`` equals the released module: from corresponding
+states, with the SRAMs' read data as a shared input, every register, the macros' inputs and
+``read_data`` stay equal (k-induction, 1 s). It rejects a copy that takes one byte from the wrong
+bank (``make formal_resid_banks_selftest``). With ``make equiv_final_sq`` that ties the final
+netlist to the C0 RTL. ``make floorplan_check_sq_fails`` lays
 the derivative out with A0's pin sides and sees the check fail on 1,369 items, the first
 ``cmd_data[0] lies on the south edge, expected east``.
 

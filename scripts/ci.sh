@@ -60,11 +60,13 @@ step signoff_early_1g25 signoff run signoff/ivr_1g25.toml -j "$threads" --early 
 step directed_1g25 make SIM_THREADS="$threads" commit_window commit_window_fails walk_hit walk_hit_fails
 
 # the square derivative: its design description and function, and its floorplan with the floorplan
-# check, which must also reject the derivative laid out with A0's pin sides
+# check, which must also reject the derivative laid out with A0's pin sides, and the proof that its
+# copy of the bank module equals the released one
 step sq_design make sq_design
 step signoff_sq_function signoff run signoff/ivr_sq.toml -j "$threads" --out build/signoff/ci-sq-function \
     --only lock,design,bench
 step floorplan_sq make THREADS="$threads" floorplan_check_sq floorplan_check_sq_fails
+step formal_sq make formal_resid_banks formal_resid_banks_selftest
 
 # floorplan and scan targets, and the project's own checks on bad inputs
 step floorplan_check make floorplan_check
