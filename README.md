@@ -293,8 +293,8 @@ the check's failing input, and the floorplan and check self-tests. In a fresh cl
 
 The sign-off command `signoff` is required; only its SIGNOFF PASS is a sign-off. Synthesis,
 place-and-route, simulation and equivalence tools, their versions and the commands that the project
-gives them are in [tools/README.rst](tools/README.rst). OpenROAD, KLayout, Verilator, Python 3 and
-rumur (for `make model`) are used as installed.
+gives them are in [tools/README.rst](tools/README.rst). OpenROAD, KLayout, Verilator, Python 3,
+rumur (for `make model`) and Yosys with SymbiYosys (for the proofs) are used as installed.
 
 ## Layout of the repository
 
