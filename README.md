@@ -286,8 +286,9 @@ the placed design, the C0 lock, design and bench checks, the grade's lock, desig
 its flow through global placement with the flow checks, equivalence of its placed netlist and its
 early sign-off run, the grade's directed tests (`commit_window`, `walk_hit` and their failing
 copies), the derivative's lock, design and bench checks with its floorplan, floorplan check and
-the check's failing input, and the floorplan and check self-tests. In a fresh clone with an empty HOME at commit
-1370351, it passed its 19 steps in 18 minutes 16 seconds on 4 threads.
+the check's failing input and the proof of its bank module with its failing copy, and the
+floorplan and check self-tests. In a fresh clone with an empty HOME at commit 2a62069, it passed
+its 20 steps in 17 minutes 59 seconds on 4 threads.
 
 ## Tools
 
