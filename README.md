@@ -244,6 +244,10 @@ the `*_sq` checks). Its pin map is in the Interface and the Integration notes.
 - Closure (runs/sq_closure.rst): the repair on the global routes closed the sequencer's paths;
   sign-off of the working build gave setup +21.5 ps, hold +8.2 ps at 10 ps, 66,988 cells in
   10,145.1 um2 and 68.58 mW.
+- Equivalence: the final netlist equals the derivative's RTL (`make equiv_final_sq`), and
+  `make formal_resid_banks` proves its copy of the bank module equal to the released one; the
+  equivalence checker gave no answer against the C0 RTL directly, since the select copies have no
+  register to pair with.
 - The grade's sign-off worst paths are in runs/signoff_paths_1g25.rst, and the cause of its slew
   buffers in runs/grade_closure.rst.
 
