@@ -70,3 +70,4 @@ sq_trial_3,2026-12-25,d435f6e,detail_place,-300.9,-10858.2,-11.3,0,,9716.6,63649
 sq_trial_4,2026-12-25,d435f6e,detail_place,-132.7,-7088.1,-11.3,0,,9693.3,62954,derivative floorplan trial 4: select copy for each cost lane (rtl_sq/ivr_resid_banks.sv); kept
 sq_trial_5,2026-12-25,d435f6e,detail_place,-152.7,-17608.4,-11.3,2,,9714.9,63230,derivative floorplan trial 5: placement density 0.55; not kept
 sq_trial_6,2026-12-25,d435f6e,detail_place,-143.0,-7622.5,-11.3,2,,9705.0,63103,derivative floorplan trial 6: 5 um between the current-view and command pins; reset to cur_tready -143 ps; not kept
+signoff_release_1_4_sq,2026-12-25,e1fb97f,signoff,21.5,0,8.2,0,0,10145.1,66988,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) ivr_c0 (29) ivr_1g25 (28) and ivr_sq (28); A0 B0 C0 and grade DEFs as in 1.3; derivative goals met (10145.1 um2; 66988 cells; 68.58 mW); own checks pass but cell_check of A0 (utilization; listed)

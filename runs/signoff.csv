@@ -56,3 +56,17 @@ ivr_c0,setup_slack_ns,0.015558
 ivr_c0,synth_cells,50613
 ivr_c0,timed_endpoints,49104
 ivr_c0,wire_length_um,430066
+ivr_sq,bench_tile_cycles,768
+ivr_sq,cell_area_um2,10145.1
+ivr_sq,core_area_um2,34909.2
+ivr_sq,die_area_um2,35721
+ivr_sq,excepted_endpoints,628
+ivr_sq,exceptions,11
+ivr_sq,hold_slack_ns,0.008188
+ivr_sq,max_delays_ns,0.888
+ivr_sq,period_ns,0.88889
+ivr_sq,power_mw,68.5791
+ivr_sq,setup_slack_ns,0.021525
+ivr_sq,synth_cells,49678
+ivr_sq,timed_endpoints,49190
+ivr_sq,wire_length_um,494192
