@@ -47,9 +47,9 @@ Each column is from one clean `make signoff` in a fresh clone with `build/` empt
 from commit 2ba2f92 (runs/signoff_release_1_2.rst; its A0 and B0 figures equal those of the
 earlier clean run of 6d12475, since neither level changed), 1.3 from commit 9fb720e
 (runs/signoff_release_1_3.rst), whose A0, B0 and C0 rebuilt to the same DEFs, byte for byte, and
-the same figures as in 1.2. The derivative's column is from the sign-off run on the working build of
-d435f6e (runs/sq_closure.rst), which passed every check but the record, since the level had no
-recorded row yet; the clean run of release 1.4 follows.
+the same figures as in 1.2. The derivative's column is from the clean `make signoff` of commit e1fb97f
+(runs/signoff_release_1_4.rst), in which the other four levels rebuilt to their 1.3 DEFs byte for
+byte with the same figures.
 
 | target | limit | A0 1.0 | A0 1.1 | A0 1.2, 1.3 | B0 1.0 | B0 1.1 | B0 1.2, 1.3 | C0 1.2, 1.3 | grade 1.3 | derivative 1.4 |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -250,6 +250,29 @@ the `*_sq` checks). Its pin map is in the Interface and the Integration notes.
   register to pair with.
 - The grade's sign-off worst paths are in runs/signoff_paths_1g25.rst, and the cause of its slew
   buffers in runs/grade_closure.rst.
+
+Signed off in 1.4, not yet released: A0, B0, C0, the grade and the derivative, by SIGNOFF PASS at
+all five in the clean `make signoff` of e1fb97f (runs/signoff_release_1_4.rst). The derivative met
+every goal: setup +21.5 ps, hold +8.2 ps at 10 ps, data transitions within 80 ps (worst 72.8 ps),
+clock transitions 28.5 ps, insertion 240.2 ps, skew 21.4 ps, 66,988 cells in 10,145.1 um2,
+68.58 mW, IR 0.336%. Every own check of the derivative passed (scan, reset, clock 296.4 / 48.3 ps,
+cells, floorplan and its failing input, reset paths worst 866.1 of 888 ps, equivalence, hand-off
+read-back, bench). A0, B0, C0 and the grade rebuilt to the DEFs and figures of 1.3; `make
+cell_check` of A0 fails on utilization as listed. Of the release runs on that build, those of the
+derivative and the grade are in runs/signoff_release_1_4.rst; the release runs of C0, B0 and A0
+have not been run yet, so there is no release commit or tag of 1.4.
+
+Open in 1.4: the items of 1.3, with mutant 93 surviving in the derivative too (it takes C0's
+`ivr_seq_lines.sv`), and the release runs of C0, B0 and A0. Weaknesses that no check fails:
+
+- Synthesis raises any transition limit under about 102 ps, so the derivative's netlist is not
+  mapped for the 80 ps limit, and 11,379 slew buffers (9.5% of the cell area) are left to
+  placement, most behind full adders.
+- The derivative's core reset reaches `res_tvalid` at 866.1 ps against 888 ps; that is its
+  smallest margin, and the synchronizer's place is left to placement.
+- The derivative's netlist is tied to the C0 RTL by two steps, the equivalence with its own RTL
+  and the proof of the bank module; `make formal_resid_banks` is in CI but not in the `make
+  signoff` of e1fb97f.
 
 ## Building
 
