@@ -90,7 +90,7 @@ no hold buffer, and the worst setup is the scan output path from an APB register
 ## Releases
 
 | version | commit | built from | run records | verdicts |
-|---|---|---|---|---| ---|
+|---|---|---|---|---|
 | 1.0 | c208916, tag v1.0 | clean `make signoff` of 557151a | runs/signoff_release.rst, runs/signoff_release_bars.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.1 | c94903c, tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.2 | 89a1790, tag v1.2; 2cc9277 before it, with C0 open | clean `make signoff` of 2ba2f92 | runs/signoff_release_1_2.rst, runs/eco_c0.rst, runs/spare_cells.rst | SIGNOFF PASS ivr (28), ivr_b0 (29) and ivr_c0 (29); `--release` PASS 29, 30 and 30 |
@@ -279,7 +279,7 @@ Open in 1.4: the items of 1.3, with mutant 93 surviving in the derivative too (i
 The flow is driven by make from a clean checkout, with the tools installed on the machine:
 
 | target | does |
-|---|---| ---|
+|---|---|
 | `make synth` | synthesis at the slow corner (`build/ivr/synth`) |
 | `make floorplan pdn scan_swap place stitch detail_place` | floorplan, power grid, scan swap, global placement, chain stitching, detailed placement |
 | `make cts route route_eco final` | clock tree, routing, the routed repair stage, fill, GDS and extraction |
@@ -327,7 +327,7 @@ rumur (for `make model`) and Yosys with SymbiYosys (for the proofs) are used as 
 ## Layout of the repository
 
 | folder | holds |
-|---|---| ---|
+|---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `rtl_1g25/` | the modules that the 1.25 GHz grade changes, whole |
 | `rtl_sq/` | the module that the square derivative changes, whole |
