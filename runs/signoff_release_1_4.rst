@@ -81,8 +81,12 @@ one at a time after the clean run had ended, at its thread count:
 
    SIGNOFF PASS ivr_sq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS ivr_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ivr_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ivr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ivr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Goals and record pass at both (6 goals each; record 16 of 16 each). The derivative's run took
-25 minutes (06:42 to 07:07) and the grade's 29 (07:07 to 07:35). The release runs of C0, B0 and
-A0 were not run in this session; they follow on the same build, one at a time at 8 threads, before
-the release commit of 1.4.
+Goals and record pass at every level: 6 goals and 16 recorded figures at the derivative, the
+grade, C0 and A0, and 7 goals and 17 figures at B0. Each run took 25 to 29 minutes, the
+derivative's and the grade's from 06:42 to 07:35 and those of C0, B0 and A0 from 07:54 to 09:13,
+on the kept build with nothing rebuilt in between. Their figures lines repeat those of the clean
+run (setup +15.6 ps at C0, +16.6 ps at B0, +17.1 ps at A0).

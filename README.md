@@ -101,7 +101,8 @@ make `build/` empty, and run `make signoff`. Every stage is rebuilt from the com
 the thread counts that the make files pin, and the record check of `signoff run --release`
 compares the figures with runs/signoff.csv. A release commit differs from the commit of its clean
 run only in documents, records and the pending list (in 1.3 also in the make target that draws the
-grade's picture, which builds nothing).
+grade's picture, and in 1.4 in the proof of the derivative's bank module and CI, none of which
+builds a level).
 
 Each release is the A0 database and GDS on the base limits and the B0 ECO database and GDS on the
 B0 limits, with the ECO's change count, and the views that integration reads (`make handoff`,
@@ -251,19 +252,20 @@ the `*_sq` checks). Its pin map is in the Interface and the Integration notes.
 - The grade's sign-off worst paths are in runs/signoff_paths_1g25.rst, and the cause of its slew
   buffers in runs/grade_closure.rst.
 
-Signed off in 1.4, not yet released: A0, B0, C0, the grade and the derivative, by SIGNOFF PASS at
+Signed off in 1.4: A0, B0, C0, the grade and the derivative, by SIGNOFF PASS at
 all five in the clean `make signoff` of e1fb97f (runs/signoff_release_1_4.rst). The derivative met
 every goal: setup +21.5 ps, hold +8.2 ps at 10 ps, data transitions within 80 ps (worst 72.8 ps),
 clock transitions 28.5 ps, insertion 240.2 ps, skew 21.4 ps, 66,988 cells in 10,145.1 um2,
 68.58 mW, IR 0.336%. Every own check of the derivative passed (scan, reset, clock 296.4 / 48.3 ps,
 cells, floorplan and its failing input, reset paths worst 866.1 of 888 ps, equivalence, hand-off
 read-back, bench). A0, B0, C0 and the grade rebuilt to the DEFs and figures of 1.3; `make
-cell_check` of A0 fails on utilization as listed. Of the release runs on that build, those of the
-derivative and the grade are in runs/signoff_release_1_4.rst; the release runs of C0, B0 and A0
-have not been run yet, so there is no release commit or tag of 1.4.
+cell_check` of A0 fails on utilization as listed. The release runs on that build, one at a time
+at the clean run's 8 threads after it had ended, gave SIGNOFF PASS at all five levels (29 checks at
+A0, the grade and the derivative, 30 at B0 and C0), every goal met and every recorded figure
+matched.
 
 Open in 1.4: the items of 1.3, with mutant 93 surviving in the derivative too (it takes C0's
-`ivr_seq_lines.sv`), and the release runs of C0, B0 and A0. Weaknesses that no check fails:
+`ivr_seq_lines.sv`). Weaknesses that no check fails:
 
 - Synthesis raises any transition limit under about 102 ps, so the derivative's netlist is not
   mapped for the 80 ps limit, and 11,379 slew buffers (9.5% of the cell area) are left to
