@@ -95,6 +95,7 @@ no hold buffer, and the worst setup is the scan output path from an APB register
 | 1.1 | c94903c, tag v1.1 | clean `make signoff` of cbe2209 | runs/signoff_release_1_1.rst | SIGNOFF PASS ivr (28) and ivr_b0 (29); `--release` PASS 29 and 30 |
 | 1.2 | 89a1790, tag v1.2; 2cc9277 before it, with C0 open | clean `make signoff` of 2ba2f92 | runs/signoff_release_1_2.rst, runs/eco_c0.rst, runs/spare_cells.rst | SIGNOFF PASS ivr (28), ivr_b0 (29) and ivr_c0 (29); `--release` PASS 29, 30 and 30 |
 | 1.3 | 2a34e3f, tag v1.3 | clean `make signoff` of 9fb720e | runs/signoff_release_1_3.rst, runs/grade_closure.rst, runs/tb_mutant_108.rst | SIGNOFF PASS ivr (28), ivr_b0 (29), ivr_c0 (29) and ivr_1g25 (28); `--release` PASS 29, 30, 30 and 29 |
+| 1.4 | 771e847, tag v1.4 | clean `make signoff` of e1fb97f | runs/signoff_release_1_4.rst, runs/floorplan_settings.rst, runs/sq_floorplan_trials.rst, runs/sq_closure.rst | SIGNOFF PASS ivr (28), ivr_b0 (29), ivr_c0 (29), ivr_1g25 (28) and ivr_sq (28); `--release` PASS 29, 30, 30, 29 and 29 |
 
 A release is rebuilt from its commit: `git clone` the repository, `git checkout` the release commit,
 make `build/` empty, and run `make signoff`. Every stage is rebuilt from the committed sources with
@@ -252,7 +253,7 @@ the `*_sq` checks). Its pin map is in the Interface and the Integration notes.
 - The grade's sign-off worst paths are in runs/signoff_paths_1g25.rst, and the cause of its slew
   buffers in runs/grade_closure.rst.
 
-Signed off in 1.4: A0, B0, C0, the grade and the derivative, by SIGNOFF PASS at
+Signed off and released in 1.4 (release commit 771e847, tag v1.4): A0, B0, C0, the grade and the derivative, by SIGNOFF PASS at
 all five in the clean `make signoff` of e1fb97f (runs/signoff_release_1_4.rst). The derivative met
 every goal: setup +21.5 ps, hold +8.2 ps at 10 ps, data transitions within 80 ps (worst 72.8 ps),
 clock transitions 28.5 ps, insertion 240.2 ps, skew 21.4 ps, 66,988 cells in 10,145.1 um2,
