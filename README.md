@@ -274,8 +274,8 @@ Open in 1.4: the items of 1.3, with mutant 93 surviving in the derivative too (i
 - The derivative's core reset reaches `res_tvalid` at 866.1 ps against 888 ps; that is its
   smallest margin, and the synchronizer's place is left to placement.
 - The derivative's netlist is tied to the C0 RTL by two steps, the equivalence with its own RTL
-  and the proof of the bank module; `make formal_resid_banks` is in CI but not in the `make
-  signoff` of e1fb97f.
+  and the proof of the bank module. The proof and its failing self-test run in CI, and in the own
+  checks of `make signoff` after the release; the clean `make signoff` of e1fb97f did not run them.
 
 ## Building
 
