@@ -261,7 +261,9 @@ configuration crossing.
        back. COMMIT_PENDING must stay 1 until those tiles finish and no read is outstanding,
        and the tiles after the commit read their lines again under the new set. The mutant
        that reports the lines idle too early still survives, because a line waits or fills
-       only while its tile is in the command queue (run ``tb_mutant_93``).
+       only while its tile is in the command queue (run ``tb_mutant_93``). ``make
+       formal_lines_idle`` and ``make formal_lines_idle_c0`` prove that invariant on the
+       sequencers of A0 and C0, so no test can catch the mutant there.
    * - The minimum core reset length left out the configuration handshake. A reset that
        ended while an old acknowledge was still in its synchronizer could take it for the
        answer to a new request.

@@ -143,11 +143,14 @@ Open, as [signoff/pending](signoff/pending) lists them:
 - Utilization at the floorplan is 50.2% against the 52 +- 1% of `make cell_check`, which fails on
   it. The outline was sized for 52% from the netlist at RTL freeze and is locked; the inferred
   clock gates took 807 um2 of multiplexers out of the netlist, so the same outline starts emptier.
-- Control mutant 93 (`lines_idle <= 1'b0` inverted in `rtl/ivr_seq_lines.sv`) survives the
-  mutation check, which still passes with 19 of 20 control mutants caught. Run `commit_busy`
-  commits with lines of a queued tile waiting and reads outstanding, and the mutant passes it,
-  because a busy line slot always has its tile queued, so `core_idle` never changes. The formal
-  proof of that invariant (`make formal_lines_idle`) gives no answer in 1,800 s and fails.
+- Control mutant 93 (`lines_idle <= 1'b0` inverted in `ivr_seq_lines.sv`) survives the
+  mutation check, which still passes with 19 of 20 control mutants caught (18 of 20 in the
+  grade). A busy line slot always has its tile queued, so the mutant never changes `core_idle`.
+  `make formal_lines_idle` and `make formal_lines_idle_c0` prove that invariant in eight layers
+  on the sequencers of A0 and B0 and of C0 and the derivative, each in about an hour, with a
+  failing self-test (`make formal_lines_idle_selftest`, runs/formal_lines_idle.rst). Neither is
+  in `make signoff` or CI, for its length. The proof does not elaborate on the grade's rebuilt
+  sequencer, so there the mutant still rests on the argument and run `commit_busy`.
 - The testbench passes when the configuration request ignores the acknowledge-low rule. Run
   `reset_commit` commits within two cycles of a core reset's release with an old acknowledge in
   the synchronizer 11 times, but the rule decides only under core resets of 13 cycles or fewer,
@@ -265,8 +268,9 @@ at the clean run's 8 threads after it had ended, gave SIGNOFF PASS at all five l
 A0, the grade and the derivative, 30 at B0 and C0), every goal met and every recorded figure
 matched.
 
-Open in 1.4: the items of 1.3, with mutant 93 surviving in the derivative too (it takes C0's
-`ivr_seq_lines.sv`). Weaknesses that no check fails:
+Open in 1.4: the items of 1.3. Mutant 93 also survives the derivative's mutation check; after
+the release it was proved unable to change `core_idle` there, as in A0, B0 and C0, and stays
+open in the grade alone. Weaknesses that no check fails:
 
 - Synthesis raises any transition limit under about 102 ps, so the derivative's netlist is not
   mapped for the 80 ps limit, and 11,379 slew buffers (9.5% of the cell area) are left to
@@ -304,7 +308,7 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
 | `make bench_covers`, `make bench_sram` | the design review's covers counted on the RTL, and the SRAM model test |
-| `make formal_lines_idle` | the proof behind mutant 93 (undecided, listed as open) |
+| `make formal_lines_idle`, `make formal_lines_idle_c0`, `make formal_lines_idle_selftest` | the proof behind mutant 93 on A0's and C0's sequencers (about an hour each), and its failing self-test |
 
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
 its inputs changes. `build/` is not part of the repository.
