@@ -460,9 +460,10 @@ The line's picture tag is that of its command, and its CTU row is that of its ro
 they are clamped to the picture. The second case releases the last rows of a picture whose
 fetches are still waiting when the next picture's first report arrives. A report whose tag is
 two ahead of or one behind the line's grants nothing. Once granted, a line stays granted
-whatever the reports do afterwards. While ``prog_valid[k]`` is 0 no line of layer k is
-granted, and after a core reset no line is granted until a report with ``prog_valid[k]`` at 1
-has been registered.
+whatever the reports do afterwards. While ``prog_valid[k]`` is 0 the row and tag of layer k
+are ignored and no line of layer k is granted, and after a core reset no line is granted until a
+report with ``prog_valid[k]`` at 1 has been registered. A report may stay invalid for any number
+of pictures.
 
 The command source and the base encoder must keep two rules for each layer.
 
@@ -889,8 +890,9 @@ Requests that meet
        that needs it, so it is read only once. It is read again only after it has been
        evicted, which happens outside the sustained disparity spread, or dropped as stale.
        A valid line that no tile still needs is dropped when its picture tag is two behind
-       its layer's report or two behind a newer command of its layer, so that a tile of the
-       picture four later, with the same tag, never finds it. Tiles of different layers or
+       its layer's report or two behind a newer command of its layer, and while its layer's
+       ``prog_valid`` is 0, so that a tile of the picture four later, with the same tag,
+       never finds it. Tiles of different layers or
        pictures that read the same addresses have separate lines, which are read
        independently and in any order.
    * - progress report of the next picture before the last fetches of a picture

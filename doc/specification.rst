@@ -248,10 +248,13 @@ finishes, the touch wins and the slot stays in use.
 
 A VALID slot that no job still needs is freed when its picture tag is two behind the
 registered report of its layer, or two behind a job of its layer that the allocator is
-walking. Without this rule a line would stay until its two-bit tag came round, and a tile of
-the picture four later would hit it. When the allocator takes such a slot for a miss in the
-cycle in which it is freed, the allocator's write wins. The rule is safe because no
-unfinished job is ever two pictures behind its base (Interface, section Progress reports).
+walking, and also while the registered ``prog_valid`` of its layer is 0, because the layer's
+tag is then unknown and may move on by any number of pictures. Without this rule a line would
+stay until its two-bit tag came round, and a tile of the picture four later would hit it. When
+the allocator takes such a slot for a miss in the cycle in which it is freed, the allocator's
+write wins. The rule is safe because no unfinished job is ever two pictures behind its base
+(Interface, section Progress reports), and a line that a queued or running job needs is never
+released.
 
 A candidate's region is 71 pixels wide and spans up to three line columns and ten line rows,
 so the cache can never hold two whole tiles' regions at once. Lines are therefore kept by

@@ -73,8 +73,8 @@ module ivr_seq_fetch #(
 
   // row offsets, three multiplier bits a cycle
   logic [2:0]  row_digit;
-  logic [17:0] luma_partial;
-  logic [17:0] chroma_partial;
+  logic [18:0] luma_partial;
+  logic [18:0] chroma_partial;
 
   always_comb begin
     case (line_step)
@@ -84,12 +84,12 @@ module ivr_seq_fetch #(
     endcase
   end
 
-  assign luma_partial = (row_digit[0] ? {2'b00, cfg_luma_stride} : 18'd0)
-                      + (row_digit[1] ? {1'b0, cfg_luma_stride, 1'b0} : 18'd0)
-                      + (row_digit[2] ? {cfg_luma_stride, 2'b00} : 18'd0);
-  assign chroma_partial = (row_digit[0] ? {2'b00, cfg_chroma_stride} : 18'd0)
-                        + (row_digit[1] ? {1'b0, cfg_chroma_stride, 1'b0} : 18'd0)
-                        + (row_digit[2] ? {cfg_chroma_stride, 2'b00} : 18'd0);
+  assign luma_partial = (row_digit[0] ? {3'b000, cfg_luma_stride} : 19'd0)
+                      + (row_digit[1] ? {2'b00, cfg_luma_stride, 1'b0} : 19'd0)
+                      + (row_digit[2] ? {1'b0, cfg_luma_stride, 2'b00} : 19'd0);
+  assign chroma_partial = (row_digit[0] ? {3'b000, cfg_chroma_stride} : 19'd0)
+                        + (row_digit[1] ? {2'b00, cfg_chroma_stride, 1'b0} : 19'd0)
+                        + (row_digit[2] ? {1'b0, cfg_chroma_stride, 2'b00} : 19'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -102,7 +102,7 @@ module ivr_seq_lines (
       covered = (layer_picture == picture) && (layer_row > slot_line_row[9*s + 3 +: 6]);
       ahead = layer_picture == picture + 2'd1;
       grant[s] = (state[s] == SLOT_WAIT) && layer_valid && (covered || ahead);
-      behind_report[s] = layer_valid && (layer_picture == picture + 2'd2);
+      behind_report[s] = !layer_valid || (layer_picture == picture + 2'd2);
     end
   end
 
@@ -184,7 +184,8 @@ module ivr_seq_lines (
 
   // A line two pictures behind its layer's report or a new command of its layer is never
   // needed again. It is dropped, because with two-bit tags it would otherwise be hit by the
-  // picture four later.
+  // picture four later. While a layer's report is invalid its tag is unknown, so every line of
+  // the layer that no job needs is dropped then too.
   logic [31:0] stale;
 
   always_comb begin
