@@ -576,11 +576,11 @@ What the SoC provides
 * Base-view buffers at the committed addresses, aligned and sized as the Interface, section
   Registers, requires. Every layer reads the same buffers, and the layer field of a command only
   chooses whose reports gate it. The pixels must be final when the report that covers them arrives,
-  and must stay unchanged until the tiles that read them have finished. A report one picture ahead
-  releases the last lines of the picture before, so the base must keep picture P readable at the
-  committed addresses while it reconstructs P+1. Where each picture is reconstructed into its own
-  buffer, software commits the new addresses between pictures, and the block finishes the tiles of
-  the old picture before it takes the new addresses.
+  and must stay unchanged until the tiles that read them have finished. A base that reconstructs
+  P+1 in the buffer of P may rewrite a CTU row of P only after every tile of P that reads it has
+  finished, because a report one picture ahead releases the last lines of P. Where each picture
+  is reconstructed into its own buffer, software commits the new addresses between pictures, and
+  the block finishes the tiles of the old picture before it takes the new addresses.
 * VDD and VSS on the block's mesh pins.
 
 Configuration sequence

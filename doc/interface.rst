@@ -521,7 +521,8 @@ Beats of different IDs may arrive in any order and may interleave. The block cou
 beats of each read itself and does not use ``m_axi_rlast``. The interconnect must return
 exactly ``m_axi_arlen`` + 1 beats for each read, and only for IDs that are outstanding. A
 beat with ``m_axi_rresp`` other than OKAY is written to the cache as it came, the sticky
-AXI_ERROR status bit is set, and the line still becomes valid, so the tile completes and
+AXI_ERROR status bit is set at the ``core_clk`` edge that takes the beat (not when the beat is
+written into the cache), and the line still becomes valid, so the tile completes and
 software sees the error.
 
 A fill beat waits in a four-entry fill buffer whenever a strip read uses its bank, because
@@ -558,14 +559,16 @@ samples.
 Byte i of ``cur_tdata`` (bits [8i+7:8i]) holds column 16k+i of the beat's row. ``cur_tlast``
 must be 1 on beat 384 of every tile and 0 on every other beat. The block counts the beats
 itself. When ``cur_tlast`` is 1 on another beat, or 0 on beat 384, the block sets the sticky
-STREAM_ERROR status bit and goes on by its own count.
+STREAM_ERROR status bit at the ``core_clk`` edge that takes that beat, and goes on by its own
+count.
 
 The block buffers the current views of two tiles, in turn. A tile's strips start only after
 its whole current view is buffered, and its buffer is released when its last residual beat
 leaves on the residual stream. ``cur_tready`` is 0 in reset, while the buffer that the next
 beat goes to still holds a tile that is not released, and while the two-entry write queue is
-full behind residual reads of the same bank. The stream does not depend on the configuration
-and may run ahead of the commands by up to two tiles.
+full behind residual reads of the same bank, and 1 otherwise, whether or not ``cur_tvalid``
+is 1. The stream does not depend on the configuration and may run ahead of the commands by up
+to two tiles.
 
 Residual stream
 ---------------
@@ -924,6 +927,8 @@ Requests that meet
      - They never fall in one cycle. The core takes a new configuration only after every
        accepted tile has finished, and accepts no command between acting on a commit and
        taking the new set, nor in reset. Were they to meet, the clear would win.
+   * - misplaced ``cur_tlast`` in the cycle in which the core takes a configuration
+     - STREAM_ERROR stays set, because its set wins over the clear of the take.
    * - APB access during a core reset
      - Served as usual. Writes reach the programmed registers, and STATUS reads
        CORE_IN_RESET = 1 with the other core bits at 0.
@@ -1001,6 +1006,9 @@ crossings between the clocks and the reset inputs are bounded to 800 ps.
      - 4 (pin register and a queue of three)
    * - COMMAND_ERROR is set
      - at the accepting edge
+     - at the edge after it
+   * - STREAM_ERROR is set
+     - at the edge that takes the beat
      - at the edge after it
    * - a STATUS read that ends this long after the accepting edge shows a set COMMAND_ERROR
      - 15.9 ns

@@ -879,7 +879,7 @@ registers, fills 52.1% of the core before the swap.
      |     | L4 S   L5 FS  L6 S   L7 FS |   chroma    |   residual        |
      |     |                            |   rotate    |   and cost        |  east:
      |            interpolator lanes                  |                   |  residual
-     | registers, crossings,                     | V0 N   V1 FN   V2 N    |  pins
+     | registers, crossings,                     | V0 FS   V1 S   V2 FS   |  pins
      | command queue                             |                        |
      +-------------------------------------------------------------------+
       southwest: clocks and resets
