@@ -1,0 +1,566 @@
+module spread_two_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ivr_tb_pkg::*;
+
+  localparam logic [11:0] COMMIT_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] PIC_SIZE_ADDRESS = 12'h010;
+  localparam logic [11:0] LUMA_BASE_LO_ADDRESS = 12'h014;
+  localparam logic [11:0] LUMA_BASE_HI_ADDRESS = 12'h018;
+  localparam logic [11:0] CB_BASE_LO_ADDRESS = 12'h01c;
+  localparam logic [11:0] CB_BASE_HI_ADDRESS = 12'h020;
+  localparam logic [11:0] CR_BASE_LO_ADDRESS = 12'h024;
+  localparam logic [11:0] CR_BASE_HI_ADDRESS = 12'h028;
+  localparam logic [11:0] STRIDE_ADDRESS = 12'h02c;
+  localparam int COMMIT_PENDING = 1;
+  localparam int CONFIG_VALID = 2;
+
+  localparam real APB_PERIOD_NS = 5.0;
+  localparam real INPUT_DELAY_NS = 0.1;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam longint TILE_LIMIT_CYCLES = 10000;
+  localparam int CONFIG_LIMIT_READS = 400;
+  localparam int TILES_IN_ROW = 20;
+  localparam int FIRST_TIMED_TILE = 2;
+  localparam int TILE_CYCLES = 768;
+
+  // clocks
+  real core_period_ns = 0.88889;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.2;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // sources, seen at the pins a little after the edge that launched them
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic [2:0] source_prog_valid = '0;
+  logic [17:0] source_prog_row = '0;
+  logic [5:0] source_prog_picture = '0;
+  logic source_cmd_valid = 1'b0;
+  logic [127:0] source_cmd_data = '0;
+  logic source_cur_tvalid = 1'b0;
+  logic [127:0] source_cur_tdata = '0;
+  logic source_cur_tlast = 1'b0;
+  logic source_res_tready = 1'b0;
+  logic source_psel = 1'b0;
+  logic source_penable = 1'b0;
+  logic source_pwrite = 1'b0;
+  logic [11:0] source_paddr = '0;
+  logic [31:0] source_pwdata = '0;
+  logic memory_arready;
+  logic memory_rvalid;
+  logic [3:0] memory_rid;
+  logic [127:0] memory_rdata;
+  logic [1:0] memory_rresp;
+  logic memory_rlast;
+
+  wire [2:0] prog_valid;
+  wire [17:0] prog_row;
+  wire [5:0] prog_picture;
+  wire cmd_valid;
+  wire [127:0] cmd_data;
+  wire cur_tvalid;
+  wire [127:0] cur_tdata;
+  wire cur_tlast;
+  wire res_tready;
+  wire apb_psel;
+  wire apb_penable;
+  wire apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire m_axi_arready;
+  wire m_axi_rvalid;
+  wire [3:0] m_axi_rid;
+  wire [127:0] m_axi_rdata;
+  wire [1:0] m_axi_rresp;
+  wire m_axi_rlast;
+  wire scan_en = 1'b0;
+  wire [7:0] scan_in = '0;
+
+  assign #(INPUT_DELAY_NS) prog_valid = source_prog_valid;
+  assign #(INPUT_DELAY_NS) prog_row = source_prog_row;
+  assign #(INPUT_DELAY_NS) prog_picture = source_prog_picture;
+  assign #(INPUT_DELAY_NS) cmd_valid = source_cmd_valid;
+  assign #(INPUT_DELAY_NS) cmd_data = source_cmd_data;
+  assign #(INPUT_DELAY_NS) cur_tvalid = source_cur_tvalid;
+  assign #(INPUT_DELAY_NS) cur_tdata = source_cur_tdata;
+  assign #(INPUT_DELAY_NS) cur_tlast = source_cur_tlast;
+  assign #(INPUT_DELAY_NS) res_tready = source_res_tready;
+  assign #(INPUT_DELAY_NS) apb_psel = source_psel;
+  assign #(INPUT_DELAY_NS) apb_penable = source_penable;
+  assign #(INPUT_DELAY_NS) apb_pwrite = source_pwrite;
+  assign #(INPUT_DELAY_NS) apb_paddr = source_paddr;
+  assign #(INPUT_DELAY_NS) apb_pwdata = source_pwdata;
+  assign #(INPUT_DELAY_NS) m_axi_arready = memory_arready;
+  assign #(INPUT_DELAY_NS) m_axi_rvalid = memory_rvalid;
+  assign #(INPUT_DELAY_NS) m_axi_rid = memory_rid;
+  assign #(INPUT_DELAY_NS) m_axi_rdata = memory_rdata;
+  assign #(INPUT_DELAY_NS) m_axi_rresp = memory_rresp;
+  assign #(INPUT_DELAY_NS) m_axi_rlast = memory_rlast;
+
+  logic m_axi_arvalid;
+  logic [3:0] m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_rready;
+  logic cmd_ready;
+  logic cur_tready;
+  logic res_tvalid;
+  logic [127:0] res_tdata;
+  logic [18:0] res_tuser;
+  logic res_tlast;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [7:0] scan_out;
+
+  ivr dut (.*);
+
+  ivr_tb_axi_slave memory (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .arvalid (m_axi_arvalid),
+    .arready (memory_arready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .rvalid  (memory_rvalid),
+    .rready  (m_axi_rready),
+    .rid     (memory_rid),
+    .rdata   (memory_rdata),
+    .rresp   (memory_rresp),
+    .rlast   (memory_rlast)
+  );
+
+  // run state
+  int failures = 0;
+  string failure_notes [$];
+  longint edge_count = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("spread_two: ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  always @(posedge core_clk) edge_count <= edge_count + 1;
+
+  // command source, in order, one command offered at a time
+  ivr_tb_tile offer_queue [$];
+  int accepted = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (cmd_valid && cmd_ready === 1'b1) begin
+        if (offer_queue.size() == 0) begin
+          fail("a command accepted that was not offered");
+        end else begin
+          void'(offer_queue.pop_front());
+          accepted++;
+        end
+      end
+      if (offer_queue.size() != 0) begin
+        source_cmd_valid <= 1'b1;
+        source_cmd_data <= offer_queue[0].command_word();
+      end else begin
+        source_cmd_valid <= 1'b0;
+        source_cmd_data <= {4{$urandom}};
+      end
+    end
+  end
+
+  // current-view source, tile after tile in command order
+  ivr_tb_tile stream_tiles [$];
+  int stream_beat = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      source_cur_tvalid <= 1'b0;
+    end else begin
+      if (cur_tvalid && cur_tready === 1'b1) begin
+        stream_beat++;
+        if (stream_beat == STREAM_BEATS) begin
+          stream_beat = 0;
+          void'(stream_tiles.pop_front());
+        end
+      end
+      if (!cur_tvalid || cur_tready === 1'b1) begin
+        if (stream_tiles.size() != 0) begin
+          source_cur_tvalid <= 1'b1;
+          source_cur_tdata <= stream_tiles[0].stream_word(stream_beat);
+          source_cur_tlast <= stream_beat == STREAM_BEATS - 1;
+        end else begin
+          source_cur_tvalid <= 1'b0;
+          source_cur_tdata <= {4{$urandom}};
+          source_cur_tlast <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // residual sink and scoreboard, in command order
+  class tile_result;
+    ivr_tb_tile tile;
+    int beats;
+    int misses;
+    string first_miss;
+    bit done;
+    longint first_cycle;
+    longint last_cycle;
+  endclass
+
+  tile_result running [$];
+
+  function automatic string beat_text(beat_t beat);
+    return $sformatf("%h/%h/%b", beat.data, beat.user, beat.last);
+  endfunction
+
+  function automatic void check_beat();
+    tile_result result;
+    beat_t seen;
+    beat_t expected;
+    if (running.size() == 0) begin
+      fail($sformatf("residual beat %h with no tile running", res_tuser));
+      return;
+    end
+    result = running[0];
+    seen.data = res_tdata;
+    seen.user = res_tuser;
+    seen.last = res_tlast;
+    expected = result.tile.beats[result.beats];
+    if (result.beats == 0) result.first_cycle = edge_count;
+    if (seen !== expected) begin
+      if (result.misses == 0) begin
+        result.first_miss = $sformatf("beat %0d is %s, %s expected", result.beats, beat_text(seen),
+                                      beat_text(expected));
+      end
+      result.misses++;
+    end
+    result.beats++;
+    if (result.beats == result.tile.beats.size()) begin
+      result.last_cycle = edge_count;
+      result.done = 1'b1;
+      void'(running.pop_front());
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      source_res_tready <= 1'b0;
+    end else begin
+      if (res_tvalid === 1'b1 && res_tready) check_beat();
+      source_res_tready <= 1'b1;
+    end
+  end
+
+  // reads on the address channel, each address kept
+  ivr_tb_config cfg;
+  bit address_reads [longint];
+  int refetches = 0;
+  string first_refetch;
+  int reads_outstanding = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reads_outstanding = 0;
+    end else begin
+      if (m_axi_arvalid === 1'b1 && m_axi_arready) begin
+        if (address_reads.exists(longint'(m_axi_araddr))) begin
+          if (refetches == 0) first_refetch = $sformatf("%h", m_axi_araddr);
+          refetches++;
+        end else begin
+          address_reads[longint'(m_axi_araddr)] = 1'b1;
+        end
+        reads_outstanding++;
+      end
+      if (m_axi_rvalid && m_axi_rready === 1'b1 && m_axi_rlast) reads_outstanding--;
+    end
+  end
+
+  function automatic void clear_reads();
+    address_reads.delete();
+    refetches = 0;
+  endfunction
+
+  // APB master
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data,
+                            output logic [31:0] read_data);
+    source_psel = 1'b1;
+    source_penable = 1'b0;
+    source_pwrite = write;
+    source_paddr = address;
+    source_pwdata = data;
+    @(posedge apb_clk);
+    source_penable = 1'b1;
+    do @(posedge apb_clk); while (apb_pready !== 1'b1);
+    read_data = apb_prdata;
+    if (apb_pslverr !== 1'b0) fail($sformatf("pslverr on the access to %h", address));
+    source_psel = 1'b0;
+    source_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    @(posedge apb_clk);
+    apb_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    @(posedge apb_clk);
+    apb_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic program_set();
+    apb_write(PIC_SIZE_ADDRESS, {3'b0, 13'(cfg.height), 3'b0, 13'(cfg.width)});
+    apb_write(LUMA_BASE_LO_ADDRESS, cfg.luma_base[31:0]);
+    apb_write(LUMA_BASE_HI_ADDRESS, {24'h0, cfg.luma_base[39:32]});
+    apb_write(CB_BASE_LO_ADDRESS, cfg.cb_base[31:0]);
+    apb_write(CB_BASE_HI_ADDRESS, {24'h0, cfg.cb_base[39:32]});
+    apb_write(CR_BASE_LO_ADDRESS, cfg.cr_base[31:0]);
+    apb_write(CR_BASE_HI_ADDRESS, {24'h0, cfg.cr_base[39:32]});
+    apb_write(STRIDE_ADDRESS, {16'(cfg.chroma_stride), 16'(cfg.luma_stride)});
+    apb_write(COMMIT_ADDRESS, $urandom);
+  endtask
+
+  task automatic wait_config();
+    logic [31:0] status;
+    for (int reads = 0; reads < CONFIG_LIMIT_READS; reads++) begin
+      apb_read(STATUS_ADDRESS, status);
+      if (status[CONFIG_VALID] === 1'b1 && status[COMMIT_PENDING] === 1'b0) return;
+    end
+    fail($sformatf("the core takes no configuration, STATUS %h", status));
+  endtask
+
+  // every layer reports every CTU row of picture 0
+  task automatic report(int rows);
+    @(posedge core_clk);
+    source_prog_valid <= 3'b111;
+    source_prog_picture <= '0;
+    source_prog_row <= {3{6'(rows)}};
+  endtask
+
+  // tiles
+  int next_uid = 1;
+
+  function automatic ivr_tb_tile new_tile();
+    ivr_tb_tile tile;
+    tile = new(next_uid);
+    next_uid++;
+    return tile;
+  endfunction
+
+  // returns the number of tiles whose residuals differ from the reference
+  task automatic run_tiles(ivr_tb_tile tiles [$], string phase, output bit timed_out,
+                           output int wrong_tiles, output tile_result results [$]);
+    tile_result result;
+    longint start;
+    results.delete();
+    foreach (tiles[i]) begin
+      result = new();
+      result.tile = tiles[i];
+      results.push_back(result);
+      running.push_back(result);
+      stream_tiles.push_back(tiles[i]);
+      offer_queue.push_back(tiles[i]);
+    end
+    start = edge_count;
+    timed_out = 1'b0;
+    wrong_tiles = 0;
+    while (!results[$].done) begin
+      @(posedge core_clk);
+      if (edge_count - start > TILE_LIMIT_CYCLES * tiles.size()) begin
+        fail($sformatf("%s: %0d of %0d tiles accepted, tile %0d at beat %0d of %0d after %0d cycles",
+                       phase, accepted, next_uid - 1, running.size() != 0 ? running[0].tile.uid : 0,
+                       running.size() != 0 ? running[0].beats : 0,
+                       running.size() != 0 ? running[0].tile.beats.size() : 0, edge_count - start));
+        timed_out = 1'b1;
+        return;
+      end
+    end
+    foreach (results[i]) begin
+      if (results[i].misses != 0) begin
+        fail($sformatf("%s: tile %0d, %0d beats differ from the reference, first %s", phase,
+                       results[i].tile.uid, results[i].misses, results[i].first_miss));
+        wrong_tiles++;
+      end
+    end
+  endtask
+
+  task automatic wait_reads_drained();
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = edge_count;
+    while (quiet < 16) begin
+      @(posedge core_clk);
+      quiet = (reads_outstanding == 0 && m_axi_arvalid !== 1'b1) ? quiet + 1 : 0;
+      if (edge_count - start > TILE_LIMIT_CYCLES) begin
+        fail($sformatf("%0d reads still outstanding after %0d cycles", reads_outstanding,
+                       TILE_LIMIT_CYCLES));
+        return;
+      end
+    end
+  endtask
+
+  // The sustained figure of the Specification, section Throughput: cycles from the first residual
+  // beat of the third tile to the last beat of the last tile, a tile-candidate.
+  task automatic workload(int seed, int candidates, int latency);
+    ivr_tb_tile tiles [$];
+    ivr_tb_tile tile;
+    tile_result results [$];
+    int offsets [$];
+    int vertical;
+    int wrong_tiles;
+    bit timed_out;
+    longint span;
+    int tile_candidates;
+    real mean;
+    string phase;
+    string text;
+
+    void'($urandom(seed));
+    phase = $sformatf("seed %0d, %0d candidates, read latency %0d", seed, candidates, latency);
+    memory.latency = latency;
+    memory.jitter = 0;
+    memory.ar_ready_percent = 100;
+    memory.r_gap_percent = 0;
+    memory.interleave = 1'b0;
+
+    // A commit of the same set empties the cache, so every run starts cold.
+    report(cfg.ctu_rows());
+    program_set();
+    wait_config();
+    clear_reads();
+
+    // tiles of tile row 1, candidates within the spread at one integer vertical offset
+    vertical = int'($urandom_range(0, 60)) - 30;
+    text = "";
+    for (int x = 0; x < TILES_IN_ROW; x++) begin
+      tile = new_tile();
+      tile.tile_x = x;
+      tile.tile_y = 1;
+      tile.layer = 0;
+      tile.picture = 0;
+      tile.count = candidates;
+      tile.style = $urandom_range(0, 3);
+      offsets.delete();
+      offsets.push_back(0);
+      offsets.push_back(int'($urandom_range(0, 58)));
+      if (candidates == 3) offsets.push_back(58);
+      offsets.shuffle();
+      for (int c = 0; c < 4; c++) begin
+        tile.dvx[c] = c < candidates ? 4 * offsets[c] + int'($urandom_range(0, 3)) : 0;
+        tile.dvy[c] = c < candidates ? 4 * vertical + int'($urandom_range(0, 3)) : 0;
+      end
+      ivr_tb_model::expect_tile(tile, cfg);
+      tiles.push_back(tile);
+      if (x < 3) text = {text, x == 0 ? "" : "; ", tile.describe()};
+    end
+    $display("spread_two: %s, integer dvy %0d, %0d line rows a tile, %s; ...", phase, vertical,
+             (131 + vertical) / 8 - (61 + vertical) / 8 + 1, text);
+
+    run_tiles(tiles, phase, timed_out, wrong_tiles, results);
+    if (!timed_out) wait_reads_drained();
+    if (timed_out) begin
+      failure_notes.push_back($sformatf("%s: tiles unfinished", phase));
+      return;
+    end
+
+    span = results[TILES_IN_ROW - 1].last_cycle - results[FIRST_TIMED_TILE].first_cycle + 1;
+    tile_candidates = (TILES_IN_ROW - FIRST_TIMED_TILE) * candidates;
+    mean = real'(span) / real'(tile_candidates);
+    for (int i = 0; i < TILES_IN_ROW; i++) begin
+      $display("spread_two: %s, tile %0d: beats from cycle %0d to %0d, %0d cycles", phase, i,
+               results[i].first_cycle, results[i].last_cycle,
+               results[i].last_cycle - results[i].first_cycle + 1);
+    end
+    $display("spread_two: %s: %0d cycles for %0d tile-candidates, %0.2f each (at most %0d, %0d.00)",
+             phase, span, tile_candidates, mean, TILE_CYCLES * tile_candidates, TILE_CYCLES);
+    if (span > TILE_CYCLES * tile_candidates) begin
+      fail($sformatf("%s: %0d cycles for %0d tile-candidates, %0.2f each, over %0d", phase, span,
+                     tile_candidates, mean, TILE_CYCLES));
+      failure_notes.push_back($sformatf("%s: %0.2f cycles a tile-candidate, over %0d", phase, mean,
+                                        TILE_CYCLES));
+    end
+    if (refetches != 0) begin
+      fail($sformatf("%s: %0d reads repeated within the spread, first at %s", phase, refetches,
+                     first_refetch));
+      failure_notes.push_back($sformatf("%s: %0d reads repeated", phase, refetches));
+    end
+    if (wrong_tiles != 0) begin
+      failure_notes.push_back($sformatf("%s: residuals of %0d tiles differ from the reference", phase,
+                                        wrong_tiles));
+    end
+  endtask
+
+  // run
+  initial begin
+    int seed;
+    int seeds;
+    real limit_ns;
+    int runs;
+    string verdict;
+
+    seed = 1;
+    seeds = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seeds=%d", seeds));
+    limit_ns = 2.0e6 * seeds;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+
+    fork
+      begin
+        #(limit_ns);
+        $error("watchdog");
+        $display("spread_two: FAIL, run still going after %0.0f ns", limit_ns);
+        $finish;
+      end
+    join_none
+
+    void'($urandom(seed));
+    cfg = new(1280, 192);
+    $display("spread_two: seeds %0d to %0d, core_clk %0.4f ns, %s", seed, seed + seeds - 1,
+             core_period_ns, cfg.describe());
+
+    // power-up, both resets together
+    repeat (APB_RESET_CYCLES) @(posedge apb_clk);
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+
+    runs = 0;
+    for (int s = seed; s < seed + seeds; s++) begin
+      for (int candidates = 2; candidates <= 3; candidates++) begin
+        workload(s, candidates, 40);
+        workload(s, candidates, 1);
+        runs += 2;
+      end
+    end
+
+    if (failures == 0) begin
+      $display("spread_two: PASS, %0d runs of two and three candidates within the spread at 768 cycles a tile-candidate or less, residuals as the reference",
+               runs);
+    end else begin
+      verdict = "";
+      foreach (failure_notes[i]) verdict = {verdict, i == 0 ? "" : "; ", failure_notes[i]};
+      if (verdict == "") verdict = "see the errors above";
+      $error("%0d errors", failures);
+      $display("spread_two: FAIL, %0d errors: %s", failures, verdict);
+    end
+    $finish;
+  end
+
+endmodule
