@@ -36,6 +36,11 @@ step c0_design make c0_design
 step signoff_c0_function signoff run signoff/ivr_c0.toml -j "$threads" --out build/signoff/ci-c0-function \
     --only lock,design,bench
 
+# C0's layout comes only from its ECO on the routed B0, which CI does not build, so its constraints are
+# judged on the synthesized netlist of the patched copy
+step synth_c0 make THREADS="$threads" c0_synth
+step signoff_early_c0 signoff run signoff/ivr_c0.toml -j "$threads" --early build/ivr_c0/synth/ivr.v
+
 # the design review's covers on the RTL, and the SRAM models
 step covers make BENCH_THREADS="$threads" bench_covers
 step sram_models make BENCH_THREADS="$threads" bench_sram
@@ -49,27 +54,34 @@ step equivalence make THREADS="$threads" equiv_place
 # constraints and taps on the placed design
 step signoff_early signoff run signoff/ivr.toml -j "$threads" --early build/ivr/place/ivr.def
 
-# the 1.25 GHz grade: its design description, function, flow through global placement, equivalence
-# and early sign-off
+# floorplan and scan targets on the detailed placement
+step floorplan_check make floorplan_check
+
+# B0 constraints and limits on the same detailed placement, whose chains are stitched
+step signoff_early_b0 signoff run signoff/ivr_b0.toml -j "$threads" --early build/ivr/detail_place/ivr.def
+
+# the 1.25 GHz grade: its design description, function, flow through global placement, floorplan
+# check, equivalence and early sign-off
 step grade_design make grade_design
 step signoff_1g25_function signoff run signoff/ivr_1g25.toml -j "$threads" --out build/signoff/ci-1g25-function \
     --only lock,design,bench
 step flow_1g25 make THREADS="$threads" place_1g25 flow_checks_1g25
+step floorplan_check_1g25 make THREADS="$threads" floorplan_check_1g25
 step equivalence_1g25 make THREADS="$threads" equiv_place_1g25
 step signoff_early_1g25 signoff run signoff/ivr_1g25.toml -j "$threads" --early build/ivr_1g25/place/ivr.def
 step directed_1g25 make SIM_THREADS="$threads" commit_window commit_window_fails walk_hit walk_hit_fails
 
 # the square derivative: its design description and function, and its floorplan with the floorplan
-# check, which must also reject the derivative laid out with A0's pin sides, and the proof that its
-# copy of the bank module equals the released one
+# check, which must also reject the derivative laid out with A0's pin sides, the early sign-off run on
+# its detailed placement, and the proof that its copy of the bank module equals the released one
 step sq_design make sq_design
 step signoff_sq_function signoff run signoff/ivr_sq.toml -j "$threads" --out build/signoff/ci-sq-function \
     --only lock,design,bench
 step floorplan_sq make THREADS="$threads" floorplan_check_sq floorplan_check_sq_fails
+step signoff_early_sq signoff run signoff/ivr_sq.toml -j "$threads" --early build/ivr_sq/detail_place/ivr.def
 step formal_sq make formal_resid_banks formal_resid_banks_selftest
 
-# floorplan and scan targets, and the project's own checks on bad inputs
-step floorplan_check make floorplan_check
+# the project's own checks on bad inputs
 step checks_selftest make checks-selftest
 
 echo

@@ -313,16 +313,40 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
 its inputs changes. `build/` is not part of the repository.
 
-The test command, which CI runs, is `.ci/run`: the sign-off command's function checks (lock, design,
-bench, coverage, mutants), the cover counts and the SRAM model test, the flow through global
-placement with its own checks, equivalence of that netlist with the RTL, the early sign-off run on
-the placed design, the C0 lock, design and bench checks, the grade's lock, design and bench checks,
-its flow through global placement with the flow checks, equivalence of its placed netlist and its
-early sign-off run, the grade's directed tests (`commit_window`, `walk_hit` and their failing
-copies), the derivative's lock, design and bench checks with its floorplan, floorplan check and
-the check's failing input and the proof of its bank module with its failing copy, and the
-floorplan and check self-tests. In a fresh clone with an empty HOME at commit 2a62069, it passed
-its 20 steps in 17 minutes 59 seconds on 4 threads.
+The test command, which CI runs, is `.ci/run`. Its 25 steps, grouped by level, are:
+
+- A0: the sign-off command's function checks (lock, design, bench, coverage, mutants), the cover
+  counts and the SRAM model test, the flow through global placement with its own checks,
+  equivalence of that netlist with the RTL, the early sign-off run on the placed design, and the
+  floorplan check on the detailed placement.
+- B0: the early sign-off run with B0's constraints and limits on A0's detailed placement, which is
+  the B0 layout before its ECO.
+- C0: the design description, the lock, design and bench checks, and the synthesis of the patched
+  copy with the early sign-off run on that netlist. C0 is laid out only by its ECO on the routed
+  B0, which CI does not run, so this run judges no taps, and the scan inputs drive nothing yet.
+- The grade: the design description, the lock, design and bench checks, the flow through global
+  placement with the flow checks, the floorplan check on its detailed placement, equivalence of
+  its placed netlist, its early sign-off run, and the directed tests (`commit_window`, `walk_hit`
+  and their failing copies).
+- The derivative: the design description, the lock, design and bench checks, the placement with
+  the floorplan check and the check's failing input, the early sign-off run on its detailed
+  placement, and the proof of its bank module with its failing copy.
+- The self-tests of the project's checks.
+
+In a fresh clone with an empty HOME at commit 2a62069, the 20 steps that CI had then passed in 17
+minutes 59 seconds on 4 threads. The five steps added since were timed alone on 4 threads, each
+after the earlier steps had built its input:
+
+| step | input | seconds |
+|---|---|---|
+| `synth_c0` | C0's patched RTL | 10 |
+| `signoff_early_c0` | C0's synthesized netlist | 71 |
+| `signoff_early_b0` | A0's detailed placement | 169 |
+| `floorplan_check_1g25` | the grade's placement, with chain stitching, spares and detailed placement | 17 |
+| `signoff_early_sq` | the derivative's detailed placement | 165 |
+
+The whole run is therefore estimated at about 25 minutes, above the 20 minutes that CI aims at,
+until it is timed again in a fresh clone.
 
 ## Tools
 
