@@ -81,6 +81,10 @@ step floorplan_sq make THREADS="$threads" floorplan_check_sq floorplan_check_sq_
 step signoff_early_sq signoff run signoff/ivr_sq.toml -j "$threads" --early build/ivr_sq/detail_place/ivr.def
 step formal_sq make formal_resid_banks formal_resid_banks_selftest
 
+# directed tests of line reads at large strides and of stale lines under an invalid report, at every
+# level, with the copies that put each fault back
+step directed make SIM_THREADS="$threads" stride_reads_all stride_reads_fails stale_report_all stale_report_fails
+
 # the project's own checks on bad inputs
 step checks_selftest make checks-selftest
 
