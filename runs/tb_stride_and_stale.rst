@@ -38,7 +38,7 @@ every needed read is seen, and every residual against the reference model.
    * - luma plane across 2^40 (stride 0xC000)
      - 208 reads wrong
      - every read right
-   * - random geometry, strides above 0xED00
+   * - 400 x 368, luma stride 0xED40, chroma 0xF660
      - 876 reads wrong
      - every read right
 
