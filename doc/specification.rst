@@ -97,17 +97,23 @@ tag of a slot holds the line column (6 bits), the line row (9 bits), the picture
    * - luma bank g (0 to 7)
      - 256x64
      - 8 pixels
-     - address slot*8 + row holds pixels 8g to 8g+7 of luma row ``row`` (0 to 7) of the
-       slot's line
+     - address slot*8 + row holds pixels 8k to 8k+7 of luma row ``row`` (0 to 7) of the
+       slot's line, where k = (g - 2 * (row mod 4)) mod 8
    * - chroma bank h (0, 1)
      - 256x128
      - 16 samples
-     - address slot*8 + row holds samples 16h to 16h+15 of Cb row ``row`` (0 to 3), address
-       slot*8 + 4 + row the same of Cr row ``row``
+     - address slot*8 + row holds samples 16k to 16k+15 of Cb row ``row`` (0 to 3), where
+       k = (h + row) mod 2, and address slot*8 + 4 + row the same of Cr row ``row``
 
-The 32 slots fill the ten banks exactly. Because a luma bank always holds the same pixel
-group, a 15-pixel luma window touches at most three luma banks and reads each of them from a
-single line, also where the window runs into the next line column. An 11-sample chroma
+The 32 slots fill the ten banks exactly. The bank of each pixel group turns with the row:
+luma row r of a line starts at bank 2(r mod 4), and chroma row r at chroma bank r mod 2.
+Consecutive rows of a strip therefore read different banks, and a fill beat does not wait
+behind a whole strip. Within a row the eight groups still lie in eight different banks, so a
+15-pixel luma window touches at most three luma banks and reads each of them from a single
+line, also where the window runs into the next line column. The strip engines turn their bank
+masks for each row a cycle ahead, and the sequencer adds 16 pixels (or samples) for each step
+of skew to the rotate amount when it forms the row request, so nothing is added to the read
+cycle. An 11-sample chroma
 window reads each chroma bank at most once. The luma banks drive a 512-bit bus and the
 chroma banks a separate 256-bit bus, each with its own rotate and window register, so a luma
 row and a chroma row can be read in the same cycle.
@@ -302,16 +308,16 @@ buffer. The buffer has four entries, the capture register included (``FILL_ENTRI
 ``ivr_seq_fetch``), and each entry carries its beat's slot, plane, row and beat number, so the
 beats of one read can be written in any order and the read's tracker entry is freed when its
 last beat arrives. The oldest held beat whose banks are free is written first. ``m_axi_rready``
-is 0 only while all four entries are full. A held beat waits for at most one run of strip reads
-on its banks, so ``m_axi_rready`` never stays low for more than 78 cycles while a beat is
-offered. The tracker counts a beat in the cycle after its write, and a line becomes VALID when
+is 0 only while all four entries are full. A strip reads a luma bank pair in at most two
+consecutive rows, so a held beat usually waits a cycle or two. Only where rows above or below
+the picture repeat one line row, or a chroma window needs both chroma banks, does a strip hold
+the same banks for its whole run, so ``m_axi_rready`` never stays low for more than 78 cycles
+while a beat is offered. The tracker counts a beat in the cycle after its write, and a line becomes VALID when
 its 48th beat has been written into the banks, not when it has arrived.
 
-Four entries are the fewest that keep the sustained rate. With beats written strictly in
-arrival order, one line took 600 to 1,100 cycles to fill while strips ran, and a raster run of
-ten four-candidate tiles on the sequencer (1024x256, candidates within the spread, read latency
-2 to 11 cycles) took 857 cycles a tile-candidate. With beats in any order the same run took 796
-cycles with two entries, 771 with three and 768 with four.
+Four entries with the skewed banks give 768 cycles a tile-candidate for two to four
+candidates within the spread, at read latencies of 1 and 40 cycles and for regions nine and
+ten line rows tall (``make spread_two`` and run ``workload``).
 
 A beat with an error response is written as it came, and the fetch unit sets its sticky
 ``axi_error`` flag. A core reset clears the tracker, the fill buffer and every slot, and the
@@ -531,12 +537,13 @@ and reports the worst of 11 horizontal alignments.
      - none
      - 777.5 to 820.5
 
-Tiles of one candidate are limited by the fills, not by the strips. A tile can hold up to 30
-slots, so the next tile's new line column is allocated only when an old column is freed, and
-its 480 beats cannot arrive in the 768 cycles that remain. The strip schedule model, which
-leaves out bank conflicts, gives 777.5 to 820.5 cycles a tile-candidate, and the RTL takes about
-1,080 to 1,100 in a raster run of ten one-candidate tiles. The 768-cycle figure therefore
-applies to tiles of two to four candidates.
+A tile of two candidates can hold up to 30 slots, so the next tile's new line column is
+allocated only when the current tile's leftmost column is freed, after the Cr strip at
+position 4, and its up to 480 beats must arrive in the last 580 or so of the tile's 1,536
+cycles. That needs about 0.7 beats a cycle while the strips run, which the skewed banks give.
+Tiles of one candidate have half that time, and the strip schedule model, which leaves out
+bank conflicts, gives 777.5 to 820.5 cycles a tile-candidate for them. The 768-cycle figure
+therefore applies to tiles of two to four candidates.
 
 Critical paths
 --------------

@@ -107,6 +107,7 @@ module ivr (
   logic [2:0]   lreq_strip;
   logic [5:0]   lreq_row;
   logic         lreq_slot;
+  logic [1:0]   lreq_skew;
   logic         creq_valid;
   logic [4:0]   creq_rotate;
   logic [3:0]   creq_left;
@@ -120,6 +121,7 @@ module ivr (
   logic [4:0]   creq_row;
   logic         creq_slot;
   logic         creq_last;
+  logic         creq_skew;
   logic [2:0]   luma_edge_group;
   logic [4:0]   chroma_edge_byte;
 
@@ -221,6 +223,7 @@ module ivr (
     .lreq_strip        (lreq_strip),
     .lreq_row          (lreq_row),
     .lreq_slot         (lreq_slot),
+    .lreq_skew         (lreq_skew),
     .creq_valid        (creq_valid),
     .creq_rotate       (creq_rotate),
     .creq_left         (creq_left),
@@ -234,6 +237,7 @@ module ivr (
     .creq_row          (creq_row),
     .creq_slot         (creq_slot),
     .creq_last         (creq_last),
+    .creq_skew         (creq_skew),
     .luma_edge_group   (luma_edge_group),
     .chroma_edge_byte  (chroma_edge_byte)
   );
@@ -267,6 +271,7 @@ module ivr (
     .lreq_strip       (lreq_strip),
     .lreq_row         (lreq_row),
     .lreq_slot        (lreq_slot),
+    .lreq_skew        (lreq_skew),
     .creq_valid       (creq_valid),
     .creq_rotate      (creq_rotate),
     .creq_left        (creq_left),
@@ -280,6 +285,7 @@ module ivr (
     .creq_row         (creq_row),
     .creq_slot        (creq_slot),
     .creq_last        (creq_last),
+    .creq_skew        (creq_skew),
     .luma_edge_group  (luma_edge_group),
     .chroma_edge_byte (chroma_edge_byte),
     .luma_rdata       (luma_rdata),

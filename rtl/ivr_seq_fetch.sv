@@ -150,7 +150,7 @@ module ivr_seq_fetch #(
   logic [4:0]  entry_slot [16];
   logic [1:0]  entry_plane [16];
   logic [2:0]  entry_row [16];
-  logic [1:0]  entry_arrived [16];
+  logic [1:0]  entry_bank [16];
   logic [1:0]  entry_written [16];
   logic [3:0]  free_entry;
   logic        entry_free;
@@ -245,7 +245,7 @@ module ivr_seq_fetch #(
   logic [4:0]   capture_slot;
   logic [1:0]   capture_plane;
   logic [2:0]   capture_row;
-  logic [1:0]   capture_index;
+  logic [1:0]   capture_bank;
   logic [7:0]   capture_luma_banks;
   logic [1:0]   capture_chroma_banks;
   logic [7:0]   capture_addr;
@@ -281,9 +281,9 @@ module ivr_seq_fetch #(
   assign capture_slot = entry_slot[capture_id];
   assign capture_plane = entry_plane[capture_id];
   assign capture_row = entry_row[capture_id];
-  assign capture_index = entry_arrived[capture_id];
-  assign capture_luma_banks = (capture_plane == PLANE_LUMA) ? (8'b0000_0011 << {capture_index, 1'b0}) : 8'd0;
-  assign capture_chroma_banks = (capture_plane == PLANE_LUMA) ? 2'b00 : (2'b01 << capture_index[0]);
+  assign capture_bank = entry_bank[capture_id];
+  assign capture_luma_banks = (capture_plane == PLANE_LUMA) ? (8'b0000_0011 << {capture_bank, 1'b0}) : 8'd0;
+  assign capture_chroma_banks = (capture_plane == PLANE_LUMA) ? 2'b00 : (2'b01 << capture_bank[0]);
   assign capture_addr = (capture_plane == PLANE_LUMA) ? {capture_slot, capture_row}
                       : {capture_slot, capture_plane == PLANE_CR, capture_row[1:0]};
 
@@ -420,14 +420,19 @@ module ivr_seq_fetch #(
     end
   end
 
+  // A read's first beat goes to the bank of its row's skew (pair r mod 4 of luma row r, chroma bank
+  // r mod 2), so that the beats of one line column do not all wait on the banks that a strip holds.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (rst || (issue_load && (free_entry == 4'(e)))) begin
-        entry_arrived[e] <= 2'd0;
+      if (rst) begin
+        entry_bank[e] <= 2'd0;
+        entry_written[e] <= 2'd0;
+      end else if (issue_load && (free_entry == 4'(e))) begin
+        entry_bank[e] <= issue_row[1:0];
         entry_written[e] <= 2'd0;
       end else begin
         if (capture_leave && (capture_id == 4'(e))) begin
-          entry_arrived[e] <= entry_arrived[e] + 2'd1;
+          entry_bank[e] <= entry_bank[e] + 2'd1;
         end
         if (written_valid && (written_id == 4'(e))) begin
           entry_written[e] <= entry_written[e] + 2'd1;

@@ -75,6 +75,7 @@ module ivr_seq_read (
   output logic [2:0]   lreq_strip,
   output logic [5:0]   lreq_row,
   output logic         lreq_slot,
+  output logic [1:0]   lreq_skew,
   output logic         creq_valid,
   output logic [4:0]   creq_rotate,
   output logic [3:0]   creq_left,
@@ -87,7 +88,8 @@ module ivr_seq_read (
   output logic [1:0]   creq_strip,
   output logic [4:0]   creq_row,
   output logic         creq_slot,
-  output logic         creq_last
+  output logic         creq_last,
+  output logic         creq_skew
 );
 
   // output turn and residual credits
@@ -101,10 +103,12 @@ module ivr_seq_read (
   logic       luma_request_out;
   logic       luma_request_last;
   logic [5:0] luma_request_row;
+  logic [1:0] luma_request_skew;
   logic       chroma_request;
   logic       chroma_request_out;
   logic       chroma_request_last;
   logic [4:0] chroma_request_row;
+  logic [1:0] chroma_request_skew;
   logic       out_issued;
   logic       luma_idle;
   logic       chroma_idle;
@@ -165,6 +169,7 @@ module ivr_seq_read (
     .request_out       (luma_request_out),
     .request_last_out  (luma_request_last),
     .request_row       (luma_request_row),
+    .request_skew      (luma_request_skew),
     .bank_read         (luma_read),
     .bank_addr         (luma_bank_addr),
     .engine_idle       (luma_idle)
@@ -204,14 +209,17 @@ module ivr_seq_read (
     .request_out       (chroma_request_out),
     .request_last_out  (chroma_request_last),
     .request_row       (chroma_request_row),
+    .request_skew      (chroma_request_skew),
     .bank_read         (chroma_read),
     .bank_addr         (chroma_read_addr),
     .engine_idle       (chroma_idle)
   );
 
   // window row requests
+  // The banks return a skewed row turned by 16 bytes for each step of its skew, so the rotate
+  // amount takes the skew on here, in the request cycle, and not in the read cycle.
   assign lreq_valid = luma_request;
-  assign lreq_rotate = luma_rotate;
+  assign lreq_rotate = {luma_rotate[5:4] + luma_request_skew, luma_rotate[3:0]};
   assign lreq_left = luma_left;
   assign lreq_right = luma_right;
   assign lreq_out = luma_request_out;
@@ -221,9 +229,10 @@ module ivr_seq_read (
   assign lreq_strip = luma_strip;
   assign lreq_row = luma_request_row;
   assign lreq_slot = luma_slot;
+  assign lreq_skew = luma_request_skew;
 
   assign creq_valid = chroma_request;
-  assign creq_rotate = chroma_rotate;
+  assign creq_rotate = {chroma_rotate[4] ^ chroma_request_skew[0], chroma_rotate[3:0]};
   assign creq_left = chroma_left;
   assign creq_right = chroma_right;
   assign creq_out = chroma_request_out;
@@ -235,5 +244,6 @@ module ivr_seq_read (
   assign creq_row = chroma_request_row;
   assign creq_slot = chroma_slot;
   assign creq_last = chroma_last && chroma_request_last;
+  assign creq_skew = chroma_request_skew[0];
 
 endmodule

@@ -35,6 +35,7 @@ module ivr_seq_strip #(
   output logic         request_out,
   output logic         request_last_out,
   output logic [ROW_BITS-1:0] request_row,
+  output logic [1:0]   request_skew,
   output logic [BANKS-1:0] bank_read,
   output logic [8*BANKS-1:0] bank_addr,
   output logic         engine_idle
@@ -43,6 +44,7 @@ module ivr_seq_strip #(
   localparam int MARGIN_ROWS = CHROMA ? 3 : 7;
   localparam int WINDOW_ROWS = CHROMA ? 35 : 71;
   localparam int LINE_ROW_BITS = CHROMA ? 2 : 3;
+  localparam int SKEW_STEP = CHROMA ? 1 : 2;
 
   typedef enum logic [1:0] {
     STRIP_IDLE,
@@ -63,6 +65,15 @@ module ivr_seq_strip #(
   logic [4:0]   row_slot_low;
   logic [4:0]   row_slot_high;
   logic [LINE_ROW_BITS-1:0] row_in_line;
+  logic [BANKS-1:0] row_bank_enable;
+  logic [BANKS-1:0] row_bank_high;
+
+  // row r of a line keeps its first bank group in bank SKEW_STEP * r, modulo the bank count
+  function automatic logic [BANKS-1:0] skew_banks(input logic [BANKS-1:0] mask, input logic [1:0] row);
+    logic [2*BANKS-1:0] doubled;
+    doubled = {mask, mask} << ((SKEW_STEP * int'(row)) % BANKS);
+    return doubled[2*BANKS-1 -: BANKS];
+  endfunction
 
   function automatic logic job_older(input logic [9:0] first, input logic [9:0] second);
     logic [9:0] distance;
@@ -138,16 +149,17 @@ module ivr_seq_strip #(
   assign request_out = !margin_row;
   assign request_last_out = last_row;
   assign request_row = ROW_BITS'(row_count - 7'(MARGIN_ROWS));
+  assign request_skew = CHROMA ? {1'b0, row_in_line[0]} : row_in_line[1:0];
   assign job_next = request && last_row;
   assign engine_idle = state == STRIP_IDLE;
 
   always_comb begin
     for (int g = 0; g < BANKS; g++) begin
-      bank_read[g] = request && job_bank_enable[g];
+      bank_read[g] = request && row_bank_enable[g];
       if (CHROMA) begin
-        bank_addr[8*g +: 8] = {job_bank_high[g] ? row_slot_high : row_slot_low, job_cr, 2'(row_in_line)};
+        bank_addr[8*g +: 8] = {row_bank_high[g] ? row_slot_high : row_slot_low, job_cr, 2'(row_in_line)};
       end else begin
-        bank_addr[8*g +: 8] = {job_bank_high[g] ? row_slot_high : row_slot_low, 3'(row_in_line)};
+        bank_addr[8*g +: 8] = {row_bank_high[g] ? row_slot_high : row_slot_low, 3'(row_in_line)};
       end
     end
   end
@@ -222,6 +234,10 @@ module ivr_seq_strip #(
       row_slot_low <= line_slot_low;
       row_slot_high <= line_slot_high;
       row_in_line <= clamped_y[LINE_ROW_BITS-1:0];
+      // The masks are turned for the row here, a cycle early, so that nothing is added in front of
+      // the bank address flops.
+      row_bank_enable <= skew_banks(job_bank_enable, clamped_y[1:0]);
+      row_bank_high <= skew_banks(job_bank_high, clamped_y[1:0]);
       next_y <= next_y + 15'd1;
     end
   end

@@ -12,6 +12,7 @@ module ivr_xbar (
   input  logic [2:0]   lreq_strip,
   input  logic [5:0]   lreq_row,
   input  logic         lreq_slot,
+  input  logic [1:0]   lreq_skew,
   input  logic         creq_valid,
   input  logic [4:0]   creq_rotate,
   input  logic [3:0]   creq_left,
@@ -25,6 +26,7 @@ module ivr_xbar (
   input  logic [4:0]   creq_row,
   input  logic         creq_slot,
   input  logic         creq_last,
+  input  logic         creq_skew,
   input  logic [2:0]   luma_edge_group,
   input  logic [4:0]   chroma_edge_byte,
   input  logic [511:0] luma_rdata,
@@ -59,6 +61,7 @@ module ivr_xbar (
   logic [3:0]  luma_right_0;
   logic        luma_out_0;
   logic [15:0] luma_side_0;
+  logic [1:0]  luma_skew_0;
   logic        chroma_valid_0;
   logic [4:0]  chroma_rotate_0;
   logic [3:0]  chroma_left_0;
@@ -66,6 +69,7 @@ module ivr_xbar (
   logic        chroma_out_0;
   logic        chroma_last_0;
   logic [16:0] chroma_side_0;
+  logic        chroma_skew_0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,26 +93,34 @@ module ivr_xbar (
       luma_left_0 <= lreq_left;
       luma_right_0 <= lreq_right;
       luma_side_0 <= {lreq_fx, lreq_fy, lreq_cand, lreq_strip, lreq_row, lreq_slot};
+      luma_skew_0 <= lreq_skew;
     end
     if (creq_valid) begin
       chroma_rotate_0 <= creq_rotate;
       chroma_left_0 <= creq_left;
       chroma_right_0 <= creq_right;
       chroma_side_0 <= {creq_fx, creq_fy, creq_cand, creq_cr, creq_strip, creq_row, creq_slot};
+      chroma_skew_0 <= creq_skew;
     end
   end
 
   // edge masks decoded while the macros read
+  // The edge samples sit in the banks of the row's skew, so their selects are registered here with
+  // the skew added, and the read cycle sees only a register on each select.
   logic        luma_valid_1;
   logic [5:0]  luma_rotate_1;
   logic [14:0] luma_left_mask_1;
   logic [14:0] luma_right_mask_1;
+  logic [1:0]  luma_first_pair_1;
+  logic [2:0]  luma_edge_1;
   logic        luma_out_1;
   logic [15:0] luma_side_1;
   logic        chroma_valid_1;
   logic [4:0]  chroma_rotate_1;
   logic [10:0] chroma_left_mask_1;
   logic [10:0] chroma_right_mask_1;
+  logic        chroma_first_bank_1;
+  logic [4:0]  chroma_edge_1;
   logic        chroma_out_1;
   logic        chroma_last_1;
   logic [16:0] chroma_side_1;
@@ -133,6 +145,8 @@ module ivr_xbar (
     if (luma_valid_0) begin
       luma_rotate_1 <= luma_rotate_0;
       luma_side_1 <= luma_side_0;
+      luma_first_pair_1 <= luma_skew_0;
+      luma_edge_1 <= luma_edge_group + {luma_skew_0, 1'b0};
       for (int i = 0; i < 15; i++) begin
         luma_left_mask_1[i] <= (4'(i) < luma_left_0);
         luma_right_mask_1[i] <= (4'(i) >= luma_right_0);
@@ -141,6 +155,8 @@ module ivr_xbar (
     if (chroma_valid_0) begin
       chroma_rotate_1 <= chroma_rotate_0;
       chroma_side_1 <= chroma_side_0;
+      chroma_first_bank_1 <= chroma_skew_0;
+      chroma_edge_1 <= {chroma_edge_byte[4] ^ chroma_skew_0, chroma_edge_byte[3:0]};
       for (int i = 0; i < 11; i++) begin
         chroma_left_mask_1[i] <= (4'(i) < chroma_left_0);
         chroma_right_mask_1[i] <= (4'(i) >= chroma_right_0);
@@ -167,8 +183,8 @@ module ivr_xbar (
   assign luma_step2 = luma_rotate_1[2] ? luma_step3[32 +: 144] : luma_step3[0 +: 144];
   assign luma_step1 = luma_rotate_1[1] ? luma_step2[16 +: 128] : luma_step2[0 +: 128];
   assign luma_rotated = luma_rotate_1[0] ? luma_step1[8 +: 120] : luma_step1[0 +: 120];
-  assign luma_left_byte = luma_rdata[7:0];
-  assign luma_right_byte = luma_rdata[{luma_edge_group, 6'd56} +: 8];
+  assign luma_left_byte = luma_rdata[{luma_first_pair_1, 7'd0} +: 8];
+  assign luma_right_byte = luma_rdata[{luma_edge_1, 6'd56} +: 8];
 
   always_comb begin
     for (int i = 0; i < 15; i++) begin
@@ -199,8 +215,8 @@ module ivr_xbar (
   assign chroma_step2 = chroma_rotate_1[2] ? chroma_step3[32 +: 112] : chroma_step3[0 +: 112];
   assign chroma_step1 = chroma_rotate_1[1] ? chroma_step2[16 +: 96] : chroma_step2[0 +: 96];
   assign chroma_rotated = chroma_rotate_1[0] ? chroma_step1[8 +: 88] : chroma_step1[0 +: 88];
-  assign chroma_left_byte = chroma_rdata[7:0];
-  assign chroma_right_byte = chroma_rdata[{chroma_edge_byte, 3'b000} +: 8];
+  assign chroma_left_byte = chroma_rdata[{chroma_first_bank_1, 7'd0} +: 8];
+  assign chroma_right_byte = chroma_rdata[{chroma_edge_1, 3'b000} +: 8];
 
   always_comb begin
     for (int i = 0; i < 11; i++) begin

@@ -53,6 +53,7 @@ module ivr_seq (
   output logic [2:0]   lreq_strip,
   output logic [5:0]   lreq_row,
   output logic         lreq_slot,
+  output logic [1:0]   lreq_skew,
   output logic         creq_valid,
   output logic [4:0]   creq_rotate,
   output logic [3:0]   creq_left,
@@ -66,6 +67,7 @@ module ivr_seq (
   output logic [4:0]   creq_row,
   output logic         creq_slot,
   output logic         creq_last,
+  output logic         creq_skew,
   output logic [2:0]   luma_edge_group,
   output logic [4:0]   chroma_edge_byte
 );
@@ -388,6 +390,7 @@ module ivr_seq (
     .lreq_strip           (lreq_strip),
     .lreq_row             (lreq_row),
     .lreq_slot            (lreq_slot),
+    .lreq_skew            (lreq_skew),
     .creq_valid           (creq_valid),
     .creq_rotate          (creq_rotate),
     .creq_left            (creq_left),
@@ -400,7 +403,8 @@ module ivr_seq (
     .creq_strip           (creq_strip),
     .creq_row             (creq_row),
     .creq_slot            (creq_slot),
-    .creq_last            (creq_last)
+    .creq_last            (creq_last),
+    .creq_skew            (creq_skew)
   );
 
   // status

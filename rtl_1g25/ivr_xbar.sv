@@ -12,6 +12,7 @@ module ivr_xbar (
   input  logic [2:0]   lreq_strip,
   input  logic [5:0]   lreq_row,
   input  logic         lreq_slot,
+  input  logic [1:0]   lreq_skew,
   input  logic         creq_valid,
   input  logic [4:0]   creq_rotate,
   input  logic [3:0]   creq_left,
@@ -25,6 +26,7 @@ module ivr_xbar (
   input  logic [4:0]   creq_row,
   input  logic         creq_slot,
   input  logic         creq_last,
+  input  logic         creq_skew,
   input  logic [2:0]   luma_edge_group,
   input  logic [4:0]   chroma_edge_byte,
   input  logic [511:0] luma_rdata,
@@ -60,6 +62,7 @@ module ivr_xbar (
   logic [3:0]  luma_left_0;
   logic [3:0]  luma_right_0;
   logic [2:0]  luma_edge_0;
+  logic [1:0]  luma_skew_0;
   logic        luma_out_0;
   logic [15:0] luma_side_0;
   logic        chroma_valid_0;
@@ -67,6 +70,7 @@ module ivr_xbar (
   logic [3:0]  chroma_left_0;
   logic [3:0]  chroma_right_0;
   logic [4:0]  chroma_edge_0;
+  logic        chroma_skew_0;
   logic        chroma_out_0;
   logic        chroma_last_0;
   logic [16:0] chroma_side_0;
@@ -93,6 +97,7 @@ module ivr_xbar (
       luma_left_0 <= lreq_left;
       luma_right_0 <= lreq_right;
       luma_edge_0 <= luma_edge_group;
+      luma_skew_0 <= lreq_skew;
       luma_side_0 <= {lreq_fx, lreq_fy, lreq_cand, lreq_strip, lreq_row, lreq_slot};
     end
     if (creq_valid) begin
@@ -100,16 +105,19 @@ module ivr_xbar (
       chroma_left_0 <= creq_left;
       chroma_right_0 <= creq_right;
       chroma_edge_0 <= chroma_edge_byte;
+      chroma_skew_0 <= creq_skew;
       chroma_side_0 <= {creq_fx, creq_fy, creq_cand, creq_cr, creq_strip, creq_row, creq_slot};
     end
   end
 
   // macro read, data registered at the banks
+  // The edge samples sit in the banks of the row's skew, so the skew is added to their selects here.
   logic        luma_valid_1;
   logic [5:0]  luma_rotate_1;
   logic [3:0]  luma_left_1;
   logic [3:0]  luma_right_1;
   logic [2:0]  luma_edge_1;
+  logic [1:0]  luma_first_pair_1;
   logic        luma_out_1;
   logic [15:0] luma_side_1;
   logic        chroma_valid_1;
@@ -117,6 +125,7 @@ module ivr_xbar (
   logic [3:0]  chroma_left_1;
   logic [3:0]  chroma_right_1;
   logic [4:0]  chroma_edge_1;
+  logic        chroma_first_bank_1;
   logic        chroma_out_1;
   logic        chroma_last_1;
   logic [16:0] chroma_side_1;
@@ -142,14 +151,16 @@ module ivr_xbar (
       luma_rotate_1 <= luma_rotate_0;
       luma_left_1 <= luma_left_0;
       luma_right_1 <= luma_right_0;
-      luma_edge_1 <= luma_edge_0;
+      luma_edge_1 <= luma_edge_0 + {luma_skew_0, 1'b0};
+      luma_first_pair_1 <= luma_skew_0;
       luma_side_1 <= luma_side_0;
     end
     if (chroma_valid_0) begin
       chroma_rotate_1 <= chroma_rotate_0;
       chroma_left_1 <= chroma_left_0;
       chroma_right_1 <= chroma_right_0;
-      chroma_edge_1 <= chroma_edge_0;
+      chroma_edge_1 <= {chroma_edge_0[4] ^ chroma_skew_0, chroma_edge_0[3:0]};
+      chroma_first_bank_1 <= chroma_skew_0;
       chroma_side_1 <= chroma_side_0;
     end
   end
@@ -167,6 +178,7 @@ module ivr_xbar (
   logic [14:0] luma_left_mask_2;
   logic [14:0] luma_right_mask_2;
   logic [2:0]  luma_edge_2;
+  logic [1:0]  luma_first_pair_2;
   logic        luma_out_2;
   logic [15:0] luma_side_2;
   logic        chroma_valid_2;
@@ -178,6 +190,7 @@ module ivr_xbar (
   logic [10:0] chroma_left_mask_2;
   logic [10:0] chroma_right_mask_2;
   logic [4:0]  chroma_edge_2;
+  logic        chroma_first_bank_2;
   logic        chroma_out_2;
   logic        chroma_last_2;
   logic [16:0] chroma_side_2;
@@ -212,6 +225,7 @@ module ivr_xbar (
         luma_right_mask_2[i] <= (4'(i) >= luma_right_1);
       end
       luma_edge_2 <= luma_edge_1;
+      luma_first_pair_2 <= luma_first_pair_1;
     end
     if (chroma_valid_1) begin
       chroma_select_0 <= {3{chroma_rotate_1[0]}};
@@ -225,6 +239,7 @@ module ivr_xbar (
         chroma_right_mask_2[i] <= (4'(i) >= chroma_right_1);
       end
       chroma_edge_2 <= chroma_edge_1;
+      chroma_first_bank_2 <= chroma_first_bank_1;
     end
   end
 
@@ -278,7 +293,7 @@ module ivr_xbar (
     assign luma_rotated[32*c +: BITS] = luma_select_0[c] ? luma_step1[8 + 32*c +: BITS] : luma_step1[32*c +: BITS];
   end
 
-  assign luma_left_byte = luma_rdata[7:0];
+  assign luma_left_byte = luma_rdata[{luma_first_pair_2, 7'd0} +: 8];
   assign luma_right_byte = luma_rdata[{luma_edge_2, 6'd56} +: 8];
 
   always_comb begin
@@ -336,7 +351,7 @@ module ivr_xbar (
     assign chroma_rotated[32*c +: BITS] = chroma_select_0[c] ? chroma_step1[8 + 32*c +: BITS] : chroma_step1[32*c +: BITS];
   end
 
-  assign chroma_left_byte = chroma_rdata[7:0];
+  assign chroma_left_byte = chroma_rdata[{chroma_first_bank_2, 7'd0} +: 8];
   assign chroma_right_byte = chroma_rdata[{chroma_edge_2, 3'b000} +: 8];
 
   always_comb begin

@@ -59,6 +59,7 @@ module lines_idle_formal #(
   logic [2:0]   lreq_strip;
   logic [5:0]   lreq_row;
   logic         lreq_slot;
+  logic [1:0]   lreq_skew;
   logic         creq_valid;
   logic [4:0]   creq_rotate;
   logic [3:0]   creq_left;
@@ -72,6 +73,7 @@ module lines_idle_formal #(
   logic [4:0]   creq_row;
   logic         creq_slot;
   logic         creq_last;
+  logic         creq_skew;
   logic [2:0]   luma_edge_group;
   logic [4:0]   chroma_edge_byte;
 
