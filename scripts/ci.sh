@@ -81,9 +81,11 @@ step floorplan_sq make THREADS="$threads" floorplan_check_sq floorplan_check_sq_
 step signoff_early_sq signoff run signoff/ivr_sq.toml -j "$threads" --early build/ivr_sq/detail_place/ivr.def
 step formal_sq make formal_resid_banks formal_resid_banks_selftest
 
-# directed tests of line reads at large strides and of stale lines under an invalid report, at every
-# level, with the copies that put each fault back
-step directed make SIM_THREADS="$threads" stride_reads_all stride_reads_fails stale_report_all stale_report_fails
+# directed tests of line reads at large strides, of stale lines under an invalid report and of two
+# and three candidates within the spread, at every level, with the copies that put the first two
+# faults back
+step directed make SIM_THREADS="$threads" stride_reads_all stride_reads_fails stale_report_all stale_report_fails \
+    spread_two_all
 
 # the project's own checks on bad inputs
 step checks_selftest make checks-selftest
