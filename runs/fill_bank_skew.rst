@@ -27,7 +27,7 @@ These were measured with a probe copy of the workload (two, three and four candi
 answered after 40 and after 1 cycle, regions of nine and ten line rows, offsets shifted and not),
 which is not part of the repository.
 
-.. list-table:: Cycles a tile-candidate, A0, seeds 1 to 4 (probe)
+.. list-table:: Cycles a tile-candidate, A0, both latencies, four to twelve seeds (probe)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -40,9 +40,9 @@ which is not part of the repository.
      - 768 to 782
      - 768 to 774
    * - a strip skips a read while the fill buffer is full
-     - 814 to 825
-     - 796 to 806
-     - 791 to 797
+     - 813.9 to 824.7
+     - 796.1 to 805.7
+     - 791.0 to 796.5
    * - fill buffer of 8 entries
      - 768.0 to 788.2
      - 768.00
