@@ -570,3 +570,55 @@ The reviewer also worked these through and found them sound:
 * about 90 spare clusters within 1.5% of the cell area,
 * the 888 ps reset bound and ``scan_out[0]`` in ``func``,
 * the port budgets and the B0 limits against the plan.
+
+Review of the skewed cache banks
+--------------------------------
+
+After release 1.4 the bank of each pixel group in the base tile cache turns with the row within
+the line, so that line fills stop waiting behind a strip that holds the same banks for its whole
+turn. One reviewer who had no part in the change read the requirements, the changed
+Specification and Interface and the RTL change of A0 and the grade, and worked cases through it
+in simulation. No functional fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - case
+     - severity
+     - resolution
+     - covered by
+   * - F1. A two-candidate tile frees its leftmost column 960 of its 1,536 cycles in, so up to
+       480 beats must arrive in 576 cycles, 0.83 beats a cycle and about 0.9 at a read latency
+       of 40. The Specification stated about 0.7.
+     - minor
+     - The Specification, section Throughput, states 0.83 and 0.9.
+     - ``make spread_two``: 768.00 cycles a tile-candidate at both latencies, regions of nine
+       and ten line rows, at every level.
+   * - F2. The left edge sample, a fixed wire from bank 0 before, is now a select among four
+       luma banks (two chroma banks) in the read cycle, which the Specification said gained
+       nothing.
+     - minor
+     - The select runs beside the six-level rotate and is shallower than it. The Specification
+       says so.
+     - Setup at sign-off of every level on the changed RTL (run record "Sign-off of the mended
+       RTL").
+   * - F3. The RTL changed after release 1.4 with no layout or sign-off run since, so the freeze
+       section and the C0 section no longer described it.
+     - minor
+     - Every level is laid out again and signed off. The Specification, section RTL freeze,
+       lists the changes.
+     - The clean ``make signoff`` of the mended RTL (run record "Sign-off of the mended RTL").
+   * - F4. The Interface said a 78-cycle hold arises where rows repeat one line row; what
+       repeats is one picture row, and only when the whole window lies outside the picture.
+     - minor
+     - The Interface, section AXI4 read master, says so.
+     - The locked testbench's runs ``edges`` and ``progress`` read clamped windows at the picture
+       edges; the 78-cycle bound itself is not measured.
+
+The reviewer also ran these cases and found them sound: the fill bank of every luma and chroma
+row, windows across two line columns at every offset from 0 to 58, clamped rows at the top and
+bottom of the picture, right edges at widths 1,000, 1,256 and 1,304, interleaved read IDs with
+gaps and back-pressure, four candidates at random offsets within the spread, the grade's 4-cycle
+hit, and that a fill write and a strip read never meet on one bank. A scratch test of the edges
+failed on three copies with a select of the change undone.

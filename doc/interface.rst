@@ -530,10 +530,11 @@ strip reads have priority. The held beats are written in any order as their bank
 free. Outside reset, ``m_axi_rready`` is 0 only while all four entries are full, and it is
 never 0 for more than 78 consecutive cycles while ``m_axi_rvalid`` is 1. That is the longest
 run of strip reads that can hold one luma bank, the 7 margin rows of a strip, its 64 output
-rows and the 7 margin rows of the next luma strip, and it arises only where rows above or
-below the picture repeat one line row. Elsewhere a strip reads each luma bank pair in at most
-two consecutive rows, because the bank of a pixel group turns with the row (Specification,
-section Base tile cache). The chroma banks are read for at most 38 cycles in a row. A line becomes valid when its last beat has been written into the cache.
+rows and the 7 margin rows of the next luma strip, and it arises only where the whole window
+lies above or below the picture and repeats one picture row. Elsewhere a strip reads each
+luma bank pair in at most two consecutive rows, because the bank of a pixel group turns with
+the row (Specification, section Base tile cache). The chroma banks are read for at most 38
+cycles in a row. A line becomes valid when its last beat has been written into the cache.
 
 Current-view stream
 -------------------

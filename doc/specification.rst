@@ -112,8 +112,9 @@ behind a whole strip. Within a row the eight groups still lie in eight different
 15-pixel luma window touches at most three luma banks and reads each of them from a single
 line, also where the window runs into the next line column. The strip engines turn their bank
 masks for each row a cycle ahead, and the sequencer adds 16 pixels (or samples) for each step
-of skew to the rotate amount when it forms the row request, so nothing is added to the read
-cycle. An 11-sample chroma
+of skew to the rotate amount when it forms the row request. The only logic that the skew adds
+to the read cycle is the select of the left edge sample among four banks (two for chroma),
+which runs beside the six-level rotate and is shallower than it. An 11-sample chroma
 window reads each chroma bank at most once. The luma banks drive a 512-bit bus and the
 chroma banks a separate 256-bit bus, each with its own rotate and window register, so a luma
 row and a chroma row can be read in the same cycle.
@@ -309,11 +310,12 @@ buffer. The buffer has four entries, the capture register included (``FILL_ENTRI
 beats of one read can be written in any order and the read's tracker entry is freed when its
 last beat arrives. The oldest held beat whose banks are free is written first. ``m_axi_rready``
 is 0 only while all four entries are full. A strip reads a luma bank pair in at most two
-consecutive rows, so a held beat usually waits a cycle or two. Only where rows above or below
-the picture repeat one line row, or a chroma window needs both chroma banks, does a strip hold
-the same banks for its whole run, so ``m_axi_rready`` never stays low for more than 78 cycles
-while a beat is offered. The tracker counts a beat in the cycle after its write, and a line becomes VALID when
-its 48th beat has been written into the banks, not when it has arrived.
+consecutive rows, so a held beat usually waits a cycle or two. Only where the whole window lies
+above or below the picture and repeats one picture row, or a chroma window needs both chroma
+banks, does a strip hold the same banks for its whole run, so ``m_axi_rready`` never stays low
+for more than 78 cycles while a beat is offered. The tracker counts a beat in the cycle after
+its write, and a line becomes VALID when its 48th beat has been written into the banks, not
+when it has arrived.
 
 Four entries with the skewed banks give 768 cycles a tile-candidate for two to four
 candidates within the spread, at read latencies of 1 and 40 cycles and for regions nine and
@@ -539,8 +541,9 @@ and reports the worst of 11 horizontal alignments.
 
 A tile of two candidates can hold up to 30 slots, so the next tile's new line column is
 allocated only when the current tile's leftmost column is freed, after the Cr strip at
-position 4, and its up to 480 beats must arrive in the last 580 or so of the tile's 1,536
-cycles. That needs about 0.7 beats a cycle while the strips run, which the skewed banks give.
+position 4, 960 of the tile's 1,536 cycles in, and its up to 480 beats must arrive in the 576
+cycles that remain. That needs about 0.83 beats a cycle while the strips run, or about 0.9 with
+a read latency of 40 cycles, which the skewed banks give.
 Tiles of one candidate have half that time, and the strip schedule model, which leaves out
 bank conflicts, gives 777.5 to 820.5 cycles a tile-candidate for them. The 768-cycle figure
 therefore applies to tiles of two to four candidates.
@@ -840,6 +843,12 @@ in this document were made on the RTL of commit aa6a387, which differs from the 
 only by 19 sequencer registers (108 bits) that drive nothing and that synthesis already
 removed. The flow is run again from synthesis on the frozen RTL, and that run is the one that
 is signed off.
+
+Three faults seen at the ports changed the RTL after release 1.4, each with a directed test
+that failed before the change: the row-offset partial products of the line fetch (``make
+stride_reads``), the drop of stale lines while a report is invalid (``make stale_report``) and
+the bank mapping of the cache (``make spread_two``). Every level was laid out again from
+synthesis on the changed RTL, B0 and C0 by their ECOs on the new A0 and B0.
 
 Floorplan
 ---------
@@ -1225,7 +1234,7 @@ C0 stepping
 C0 adds the sticky STATUS bit COMMAND_ERROR and reads the ID 0x49565202 (Interface, sections
 Command error and Registers). It is a metal-only change on the base layers of B0, so its masks
 differ from B0 above the cells only. The RTL and testbench changes are patches in ``eco/c0/``
-that make applies to copies in ``build/ivr_c0``; ``rtl/`` and ``tb/`` stay as released.
+that make applies to copies in ``build/ivr_c0``; the patches change neither ``rtl/`` nor ``tb/``.
 
 The ECO (``make eco_c0``, ``mk/eco_c0.mk``) runs on the routed B0 database:
 

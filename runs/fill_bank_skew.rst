@@ -11,9 +11,9 @@ Cause
 -----
 
 A two-candidate tile holds 27 to 30 of the 32 slots until its leftmost line column is released
-after the Cr strip at position 4, about 950 of the tile's 1,536 cycles in. The next tile's new
-column (eight to ten lines, up to 480 beats) must then arrive in the last 580 or so cycles, about
-0.7 beats a cycle. Fills ran at 0.3 to 0.45 beats a cycle while the strips ran. A luma strip held
+after the Cr strip at position 4, 960 of the tile's 1,536 cycles in. The next tile's new column
+(eight to ten lines, up to 480 beats) must then arrive in the 576 cycles that remain, about 0.83
+beats a cycle, or about 0.9 with a read latency of 40 cycles. Fills ran at 0.3 to 0.45 beats a cycle while the strips ran. A luma strip held
 the same two or three luma banks, one or two of the four bank pairs, for its whole 64-row turn,
 and every luma row read brings one beat for each pair, so the four-entry fill buffer filled with
 beats for the held pairs after a few rows and ``m_axi_rready`` stayed low for the rest of the turn
@@ -70,8 +70,9 @@ read different banks, so a held fill beat waits a cycle or two. Fill beat k of l
 bank pair (k + r) mod 4, with the data halves unchanged. The strip engines turn their bank masks
 for the row a cycle ahead, the sequencer adds 16 pixels for each step of skew to the rotate
 amount when it forms the request, and the crossbar registers the skewed selects of its edge
-samples, so nothing is added between the request flops and the bank address flops or inside the
-read cycle. It costs 34 flops at A0 and 29 in the grade (+35.2 and +26.7 um2 in synthesis,
+samples, so nothing is added between the request flops and the bank address flops. The read
+cycle gains only the select of the left edge sample among four banks (two for chroma), which
+runs beside the six-level rotate. It costs 34 flops at A0 and 29 in the grade (+35.2 and +26.7 um2 in synthesis,
 within the 25 um2 that synthesis moves between identical runs).
 
 Results
