@@ -543,9 +543,12 @@ A tile of two candidates can hold up to 30 slots, so the next tile's new line co
 allocated only when the current tile's leftmost column is freed, after the Cr strip at
 position 4, 960 of the tile's 1,536 cycles in, and its up to 480 beats must arrive in the 576
 cycles that remain. That needs about 0.83 beats a cycle while the strips run, or about 0.9 with
-a read latency of 40 cycles, which the skewed banks give.
-Tiles of one candidate have half that time, and the strip schedule model, which leaves out
-bank conflicts, gives 777.5 to 820.5 cycles a tile-candidate for them. The 768-cycle figure
+a read latency of 40 cycles, which the skewed banks give. The directed test ``make
+spread_two`` runs the workload with two and with three candidates, one at integer offset 0 and
+the others within 58 pixels of it, reads answered after 40 and after 1 cycle, and regions nine
+and ten line rows tall, and measures 768.00 cycles a tile-candidate at every level. Tiles of
+one candidate have half the time, and the strip schedule model, which leaves out bank
+conflicts, gives 777.5 to 820.5 cycles a tile-candidate for them. The 768-cycle figure
 therefore applies to tiles of two to four candidates.
 
 Critical paths
