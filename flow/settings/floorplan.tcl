@@ -35,7 +35,7 @@ set view_orientations {MX R180 MX}
 set channel_density 25
 # Placement fills the channels to less than the limit, because the slew repair after legalization
 # adds buffers at the macro pins.
-set channel_place_density 20
+set channel_place_density 15
 # pin channels under a blockage: bank group, west bank, east bank
 set blocked_channels {luma 0 1 luma 2 3 luma 4 5 luma 6 7 chroma 0 1 view 1 2}
 
