@@ -86,7 +86,9 @@ set_output_delay {*}$apb -max 440 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$apb -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # resets
-# core_rst_n and apb_rst_n are asynchronous and reach only the clear pins of their reset synchronizers.
+# core_rst_n and apb_rst_n are asynchronous and reach only the clear pins of their reset synchronizers
+# and, for core_rst_n, of the gate registers at the five core handshake outputs, which load the
+# synchronized reset and so hold 0 through the release.
 # Their arrival there is bounded to one core_clk period with no removal check, because the release is
 # taken up by the synchronizer. The same 800 ps holds pin to pin on to the handshake outputs, which a timer
 # reaches only through the flops' clear arcs. make reset_paths times those paths with the arcs followed.

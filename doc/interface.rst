@@ -1022,6 +1022,9 @@ crossings between the clocks and the reset inputs are bounded to 800 ps.
    * - handshake outputs at 0 after a reset input falls
      - 888 ps
      - 800 ps
+   * - ``core_rst_n`` reaches the core handshake outputs through the clear pins of
+     - the synchronizer's flops
+     - a gate register at each output
 
 The progress report to grant stays within 2 cycles: a report at the ports in cycle n grants every
 line that it releases at the end of cycle n+1, with the compare and grant in one cycle. With no read

@@ -1439,9 +1439,13 @@ to its pin the register's clock-to-output of 85 to 115 ps, the reset gate and th
 about 150 to 200 ps, which leaves at least 100 ps at the tightest budget (AXI, 308 ps out). In the trial at
 placement the core reset synchronizer reached the gate of ``cur_tready`` at the end of the
 synchronous reset's distribution tree, in 476 ps against 373 ps (run ``trial_1g25``). Each of the
-five core handshake outputs therefore has a gate register of its own, cleared by the synchronized
-reset and placed with its port register. It opens at the edge after the release, the first edge at
-which the registers behind it can leave 0, so the ports behave as in C0.
+five core handshake outputs therefore has a gate register of its own, placed with its port
+register. The gates are cleared straight from ``core_rst_n``, because on a gate cleared by the
+synchronized reset the assertion still ran through the synchronizer and the distribution tree,
+and one layout took 1,166 ps to ``res_tvalid`` against 800 ps. A gate loads the synchronized reset,
+which is still 0 when the input releases the clear, so the release cannot upset it, and it opens at
+the edge after the synchronized release, the first edge at which the registers behind it can leave
+0, so the ports behave as in C0.
 
 The read cycle
 ~~~~~~~~~~~~~~

@@ -411,15 +411,16 @@ module ivr (
     .command_error     (command_error)
   );
 
-  // The synchronized resets force every handshake output low from the instant they assert,
-  // before the first clock edge can clear the flops behind them. Each core output has its own
-  // gate register, cleared with the synchronized reset, so that it can sit at its pin instead of
-  // at the end of the reset tree. The gates open one edge after the release, at the same edge at
-  // which the flops behind them can first leave 0, so the ports see no change.
+  // The resets force every handshake output low from the instant they assert, before the first
+  // clock edge can clear the flops behind them. Each core output has its own gate register at its
+  // pin, cleared straight from the core reset input, so that the assertion does not wait for the
+  // synchronizer and its tree. The gate loads the synchronized reset, which is still 0 when the
+  // input releases the clear, so the release cannot upset it, and it opens one edge after the
+  // synchronized release, at the same edge at which the flops behind it can first leave 0.
   logic [4:0] port_gate;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       port_gate <= '0;
     end else begin
       port_gate <= {5{core_reset_n}};

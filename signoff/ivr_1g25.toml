@@ -68,6 +68,13 @@ modes = ["func"]
 reason = "the core reset asserts at once through the clear pins of its synchronizer and is released on core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["port_gate"]
+modes = ["func"]
+reason = "the core reset clears the gate register of each core handshake output at once; the gate loads the synchronized core reset, which is still 0 when the input releases the clear, so the release cannot upset it (testbench runs core_reset and reset_sweep, make reset_check_1g25)"
+
+[[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
