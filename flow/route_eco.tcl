@@ -94,6 +94,25 @@ if {[llength $hold_branch_cells]} {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+
+# second repair on the routed wires
+# Detailed routing can undo a repair that the global routes judged, where it takes a wire around
+# a macro or through a crowded pin area. The routed design is extracted, and where a slew or
+# capacitance limit is then missed it is repaired once more on those parasitics and routed again.
+if {$routed_repair} {
+  extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+  write_spef $report_dir/routed.spef
+  read_spef $report_dir/routed.spef
+  set missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "routed repair: $missed slew and capacitance misses after detailed routing"
+  if {$missed > 0} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+  }
+}
 flow_hook route_eco_done
 
 # fill

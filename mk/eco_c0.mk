@@ -103,10 +103,13 @@ $(ECO_C0_BUILD)/map/patch.v: $(C0_CONES_DIR)/cone.sv $(C0_CONES_DIR)/cone.sdc to
 	@cat $(@D)/cells.rpt
 
 # each gate and new register on a spare of its kind in B0
+# The two XNOR2 spares of cluster 92, at the west edge between the APB pins, have outputs that the
+# router finds no access point to, so the patch may not take them.
+C0_SPARES_UNUSABLE := spare_092_xnor2x1_*
 $(ECO_C0_BUILD)/edits.tcl: $(ECO_C0_BUILD)/map/patch.v $(B0_LAYOUT) $(C0_CONES_DIR)/arrivals.txt scripts/c0_assign.py \
   scripts/c0_place_timing.py
 	python3 scripts/c0_assign.py --patch $< --map $(C0_CONES_DIR)/map.json --def $(B0_LAYOUT) --netlist $(B0_NETLIST) --lib $(C0_LIBS) \
-	  --arrivals $(C0_CONES_DIR)/arrivals.txt \
+	  --arrivals $(C0_CONES_DIR)/arrivals.txt --unusable '$(C0_SPARES_UNUSABLE)' \
 	  --tcl $@ --report $(ECO_C0_BUILD)/spares_used.txt
 
 # the metal-only ECO on the routed B0 database: the patch, then rounds of transition repair on the

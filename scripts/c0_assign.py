@@ -9,6 +9,7 @@ move to free spares while the weighted wire shrinks, and, given the edges' arriv
 made again in a seeded annealing against the patch's timing and the transitions of the nets that
 spare gates drive (scripts/c0_place_timing.py)."""
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -110,6 +111,8 @@ def main():
     parser.add_argument("--inverter-cost", type=float, default=5.0,
                         help="um of wire that a spare inverter behind an inverted copy of an edge is worth")
     parser.add_argument("--spare-pattern", default=r"spare_(\d+)_")
+    parser.add_argument("--unusable", nargs="*", default=[],
+                        help="name patterns of spares whose pins the router cannot reach, which are left out")
     parser.add_argument("--arrivals", help="arrival of each edge in B0 at the slow corner, in ps; with it the "
                         "spares are chosen again by the patch's timing")
     parser.add_argument("--timing-moves", type=int, default=40000, help="moves of the timing-driven choice")
@@ -145,6 +148,8 @@ def main():
     for name, (master, x, y) in components.items():
         match = spare_pattern.match(name)
         if not match:
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unusable):
             continue
         kind = kind_of(master)
         if kind in TIE_PINS:
