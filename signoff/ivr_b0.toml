@@ -23,15 +23,16 @@ sdc = ["constraints/ivr_b0_shift.sdc"]
 start = "$start"
 keep = ["logic", "pins", "outline", "ports", "pin_order", "clock_tree"]
 # the clock drivers that the ECO resized, as build/ivr_b0/changed_cells.txt lists them
-except = ["clkbuf_leaf_32__012419_", "clkbuf_leaf_35__012419_", "clkbuf_leaf_3_core_clk", "clkbuf_leaf_50__012419_",
-          "clockgate*_97"]
+except = ["clkbuf_leaf_0__012452_", "clkbuf_leaf_10_core_clk", "clkbuf_leaf_11_core_clk", "clkbuf_leaf_16_core_clk",
+          "clkbuf_leaf_19_core_clk", "clkbuf_leaf_31_core_clk", "clkbuf_leaf_33_core_clk", "clkbuf_leaf_6_core_clk",
+          "clkbuf_leaf_9_core_clk"]
 reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers and gates may be resized for it; each keeps its place, its driver and its loads"
 
-# At most 4% of the standard cells of the routed A0 (64,082, as make eco_b0_count prints them) may be
+# At most 4% of the standard cells of the routed A0 (64,326, as make eco_b0_count prints them) may be
 # added, resized, moved or removed.
 [[goal]]
 figure = "cells_changed_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 64082"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 64326"
 max = 4
 
 # targets of release 1.1 on the routed layout: standard cells as the placement check counts them
