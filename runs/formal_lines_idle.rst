@@ -144,6 +144,15 @@ job, and a one-slot variant. None gave an answer in 30 to 40 minutes. The orderi
 ``oldest_job`` that it carried was dropped, because a slot in WAIT, GRANTED or FILLING is never
 a victim and the release flags do not enter the argument.
 
+Run again on the mended sequencers
+----------------------------------
+
+After release 1.4 the sequencer changed in the line fetch, the stale-line drop and the strip
+engines' bank masks (commits 5685d61 and 8ba277b), and the proof's wrapper took the two new skew
+signals. ``make FORMAL_SOLVERS=2 formal_lines_idle`` and ``make FORMAL_SOLVERS=2
+formal_lines_idle_c0`` ran side by side on the RTL of 8ba277b and both passed every layer (slots
+256 of 256 induction runs), in 116 and 115 minutes with two solvers each.
+
 Not checked
 -----------
 
