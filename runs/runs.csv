@@ -71,3 +71,8 @@ sq_trial_4,2026-12-25,d435f6e,detail_place,-132.7,-7088.1,-11.3,0,,9693.3,62954,
 sq_trial_5,2026-12-25,d435f6e,detail_place,-152.7,-17608.4,-11.3,2,,9714.9,63230,derivative floorplan trial 5: placement density 0.55; not kept
 sq_trial_6,2026-12-25,d435f6e,detail_place,-143.0,-7622.5,-11.3,2,,9705.0,63103,derivative floorplan trial 6: 5 um between the current-view and command pins; reset to cur_tready -143 ps; not kept
 signoff_release_1_4_sq,2026-12-25,e1fb97f,signoff,21.5,0,8.2,0,0,10145.1,66988,clean make signoff: SIGNOFF PASS ivr (28) ivr_b0 (29) ivr_c0 (29) ivr_1g25 (28) and ivr_sq (28); A0 B0 C0 and grade DEFs as in 1.3; derivative goals met (10145.1 um2; 66988 cells; 68.58 mW); own checks pass but cell_check of A0 (utilization; listed)
+signoff_mended_a0,2026-12-25,66e8ec8,signoff,31.8,0,13.1,0,0,9999.0,64326,clean make signoff of the mended RTL: SIGNOFF PASS ivr (28); channels filled to 15% at placement; the build stopped at the C0 ECO (no access point to a spare XNOR2 of cluster 92) and B0's frozen list named the old base's clock buffers
+signoff_mended_b0,2026-12-25,08bea93,signoff,21.6,0,6.0,0,0,10040.0,64874,fresh build of 6a8249e: SIGNOFF PASS ivr_b0 (29); 586 of 64326 cells changed (0.91%)
+signoff_mended_c0,2026-12-26,047d23a,signoff,21.6,0,6.0,0,0,10040.0,64874,fresh build of 6a8249e: SIGNOFF FAIL ivr_c0 (28 passed; electrical: 5 pins over 80 ps at SS; worst 94.0 ps on spare gates of clusters 19 and 20); 136 spares; 214 nets routed again
+signoff_mended_1g25,2026-12-25,08bea93,signoff,17.4,0,8.0,0,0,11006.0,72976,fresh build of 6a8249e: SIGNOFF PASS ivr_1g25 (28); handshake gates cleared from core_rst_n (reset path 648.8 ps); slews repaired again after detailed routing
+signoff_mended_sq,2026-12-26,08bea93,signoff,23.8,0,9.1,0,0,10210.1,67513,fresh build of 6a8249e: SIGNOFF PASS ivr_sq (28); goals met (69.49 mW against 70.0)

@@ -11,81 +11,125 @@ the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed A0 layout](doc/layout_routed.png)
 
-The routed A0 with spare cells, their 95 clusters ringed in yellow (257.094 x 161.730 um, build of
-commit 6d12475, `make flow_picture_routed`): eight luma banks in two facing rows at the northwest,
+The routed A0 of the mended RTL with spare cells, their 95 clusters ringed in yellow (257.094 x
+161.730 um, `make flow_picture_routed` on the build of commit 6a8249e): eight luma banks in two facing rows at the northwest,
 the chroma pair beside them, the three current-view banks in the southeast beside the east pins.
 
 ![routed layout of the 1.25 GHz grade](doc/layout_routed_1g25.png)
 
 The routed grade in the same outline, pins and macro places, with the same 95 spare clusters
-(`make flow_picture_routed_1g25` on the build of commit f5c2e0c, whose final DEF is that of the
-clean run of 9fb720e byte for byte).
+(`make flow_picture_routed_1g25` on the build of commit 6a8249e).
 
 ![routed layout of the square derivative](doc/layout_routed_sq.png)
 
 The routed derivative in the second SoC's 189.0 x 189.0 um slot, with its 84 spare clusters
-(`make flow_picture_routed_sq` on the build of commit d435f6e): the luma block in the northwest,
+(`make flow_picture_routed_sq` on the build of commit 6a8249e): the luma block in the northwest,
 the chroma pair beside it, the sequencer in the northeast corner, the current-view banks in the
 southeast with the store's logic between them and the east pins.
 
 ## Targets and results
 
-Release 1.1 is an implementation change on the RTL of release 1.0: synthesis infers clock gates
-for registers loaded under an enable, global placement no longer repairs the design with its cells
-still spread loosely, and inverter pairs left by setup repair become single buffers. The outline,
-pins, modes, constraints and limits are those of 1.0. The records of the changes are
-runs/causes_1_0.rst, runs/place_without_repair.rst, runs/inverter_pairs.rst and
-runs/clock_gating.rst.
+Release 1.4 had three faults of the RTL that were seen at the ports of every level. They are
+mended after it (section The mended RTL below), and every level was laid out again from
+synthesis, B0 and C0 by their ECOs on the new A0 and B0. The table gives the sign-off figures of
+that layout. The columns of B0, C0, the grade and the derivative are from sign-off runs, one at a
+time, on the build of a fresh clone of commit 6a8249e with `build/` empty, with the sign-off
+configurations of B0 and C0 as committed in 08bea93 and 047d23a. A0's column is from the clean
+`make signoff` of commit 66e8ec8, whose A0 DEF, netlist and SPEF that build rebuilt byte for byte
+(runs/signoff_mended_rtl.rst). The figures of the releases are in their run records.
 
-Release 1.2 adds spare cells to A0 and B0 and the metal-only stepping C0 (section Release 1.2
-below). Release 1.3 adds the 1.25 GHz grade (section Release 1.3 below) and leaves A0, B0 and C0
-as they were. Release 1.4 adds the square derivative (section Release 1.4 below) and leaves the
-other four levels as they were.
+| target | limit | A0 | B0 | C0 | grade | derivative |
+|---|---|---|---|---|---|---|
+| setup WNS, SS, 27 ps uncertainty | >= 0 | +31.8 ps | +21.6 ps | +21.6 ps | +17.4 ps | +23.8 ps |
+| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (the others) | +13.1 ps | +6.0 ps | +6.0 ps | +8.0 ps | +9.1 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (the others) | met, data 88.5 ps; clock 36.6 ps | met, data 74.3 ps; clock 36.6 ps | unmet, data 94.0 ps; clock 36.6 ps | met, data 73.1 ps; clock 27.0 ps | met, data 79.1 ps; clock 27.0 ps |
+| core_clk insertion delay, SS | <= 350 ps | 237.5 ps; 300.8 ps by `make clock_check` | 237.6 ps | 237.6 ps | 246.2 ps; 303.0 ps by `make clock_check_1g25` | 229.3 ps; 282.6 ps by `make clock_check_sq` |
+| core_clk skew | <= 80 ps | 21.2 ps; 42.6 ps by `make clock_check` | 22.0 ps | 22.0 ps | 26.1 ps; 41.9 ps by `make clock_check_1g25` | 23.0 ps; 47.2 ps by `make clock_check_sq` |
+| port registers against the mean | 5% of the period | 8.8 ps | 11.4 ps | 11.3 ps | 13.5 ps (40 ps) | 12.3 ps |
+| SLVT share of cells | <= 28% | 6.1% |  |  | 7.2% | 6.2% |
+| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 50.2%, unmet | same outline | same outline | 51.9% | 58.8%, a figure (the slot is fixed) |
+| static IR drop per rail | <= 2% | 0.491%, estimate | 0.513%, estimate | 0.513%, estimate | 0.515%, estimate | 0.363%, estimate |
+| hold buffers, share of cell area | <= 10% | 2.92% | 3.00% | as B0 | 1.27% | 1.47% |
+| cells changed by the ECO | <= 4% of A0 (B0); none (C0) |  | 586 of 64,326 (0.91%) | none; 136 spares connected, 214 nets routed again | no ECO | no ECO |
+| cycles a tile-candidate, two to four candidates | <= 768 | 768 | same RTL | 768 | 768 | 768 |
+| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
+| scan shift, eight chains | every bit | 2,049 bits, 0 mismatches |  | 2,049 bits, 0 mismatches | 2,054 bits, 0 mismatches | 2,051 bits, 0 mismatches |
+| standard cells | <= 75,000 (A0 to C0, grade), <= 70,000 (derivative) | 64,326 | 64,874 | 64,874 | 72,976 | 67,513 |
+| standard-cell area | <= 10,600 um2; 11,100 (grade) | 9,999.0 um2 | 10,040.0 um2 | 10,040.0 um2 | 11,006.0 um2 | 10,210.1 um2 |
+| power, run `workload`, TT | <= 74.0 mW; 83.0 (grade); 70.0 (derivative) | 67.63 mW | 67.78 mW | 67.80 mW | 78.25 mW | 69.49 mW |
+| of it in the SRAM macros |  | 41.47 mW | 41.47 mW | 41.47 mW | 45.68 mW | 41.41 mW |
+| reset assertion to the handshake outputs | 888 ps; 800 ps (grade) | 490.3 ps | 490.6 ps | 496.3 ps | 648.8 ps | 660.1 ps |
 
-Each column is from one clean `make signoff` in a fresh clone with `build/` empty: 1.0 from commit
-557151a (runs/signoff_release.rst), 1.1 from commit cbe2209 (runs/signoff_release_1_1.rst), 1.2
-from commit 2ba2f92 (runs/signoff_release_1_2.rst; its A0 and B0 figures equal those of the
-earlier clean run of 6d12475, since neither level changed), 1.3 from commit 9fb720e
-(runs/signoff_release_1_3.rst), whose A0, B0 and C0 rebuilt to the same DEFs, byte for byte, and
-the same figures as in 1.2. The derivative's column is from the clean `make signoff` of commit e1fb97f
-(runs/signoff_release_1_4.rst), in which the other four levels rebuilt to their 1.3 DEFs byte for
-byte with the same figures.
+The grade's and the derivative's limits differ from A0's where the limit column says so, and the
+grade's cache hit is 4 cycles against 3. The cell counts are those of the placement check of the
+sign-off command (no fill, tap or macro), with the spare cells: 1,374 in A0, B0, C0 and the grade,
+and 84 clusters in the derivative. The cache hit and the progress report to grant (2 cycles) are
+held by assertions in the RTL. The row of cycles a tile-candidate is the locked testbench's run
+`workload` (four candidates) and `make spread_two` (two and three candidates).
 
-| target | limit | A0 1.0 | A0 1.1 | A0 1.2, 1.3 | B0 1.0 | B0 1.1 | B0 1.2, 1.3 | C0 1.2, 1.3 | grade 1.3 | derivative 1.4 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| setup WNS, SS, 27 ps uncertainty | >= 0 | +23.6 ps | +23.2 ps | +17.1 ps | +22.1 ps | +21.2 ps | +16.6 ps | +15.6 ps | +9.5 ps | +21.5 ps |
-| hold, worst corner | >= 0 at 5 ps (A0), 10 ps (B0, C0, grade, derivative) | +6.8 ps | +13.7 ps | +14.0 ps | +3.2 ps | +8.6 ps | +9.0 ps | +9.0 ps | +5.6 ps at 10 ps | +8.2 ps at 10 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (B0, C0, grade, derivative) | met; clock 38.1 ps | met; clock 38.3 ps | met; clock 37.9 ps | met; clock 36.4 ps | met; clock 35.5 ps | met; clock 35.4 ps | met, data 77.0 ps; clock 35.4 ps | met, data 71.8 ps; clock 29.5 ps (80 / 50 ps) | met, data 72.8 ps; clock 28.5 ps (80 / 50 ps) |
-| core_clk insertion delay, SS | <= 350 ps | 225.8 ps; 280.4 ps by `make clock_check` | 233.9 ps; 292.1 ps by `make clock_check` | 242.6 ps; 304.6 ps by `make clock_check` | 226.3 ps | 233.8 ps | 242.6 ps | 242.7 ps | 241.8 ps; 303.6 ps by `make clock_check_1g25` | 240.2 ps; 296.4 ps by `make clock_check_sq` |
-| core_clk skew | <= 80 ps | 15.4 ps; 32.3 ps by `make clock_check` | 22.0 ps; 42.2 ps by `make clock_check` | 19.5 ps; 41.7 ps by `make clock_check` | 17.1 ps | 21.5 ps | 20.7 ps | 28.3 ps | 25.1 ps; 40.9 ps by `make clock_check_1g25` | 21.4 ps; 48.3 ps by `make clock_check_sq` |
-| port registers against the mean | 5% of the period | 8.4 ps | 11.4 ps | 10.3 ps | 9.4 ps | 11.4 ps | 10.3 ps | 24.7 ps | 12.4 ps (40 ps) | 10.0 ps (44 ps) |
-| SLVT share of cells | <= 28% | 2.9% | 7.4% | 8.1% | | | | | 5.6% | 6.4% |
-| utilization at the floorplan | 52 +- 1% (`make cell_check`) | 52.2% | 50.2%, unmet | 50.2%, unmet | same outline | same outline | same outline | same outline | 51.9% | 58.7%, a figure (the slot is fixed) |
-| static IR drop per rail | <= 2% | 0.383%, estimate | 0.442%, estimate | 0.433%, estimate | 0.383%, estimate | 0.442%, estimate | 0.472%, estimate | 0.472%, estimate | 0.539%, estimate | 0.336%, estimate |
-| hold buffers, share of cell area | <= 10% | 1.59% | 2.78% | 2.91% | 1.63% | 2.78% | 2.93% | as B0 | 1.18% | 1.65% |
-| cells changed by the ECO | <= 4% of A0 (B0); none (C0) | | | | 199 of 86,659 (0.23%) | 536 of 62,452 (0.86%) | 543 of 64,082 (0.85%), no spare used | none; 123 spares connected, 201 nets routed again | no ECO | no ECO |
-| cycles a tile-candidate, four candidates | <= 768 | 768 | 768 | 768 | same RTL | same RTL | same RTL | 768 | 768 | 768 |
-| router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
-| scan shift, eight chains | every bit | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | | | | 2,051 bits, 0 mismatches | 2,051 bits, 0 mismatches | 2,053 bits, 0 mismatches |
-| standard cells | <= 75,000 (1.1) | 86,659 | 62,452 | 64,082 | 86,809 | 62,910 | 64,536 | 64,536 | 72,956 (<= 75,000) | 66,988 (<= 70,000) |
-| standard-cell area | <= 10,600 um2 (1.1) | 11,095.5 um2 | 9,877.4 um2 | 10,018.6 um2 | 11,107.1 um2 | 9,911.1 um2 | 10,052.4 um2 | 10,052.4 um2 | 10,989.5 um2 (<= 11,100) | 10,145.1 um2 (<= 10,600) |
-| power, run `workload`, TT | <= 74.0 mW (1.1) | 75.65 mW | 67.42 mW | 67.36 mW | 75.68 mW | 67.52 mW | 67.46 mW | 67.47 mW | 77.50 mW (<= 83.0) | 68.58 mW (<= 70.0) |
-| of it in the SRAM macros | | 41.33 mW | 41.32 mW | 41.32 mW | | | | | 45.61 mW | 41.30 mW |
+## The mended RTL
 
-The grade's limits differ from A0's where its column says so, and its cache hit is 4 cycles. Its
-first build (commit 851739b, runs/grade_closure.rst) missed the area goal with 11,613 um2 at setup
-+19.7 ps; setup repair on failing paths alone took 624 um2 off.
+Three faults of the RTL were seen at the ports of every level after release 1.4. Each is mended at
+its cause, and each has a directed test beside the locked testbench that failed at every level on
+the RTL as it stood and passes after the mend. Each test has a target for every level (A0 and B0,
+C0, the grade and the derivative, and `_all` for the four), and all run in CI and in
+`make signoff`.
 
-The 1.2 counts and areas include the 1,374 spare cells (137.6 um2), which C0 keeps, the 123 that it
-uses among them.
-The cell counts are those of the placement check of the sign-off command, as `make
-cell_breakdown` gives them (no fill, tap or macro). The cache hit (3 cycles) and the progress
-report to grant (2 cycles) are held by assertions in the RTL, which did not change. The two hold
-buffers that sat on the worst 1.0 setup path (`cur_tvalid` into the current-view store) served the
-hold of the same endpoint from `cur_tdata[33]`, because hold repair puts its buffers at the
-endpoint pin, where they delay every path into it (runs/causes_1_0.rst). In 1.1 that endpoint has
-no hold buffer, and the worst setup is the scan output path from an APB register to
-`scan_out[0]` under the 888 ps bound between the clocks.
+| fault | mend | test |
+|---|---|---|
+| Lines read at wrong addresses, with no error, when a stride exceeds 37,448 bytes: a partial product of the row offset lost its top bit | the partial products are 19 bits wide (5685d61) | `make stride_reads`, and `make stride_reads_fails` on a copy with the fault (runs/tb_stride_and_stale.rst) |
+| A tile of picture P+4 was computed from picture P's lines when its layer's report stayed invalid through P+1 to P+3 | the released lines of a layer whose report is invalid are dropped (5685d61) | `make stale_report`, and `make stale_report_fails` (runs/tb_stride_and_stale.rst) |
+| Tiles of two and three candidates within the spread took 777 to 865 cycles a tile-candidate, because line fills waited behind strips that held the same cache banks for a whole turn | the cache bank of each pixel group turns with the row (8ba277b), reviewed as F1 to F4 of the design review | `make spread_two`: 768.00 at two and three candidates, reads answered after 40 and 1 cycle (runs/fill_bank_skew.rst) |
+
+No ECO or metal change was made for the mends; every level was laid out again. The new layouts
+needed these changes, each with its cause in its commit and run record:
+
+- A0's placement fills the macro pin channels to 15% (was 20%), because the repair after
+  legalization filled the channel between luma banks 0 and 1 to 26% against the 25% of
+  `make floorplan_check` (66e8ec8).
+- The grade's gate registers at the five core handshake outputs are cleared straight from
+  `core_rst_n` (1f1f671). Laid out again, the grade's reset assertion took 1,165.6 ps through the
+  synchronizer and its tree to `res_tvalid` against the 800 ps bound; it now takes 648.8 ps
+  (`make reset_paths_1g25`). The crossing is listed in `signoff/ivr_1g25.toml` with its reason
+  under the scheme that the crossings check takes without verifying it; the testbench's reset runs
+  and `make reset_check_1g25` cover it.
+- The grade's routed repair stage repairs slews once more on the extracted wires after detailed
+  routing, where its detailed routing had left one net at 87.5 ps against 80 ps.
+- C0's ECO leaves out the two XNOR2 spares of cluster 92, at the west edge, whose outputs the
+  router cannot reach (6a8249e).
+- The sign-off configurations of B0 and C0 name the clock buffers and spare flops that their ECOs
+  changed on the new base (08bea93, 047d23a).
+- The proof behind mutant 93 passes again on the mended sequencers of A0 and C0
+  (runs/formal_lines_idle.rst).
+
+Signed off on the mended RTL: A0, B0, the grade and the derivative, each by SIGNOFF PASS (A0 28
+checks, B0 29, the grade 28, the derivative 28), every goal met, on the builds named in section
+Targets and results (runs/signoff_mended_rtl.rst). Every own check of `make signoff` passed on
+that build but `make cell_check` of A0 (utilization, listed below); the hand-off read-backs, which
+compare against a level's sign-off timing, were run after their levels' sign-off runs, A0's on the
+build of 66e8ec8.
+
+Not signed off: C0. Its sign-off run failed electrical alone: 5 pins over the 80 ps transition
+limit at SS, worst 94.0 ps, on nets of the metal-only ECO's spare gates in clusters 19 and 20.
+The ECO's two repair rounds found no free spare driver near those nets, and a lower slew target
+for the spare choice made it worse. Every other check of C0 passed. The item is listed in
+[signoff/pending](signoff/pending), and release 1.4's C0 stays the released one.
+
+Open, as [signoff/pending](signoff/pending) lists them: C0's transitions above, and from
+earlier releases mutant 93 in the grade, the acknowledge-low rule and A0's utilization at the
+floorplan (50.2% against 52 +- 1%). No locked limit misstates the requirements, and there is no
+'tool:' row.
+
+Weaknesses that no check fails:
+
+- The grade's crossing from `core_rst_n` into its five handshake gate registers is listed with
+  its reason, and the crossings check takes such an entry without verifying it.
+- CI takes about 26 minutes, above the 20 it aims at.
+- The derivative's power is 69.49 mW against its 70.0 mW goal, and its worst data transition 79.1
+  ps against 80 ps.
+- The 78-cycle bound on `m_axi_rready` is argued in the Interface and measured by no test.
+- `make stale_report_fails` breaks A0's copy of the sequencer only; the grade's own copy has no
+  failing copy of its own, although the test failed on it before the mend.
 
 ## Releases
 
@@ -308,12 +352,13 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
 | `make bench_covers`, `make bench_sram` | the design review's covers counted on the RTL, and the SRAM model test |
+| `make stride_reads_all`, `make stale_report_all`, `make spread_two_all`, `make stride_reads_fails`, `make stale_report_fails` | the directed tests of large strides, of stale lines under an invalid report and of two and three candidates within the spread at every level (each also alone: `NAME`, `NAME_c0`, `NAME_1g25`, `NAME_sq`), and the failing copies of the first two |
 | `make formal_lines_idle`, `make formal_lines_idle_c0`, `make formal_lines_idle_selftest` | the proof behind mutant 93 on A0's and C0's sequencers (about an hour each), and its failing self-test |
 
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
 its inputs changes. `build/` is not part of the repository.
 
-The test command, which CI runs, is `.ci/run`. Its 25 steps, grouped by level, are:
+The test command, which CI runs, is `.ci/run`. Its 26 steps, grouped by level, are:
 
 - A0: the sign-off command's function checks (lock, design, bench, coverage, mutants), the cover
   counts and the SRAM model test, the flow through global placement with its own checks,
@@ -326,27 +371,19 @@ The test command, which CI runs, is `.ci/run`. Its 25 steps, grouped by level, a
   B0, which CI does not run, so this run judges no taps, and the scan inputs drive nothing yet.
 - The grade: the design description, the lock, design and bench checks, the flow through global
   placement with the flow checks, the floorplan check on its detailed placement, equivalence of
-  its placed netlist, its early sign-off run, and the directed tests (`commit_window`, `walk_hit`
-  and their failing copies).
+  its placed netlist, its early sign-off run, and the directed tests `commit_window` and
+  `walk_hit` with their failing copies.
 - The derivative: the design description, the lock, design and bench checks, the placement with
   the floorplan check and the check's failing input, the early sign-off run on its detailed
   placement, and the proof of its bank module with its failing copy.
+- Every level: the directed tests `stride_reads`, `stale_report` and `spread_two`, with the
+  failing copies of the first two.
 - The self-tests of the project's checks.
 
-In a fresh clone with an empty HOME at commit 2a62069, the 20 steps that CI had then passed in 17
-minutes 59 seconds on 4 threads. The five steps added since were timed alone on 4 threads, each
-after the earlier steps had built its input:
-
-| step | input | seconds |
-|---|---|---|
-| `synth_c0` | C0's patched RTL | 10 |
-| `signoff_early_c0` | C0's synthesized netlist | 71 |
-| `signoff_early_b0` | A0's detailed placement | 169 |
-| `floorplan_check_1g25` | the grade's placement, with chain stitching, spares and detailed placement | 17 |
-| `signoff_early_sq` | the derivative's detailed placement | 165 |
-
-The whole run is therefore estimated at about 25 minutes, above the 20 minutes that CI aims at,
-until it is timed again in a fresh clone.
+In a fresh clone of commit 047d23a with an empty HOME, `.ci/run` passed its 26 steps in 25
+minutes 54 seconds on 4 threads, with a sign-off run and the project's own checks running beside
+it. That is above the 20 minutes that CI aims at: the four early sign-off runs take about two
+minutes each, and the sign-off command's function checks about five.
 
 ## Tools
 
