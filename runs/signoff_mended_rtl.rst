@@ -13,7 +13,7 @@ detailed placement failed ``make floorplan_check`` (the channel between luma ban
 full against 25%), so A0's placement now fills the pin channels to 15% (66e8ec8). A second clean
 ``make signoff``, of 66e8ec8 in a fresh clone with ``build/`` empty, gave SIGNOFF PASS at A0, but
 its build stopped at the C0 ECO, whose routing found no access point to the output of an XNOR2
-spare of cluster 92 at the west edge (DRT-0073), and its B0 run failed the frozen check, whose
+spare of cluster 92 at the west edge, and its B0 run failed the frozen check, whose
 list of resized clock buffers was that of the old base. The same build showed the grade's reset
 assertion at 1,165.6 ps against 800 ps and, after that was mended, one net at 83.4 ps against
 80 ps at sign-off. Those runs were stopped, and the changes below were made.
