@@ -19,7 +19,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from c0_cones import Design, read_liberty  # noqa: E402
-from c0_place_timing import PatchTiming, read_timing  # noqa: E402
+from c0_place_timing import PatchTiming, RoutingDensity, read_timing  # noqa: E402
 
 FLOP_KINDS = {"DFFHQNx1": ["DFFHQNx1", "SDFHx1"]}
 TIE_PINS = {"TIEHIx1": ("hi", "H"), "TIELOx1": ("lo", "L")}
@@ -122,9 +122,18 @@ def main():
                         help="ps of transition at a net's far end above which the choice pays")
     parser.add_argument("--slew-weight", type=float, default=4.0, help="cost of each ps squared above the target")
     parser.add_argument("--wire-weight", type=float, default=0.05, help="cost of each um of weighted wire")
-    # the platform's signal wire in its RC settings, kohm and fF per um
+    # the platform's signal wire resistance in its RC settings, kohm per um
     parser.add_argument("--wire-r", type=float, default=0.0323)
-    parser.add_argument("--wire-c", type=float, default=0.173)
+    # Capacitance per um of a patch net as routed among the held nets of B0: a base, and a share of
+    # the B0 wire per bin in the net's box on the density layers. The defaults are the least-squares
+    # fit of scripts/c0_wire_fit.py over the 70 patch nets of 10 um or more of the C0 layout built
+    # from 6a8249e (extracted capacitance against half perimeter; correlation 0.69 with the density;
+    # 0.084 to 0.306 fF/um).
+    parser.add_argument("--wire-c", type=float, default=0.119, help="fF per um of a net in an empty box")
+    parser.add_argument("--wire-c-density", type=float, default=0.00111,
+                        help="fF per um added for each um of B0 wire per bin in the net's box; 0 for a flat model")
+    parser.add_argument("--density-layers", nargs="+", default=["M4", "M5", "M6", "M7"])
+    parser.add_argument("--density-bin", type=float, default=2.0, help="um")
     parser.add_argument("--timing-report", help="the model's figures of each net after the choice")
     parser.add_argument("--port-load", type=float, default=0.6, help="fF of a port buffer's input")
     parser.add_argument("--tcl", required=True, help="connection changes for the layout database")
@@ -324,6 +333,7 @@ def main():
     # The choice is then made again by the patch's timing: gates move to free spares of their kind or
     # swap with another gate of it, in a seeded annealing, against the weighted arrival at each point
     # (scripts/c0_place_timing.py), the transition over a target at each net's far end, and the wire.
+    gate_slew = {}
     if args.arrivals:
         arrivals = {}
         for line in open(args.arrivals):
@@ -377,8 +387,10 @@ def main():
             critical = point[0] in objects and objects[point[0]].get("clock") == args.critical_clock
             weights[identifier if point[0] != "port" else resolve(identifier)] = \
                 args.critical_weight if critical else 1.0
+        density = (RoutingDensity(args.def_file, set(args.density_layers), args.density_bin)
+                   if args.wire_c_density else None)
         timing = PatchTiming(models, objects, masters, drivers, sinks, points, args.wire_r, args.wire_c,
-                             "BUFx2_ASAP7_75t_L", 30.0, args.port_load)
+                             "BUFx2_ASAP7_75t_L", 30.0, args.port_load, density, args.wire_c_density)
 
         def where(key):
             return place[key] if key in place else fixed[key]
@@ -454,8 +466,9 @@ def main():
                     assigned[other], place[other] = saved[2]
                     masters[other] = saved[2][0][3]
         summary("timing after")
+        arrival, net_slew, net_length_now = timing.evaluate(where)
+        gate_slew = {net: net_slew[net] for net in gate_nets}
         if args.timing_report:
-            arrival, net_slew, net_length_now = timing.evaluate(where)
             with open(args.timing_report, "w") as handle:
                 handle.write("# net, half perimeter in um and transition at its far end in ps, by the model\n")
                 for net in sorted(net_slew):
@@ -539,7 +552,10 @@ def main():
         edge_source[identifier] = (spare[2], spare[3])
 
     # Transition: a net longer than a spare gate can drive gets a spare buffer near its driver,
-    # which then drives every load of the patch on that net.
+    # which then drives every load of the patch on that net. The nets that spare gates drive over
+    # the transition target by the model are served first, the worst first: a gate's x1 output has
+    # no other remedy, while an edge's branch hangs on a driver of B0 that the transition repair can
+    # still relieve. The other nets follow by their extent, the longest first.
     buffers = {}
     port_driven = {}
     driver_place = dict(edge_source)
@@ -556,7 +572,10 @@ def main():
         ys = [source[1]] + [p[1] for p in points]
         return max(xs) - min(xs) + max(ys) - min(ys)
 
-    for net in sorted((net for net in nets if net in driver_place), key=extent, reverse=True):
+    urgent = sorted((net for net in gate_slew if net in driver_place and gate_slew[net] > args.slew_target),
+                    key=lambda net: gate_slew[net], reverse=True)
+    rest = sorted((net for net in nets if net in driver_place and net not in urgent), key=extent, reverse=True)
+    for net in urgent + rest:
         source = driver_place[net]
         sinks = [(other, place[other]) for other in nets[net]
                  if any(objects[other]["pins"][pin] == net for pin in objects[other]["pins"] if pin not in ("Y", "QN"))]

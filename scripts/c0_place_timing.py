@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Timing of the C0 patch as its gates sit on spares, for the choice of spares in c0_assign.py.
 
-Each net is a half-perimeter wire with the platform's signal resistance and capacitance per um,
-loaded by its input pins. A cell's delay and output transition come from the slow corner's NLDM
+Each net is a half-perimeter wire with the platform's signal resistance per um and a capacitance
+per um that grows with the routing of B0 in the net's box (RoutingDensity), loaded by its input
+pins. A cell's delay and output transition come from the slow corner's NLDM
 tables, the worse of rise and fall, at the transition that reaches its input. Each edge of the
 cones arrives as in B0 at its place and is driven as by a spare BUFx2 there, since a new branch of
 a B0 net is taken by a spare buffer near its source. The model knows nothing of the buffers that
@@ -13,6 +14,60 @@ import re
 from c0_cones import open_text
 
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
+
+
+class RoutingDensity:
+    """Wire of the routed layout on the given layers, in um for each square bin, as prefix sums, so
+    that the mean over any box is read at once. A patch net routed again among the held nets of B0
+    detours and changes layer where their wire is dense, and gains coupling; its capacitance per um
+    follows the density of its box."""
+
+    def __init__(self, path, layers, size):
+        self.size = size
+        bins = {}
+        units = 1000.0
+        section = False
+        for line in open(path):
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                units = float(text.split()[3])
+            elif text.startswith("NETS "):
+                section = True
+            elif text.startswith("END NETS"):
+                break
+            elif section:
+                match = re.match(r"(?:\+ ROUTED|NEW) (\w+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", text)
+                if not match or match.group(1) not in layers:
+                    continue
+                x1, y1 = int(match.group(2)) / units, int(match.group(3)) / units
+                x2 = x1 if match.group(4) == "*" else int(match.group(4)) / units
+                y2 = y1 if match.group(5) == "*" else int(match.group(5)) / units
+                length = abs(x2 - x1) + abs(y2 - y1)
+                pieces = max(1, int(length / 0.5))
+                for piece in range(pieces):
+                    share = (piece + 0.5) / pieces
+                    key = (int((x1 + (x2 - x1) * share) // size), int((y1 + (y2 - y1) * share) // size))
+                    bins[key] = bins.get(key, 0.0) + length / pieces
+        if not bins:
+            raise SystemExit(f"c0_place_timing: {path} has no routed wire on {' '.join(layers)}")
+        self.columns = max(key[0] for key in bins) + 2
+        self.rows = max(key[1] for key in bins) + 2
+        self.prefix = [[0.0] * (self.rows + 1) for _ in range(self.columns + 1)]
+        for column in range(self.columns):
+            running = 0.0
+            for row in range(self.rows):
+                running += bins.get((column, row), 0.0)
+                self.prefix[column + 1][row + 1] = self.prefix[column][row + 1] + running
+
+    def mean(self, x_low, y_low, x_high, y_high, halo=1.0):
+        """Mean wire per bin over the bins that a box, widened by the halo, touches."""
+        def index(value, limit):
+            return min(max(int(value // self.size), 0), limit - 1)
+        c0, c1 = index(x_low - halo, self.columns), index(x_high + halo, self.columns)
+        r0, r1 = index(y_low - halo, self.rows), index(y_high + halo, self.rows)
+        total = (self.prefix[c1 + 1][r1 + 1] - self.prefix[c0][r1 + 1] - self.prefix[c1 + 1][r0]
+                 + self.prefix[c0][r0])
+        return total / ((c1 - c0 + 1) * (r1 - r0 + 1))
 
 
 def _numbers(text):
@@ -129,7 +184,7 @@ class PatchTiming:
     """
 
     def __init__(self, models, objects, masters, drivers, sinks, points, wire_r, wire_c, edge_master,
-                 edge_slew, port_load):
+                 edge_slew, port_load, density=None, wire_c_density=0.0):
         self.models = models
         self.objects = objects
         self.masters = masters
@@ -138,6 +193,8 @@ class PatchTiming:
         self.points = points
         self.wire_r = wire_r
         self.wire_c = wire_c
+        self.density = density
+        self.wire_c_density = wire_c_density
         self.edge_model = models[edge_master]
         self.edge_arc = next(iter(self.edge_model["arcs"].values()))
         self.edge_slew = edge_slew
@@ -194,7 +251,10 @@ class PatchTiming:
             ys = [source[1]] + [p[1] for p in places]
             length = max(xs) - min(xs) + max(ys) - min(ys)
             net_length[net] = length
-            wire = self.wire_c * length
+            wire_c = self.wire_c
+            if self.density is not None:
+                wire_c += self.wire_c_density * self.density.mean(min(xs), min(ys), max(xs), max(ys))
+            wire = wire_c * length
             total = wire + load
             if driver[0] == "cell":
                 name, pin = driver[1], driver[2]
