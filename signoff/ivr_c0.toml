@@ -24,7 +24,7 @@ start = "$start"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 # the spare flops that the ECO connects to a clock leaf, as build/ivr_c0/registers.txt lists them,
 # under their names in B0 and under the names of the registers that they become
-except = ["spare_019_sdfhx1_0", "spare_027_sdfhx1_0", "spare_020_dffhqnx1_0",
+except = ["spare_065_sdfhx1_0", "spare_069_sdfhx1_0", "spare_020_dffhqnx1_0",
           "u_seq.command_error*", "u_regs.u_apb.u_command_error_sync.stage1*", "u_regs.u_apb.u_command_error_sync.stage2*"]
 reason = "C0 is a metal-only change on the B0 base; its three new registers are spare flops whose clock pins move from the tie-low net to a leaf of the core_clk or apb_clk tree, so they join the tree as sinks"
 
