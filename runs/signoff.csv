@@ -51,11 +51,11 @@ ivr_c0,exceptions,11
 ivr_c0,hold_slack_ns,0.006046
 ivr_c0,max_delays_ns,0.888
 ivr_c0,period_ns,0.88889
-ivr_c0,power_mw,67.7965
+ivr_c0,power_mw,67.7966
 ivr_c0,setup_slack_ns,0.021583
 ivr_c0,synth_cells,50044
 ivr_c0,timed_endpoints,49244
-ivr_c0,wire_length_um,432554
+ivr_c0,wire_length_um,432600
 ivr_sq,bench_tile_cycles,768
 ivr_sq,cell_area_um2,10210.1
 ivr_sq,core_area_um2,34909.2
