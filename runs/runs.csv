@@ -76,3 +76,6 @@ signoff_mended_b0,2026-12-25,08bea93,signoff,21.6,0,6.0,0,0,10040.0,64874,fresh 
 signoff_mended_c0,2026-12-26,047d23a,signoff,21.6,0,6.0,0,0,10040.0,64874,fresh build of 6a8249e: SIGNOFF FAIL ivr_c0 (28 passed; electrical: 5 pins over 80 ps at SS; worst 94.0 ps on spare gates of clusters 19 and 20); 136 spares; 214 nets routed again
 signoff_mended_1g25,2026-12-25,08bea93,signoff,17.4,0,8.0,0,0,11006.0,72976,fresh build of 6a8249e: SIGNOFF PASS ivr_1g25 (28); handshake gates cleared from core_rst_n (reset path 648.8 ps); slews repaired again after detailed routing
 signoff_mended_sq,2026-12-26,08bea93,signoff,23.8,0,9.1,0,0,10210.1,67513,fresh build of 6a8249e: SIGNOFF PASS ivr_sq (28); goals met (69.49 mW against 70.0)
+c0_density_trial,2026-12-26,uncommitted,eco_c0,13.3,0,6.6,,,10030.2,64651,trial build from the B0 of 6a8249e (4 threads): spare choice with the density model and buffers by extent; flow's extraction worst 79.8 ps at the 75 ps repair mark; none over 80 ps
+c0_density_order_trial,2026-12-26,uncommitted,eco_c0,13.3,0,6.6,,,10030.2,64651,trial build as above with the buffers for gate nets over the target first; worst 77.9 ps; none over 80 ps; kept as 98e33a1
+signoff_c0_spare_choice,2026-12-26,a1f6a66,signoff,21.6,0,6.0,0,0,10040.0,64874,build of a1f6a66 (A0 and B0 as in 6a8249e; a fresh clone rebuilt C0 byte for byte): SIGNOFF PASS ivr_c0 (29); data transitions 77.6 ps at SS; 147 spares; 227 nets routed again

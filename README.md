@@ -32,25 +32,28 @@ southeast with the store's logic between them and the east pins.
 Release 1.4 had three faults of the RTL that were seen at the ports of every level. They are
 mended after it (section The mended RTL below), and every level was laid out again from
 synthesis, B0 and C0 by their ECOs on the new A0 and B0. The table gives the sign-off figures of
-that layout. The columns of B0, C0, the grade and the derivative are from sign-off runs, one at a
-time, on the build of a fresh clone of commit 6a8249e with `build/` empty, with the sign-off
-configurations of B0 and C0 as committed in 08bea93 and 047d23a. A0's column is from the clean
-`make signoff` of commit 66e8ec8, whose A0 DEF, netlist and SPEF that build rebuilt byte for byte
-(runs/signoff_mended_rtl.rst). The figures of the releases are in their run records.
+that layout. The columns of B0, the grade and the derivative are from sign-off runs, one at a
+time, on the build of a fresh clone of commit 6a8249e with `build/` empty, with B0's sign-off
+configuration as committed in 08bea93. A0's column is from the clean `make signoff` of commit
+66e8ec8, whose A0 DEF, netlist and SPEF that build rebuilt byte for byte
+(runs/signoff_mended_rtl.rst). C0's column is from its sign-off run on the build of commit a1f6a66,
+whose A0 and B0 are those of the build of 6a8249e byte for byte and whose C0 ECO takes the spare
+choice of 98e33a1 (runs/c0_spare_choice.rst). The figures of the releases are in their run
+records.
 
 | target | limit | A0 | B0 | C0 | grade | derivative |
 |---|---|---|---|---|---|---|
 | setup WNS, SS, 27 ps uncertainty | >= 0 | +31.8 ps | +21.6 ps | +21.6 ps | +17.4 ps | +23.8 ps |
 | hold, worst corner | >= 0 at 5 ps (A0), 10 ps (the others) | +13.1 ps | +6.0 ps | +6.0 ps | +8.0 ps | +9.1 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (the others) | met, data 88.5 ps; clock 36.6 ps | met, data 74.3 ps; clock 36.6 ps | unmet, data 94.0 ps; clock 36.6 ps | met, data 73.1 ps; clock 27.0 ps | met, data 79.1 ps; clock 27.0 ps |
-| core_clk insertion delay, SS | <= 350 ps | 237.5 ps; 300.8 ps by `make clock_check` | 237.6 ps | 237.6 ps | 246.2 ps; 303.0 ps by `make clock_check_1g25` | 229.3 ps; 282.6 ps by `make clock_check_sq` |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (the others) | met, data 88.5 ps; clock 36.6 ps | met, data 74.3 ps; clock 36.6 ps | met, data 77.6 ps; clock 36.6 ps | met, data 73.1 ps; clock 27.0 ps | met, data 79.1 ps; clock 27.0 ps |
+| core_clk insertion delay, SS | <= 350 ps | 237.5 ps; 300.8 ps by `make clock_check` | 237.6 ps | 237.9 ps | 246.2 ps; 303.0 ps by `make clock_check_1g25` | 229.3 ps; 282.6 ps by `make clock_check_sq` |
 | core_clk skew | <= 80 ps | 21.2 ps; 42.6 ps by `make clock_check` | 22.0 ps | 22.0 ps | 26.1 ps; 41.9 ps by `make clock_check_1g25` | 23.0 ps; 47.2 ps by `make clock_check_sq` |
 | port registers against the mean | 5% of the period | 8.8 ps | 11.4 ps | 11.3 ps | 13.5 ps (40 ps) | 12.3 ps |
 | SLVT share of cells | <= 28% | 6.1% |  |  | 7.2% | 6.2% |
 | utilization at the floorplan | 52 +- 1% (`make cell_check`) | 50.2%, unmet | same outline | same outline | 51.9% | 58.8%, a figure (the slot is fixed) |
 | static IR drop per rail | <= 2% | 0.491%, estimate | 0.513%, estimate | 0.513%, estimate | 0.515%, estimate | 0.363%, estimate |
 | hold buffers, share of cell area | <= 10% | 2.92% | 3.00% | as B0 | 1.27% | 1.47% |
-| cells changed by the ECO | <= 4% of A0 (B0); none (C0) |  | 586 of 64,326 (0.91%) | none; 136 spares connected, 214 nets routed again | no ECO | no ECO |
+| cells changed by the ECO | <= 4% of A0 (B0); none (C0) |  | 586 of 64,326 (0.91%) | none; 147 spares connected, 227 nets routed again | no ECO | no ECO |
 | cycles a tile-candidate, two to four candidates | <= 768 | 768 | same RTL | 768 | 768 | 768 |
 | router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
 | scan shift, eight chains | every bit | 2,049 bits, 0 mismatches |  | 2,049 bits, 0 mismatches | 2,054 bits, 0 mismatches | 2,051 bits, 0 mismatches |
@@ -58,7 +61,7 @@ configurations of B0 and C0 as committed in 08bea93 and 047d23a. A0's column is 
 | standard-cell area | <= 10,600 um2; 11,100 (grade) | 9,999.0 um2 | 10,040.0 um2 | 10,040.0 um2 | 11,006.0 um2 | 10,210.1 um2 |
 | power, run `workload`, TT | <= 74.0 mW; 83.0 (grade); 70.0 (derivative) | 67.63 mW | 67.78 mW | 67.80 mW | 78.25 mW | 69.49 mW |
 | of it in the SRAM macros |  | 41.47 mW | 41.47 mW | 41.47 mW | 45.68 mW | 41.41 mW |
-| reset assertion to the handshake outputs | 888 ps; 800 ps (grade) | 490.3 ps | 490.6 ps | 496.3 ps | 648.8 ps | 660.1 ps |
+| reset assertion to the handshake outputs | 888 ps; 800 ps (grade) | 490.3 ps | 490.6 ps | 495.6 ps | 648.8 ps | 660.1 ps |
 
 The grade's and the derivative's limits differ from A0's where the limit column says so, and the
 grade's cache hit is 4 cycles against 3. The cell counts are those of the placement check of the
@@ -97,28 +100,27 @@ needed these changes, each with its cause in its commit and run record:
   routing, where its detailed routing had left one net at 87.5 ps against 80 ps.
 - C0's ECO leaves out the two XNOR2 spares of cluster 92, at the west edge, whose outputs the
   router cannot reach (6a8249e).
+- C0's choice of spares reads a patch net's capacitance per um from B0's routing density in the
+  net's box, and gives the spare buffers first to the nets that spare gates drive over the
+  transition target (98e33a1). With the platform's flat figure, two x1 nets through the densest
+  band of B0's wiring reached 94.0 ps at sign-off against 80 ps (runs/c0_spare_choice.rst).
 - The sign-off configurations of B0 and C0 name the clock buffers and spare flops that their ECOs
-  changed on the new base (08bea93, 047d23a).
+  changed on the new base (08bea93, 86f6f59).
 - The proof behind mutant 93 passes again on the mended sequencers of A0 and C0
   (runs/formal_lines_idle.rst).
 
-Signed off on the mended RTL: A0, B0, the grade and the derivative, each by SIGNOFF PASS (A0 28
-checks, B0 29, the grade 28, the derivative 28), every goal met, on the builds named in section
-Targets and results (runs/signoff_mended_rtl.rst). Every own check of `make signoff` passed on
-that build but `make cell_check` of A0 (utilization, listed below); the hand-off read-backs, which
-compare against a level's sign-off timing, were run after their levels' sign-off runs, A0's on the
-build of 66e8ec8.
+Signed off on the mended RTL: A0, B0, C0, the grade and the derivative, each by SIGNOFF PASS (A0 28
+checks, B0 29, C0 29, the grade 28, the derivative 28), every goal met, on the builds named in
+section Targets and results (runs/signoff_mended_rtl.rst, runs/c0_spare_choice.rst). Every own check of
+`make signoff` passed on those builds but `make cell_check` of A0 (utilization, listed below); the
+hand-off read-backs, which compare against a level's sign-off timing, were run after their levels'
+sign-off runs, A0's on the build of 66e8ec8. C0's own checks (`make reset_paths_c0`,
+`scan_check_c0`, `reset_check_c0`, `handoff_c0_check`) ran again on the build of a1f6a66. No
+`signoff run --release` was made on the mended RTL, and release 1.4 stays the released one.
 
-Not signed off: C0. Its sign-off run failed electrical alone: 5 pins over the 80 ps transition
-limit at SS, worst 94.0 ps, on nets of the metal-only ECO's spare gates in clusters 19 and 20.
-The ECO's two repair rounds found no free spare driver near those nets, and a lower slew target
-for the spare choice made it worse. Every other check of C0 passed. The item is listed in
-[signoff/pending](signoff/pending), and release 1.4's C0 stays the released one.
-
-Open, as [signoff/pending](signoff/pending) lists them: C0's transitions above, and from
-earlier releases mutant 93 in the grade, the acknowledge-low rule and A0's utilization at the
-floorplan (50.2% against 52 +- 1%). No locked limit misstates the requirements, and there is no
-'tool:' row.
+Open, as [signoff/pending](signoff/pending) lists them, all from earlier releases: mutant 93 in
+the grade, the acknowledge-low rule and A0's utilization at the floorplan (50.2% against 52 +- 1%).
+No locked limit misstates the requirements, and there is no 'tool:' row.
 
 Weaknesses that no check fails:
 
@@ -127,6 +129,8 @@ Weaknesses that no check fails:
 - CI takes about 26 minutes, above the 20 it aims at.
 - The derivative's power is 69.49 mW against its 70.0 mW goal, and its worst data transition 79.1
   ps against 80 ps.
+- C0's capacitance model for the choice of spares is fitted on one layout, the one it corrects
+  (70 nets, correlation 0.69), and C0's worst data transition is 77.6 ps against 80 ps.
 - The 78-cycle bound on `m_axi_rready` is argued in the Interface and measured by no test.
 - `make stale_report_fails` breaks A0's copy of the sequencer only; the grade's own copy has no
   failing copy of its own, although the test failed on it before the mend.
