@@ -144,6 +144,24 @@ hand-off read-back after the second):
    mask_compare: PASS, base layers unchanged over 47 layers; changed: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
    held_nets: PASS, 69149 nets held line for line, 227 rerouted
 
+The model on the new layout
+---------------------------
+
+``scripts/c0_wire_fit.py`` on the signed-off layout (its DEF and SPEF against the same B0) reads
+the model on nets that it did not come from:
+
+.. code-block:: text
+
+   c0_wire_fit: 67 nets; capacitance per um = 0.1266 + 0.000820 * density (fF/um, um of wire per
+   2 um bin on M4 M5 M6 M7); correlation 0.56; 0.088 to 0.224 fF/um
+
+Against these 67 nets the committed terms (0.119 + 0.00111 * density) read the capacitance per um
+with a mean error of -0.004 fF/um and a spread of 0.025 (at most 0.059 under, on
+``c0_slew1_net79381``). The platform's flat 0.173 gives a mean of -0.014 and a spread of 0.029
+(at most 0.051 under). No patch net of the new layout exceeds 0.224 fF/um. The worst nets of the
+old layout went through the densest band, and this layout has no net there. The model's gain on
+this layout is therefore small.
+
 Not run: ``signoff run --release``, and a clean ``make signoff`` of the whole project; C0's
 inputs other than its ECO are those of the build of 6a8249e, whose other levels'
 verdicts stand (runs/signoff_mended_rtl.rst).

@@ -130,7 +130,9 @@ Weaknesses that no check fails:
 - The derivative's power is 69.49 mW against its 70.0 mW goal, and its worst data transition 79.1
   ps against 80 ps.
 - C0's capacitance model for the choice of spares is fitted on one layout, the one it corrects
-  (70 nets, correlation 0.69), and C0's worst data transition is 77.6 ps against 80 ps.
+  (70 nets, correlation 0.69). On the signed-off layout it reads the patch nets with a spread of
+  0.025 fF/um, against 0.029 for the flat figure. C0's worst data transition is 77.6 ps against
+  80 ps.
 - The 78-cycle bound on `m_axi_rready` is argued in the Interface and measured by no test.
 - `make stale_report_fails` breaks A0's copy of the sequencer only; the grade's own copy has no
   failing copy of its own, although the test failed on it before the mend.
