@@ -126,7 +126,6 @@ Weaknesses that no check fails:
 
 - The grade's crossing from `core_rst_n` into its five handshake gate registers is listed with
   its reason, and the crossings check takes such an entry without verifying it.
-- CI takes about 26 minutes, above the 20 it aims at.
 - The derivative's power is 69.49 mW against its 70.0 mW goal, and its worst data transition 79.1
   ps against 80 ps.
 - C0's capacitance model for the choice of spares is fitted on one layout, the one it corrects
@@ -364,7 +363,10 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
 its inputs changes. `build/` is not part of the repository.
 
-The test command, which CI runs, is `.ci/run`. Its 26 steps, grouped by level, are:
+The test command, which CI runs, is `.ci/run`. Its 26 steps run in two lanes side by side, each
+in order with half of the threads: A0 and B0 in one lane, and C0, the grade, the derivative, the
+directed tests and the checks' self-tests in the other. No target is built by both lanes. Grouped by
+level, the steps are:
 
 - A0: the sign-off command's function checks (lock, design, bench, coverage, mutants), the cover
   counts and the SRAM model test, the flow through global placement with its own checks,
@@ -386,10 +388,10 @@ The test command, which CI runs, is `.ci/run`. Its 26 steps, grouped by level, a
   failing copies of the first two.
 - The self-tests of the project's checks.
 
-In a fresh clone of commit 047d23a with an empty HOME, `.ci/run` passed its 26 steps in 25
-minutes 54 seconds on 4 threads, with a sign-off run and the project's own checks running beside
-it. That is above the 20 minutes that CI aims at: the four early sign-off runs take about two
-minutes each, and the sign-off command's function checks about five.
+In a fresh clone of commit d2b958f with an empty HOME and nothing running beside it, `.ci/run`
+passed its 26 steps in 17 minutes 33 seconds with its default 8 threads, 4 to each lane. The A0
+lane took 1,053 s and the other 883 s. The A0 lane's longest steps are the sign-off command's function checks
+on A0 (405 s) and the cover counts (245 s).
 
 ## Tools
 
