@@ -9,7 +9,8 @@ SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check 
   reset_paths_1g25 equiv_final_1g25 handoff_check_1g25 bench_1g25 commit_window commit_window_fails \
   walk_hit walk_hit_fails scan_check_sq reset_check_sq clock_check_sq cell_check_sq floorplan_check_sq \
   floorplan_check_sq_fails reset_paths_sq equiv_final_sq handoff_check_sq bench_sq formal_resid_banks \
-  formal_resid_banks_selftest stride_reads_all stride_reads_fails stale_report_all stale_report_fails spread_two_all
+  formal_resid_banks_selftest stride_reads_all stride_reads_fails stale_report_all stale_report_fails \
+  stale_report_fails_1g25 spread_two_all
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff signoff_a0 signoff_b0 signoff_c0 signoff_1g25 signoff_sq signoff_checks equiv_final equiv_final_1g25 \

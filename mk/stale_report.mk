@@ -18,7 +18,8 @@ STALE_REPORT_BROKEN := $(STALE_REPORT_BUILD)/behind_valid_report
 STALE_REPORT_BREAK_FILE := ivr_seq_lines.sv
 STALE_REPORT_BREAK := s/(behind_report\[s\] *= *)!layer_valid *\|\| */\1layer_valid \&\& /
 
-.PHONY: stale_report stale_report_c0 stale_report_1g25 stale_report_sq stale_report_all stale_report_fails
+.PHONY: stale_report stale_report_c0 stale_report_1g25 stale_report_sq stale_report_all stale_report_fails \
+  stale_report_fails_1g25
 
 # $(call stale_report_files,DESIGN,FOLDER): the level's RTL, or its copies in FOLDER, read when the recipe runs
 stale_report_files = $$(python3 -c 'import json, os, sys; files = json.load(open(sys.argv[1]))["files"]; \
@@ -71,22 +72,32 @@ stale_report_all:
 	exit $$failed
 
 # The test must fail on the copy, and because the tile of picture P+4 found the stale lines of P.
+# $(call stale_report_break_run,TARGET,DESIGN,FOLDER,NAME,PERIOD): the level's RTL copied into FOLDER
+# with the break, run as NAME and judged
+define stale_report_break_run
+@rm -rf $(3) && mkdir -p $(3)
+@cp $(call stale_report_files,$(2),) $(3)/
+@cd $(3) && cp $(STALE_REPORT_BREAK_FILE) $(STALE_REPORT_BREAK_FILE).orig && \
+  sed -i -E '$(STALE_REPORT_BREAK)' $(STALE_REPORT_BREAK_FILE) && \
+  changed=$$(diff $(STALE_REPORT_BREAK_FILE).orig $(STALE_REPORT_BREAK_FILE) | grep -c '^>'); \
+  if [ "$$changed" -ne 1 ]; then \
+    echo "$(1): FAIL, $$changed lines of behind_report in $(STALE_REPORT_BREAK_FILE) changed, one expected"; exit 1; \
+  else \
+    diff $(STALE_REPORT_BREAK_FILE).orig $(STALE_REPORT_BREAK_FILE); true; \
+  fi
+@$(call stale_report_run,$(4),$(call stale_report_files,$(2),$(3)),$(5)); \
+  status=$$?; log=$(STALE_REPORT_BUILD)/$(4).log; \
+  grep "^stale_report: " $$log; \
+  if [ $$status -ne 0 ] && grep -q "^stale_report: FAIL.*stale lines of picture P found" $$log; then \
+    echo "$(1): PASS, the test fails on the copy because the tile of picture P+4 found stale lines"; \
+  else \
+    echo "$(1): FAIL, the test reports no stale line on the copy ($$log)"; exit 1; \
+  fi
+endef
+
 stale_report_fails: $(STALE_REPORT_A0_DESIGN) $(CELL_MODELS)
-	@rm -rf $(STALE_REPORT_BROKEN) && mkdir -p $(STALE_REPORT_BROKEN)
-	@cp $(call stale_report_files,$(STALE_REPORT_A0_DESIGN),) $(STALE_REPORT_BROKEN)/
-	@cd $(STALE_REPORT_BROKEN) && cp $(STALE_REPORT_BREAK_FILE) $(STALE_REPORT_BREAK_FILE).orig && \
-	  sed -i -E '$(STALE_REPORT_BREAK)' $(STALE_REPORT_BREAK_FILE) && \
-	  changed=$$(diff $(STALE_REPORT_BREAK_FILE).orig $(STALE_REPORT_BREAK_FILE) | grep -c '^>'); \
-	  if [ "$$changed" -ne 1 ]; then \
-	    echo "stale_report_fails: FAIL, $$changed lines of behind_report in $(STALE_REPORT_BREAK_FILE) changed, one expected"; exit 1; \
-	  else \
-	    diff $(STALE_REPORT_BREAK_FILE).orig $(STALE_REPORT_BREAK_FILE); true; \
-	  fi
-	@$(call stale_report_run,behind_valid_report,$(call stale_report_files,$(STALE_REPORT_A0_DESIGN),$(STALE_REPORT_BROKEN)),0.88889); \
-	  status=$$?; log=$(STALE_REPORT_BUILD)/behind_valid_report.log; \
-	  grep "^stale_report: " $$log; \
-	  if [ $$status -ne 0 ] && grep -q "^stale_report: FAIL.*stale lines of picture P found" $$log; then \
-	    echo "stale_report_fails: PASS, the test fails on the copy because the tile of picture P+4 found stale lines"; \
-	  else \
-	    echo "stale_report_fails: FAIL, the test reports no stale line on the copy ($$log)"; exit 1; \
-	  fi
+	$(call stale_report_break_run,stale_report_fails,$(STALE_REPORT_A0_DESIGN),$(STALE_REPORT_BROKEN),behind_valid_report,0.88889)
+
+# the same break in the grade's own sequencer (rtl_1g25/ivr_seq_lines.sv)
+stale_report_fails_1g25: $(STALE_REPORT_1G25_DESIGN) $(CELL_MODELS)
+	$(call stale_report_break_run,stale_report_fails_1g25,$(STALE_REPORT_1G25_DESIGN),$(STALE_REPORT_BROKEN)_1g25,behind_valid_report_1g25,0.8)

@@ -81,9 +81,15 @@ cycles while two tiles run, whose lines must all be read exactly once.
      - 27 of 27 lines read once
 
 ``make stale_report_fails`` puts the ``prog_valid`` qualification back into a copy of A0's
-sequencer and passes because the test then reports the stale lines. The grade's copy of the
-sequencer has no such failing copy of its own. The test failed on the grade's RTL before the mend
-and passes after it.
+sequencer and passes because the test then reports the stale lines. ``make
+stale_report_fails_1g25`` makes the same break in a copy of the grade's own sequencer
+(``rtl_1g25/ivr_seq_lines.sv``), at the grade's 0.8 ns. Run on commit 3f2d22b with the target
+added, it gave:
+
+.. code-block:: text
+
+   stale_report: FAIL, 2 errors: report invalid: stale lines of picture P found by the tile of P+4, 9 of 9 lines not read again, residuals of P+4 differ from the reference
+   stale_report_fails_1g25: PASS, the test fails on the copy because the tile of picture P+4 found stale lines
 
 What the tests leave out: ``stride_reads`` does not check ``m_axi_arsize`` or ``m_axi_arburst``,
 and its order check would not notice rows 0 and 1 of a line swapped. ``stale_report`` uses layer 0

@@ -89,9 +89,9 @@ lane_levels() {
 
     # directed tests of line reads at large strides, of stale lines under an invalid report and of two
     # and three candidates within the spread, at every level, with the copies that put the first two
-    # faults back
+    # faults back (the second in A0's and in the grade's sequencer)
     step directed make SIM_THREADS="$threads" stride_reads_all stride_reads_fails stale_report_all stale_report_fails \
-        spread_two_all
+        stale_report_fails_1g25 spread_two_all
 
     # the project's own checks on bad inputs
     step checks_selftest make checks-selftest

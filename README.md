@@ -81,7 +81,7 @@ C0, the grade and the derivative, and `_all` for the four), and all run in CI an
 | fault | mend | test |
 |---|---|---|
 | Lines read at wrong addresses, with no error, when a stride exceeds 37,448 bytes: a partial product of the row offset lost its top bit | the partial products are 19 bits wide (5685d61) | `make stride_reads`, and `make stride_reads_fails` on a copy with the fault (runs/tb_stride_and_stale.rst) |
-| A tile of picture P+4 was computed from picture P's lines when its layer's report stayed invalid through P+1 to P+3 | the released lines of a layer whose report is invalid are dropped (5685d61) | `make stale_report`, and `make stale_report_fails` (runs/tb_stride_and_stale.rst) |
+| A tile of picture P+4 was computed from picture P's lines when its layer's report stayed invalid through P+1 to P+3 | the released lines of a layer whose report is invalid are dropped (5685d61) | `make stale_report`, and `make stale_report_fails` and `make stale_report_fails_1g25` on A0's and the grade's sequencers (runs/tb_stride_and_stale.rst) |
 | Tiles of two and three candidates within the spread took 777 to 865 cycles a tile-candidate, because line fills waited behind strips that held the same cache banks for a whole turn | the cache bank of each pixel group turns with the row (8ba277b), reviewed as F1 to F4 of the design review | `make spread_two`: 768.00 at two and three candidates, reads answered after 40 and 1 cycle (runs/fill_bank_skew.rst) |
 
 No ECO or metal change was made for the mends; every level was laid out again. The new layouts
@@ -133,8 +133,6 @@ Weaknesses that no check fails:
   0.025 fF/um, against 0.029 for the flat figure. C0's worst data transition is 77.6 ps against
   80 ps.
 - The 78-cycle bound on `m_axi_rready` is argued in the Interface and measured by no test.
-- `make stale_report_fails` breaks A0's copy of the sequencer only; the grade's own copy has no
-  failing copy of its own, although the test failed on it before the mend.
 
 ## Releases
 
@@ -357,7 +355,7 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make model`, `make refmodel` | the Murphi models of the line-state protocol and the Python reference model (outside CI) |
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
 | `make bench_covers`, `make bench_sram` | the design review's covers counted on the RTL, and the SRAM model test |
-| `make stride_reads_all`, `make stale_report_all`, `make spread_two_all`, `make stride_reads_fails`, `make stale_report_fails` | the directed tests of large strides, of stale lines under an invalid report and of two and three candidates within the spread at every level (each also alone: `NAME`, `NAME_c0`, `NAME_1g25`, `NAME_sq`), and the failing copies of the first two |
+| `make stride_reads_all`, `make stale_report_all`, `make spread_two_all`, `make stride_reads_fails`, `make stale_report_fails`, `make stale_report_fails_1g25` | the directed tests of large strides, of stale lines under an invalid report and of two and three candidates within the spread at every level (each also alone: `NAME`, `NAME_c0`, `NAME_1g25`, `NAME_sq`), and the failing copies of the first two (the second also in the grade's own sequencer) |
 | `make formal_lines_idle`, `make formal_lines_idle_c0`, `make formal_lines_idle_selftest` | the proof behind mutant 93 on A0's and C0's sequencers (about an hour each), and its failing self-test |
 
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
