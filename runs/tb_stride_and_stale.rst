@@ -83,8 +83,8 @@ cycles while two tiles run, whose lines must all be read exactly once.
 ``make stale_report_fails`` puts the ``prog_valid`` qualification back into a copy of A0's
 sequencer and passes because the test then reports the stale lines. ``make
 stale_report_fails_1g25`` makes the same break in a copy of the grade's own sequencer
-(``rtl_1g25/ivr_seq_lines.sv``), at the grade's 0.8 ns. Run on commit 3f2d22b with the target
-added, it gave:
+(``rtl_1g25/ivr_seq_lines.sv``), at the grade's 0.8 ns. Run on the tree of 22b9a2f, which adds the
+target, it gave:
 
 .. code-block:: text
 
