@@ -93,6 +93,10 @@ lane_levels() {
     step directed make SIM_THREADS="$threads" stride_reads_all stride_reads_fails stale_report_all stale_report_fails \
         stale_report_fails_1g25 spread_two_all
 
+    # the longest hold of m_axi_rready under an offered beat at every level, with the copy whose strip
+    # engines keep their banks while they wait
+    step rready_hold make SIM_THREADS="$threads" rready_hold_all rready_hold_fails
+
     # the project's own checks on bad inputs
     step checks_selftest make checks-selftest
 }

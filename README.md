@@ -132,7 +132,10 @@ Weaknesses that no check fails:
   (70 nets, correlation 0.69). On the signed-off layout it reads the patch nets with a spread of
   0.025 fF/um, against 0.029 for the flat figure. C0's worst data transition is 77.6 ps against
   80 ps.
-- The 78-cycle bound on `m_axi_rready` is argued in the Interface and measured by no test.
+- The 78-cycle bound on `m_axi_rready` is argued in the Interface. `make rready_hold_all` measures
+  67 cycles at most (68 in the grade) over a sweep of windows wholly above or below the picture
+  and a mix of ordinary tiles, with reads answered after one cycle. That is a sweep, not a proof,
+  and no run came within 10 cycles of the bound.
 
 ## Releases
 
@@ -356,12 +359,13 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make checks` | scan shift, four-state reset, clock insertion and skew, cell mix and utilization |
 | `make bench_covers`, `make bench_sram` | the design review's covers counted on the RTL, and the SRAM model test |
 | `make stride_reads_all`, `make stale_report_all`, `make spread_two_all`, `make stride_reads_fails`, `make stale_report_fails`, `make stale_report_fails_1g25` | the directed tests of large strides, of stale lines under an invalid report and of two and three candidates within the spread at every level (each also alone: `NAME`, `NAME_c0`, `NAME_1g25`, `NAME_sq`), and the failing copies of the first two (the second also in the grade's own sequencer) |
+| `make rready_hold_all`, `make rready_hold_fails` | the longest hold of `m_axi_rready` under an offered beat at every level (each also alone: `rready_hold`, `_c0`, `_1g25`, `_sq`), against the Interface's 78 cycles, and its failing copy whose strip engines keep their banks while they wait (runs/tb_rready_hold.rst) |
 | `make formal_lines_idle`, `make formal_lines_idle_c0`, `make formal_lines_idle_selftest` | the proof behind mutant 93 on A0's and C0's sequencers (about an hour each), and its failing self-test |
 
 Each layout stage writes its database under `build/ivr/STAGE/` and is redone only when the content of
 its inputs changes. `build/` is not part of the repository.
 
-The test command, which CI runs, is `.ci/run`. Its 26 steps run in two lanes side by side, each
+The test command, which CI runs, is `.ci/run`. Its 27 steps run in two lanes side by side, each
 in order with half of the threads: A0 and B0 in one lane, and C0, the grade, the derivative, the
 directed tests and the checks' self-tests in the other. No target is built by both lanes. Grouped by
 level, the steps are:
@@ -382,8 +386,8 @@ level, the steps are:
 - The derivative: the design description, the lock, design and bench checks, the placement with
   the floorplan check and the check's failing input, the early sign-off run on its detailed
   placement, and the proof of its bank module with its failing copy.
-- Every level: the directed tests `stride_reads`, `stale_report` and `spread_two`, with the
-  failing copies of the first two.
+- Every level: the directed tests `stride_reads`, `stale_report`, `spread_two` and
+  `rready_hold`, with the failing copies of all but `spread_two`.
 - The self-tests of the project's checks.
 
 In a fresh clone of commit d2b958f with an empty HOME and nothing running beside it, `.ci/run`
