@@ -39,8 +39,8 @@ also fails when scenario a sees no hold at all.
 Results
 -------
 
-``make SIM_THREADS=4 rready_hold_all rready_hold_fails`` on the tree of 22b9a2f with the test
-added (51 s):
+``make SIM_THREADS=4 rready_hold_all rready_hold_fails`` on the tree of 7ed950a with the test
+of 7546761 added (51 s):
 
 .. code-block:: text
 
