@@ -3,18 +3,7 @@ module commit_window_tb;
   timeprecision 1ps;
   import ivr_tb_pkg::*;
 
-  localparam logic [11:0] COMMIT_ADDRESS = 12'h004;
-  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
-  localparam logic [11:0] PIC_SIZE_ADDRESS = 12'h010;
-  localparam logic [11:0] LUMA_BASE_LO_ADDRESS = 12'h014;
-  localparam logic [11:0] LUMA_BASE_HI_ADDRESS = 12'h018;
-  localparam logic [11:0] CB_BASE_LO_ADDRESS = 12'h01c;
-  localparam logic [11:0] CB_BASE_HI_ADDRESS = 12'h020;
-  localparam logic [11:0] CR_BASE_LO_ADDRESS = 12'h024;
-  localparam logic [11:0] CR_BASE_HI_ADDRESS = 12'h028;
-  localparam logic [11:0] STRIDE_ADDRESS = 12'h02c;
-  localparam int COMMIT_PENDING = 1;
-  localparam int CONFIG_VALID = 2;
+  `include "directed_registers.svh"
 
   localparam real APB_PERIOD_NS = 5.0;
   localparam real INPUT_DELAY_NS = 0.1;
@@ -46,109 +35,7 @@ module commit_window_tb;
     forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
   end
 
-  // sources, seen at the pins a little after the edge that launched them
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
-  logic [2:0] source_prog_valid = '0;
-  logic [17:0] source_prog_row = '0;
-  logic [5:0] source_prog_picture = '0;
-  logic source_cmd_valid = 1'b0;
-  logic [127:0] source_cmd_data = '0;
-  logic source_cur_tvalid = 1'b0;
-  logic [127:0] source_cur_tdata = '0;
-  logic source_cur_tlast = 1'b0;
-  logic source_res_tready = 1'b0;
-  logic source_psel = 1'b0;
-  logic source_penable = 1'b0;
-  logic source_pwrite = 1'b0;
-  logic [11:0] source_paddr = '0;
-  logic [31:0] source_pwdata = '0;
-  logic memory_arready;
-  logic memory_rvalid;
-  logic [3:0] memory_rid;
-  logic [127:0] memory_rdata;
-  logic [1:0] memory_rresp;
-  logic memory_rlast;
-
-  wire [2:0] prog_valid;
-  wire [17:0] prog_row;
-  wire [5:0] prog_picture;
-  wire cmd_valid;
-  wire [127:0] cmd_data;
-  wire cur_tvalid;
-  wire [127:0] cur_tdata;
-  wire cur_tlast;
-  wire res_tready;
-  wire apb_psel;
-  wire apb_penable;
-  wire apb_pwrite;
-  wire [11:0] apb_paddr;
-  wire [31:0] apb_pwdata;
-  wire m_axi_arready;
-  wire m_axi_rvalid;
-  wire [3:0] m_axi_rid;
-  wire [127:0] m_axi_rdata;
-  wire [1:0] m_axi_rresp;
-  wire m_axi_rlast;
-  wire scan_en = 1'b0;
-  wire [7:0] scan_in = '0;
-
-  assign #(INPUT_DELAY_NS) prog_valid = source_prog_valid;
-  assign #(INPUT_DELAY_NS) prog_row = source_prog_row;
-  assign #(INPUT_DELAY_NS) prog_picture = source_prog_picture;
-  assign #(INPUT_DELAY_NS) cmd_valid = source_cmd_valid;
-  assign #(INPUT_DELAY_NS) cmd_data = source_cmd_data;
-  assign #(INPUT_DELAY_NS) cur_tvalid = source_cur_tvalid;
-  assign #(INPUT_DELAY_NS) cur_tdata = source_cur_tdata;
-  assign #(INPUT_DELAY_NS) cur_tlast = source_cur_tlast;
-  assign #(INPUT_DELAY_NS) res_tready = source_res_tready;
-  assign #(INPUT_DELAY_NS) apb_psel = source_psel;
-  assign #(INPUT_DELAY_NS) apb_penable = source_penable;
-  assign #(INPUT_DELAY_NS) apb_pwrite = source_pwrite;
-  assign #(INPUT_DELAY_NS) apb_paddr = source_paddr;
-  assign #(INPUT_DELAY_NS) apb_pwdata = source_pwdata;
-  assign #(INPUT_DELAY_NS) m_axi_arready = memory_arready;
-  assign #(INPUT_DELAY_NS) m_axi_rvalid = memory_rvalid;
-  assign #(INPUT_DELAY_NS) m_axi_rid = memory_rid;
-  assign #(INPUT_DELAY_NS) m_axi_rdata = memory_rdata;
-  assign #(INPUT_DELAY_NS) m_axi_rresp = memory_rresp;
-  assign #(INPUT_DELAY_NS) m_axi_rlast = memory_rlast;
-
-  logic m_axi_arvalid;
-  logic [3:0] m_axi_arid;
-  logic [39:0] m_axi_araddr;
-  logic [7:0] m_axi_arlen;
-  logic [2:0] m_axi_arsize;
-  logic [1:0] m_axi_arburst;
-  logic m_axi_rready;
-  logic cmd_ready;
-  logic cur_tready;
-  logic res_tvalid;
-  logic [127:0] res_tdata;
-  logic [18:0] res_tuser;
-  logic res_tlast;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic [7:0] scan_out;
-
-  ivr dut (.*);
-
-  ivr_tb_axi_slave memory (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .arvalid (m_axi_arvalid),
-    .arready (memory_arready),
-    .arid    (m_axi_arid),
-    .araddr  (m_axi_araddr),
-    .arlen   (m_axi_arlen),
-    .rvalid  (memory_rvalid),
-    .rready  (m_axi_rready),
-    .rid     (memory_rid),
-    .rdata   (memory_rdata),
-    .rresp   (memory_rresp),
-    .rlast   (memory_rlast)
-  );
+  `include "directed_pins.svh"
 
   // one tile and what it must give under the old set and under the new one
   class tile_check;
@@ -351,33 +238,7 @@ module commit_window_tb;
     end
   end
 
-  // APB master
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data,
-                            output logic [31:0] read_data);
-    source_psel = 1'b1;
-    source_penable = 1'b0;
-    source_pwrite = write;
-    source_paddr = address;
-    source_pwdata = data;
-    @(posedge apb_clk);
-    source_penable = 1'b1;
-    do @(posedge apb_clk); while (apb_pready !== 1'b1);
-    read_data = apb_prdata;
-    if (apb_pslverr !== 1'b0) fail($sformatf("pslverr on the access to %h", address));
-    source_psel = 1'b0;
-    source_penable = 1'b0;
-  endtask
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] data);
-    logic [31:0] unused;
-    @(posedge apb_clk);
-    apb_access(1'b1, address, data, unused);
-  endtask
-
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    @(posedge apb_clk);
-    apb_access(1'b0, address, 32'h0, data);
-  endtask
+  `include "directed_apb.svh"
 
   // configuration
   function automatic ivr_tb_config make_set(int region);

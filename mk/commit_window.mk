@@ -24,7 +24,7 @@ commit_window_files = $$(python3 -c 'import json, os, sys; files = json.load(ope
   $(COMMIT_WINDOW_DESIGN) '$(1)')
 
 # $(call commit_window_run,NAME,RTL FILES): the simulator's file list NAME.f, run into NAME.log
-commit_window_run = printf "%s\n" $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(COMMIT_WINDOW_FILES) \
+commit_window_run = printf "%s\n" +incdir+checks $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(COMMIT_WINDOW_FILES) \
   > $(COMMIT_WINDOW_BUILD)/$(1).f && \
   $(call SIM_RUN,$(COMMIT_WINDOW_BUILD)/$(1).f,$(COMMIT_WINDOW_TOP)) +seed=$(COMMIT_WINDOW_SEED) \
   +period_ns=$(COMMIT_WINDOW_PERIOD_NS) > $(COMMIT_WINDOW_BUILD)/$(1).log 2>&1

@@ -27,7 +27,7 @@ rready_hold_files = $$(python3 -c 'import json, os, sys; files = json.load(open(
   $(1) '$(2)')
 
 # $(call rready_hold_run,NAME,RTL FILES,PERIOD): the simulator's file list NAME.f, run into NAME.log
-rready_hold_run = printf "%s\n" $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(RREADY_HOLD_FILES) \
+rready_hold_run = printf "%s\n" +incdir+checks $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(RREADY_HOLD_FILES) \
   > $(RREADY_HOLD_BUILD)/$(1).f && \
   $(call SIM_RUN,$(RREADY_HOLD_BUILD)/$(1).f,$(RREADY_HOLD_TOP)) +seed=$(RREADY_HOLD_SEED) \
   +period_ns=$(3) > $(RREADY_HOLD_BUILD)/$(1).log 2>&1

@@ -21,7 +21,7 @@ spread_two_files = $$(python3 -c 'import json, os, sys; files = json.load(open(s
   $(1) '$(2)')
 
 # $(call spread_two_run,NAME,RTL FILES,PERIOD): the simulator's file list NAME.f, run into NAME.log
-spread_two_run = printf "%s\n" $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(SPREAD_TWO_FILES) \
+spread_two_run = printf "%s\n" +incdir+checks $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(SPREAD_TWO_FILES) \
   > $(SPREAD_TWO_BUILD)/$(1).f && \
   $(call SIM_RUN,$(SPREAD_TWO_BUILD)/$(1).f,$(SPREAD_TWO_TOP)) +seed=$(SPREAD_TWO_SEED) \
   +seeds=$(SPREAD_TWO_SEEDS) +period_ns=$(3) > $(SPREAD_TWO_BUILD)/$(1).log 2>&1

@@ -27,7 +27,7 @@ stale_report_files = $$(python3 -c 'import json, os, sys; files = json.load(open
   $(1) '$(2)')
 
 # $(call stale_report_run,NAME,RTL FILES,PERIOD): the simulator's file list NAME.f, run into NAME.log
-stale_report_run = printf "%s\n" $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(STALE_REPORT_FILES) \
+stale_report_run = printf "%s\n" +incdir+checks $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(STALE_REPORT_FILES) \
   > $(STALE_REPORT_BUILD)/$(1).f && \
   $(call SIM_RUN,$(STALE_REPORT_BUILD)/$(1).f,$(STALE_REPORT_TOP)) +seed=$(STALE_REPORT_SEED) \
   +period_ns=$(3) > $(STALE_REPORT_BUILD)/$(1).log 2>&1

@@ -26,7 +26,7 @@ stride_reads_files = $$(python3 -c 'import json, os, sys; files = json.load(open
   $(1) '$(2)')
 
 # $(call stride_reads_run,NAME,RTL FILES,PERIOD): the simulator's file list NAME.f, run into NAME.log
-stride_reads_run = printf "%s\n" $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(STRIDE_READS_FILES) \
+stride_reads_run = printf "%s\n" +incdir+checks $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(STRIDE_READS_FILES) \
   > $(STRIDE_READS_BUILD)/$(1).f && \
   $(call SIM_RUN,$(STRIDE_READS_BUILD)/$(1).f,$(STRIDE_READS_TOP)) +seed=$(STRIDE_READS_SEED) \
   +period_ns=$(3) > $(STRIDE_READS_BUILD)/$(1).log 2>&1

@@ -24,7 +24,7 @@ walk_hit_files = $$(python3 -c 'import json, os, sys; files = json.load(open(sys
   $(WALK_HIT_DESIGN) '$(1)')
 
 # $(call walk_hit_run,NAME,RTL FILES): the simulator's file list NAME.f, run into NAME.log
-walk_hit_run = printf "%s\n" $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(WALK_HIT_FILES) \
+walk_hit_run = printf "%s\n" +incdir+checks $(2) $(MACRO_MODELS) "-v $(CELL_MODELS)" $(WALK_HIT_FILES) \
   > $(WALK_HIT_BUILD)/$(1).f && \
   $(call SIM_RUN,$(WALK_HIT_BUILD)/$(1).f,$(WALK_HIT_TOP)) +seed=$(WALK_HIT_SEED) \
   +period_ns=$(WALK_HIT_PERIOD_NS) > $(WALK_HIT_BUILD)/$(1).log 2>&1

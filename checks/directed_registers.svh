@@ -1,0 +1,12 @@
+localparam logic [11:0] COMMIT_ADDRESS = 12'h004;
+localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+localparam logic [11:0] PIC_SIZE_ADDRESS = 12'h010;
+localparam logic [11:0] LUMA_BASE_LO_ADDRESS = 12'h014;
+localparam logic [11:0] LUMA_BASE_HI_ADDRESS = 12'h018;
+localparam logic [11:0] CB_BASE_LO_ADDRESS = 12'h01c;
+localparam logic [11:0] CB_BASE_HI_ADDRESS = 12'h020;
+localparam logic [11:0] CR_BASE_LO_ADDRESS = 12'h024;
+localparam logic [11:0] CR_BASE_HI_ADDRESS = 12'h028;
+localparam logic [11:0] STRIDE_ADDRESS = 12'h02c;
+localparam int COMMIT_PENDING = 1;
+localparam int CONFIG_VALID = 2;
