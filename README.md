@@ -390,10 +390,10 @@ level, the steps are:
   `rready_hold`, with the failing copies of all but `spread_two`.
 - The self-tests of the project's checks.
 
-In a fresh clone of commit d2b958f with an empty HOME and nothing running beside it, `.ci/run`
-passed its 26 steps in 17 minutes 33 seconds with its default 8 threads, 4 to each lane. The A0
-lane took 1,053 s and the other 883 s. The A0 lane's longest steps are the sign-off command's function checks
-on A0 (405 s) and the cover counts (245 s).
+In a fresh clone of commit 9c9d228 with an empty HOME and nothing running beside it, `.ci/run`
+passed its 27 steps in 18 minutes 44 seconds with its default 8 threads, 4 to each lane. The A0
+lane took 1,124 s and the other 1,015 s. The A0 lane's longest steps are the sign-off command's
+function checks on A0 (454 s) and the cover counts (253 s).
 
 ## Tools
 
@@ -415,7 +415,7 @@ rumur (for `make model`) and Yosys with SymbiYosys (for the proofs) are used as 
 | `constraints/` | SDC by mode, A0, B0, the grade and the derivative |
 | `flow/` | the layout scripts, one per stage, their settings in `flow/settings/`, the grade's overrides in `flow/settings_1g25/` and the derivative's in `flow/settings_sq/` |
 | `eco/` | the ECO notes and the C0 RTL and testbench patches |
-| `checks/` | the project's own checks |
+| `checks/` | the project's own checks, and the directed tests beside the locked testbench with their shared harness (`directed_*.svh`) |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table `runs/runs.csv` and a record of each run that decided something |
