@@ -115,7 +115,9 @@ section Targets and results (runs/signoff_mended_rtl.rst, runs/c0_spare_choice.r
 `make signoff` passed on those builds but `make cell_check` of A0 (utilization, listed below); the
 hand-off read-backs, which compare against a level's sign-off timing, were run after their levels'
 sign-off runs, A0's on the build of 66e8ec8. C0's own checks (`make reset_paths_c0`,
-`scan_check_c0`, `reset_check_c0`, `handoff_c0_check`) ran again on the build of a1f6a66. No
+`scan_check_c0`, `reset_check_c0`, `handoff_c0_check`) ran again on the build of a1f6a66. The
+own checks added to `make signoff` since then (`stale_report_fails_1g25`, `rready_hold_all`,
+`rready_hold_fails`) judge the RTL; they passed on the tree of 9c9d228 and in CI. No
 `signoff run --release` was made on the mended RTL, and release 1.4 stays the released one.
 
 Open, as [signoff/pending](signoff/pending) lists them, all from earlier releases: mutant 93 in
