@@ -33,9 +33,20 @@ foreach corner $repair_corners {
   lappend scenes [list ${corner}_shift shift]
 }
 
+# Parasitics of the database as it stands, with the resistance of the vias, which sign-off counts:
+# OpenROAD extracts a DEF of it (extract_vias.tcl), since the layout tool's own extraction gives vias
+# none and read a long clock net 2 ps faster than sign-off did.
 proc extract_for_scenes {file} {
-  extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules
-  write_spef $file
+  set def [file rootname $file]_extract.def
+  set log [file rootname $file]_extract.log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $file
+  set ::env(EXTRACT_RULES) $::extraction_rules
+  if {[catch {exec $::env(OPENROAD) -no_init -exit [file join $::flow_dir extract_vias.tcl] >& $log} message]} {
+    error "extraction of $def failed: $message (see $log)"
+  }
+  file delete $def
   read_spef $file
 }
 
@@ -144,14 +155,15 @@ global_route -start_incremental
 # clock slew
 # Clock drivers are only resized, so that the tree keeps its topology and its leaf assignments.
 # Each round takes every driver of a clock pin that is within the margin of its limit one size up.
-set clock_resized {}
-for {set round 0} {$round < $clock_resize_rounds} {incr round} {
+
+# drivers of the clock pins within the margin of their limit, in any scene
+proc clock_drivers_near_limit {} {
   set drivers {}
-  foreach scene $scenes {
+  foreach scene $::scenes {
     foreach row [limit_checks max_slew [lindex $scene 0] 1000000] {
       lassign $row pin limit value slack
       set net [pin_net $pin]
-      if {![is_clock_net $net] || $slack >= $limit * $clock_slew_margin / 100.0} {
+      if {![is_clock_net $net] || $slack >= $limit * $::clock_slew_margin / 100.0} {
         continue
       }
       set driver [$net getFirstOutput]
@@ -160,25 +172,54 @@ for {set round 0} {$round < $clock_resize_rounds} {incr round} {
       }
     }
   }
-  if {![llength $drivers]} {
-    break
-  }
+  return $drivers
+}
+
+# each driver one size up, where there is a larger size; the names of those resized
+proc resize_clock_drivers {drivers} {
+  set resized {}
   foreach name $drivers {
-    set inst [$block findInst $name]
+    set inst [$::block findInst $name]
     set master [[$inst getMaster] getName]
-    foreach sizes $clock_driver_sizes {
+    foreach sizes $::clock_driver_sizes {
       set index [lsearch -exact $sizes $master]
       if {$index >= 0 && $index + 1 < [llength $sizes]} {
         set larger [lindex $sizes [expr {$index + 1}]]
         $inst swapMaster [[ord::get_db] findMaster $larger]
-        lappend clock_resized $name
+        lappend resized $name
         puts "clock driver $name: $master to $larger"
+      } elseif {$index >= 0} {
+        puts "clock driver $name: $master is the largest size"
       }
     }
   }
+  return $resized
+}
+
+# clock pins over their limit in any scene, as scene, pin, limit and value
+proc clock_slew_misses {} {
+  set misses {}
+  foreach scene $::scenes {
+    foreach row [limit_checks max_slew [lindex $scene 0]] {
+      lassign $row pin limit value slack
+      if {[is_clock_net [pin_net $pin]] && $slack < 0} {
+        lappend misses [list [lindex $scene 0] $pin $limit $value]
+      }
+    }
+  }
+  return $misses
+}
+
+set clock_resized {}
+for {set round 0} {$round < $clock_resize_rounds} {incr round} {
+  set drivers [clock_drivers_near_limit]
+  if {![llength $drivers]} {
+    break
+  }
+  lappend clock_resized {*}[resize_clock_drivers $drivers]
 }
 set clock_resized [lsort -unique $clock_resized]
-puts "clock drivers resized: [llength $clock_resized]"
+puts "clock drivers resized before routing: [llength $clock_resized]"
 
 # The tree is left alone by the repairs, and only what they held is freed again after them.
 set held {}
@@ -227,38 +268,42 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# changed cells and their nets
-set added {}
-set resized {}
-set moved {}
-set touched_nets {}
-foreach inst [$block getInsts] {
-  if {![is_standard_cell $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  if {![info exists start_master($name)]} {
-    lappend added $name
-  } elseif {[[$inst getMaster] getName] ne $start_master($name)} {
-    lappend resized $name
-  } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne $start_place($name)} {
-    lappend moved $name
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] $net
+# changed cells against A0, into added, resized, moved and removed; the nets on them
+proc changed_cells {} {
+  set ::added {}
+  set ::resized {}
+  set ::moved {}
+  set touched_nets {}
+  foreach inst [$::block getInsts] {
+    if {![is_standard_cell $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![info exists ::start_master($name)]} {
+      lappend ::added $name
+    } elseif {[[$inst getMaster] getName] ne $::start_master($name)} {
+      lappend ::resized $name
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne $::start_place($name)} {
+      lappend ::moved $name
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+      }
     }
   }
-}
-set removed 0
-foreach name [array names start_master] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+  set ::removed 0
+  foreach name [array names ::start_master] {
+    if {[$::block findInst $name] eq "NULL"} {
+      incr ::removed
+    }
   }
+  return $touched_nets
 }
+set touched_nets [changed_cells]
 
 # The wires of every touched net are removed, so that the router draws them anew from their pins.
 set destroyed 0
@@ -273,6 +318,61 @@ puts "nets touched: [dict size $touched_nets], wires removed: $destroyed"
 
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+
+# clock slew on the routed B0
+# The router draws the nets of the resized drivers anew, and such a wire can be slower than A0's, so
+# that a load far from its driver ends over the limit. Each round reads the routed layout again, takes
+# the drivers of clock pins within the margin one size up, and routes only their nets again, every
+# other cell locked.
+set clock_resized_routed {}
+for {set round 0} {$round < $clock_routed_rounds} {incr round} {
+  extract_for_scenes $report_dir/routed_$round.spef
+  set drivers [clock_drivers_near_limit]
+  if {![llength $drivers]} {
+    break
+  }
+  global_route -start_incremental
+  set round_resized [resize_clock_drivers $drivers]
+  if {![llength $round_resized]} {
+    global_route -end_incremental
+    break
+  }
+  lappend clock_resized_routed {*}$round_resized
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[is_standard_cell $inst] && [$inst getPlacementStatus] eq "PLACED"
+        && [lsearch -exact $round_resized [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach name $round_resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "clock round $round on the routed layout: [llength $round_resized] drivers resized, [llength $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/drc_clock_$round.rpt -verbose 1
+}
+set clock_resized_routed [lsort -unique $clock_resized_routed]
+puts "clock drivers resized after routing: [llength $clock_resized_routed]"
+set clock_resized [lsort -unique [concat $clock_resized $clock_resized_routed]]
+changed_cells
 flow_hook eco_b0_done
 
 # fill
@@ -337,8 +437,21 @@ extract_for_scenes $eco_dir/$top.spef
 count_violations $eco_dir/violations_b0.rpt
 write_stage_reports $report_dir [lmap scene $scenes {lindex $scene 0}]
 
-# An ECO over its limits leaves no database, so that make builds no GDS from it.
+# An ECO over its limits, or with a clock pin over its transition limit, leaves no database, so
+# that make builds no GDS from it.
+set clock_misses [clock_slew_misses]
+set report [open $eco_dir/clock_slew_b0.rpt w]
+puts $report "clock pins over their transition limit, with the vias' resistance: [llength $clock_misses]"
+foreach miss $clock_misses {
+  puts $report [format "%-10s %-50s limit %.2f ps, %.2f ps" {*}$miss]
+}
+close $report
+puts [read [open $eco_dir/clock_slew_b0.rpt]]
 if {$changed_pct > $changed_cells_max_pct || $hold_pct > $hold_buffer_max_pct} {
   file delete $eco_dir/$top.odb
   error [format "B0 ECO over its limits: %.2f%% of cells changed, hold buffers %.2f%% of cell area" $changed_pct $hold_pct]
+}
+if {[llength $clock_misses]} {
+  file delete $eco_dir/$top.odb
+  error "B0 ECO: [llength $clock_misses] clock pins over their transition limit (build/ivr_b0/clock_slew_b0.rpt)"
 }

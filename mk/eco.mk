@@ -7,7 +7,7 @@ ECO_B0_SDC := constraints/$(TOP)_b0_func.sdc
 ECO_B0_SHIFT_SDC := constraints/$(TOP)_b0_shift.sdc
 ECO_B0_THREADS := 4
 PNR_HOOKS ?= tools/pnr_hooks
-ECO_B0_INPUTS := flow/eco_b0.tcl flow/settings/eco_b0.tcl flow/common.tcl flow/settings/route.tcl \
+ECO_B0_INPUTS := flow/eco_b0.tcl flow/extract_vias.tcl flow/settings/eco_b0.tcl flow/common.tcl flow/settings/route.tcl \
   flow/settings/floorplan.tcl $(ECO_B0_SDC) $(ECO_B0_SHIFT_SDC) constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
   $(wildcard $(PNR_HOOKS)/eco_b0_*.tcl) $(ECO_B0_START)
 
@@ -24,7 +24,7 @@ $(ECO_B0_BUILD)/$(TOP).odb: $(ECO_B0_INPUTS)
 	@mkdir -p $(@D)
 	set -o pipefail; TOP=$(TOP) FLOW_BUILD=$(BUILD)/$(TOP) ECO_BUILD=$(ECO_B0_BUILD) ECO_START=$(ECO_B0_START) \
 	  SDC=$(ECO_B0_SDC) SHIFT_SDC=$(ECO_B0_SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_B0_THREADS) \
-	  FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -exit flow/eco_b0.tcl 2>&1 | tee $(ECO_B0_BUILD)/eco_b0.log
+	  FLOW_HOOKS=$(PNR_HOOKS) OPENROAD=$(OPENROAD) $(PNR) -no_init -exit flow/eco_b0.tcl 2>&1 | tee $(ECO_B0_BUILD)/eco_b0.log
 
 $(addprefix $(ECO_B0_BUILD)/$(TOP).,def v spef): $(ECO_B0_BUILD)/$(TOP).odb
 

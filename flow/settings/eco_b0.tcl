@@ -17,6 +17,8 @@ set clock_driver_sizes {
   {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 }
 set clock_resize_rounds 3
+# rounds on the routed layout, each routing the nets of the drivers that it resized again
+set clock_routed_rounds 3
 
 # limits of the change in percent: standard cells added, resized or moved, and hold-buffer area
 set changed_cells_max_pct 4

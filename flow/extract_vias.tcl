@@ -1,0 +1,40 @@
+# Parasitics of a routed DEF that count the resistance of the vias, run by OpenROAD.
+# The layout tool's own extraction takes resistance from the rules file alone and gives every via
+# none, which left a long clock net 2 ps faster than sign-off reads it. OpenROAD's extraction takes
+# the resistance of each cut from the technology, which gets the via values of the kit's RC settings
+# (setRC.tcl, in kohm a cut) here. In: PLATFORM_DIR, EXTRACT_DEF, EXTRACT_SPEF, EXTRACT_RULES,
+# THREADS.
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+set lef_dir $platform_dir/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128} {
+  read_lef $lef_dir/$macro.lef
+}
+read_def $::env(EXTRACT_DEF)
+
+set tech [ord::get_db_tech]
+set vias 0
+set handle [open $platform_dir/setRC.tcl]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "extract_vias: no cut layer $name in the technology"
+    }
+    $layer setResistance [expr {$kohm * 1000.0}]
+    incr vias
+  }
+}
+close $handle
+if {!$vias} {
+  error "extract_vias: no via resistance in $platform_dir/setRC.tcl"
+}
+puts "extract_vias: resistance set on $vias cut layers"
+
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform_dir/$::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
