@@ -33,10 +33,19 @@ foreach corner $repair_corners {
   lappend scenes [list ${corner}_shift shift]
 }
 
-# Parasitics of the database as it stands, with the resistance of the vias, which sign-off counts:
-# OpenROAD extracts a DEF of it (extract_vias.tcl), since the layout tool's own extraction gives vias
-# none and read a long clock net 2 ps faster than sign-off did.
+# parasitics of the database as it stands, from the layout tool's extraction, for the repairs and
+# the B0 views
 proc extract_for_scenes {file} {
+  extract_parasitics -ext_model_file $::platform_dir/$::extraction_rules
+  write_spef $file
+  read_spef $file
+}
+
+# The same with the resistance of the vias, which sign-off counts and the layout tool's extraction
+# leaves out: OpenROAD extracts a DEF of the database (extract_vias.tcl). On B0 the two agree on
+# data nets to a few tenths of a ps either way, but a long clock net with many vias read 2 ps
+# faster without them, and the clock-path limit binds within that.
+proc extract_with_vias {file} {
   set def [file rootname $file]_extract.def
   set log [file rootname $file]_extract.log
   write_def $def
@@ -320,13 +329,13 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 
 # clock slew on the routed B0
-# The router draws the nets of the resized drivers anew, and such a wire can be slower than A0's, so
-# that a load far from its driver ends over the limit. Each round reads the routed layout again, takes
-# the drivers of clock pins within the margin one size up, and routes only their nets again, every
-# other cell locked.
+# The rounds above read A0's wires without the vias' resistance, and the router draws the nets of the
+# resized drivers anew, so a load far from its driver can still end over the limit. Each round here
+# reads the routed layout again with the vias counted, takes the drivers of clock pins within the
+# margin one size up, and routes only their nets again, every other cell locked.
 set clock_resized_routed {}
 for {set round 0} {$round < $clock_routed_rounds} {incr round} {
-  extract_for_scenes $report_dir/routed_$round.spef
+  extract_with_vias $report_dir/routed_$round.spef
   set drivers [clock_drivers_near_limit]
   if {![llength $drivers]} {
     break
@@ -437,8 +446,9 @@ extract_for_scenes $eco_dir/$top.spef
 count_violations $eco_dir/violations_b0.rpt
 write_stage_reports $report_dir [lmap scene $scenes {lindex $scene 0}]
 
-# An ECO over its limits, or with a clock pin over its transition limit, leaves no database, so
-# that make builds no GDS from it.
+# An ECO over its limits, or with a clock pin over its transition limit with the vias counted,
+# leaves no database, so that make builds no GDS from it.
+extract_with_vias $report_dir/b0_vias.spef
 set clock_misses [clock_slew_misses]
 set report [open $eco_dir/clock_slew_b0.rpt w]
 puts $report "clock pins over their transition limit, with the vias' resistance: [llength $clock_misses]"

@@ -23,9 +23,10 @@ sdc = ["constraints/ivr_b0_shift.sdc"]
 start = "$start"
 keep = ["logic", "pins", "outline", "ports", "pin_order", "clock_tree"]
 # the clock drivers that the ECO resized, as build/ivr_b0/changed_cells.txt lists them
-except = ["clkbuf_leaf_0__012452_", "clkbuf_leaf_10_core_clk", "clkbuf_leaf_11_core_clk", "clkbuf_leaf_19_core_clk",
-          "clkbuf_leaf_31_core_clk", "clkbuf_leaf_33_core_clk", "clkbuf_leaf_6_core_clk", "clkbuf_leaf_9_core_clk"]
-reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers and gates may be resized for it; each keeps its place, its driver and its loads"
+except = ["clkbuf_leaf_0__012452_", "clkbuf_leaf_10_core_clk", "clkbuf_leaf_11_core_clk", "clkbuf_leaf_16_core_clk",
+          "clkbuf_leaf_19_core_clk", "clkbuf_leaf_31_core_clk", "clkbuf_leaf_33_core_clk", "clkbuf_leaf_6_core_clk",
+          "clkbuf_leaf_9_core_clk"]
+reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers and gates may be resized for it; each keeps its driver and its loads, and its place or, where the larger size does not fit there, a place in the next row (clkbuf_leaf_0__012452_, 1.7 um)"
 
 # At most 4% of the standard cells of the routed A0 (64,326, as make eco_b0_count prints them) may be
 # added, resized, moved or removed.
