@@ -10,7 +10,7 @@ SIGNOFF_CHECKS := scan_check reset_check clock_check cell_check floorplan_check 
   walk_hit walk_hit_fails scan_check_sq reset_check_sq clock_check_sq cell_check_sq floorplan_check_sq \
   floorplan_check_sq_fails reset_paths_sq equiv_final_sq handoff_check_sq bench_sq formal_resid_banks \
   formal_resid_banks_selftest stride_reads_all stride_reads_fails stale_report_all stale_report_fails \
-  stale_report_fails_1g25 spread_two_all rready_hold_all rready_hold_fails
+  stale_report_fails_1g25 spread_two_all rready_hold_all rready_hold_fails clock_slew_b0 clock_slew_c0 clock_slew_fails
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff signoff_a0 signoff_b0 signoff_c0 signoff_1g25 signoff_sq signoff_checks equiv_final equiv_final_1g25 \

@@ -98,7 +98,7 @@ lane_levels() {
     step rready_hold make SIM_THREADS="$threads" rready_hold_all rready_hold_fails
 
     # the project's own checks on bad inputs
-    step checks_selftest make checks-selftest
+    step checks_selftest make checks-selftest clock_slew_fails
 }
 
 started=$SECONDS
