@@ -79,3 +79,7 @@ signoff_mended_sq,2026-12-26,08bea93,signoff,23.8,0,9.1,0,0,10210.1,67513,fresh 
 c0_density_trial,2026-12-26,uncommitted,eco_c0,13.3,0,6.6,,,10030.2,64651,trial build from the B0 of 6a8249e (4 threads): spare choice with the density model and buffers by extent; flow's extraction worst 79.8 ps at the 75 ps repair mark; none over 80 ps
 c0_density_order_trial,2026-12-26,uncommitted,eco_c0,13.3,0,6.6,,,10030.2,64651,trial build as above with the buffers for gate nets over the target first; worst 77.9 ps; none over 80 ps; kept as 98e33a1
 signoff_c0_spare_choice,2026-12-26,a1f6a66,signoff,21.6,0,6.0,0,0,10040.0,64874,build of a1f6a66 (A0 and B0 as in 6a8249e; a fresh clone rebuilt C0 byte for byte): SIGNOFF PASS ivr_c0 (29); data transitions 77.6 ps at SS; 147 spares; 227 nets routed again
+eco_b0_vias_everywhere,2026-12-26,1c6701a,eco_b0,25.5,0,6.1,,0,10042.6,64905,whole B0 stage timed on OpenROAD's extraction with via resistance: 624 of 64326 cells changed (234 hold buffers); C0 on it left 16 pins over 80 ps with the vias counted (worst 99.22 ps); not kept
+eco_b0_clock_vias,2026-12-26,799093e,eco_b0,13.3,0,6.6,,0,10040.1,64874,clock rounds after routing read the routed B0 with via resistance: clkbuf_leaf_0__012452_ BUFx16f to BUFx24 and 2 nets rerouted; clkbuf_leaf_9__012452_/A 50.04 to 48.56 ps; worst clock pin 49.71 ps; 586 cells changed
+signoff_b0_clock_vias,2026-12-26,799093e,signoff,21.6,0,6.0,0,0,10040.1,64874,build of 799093e (A0 DEF as in 6a8249e): SIGNOFF PASS ivr_b0 (29); make clock_slew_b0 PASS (worst clock pin 49.71 ps of 50 at SS)
+signoff_c0_clock_vias,2026-12-26,799093e,signoff,21.6,0,6.0,0,0,10040.1,64874,same build: SIGNOFF PASS ivr_c0 (29); data 77.6 ps at SS; make clock_slew_c0 PASS (worst clock pin 49.71 ps); same spare choice as a1f6a66; 227 nets rerouted

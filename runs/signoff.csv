@@ -28,8 +28,8 @@ ivr_1g25,synth_cells,53478
 ivr_1g25,timed_endpoints,56849
 ivr_1g25,wire_length_um,484508
 ivr_b0,bench_tile_cycles,768
-ivr_b0,cell_area_um2,10040
-ivr_b0,cells_changed_pct,0.910985
+ivr_b0,cell_area_um2,10040.1
+ivr_b0,cells_changed_pct,0.912539
 ivr_b0,core_area_um2,40611
 ivr_b0,die_area_um2,41579.8
 ivr_b0,excepted_endpoints,626
@@ -37,13 +37,13 @@ ivr_b0,exceptions,11
 ivr_b0,hold_slack_ns,0.006046
 ivr_b0,max_delays_ns,0.888
 ivr_b0,period_ns,0.88889
-ivr_b0,power_mw,67.7799
+ivr_b0,power_mw,67.7856
 ivr_b0,setup_slack_ns,0.021583
 ivr_b0,synth_cells,49991
 ivr_b0,timed_endpoints,49238
-ivr_b0,wire_length_um,429621
+ivr_b0,wire_length_um,429620
 ivr_c0,bench_tile_cycles,768
-ivr_c0,cell_area_um2,10040
+ivr_c0,cell_area_um2,10040.1
 ivr_c0,core_area_um2,40611
 ivr_c0,die_area_um2,41579.8
 ivr_c0,excepted_endpoints,628
@@ -51,11 +51,11 @@ ivr_c0,exceptions,11
 ivr_c0,hold_slack_ns,0.006046
 ivr_c0,max_delays_ns,0.888
 ivr_c0,period_ns,0.88889
-ivr_c0,power_mw,67.7966
+ivr_c0,power_mw,67.8023
 ivr_c0,setup_slack_ns,0.021583
 ivr_c0,synth_cells,50044
 ivr_c0,timed_endpoints,49244
-ivr_c0,wire_length_um,432600
+ivr_c0,wire_length_um,432598
 ivr_sq,bench_tile_cycles,768
 ivr_sq,cell_area_um2,10210.1
 ivr_sq,core_area_um2,34909.2

@@ -32,34 +32,33 @@ southeast with the store's logic between them and the east pins.
 Release 1.4 had three faults of the RTL that were seen at the ports of every level. They are
 mended after it (section The mended RTL below), and every level was laid out again from
 synthesis, B0 and C0 by their ECOs on the new A0 and B0. The table gives the sign-off figures of
-that layout. The columns of B0, the grade and the derivative are from sign-off runs, one at a
-time, on the build of a fresh clone of commit 6a8249e with `build/` empty, with B0's sign-off
-configuration as committed in 08bea93. A0's column is from the clean `make signoff` of commit
-66e8ec8, whose A0 DEF, netlist and SPEF that build rebuilt byte for byte
-(runs/signoff_mended_rtl.rst). C0's column is from its sign-off run on the build of commit a1f6a66,
-whose A0 and B0 are those of the build of 6a8249e byte for byte and whose C0 ECO takes the spare
-choice of 98e33a1 (runs/c0_spare_choice.rst). The figures of the releases are in their run
-records.
+that layout. The columns of the grade and the derivative are from sign-off runs, one at a
+time, on the build of a fresh clone of commit 6a8249e with `build/` empty. A0's column is from the
+clean `make signoff` of commit 66e8ec8, whose A0 DEF, netlist and SPEF that build rebuilt byte for
+byte (runs/signoff_mended_rtl.rst). The columns of B0 and C0 are from their sign-off runs, one at a
+time, on the build of commit 799093e, whose A0 DEF is that of 6a8249e byte for byte and whose B0
+ECO reads its routed clock pins with the vias' resistance (section Clock-path transitions at B0
+and C0 below, runs/clock_slew_b0.rst). The figures of the releases are in their run records.
 
 | target | limit | A0 | B0 | C0 | grade | derivative |
 |---|---|---|---|---|---|---|
 | setup WNS, SS, 27 ps uncertainty | >= 0 | +31.8 ps | +21.6 ps | +21.6 ps | +17.4 ps | +23.8 ps |
 | hold, worst corner | >= 0 at 5 ps (A0), 10 ps (the others) | +13.1 ps | +6.0 ps | +6.0 ps | +8.0 ps | +9.1 ps |
-| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (the others) | met, data 88.5 ps; clock 36.6 ps | met, data 74.3 ps; clock 36.6 ps | met, data 77.6 ps; clock 36.6 ps | met, data 73.1 ps; clock 27.0 ps | met, data 79.1 ps; clock 27.0 ps |
+| max transition, data / clock | 100 / 60 ps (A0), 80 / 50 ps (the others) | met, data 88.5 ps; clock 36.6 ps | met, data 74.3 ps; clock 36.6 ps, and 49.71 ps at any clock pin by `make clock_slew_b0` | met, data 77.6 ps; clock 36.6 ps, and 49.71 ps at any clock pin by `make clock_slew_c0` | met, data 73.1 ps; clock 27.0 ps | met, data 79.1 ps; clock 27.0 ps |
 | core_clk insertion delay, SS | <= 350 ps | 237.5 ps; 300.8 ps by `make clock_check` | 237.6 ps | 237.9 ps | 246.2 ps; 303.0 ps by `make clock_check_1g25` | 229.3 ps; 282.6 ps by `make clock_check_sq` |
-| core_clk skew | <= 80 ps | 21.2 ps; 42.6 ps by `make clock_check` | 22.0 ps | 22.0 ps | 26.1 ps; 41.9 ps by `make clock_check_1g25` | 23.0 ps; 47.2 ps by `make clock_check_sq` |
-| port registers against the mean | 5% of the period | 8.8 ps | 11.4 ps | 11.3 ps | 13.5 ps (40 ps) | 12.3 ps |
+| core_clk skew | <= 80 ps | 21.2 ps; 42.6 ps by `make clock_check` | 22.2 ps | 22.2 ps | 26.1 ps; 41.9 ps by `make clock_check_1g25` | 23.0 ps; 47.2 ps by `make clock_check_sq` |
+| port registers against the mean | 5% of the period | 8.8 ps | 11.3 ps | 11.3 ps | 13.5 ps (40 ps) | 12.3 ps |
 | SLVT share of cells | <= 28% | 6.1% |  |  | 7.2% | 6.2% |
 | utilization at the floorplan | 52 +- 1% (`make cell_check`) | 50.2%, unmet | same outline | same outline | 51.9% | 58.8%, a figure (the slot is fixed) |
 | static IR drop per rail | <= 2% | 0.491%, estimate | 0.513%, estimate | 0.513%, estimate | 0.515%, estimate | 0.363%, estimate |
 | hold buffers, share of cell area | <= 10% | 2.92% | 3.00% | as B0 | 1.27% | 1.47% |
-| cells changed by the ECO | <= 4% of A0 (B0); none (C0) |  | 586 of 64,326 (0.91%) | none; 147 spares connected, 227 nets routed again | no ECO | no ECO |
+| cells changed by the ECO | <= 4% of A0 (B0); none (C0) |  | 586 of 64,326 (0.91%); 587 by sign-off, which counts the driver that its clock round resized and moved twice | none; 147 spares connected, 227 nets routed again | no ECO | no ECO |
 | cycles a tile-candidate, two to four candidates | <= 768 | 768 | same RTL | 768 | 768 | 768 |
 | router violations, DRC, LVS | none | 0; pass | 0; pass | 0; pass | 0; pass | 0; pass |
 | scan shift, eight chains | every bit | 2,049 bits, 0 mismatches |  | 2,049 bits, 0 mismatches | 2,054 bits, 0 mismatches | 2,051 bits, 0 mismatches |
 | standard cells | <= 75,000 (A0 to C0, grade), <= 70,000 (derivative) | 64,326 | 64,874 | 64,874 | 72,976 | 67,513 |
-| standard-cell area | <= 10,600 um2; 11,100 (grade) | 9,999.0 um2 | 10,040.0 um2 | 10,040.0 um2 | 11,006.0 um2 | 10,210.1 um2 |
-| power, run `workload`, TT | <= 74.0 mW; 83.0 (grade); 70.0 (derivative) | 67.63 mW | 67.78 mW | 67.80 mW | 78.25 mW | 69.49 mW |
+| standard-cell area | <= 10,600 um2; 11,100 (grade) | 9,999.0 um2 | 10,040.1 um2 | 10,040.1 um2 | 11,006.0 um2 | 10,210.1 um2 |
+| power, run `workload`, TT | <= 74.0 mW; 83.0 (grade); 70.0 (derivative) | 67.63 mW | 67.79 mW | 67.80 mW | 78.25 mW | 69.49 mW |
 | of it in the SRAM macros |  | 41.47 mW | 41.47 mW | 41.47 mW | 45.68 mW | 41.41 mW |
 | reset assertion to the handshake outputs | 888 ps; 800 ps (grade) | 490.3 ps | 490.6 ps | 495.6 ps | 648.8 ps | 660.1 ps |
 
@@ -111,12 +110,14 @@ needed these changes, each with its cause in its commit and run record:
 
 Signed off on the mended RTL: A0, B0, C0, the grade and the derivative, each by SIGNOFF PASS (A0 28
 checks, B0 29, C0 29, the grade 28, the derivative 28), every goal met, on the builds named in
-section Targets and results (runs/signoff_mended_rtl.rst, runs/c0_spare_choice.rst). Every own check of
+section Targets and results (runs/signoff_mended_rtl.rst, runs/clock_slew_b0.rst). Every own check of
 `make signoff` passed on those builds but `make cell_check` of A0 (utilization, listed below); the
 hand-off read-backs, which compare against a level's sign-off timing, were run after their levels'
-sign-off runs, A0's on the build of 66e8ec8. C0's own checks (`make reset_paths_c0`,
-`scan_check_c0`, `reset_check_c0`, `handoff_c0_check`) ran again on the build of a1f6a66. The
-own checks added to `make signoff` since then (`stale_report_fails_1g25`, `rready_hold_all`,
+sign-off runs, A0's on the build of 66e8ec8. On the build of 799093e the own checks of B0 and C0
+ran again (`make eco_b0_count`, `eco_b0_equiv`, `handoff_b0_check`, `reset_paths_b0`,
+`reset_paths_c0`, `scan_check_c0`, `reset_check_c0`, `handoff_c0_check`, `clock_slew_b0`,
+`clock_slew_c0`) and passed; the C0 testbench did not run again, since the RTL did not change. The
+own checks added to `make signoff` before that (`stale_report_fails_1g25`, `rready_hold_all`,
 `rready_hold_fails`) judge the RTL; they passed on the tree of 9c9d228 and in CI. No
 `signoff run --release` was made on the mended RTL, and release 1.4 stays the released one.
 
@@ -130,6 +131,14 @@ Weaknesses that no check fails:
   its reason, and the crossings check takes such an entry without verifying it.
 - The derivative's power is 69.49 mW against its 70.0 mW goal, and its worst data transition 79.1
   ps against 80 ps.
+- B0's and C0's worst clock pins, `clockgate$_196/CLK` to `clockgate$_199/CLK`, are at 49.38 to
+  49.71 ps against 50 ps at SS. Their driver, `clkbuf_leaf_11_core_clk`, is at the largest size
+  that B0's clock rounds take (`BUFx24`), and B0 keeps the tree's topology, so no ECO step can
+  widen that margin.
+- Sign-off's electrical check on this machine judges clock pins against the data limit, so the
+  constraints' 50 ps clock-path limit is judged by the project's own `make clock_slew_b0` and
+  `make clock_slew_c0` alone (section Clock-path transitions at B0 and C0). That check has not
+  been run on A0, the grade or the derivative.
 - C0's capacitance model for the choice of spares is fitted on one layout, the one it corrects
   (70 nets, correlation 0.69). On the signed-off layout it reads the patch nets with a spread of
   0.025 fF/um, against 0.029 for the flat figure. C0's worst data transition is 77.6 ps against
@@ -138,6 +147,38 @@ Weaknesses that no check fails:
   67 cycles at most (68 in the grade) over a sweep of windows wholly above or below the picture
   and a mix of ordinary tiles, with reads answered after one cycle. That is a sweep, not a proof,
   and no run came within 10 cycles of the bound.
+
+## Clock-path transitions at B0 and C0
+
+The B0 constraints limit transitions to 80 ps on data and 50 ps on clock paths. On the B0 and C0
+layouts of commit 3455f4c, `clkbuf_leaf_9__012452_/A` was at 50.06 ps at SS in both modes
+(`ivr_b0:electrical:slew/func/SS`, `ivr_b0:electrical:slew/shift/SS`, and the same two items of
+`ivr_c0`). Sign-off's electrical check on this machine passed both, because it judges clock pins
+against the data limit.
+
+The pin's driver, `clkbuf_leaf_0__012452_`, is resized by B0's clock rounds, which read A0's wires
+before routing, and its net is routed anew with a load 85 um away. The router's extraction, on
+which the flow judged the routed B0, gives vias no resistance and read the pin at 48.0 ps;
+OpenROAD's extraction with the kit's via values, which is sign-off's, reads 50.04 ps
+(runs/clock_slew_b0.rst).
+
+- After detailed routing, B0's ECO now reads the routed layout with the vias counted
+  (`flow/extract_vias.tcl`), takes the driver of any clock pin within 2% of its limit one size up
+  and routes its nets again, in up to three rounds; it leaves no database if a clock pin is over
+  its limit. Its repairs and views keep the router's extraction. On the B0 of 3455f4c that round
+  took `clkbuf_leaf_0__012452_` from `BUFx16f` to `BUFx24` (legalized 1.7 um away, in the next
+  row) and routed its two nets again; the netlist differs in that cell alone, and C0's ECO on the
+  new B0 made the same spare choice and repairs as before.
+- `make clock_slew_b0` and `make clock_slew_c0` time every clock pin in both modes at SS, TT and FF
+  on sign-off's parasitics of the level, against the constraints' clock-path limit. They stand in
+  for that part of sign-off's electrical check, and run in `make signoff` after the sign-off runs.
+  `make clock_slew_fails` shows the check failing on a register behind a long leaf wire
+  (`tests/cases/clock_slew_long_leaf`); it runs in CI.
+
+On the build of 799093e: SIGNOFF PASS at B0 and C0 (29 checks each); `make clock_slew_b0` and
+`make clock_slew_c0` pass with no clock pin over 50 ps in any mode or corner, the worst
+`clockgate$_197/CLK` at 49.71 ps and `clkbuf_leaf_9__012452_/A` at 48.56 ps at SS. None of the
+four items is open.
 
 ## Releases
 
@@ -346,6 +387,7 @@ The flow is driven by make from a clean checkout, with the tools installed on th
 | `make handoff_b0` | the same for B0, with the change count, equivalence and port-arc comparison (`build/handoff_b0`) |
 | `make handoff_check`, `make handoff_b0_check` | read every hand-off view back |
 | `make eco_b0` | the B0 ECO on the routed A0 database (`build/ivr_b0`) |
+| `make clock_slew_b0`, `make clock_slew_c0`, `make clock_slew_fails` | every clock pin against the constraints' clock-path limit on sign-off's parasitics of B0 and C0 (after their sign-off runs), and the check on its failing case |
 | `make eco_c0`, `make handoff_c0`, `make handoff_c0_check` | the C0 ECO on the routed B0 database, its views, changed masks and spares used (`build/ivr_c0`, `build/handoff_c0`) |
 | `make bench_c0`, `make scan_check_c0`, `make reset_check_c0`, `make reset_paths` | the C0 testbench on the patched RTL, and the scan, reset and reset-path checks |
 | `make synth_1g25`, `make place_1g25` ... `make final_1g25`, `make handoff_1g25` | the grade's synthesis, every layout stage and its views (`build/ivr_1g25`, `build/handoff_1g25`) |
