@@ -42,9 +42,10 @@ proc extract_for_scenes {file} {
 }
 
 # The same with the resistance of the vias, which sign-off counts and the layout tool's extraction
-# leaves out: OpenROAD extracts a DEF of the database (extract_vias.tcl). On B0 the two agree on
-# data nets to a few tenths of a ps either way, but a long clock net with many vias read 2 ps
-# faster without them, and the clock-path limit binds within that.
+# leaves out: OpenROAD extracts a DEF of the database (extract_vias.tcl). On B0 the two differ at
+# data pins by up to 7 ps either way, but the worst data pin at SS reads within 1 ps (72.6 and
+# 72.0 ps) and has 6 ps and more to the 80 ps limit, while the clock-path limit binds within the
+# 2 ps that the vias add on a long clock net.
 proc extract_with_vias {file} {
   set def [file rootname $file]_extract.def
   set log [file rootname $file]_extract.log
