@@ -100,6 +100,10 @@ Own checks on the same build: ``make eco_b0_count``, ``eco_b0_equiv``, ``handoff
 ``reset_check_c0`` and ``handoff_c0_check`` (base layers unchanged, 227 nets rerouted, every
 other net held line for line). The C0 testbench was not run again: the RTL did not change.
 
+A fresh clone of 3a90e71 (whose one change after 799093e is a comment in ``flow/eco_b0.tcl``),
+with ``build/`` empty, rebuilt by ``make eco_c0`` A0's DEF (SHA-256 4629d104), B0's DEF and netlist
+(0ee2e198, 030a1bd4) and C0's DEF, netlist and SPEF (f5344cde, dd3465d3, f3054e37) byte for byte.
+
 The check
 ---------
 

@@ -36,9 +36,10 @@ that layout. The columns of the grade and the derivative are from sign-off runs,
 time, on the build of a fresh clone of commit 6a8249e with `build/` empty. A0's column is from the
 clean `make signoff` of commit 66e8ec8, whose A0 DEF, netlist and SPEF that build rebuilt byte for
 byte (runs/signoff_mended_rtl.rst). The columns of B0 and C0 are from their sign-off runs, one at a
-time, on the build of commit 799093e, whose A0 DEF is that of 6a8249e byte for byte and whose B0
-ECO reads its routed clock pins with the vias' resistance (section Clock-path transitions at B0
-and C0 below, runs/clock_slew_b0.rst). The figures of the releases are in their run records.
+time, on the build of commit 799093e, whose A0 DEF is that of 6a8249e byte for byte and whose A0,
+B0 and C0 a fresh clone of 3a90e71 rebuilt byte for byte; its B0 ECO reads the routed clock pins
+with the vias' resistance (section Clock-path transitions at B0 and C0 below,
+runs/clock_slew_b0.rst). The figures of the releases are in their run records.
 
 | target | limit | A0 | B0 | C0 | grade | derivative |
 |---|---|---|---|---|---|---|
@@ -437,7 +438,10 @@ level, the steps are:
 In a fresh clone of commit 9c9d228 with an empty HOME and nothing running beside it, `.ci/run`
 passed its 27 steps in 18 minutes 44 seconds with its default 8 threads, 4 to each lane. The A0
 lane took 1,124 s and the other 1,015 s. The A0 lane's longest steps are the sign-off command's
-function checks on A0 (454 s) and the cover counts (253 s).
+function checks on A0 (454 s) and the cover counts (253 s). In a fresh clone of fc14b02, which adds
+`make clock_slew_fails` to the self-test step, with an empty HOME and a build of A0 to C0 at 8
+threads running beside it for its first 15 minutes, it passed the same 27 steps in 21 minutes 16
+seconds.
 
 ## Tools
 
