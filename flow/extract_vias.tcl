@@ -1,9 +1,9 @@
 # Parasitics of a routed DEF that count the resistance of the vias, run by OpenROAD.
 # The layout tool's own extraction takes resistance from the rules file alone and gives every via
-# none, which left a long clock net 2 ps faster than sign-off reads it. OpenROAD's extraction takes
-# the resistance of each cut from the technology, which gets the via values of the kit's RC settings
-# (setRC.tcl, in kohm a cut) here. In: PLATFORM_DIR, EXTRACT_DEF, EXTRACT_SPEF, EXTRACT_RULES,
-# THREADS.
+# none, so a long clock net with many vias reads about 2 ps faster by it than sign-off reads it.
+# OpenROAD's extraction takes the resistance of each cut from the technology, which gets the via
+# values of the kit's RC settings (setRC.tcl, in kohm a cut) here. In: PLATFORM_DIR, EXTRACT_DEF,
+# EXTRACT_SPEF, EXTRACT_RULES, THREADS.
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 set lef_dir $platform_dir/lef

@@ -151,35 +151,28 @@ Weaknesses that no check fails:
 
 ## Clock-path transitions at B0 and C0
 
-The B0 constraints limit transitions to 80 ps on data and 50 ps on clock paths. On the B0 and C0
-layouts of commit 3455f4c, `clkbuf_leaf_9__012452_/A` was at 50.06 ps at SS in both modes
-(`ivr_b0:electrical:slew/func/SS`, `ivr_b0:electrical:slew/shift/SS`, and the same two items of
-`ivr_c0`). Sign-off's electrical check on this machine passed both, because it judges clock pins
-against the data limit.
+The B0 constraints limit transitions to 80 ps on data and 50 ps on clock paths, and C0 keeps them.
+Sign-off's electrical check on this machine judges clock pins against the data limit, so the
+clock-path limit is judged by the project's own check:
 
-The pin's driver, `clkbuf_leaf_0__012452_`, is resized by B0's clock rounds, which read A0's wires
-before routing, and its net is routed anew with a load 85 um away. The router's extraction, on
-which the flow judged the routed B0, gives vias no resistance and read the pin at 48.0 ps;
-OpenROAD's extraction with the kit's via values, which is sign-off's, reads 50.04 ps
-(runs/clock_slew_b0.rst).
-
-- After detailed routing, B0's ECO now reads the routed layout with the vias counted
+- `make clock_slew_b0` and `make clock_slew_c0` time every clock pin in both modes at SS, TT and
+  FF on sign-off's parasitics of the level, against the constraints' clock-path limit, and run in
+  `make signoff` after the sign-off runs. `make clock_slew_fails` shows the check failing on a
+  register behind a long leaf wire (`tests/cases/clock_slew_long_leaf`); it runs in CI.
+- The router's extraction gives vias no resistance, and a clock net with a far load and many vias
+  reads about 2 ps faster by it than by OpenROAD's extraction with the kit's via values, which is
+  sign-off's. So after detailed routing B0's ECO reads the routed layout with the vias counted
   (`flow/extract_vias.tcl`), takes the driver of any clock pin within 2% of its limit one size up
-  and routes its nets again, in up to three rounds; it leaves no database if a clock pin is over
-  its limit. Its repairs and views keep the router's extraction. On the B0 of 3455f4c that round
-  took `clkbuf_leaf_0__012452_` from `BUFx16f` to `BUFx24` (legalized 1.7 um away, in the next
-  row) and routed its two nets again; the netlist differs in that cell alone, and C0's ECO on the
-  new B0 made the same spare choice and repairs as before.
-- `make clock_slew_b0` and `make clock_slew_c0` time every clock pin in both modes at SS, TT and FF
-  on sign-off's parasitics of the level, against the constraints' clock-path limit. They stand in
-  for that part of sign-off's electrical check, and run in `make signoff` after the sign-off runs.
-  `make clock_slew_fails` shows the check failing on a register behind a long leaf wire
-  (`tests/cases/clock_slew_long_leaf`); it runs in CI.
+  and routes its nets again, in up to three rounds, and leaves no database if a clock pin is over
+  its limit. Its repairs and views keep the router's extraction. On the build of 799093e that
+  round takes `clkbuf_leaf_0__012452_` from `BUFx16f` to `BUFx24`, one row from its place, and
+  routes its two nets again.
 
-On the build of 799093e: SIGNOFF PASS at B0 and C0 (29 checks each); `make clock_slew_b0` and
-`make clock_slew_c0` pass with no clock pin over 50 ps in any mode or corner, the worst
-`clockgate$_197/CLK` at 49.71 ps and `clkbuf_leaf_9__012452_/A` at 48.56 ps at SS. None of the
-four items is open.
+On the build of 799093e, `make clock_slew_b0` and `make clock_slew_c0` pass with no clock pin over
+50 ps in any mode or corner: the worst is `clockgate$_197/CLK` at 49.71 ps at SS, and
+`clkbuf_leaf_9__012452_/A` is at 48.56 ps. The items `ivr_b0:electrical:slew/func/SS`,
+`ivr_b0:electrical:slew/shift/SS` and the same two of `ivr_c0` are met, with SIGNOFF PASS at both
+levels (runs/clock_slew_b0.rst).
 
 ## Releases
 
