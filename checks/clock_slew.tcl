@@ -1,30 +1,15 @@
 # Transition at every clock pin against the limit that the constraints set on clock paths
 # (set_max_transition -clock_path), in one mode at one corner, on given parasitics.
-# In: PLATFORM_DIR, CORNER, DESIGN (a DEF), SDC, SPEF, MODE, THREADS. Out: one verdict line,
-# "clock_slew: MODE CORNER: PASS|FAIL, ...", and the pins over the limit above it.
-set platform_dir $::env(PLATFORM_DIR)
+# In: PLATFORM_DIR, FLOW_BUILD, TOP, CORNER, DESIGN (a DEF), SDC, SPEF, MODE, REPORT, THREADS.
+# Out: one verdict line, "clock_slew: MODE CORNER: PASS|FAIL, ...", and the pins over the limit above
+# it.
+
+# the kit's views of the one corner, as the layout stages read them
+source [file join [file dirname [info script]] .. flow common.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set_thread_count $::env(THREADS)
-
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $corner]
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_liberty $lib_dir/$macro.lib
-}
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_lef $lef_dir/$macro.lef
-}
+read_libraries [list $corner]
+read_physical
 read_def $::env(DESIGN)
 set block [ord::get_db_block]
 
@@ -43,19 +28,20 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-# net of a pin written as INSTANCE/PIN or PORT
-proc pin_net {name} {
-  set slash [string last / $name]
-  if {$slash < 0} {
-    set bterm [$::block findBTerm $name]
-    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+# pins and ports on nets of type CLOCK, by the names that the slew report gives them, which have
+# no escapes before brackets and other marks
+set clock_pin_names [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
   }
-  set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return NULL
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set clock_pin_names [string map {\\ {}} $name] 1
   }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  foreach bterm [$net getBTerms] {
+    dict set clock_pin_names [string map {\\ {}} [$bterm getName]] 1
+  }
 }
 
 # every pin with a slew limit, worst first; a clock pin is one on a net of type CLOCK
@@ -68,6 +54,7 @@ set clock_pins 0
 set over {}
 set worst {}
 set unread 0
+set clock_pins_read [dict create]
 set above_limit {}
 set in_table 0
 foreach line $lines {
@@ -83,10 +70,10 @@ foreach line $lines {
     puts "clock_slew: unread line: $line"
     continue
   }
-  set net [pin_net $pin]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+  if {![dict exists $clock_pin_names $pin]} {
     continue
   }
+  dict set clock_pins_read $pin 1
   incr clock_pins
   if {$limit > $clock_limit + 1e-6} {
     lappend above_limit [list $pin $limit]
@@ -106,6 +93,15 @@ if {$unread} {
 }
 if {!$clock_pins} {
   puts "$head FAIL, no clock pin with a slew limit in the report"
+  exit 1
+}
+# every pin of a clock net must have been read, so that no name that the report writes otherwise
+# goes uncounted
+set missing [lmap name [dict keys $clock_pin_names] {
+  expr {[dict exists $clock_pins_read $name] ? [continue] : $name}
+}]
+if {[llength $missing]} {
+  puts "$head FAIL, [llength $missing] of [dict size $clock_pin_names] clock pins are not in the slew report, such as [lindex $missing 0]"
   exit 1
 }
 if {[llength $above_limit]} {

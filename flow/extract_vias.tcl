@@ -2,18 +2,10 @@
 # The layout tool's own extraction takes resistance from the rules file alone and gives every via
 # none, so a long clock net with many vias reads about 2 ps faster by it than sign-off reads it.
 # OpenROAD's extraction takes the resistance of each cut from the technology, which gets the via
-# values of the kit's RC settings (setRC.tcl, in kohm a cut) here. In: PLATFORM_DIR, EXTRACT_DEF,
-# EXTRACT_SPEF, EXTRACT_RULES, THREADS.
-set platform_dir $::env(PLATFORM_DIR)
-set_thread_count $::env(THREADS)
-set lef_dir $platform_dir/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_lef $lef_dir/$macro.lef
-}
+# values of the kit's RC settings (setRC.tcl, in kohm a cut) here. In: the variables of common.tcl,
+# EXTRACT_DEF, EXTRACT_SPEF and EXTRACT_RULES.
+source [file join [file dirname [info script]] common.tcl]
+read_physical
 read_def $::env(EXTRACT_DEF)
 
 set tech [ord::get_db_tech]

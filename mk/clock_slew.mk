@@ -15,7 +15,8 @@ define clock_slew
 	  mode=$${pair%%=*}; sdc=$${pair#*=}; \
 	  for corner in $(5); do \
 	    log=$(CLOCK_SLEW_BUILD)/$(1)/$${mode}_$$corner.log; \
-	    PLATFORM_DIR=$(CHECKS_PLATFORM) CORNER=$$corner MODE=$$mode DESIGN=$(2) SDC=$$sdc SPEF=$(3)/$$corner.spef \
+	    PLATFORM_DIR=$(CHECKS_PLATFORM) FLOW_BUILD=$(CLOCK_SLEW_BUILD)/$(1) TOP=$(TOP) CORNER=$$corner MODE=$$mode \
+	      DESIGN=$(2) SDC=$$sdc SPEF=$(3)/$$corner.spef \
 	      REPORT=$(CLOCK_SLEW_BUILD)/$(1)/$${mode}_$$corner.rpt THREADS=$(CHECK_THREADS) \
 	      $(PNR) -no_init -exit checks/clock_slew.tcl > $$log 2>&1; \
 	    run=$$?; \

@@ -113,8 +113,10 @@ The check
 stand in for the part of the electrical check that sign-off does not make here. They time each
 mode at each corner on sign-off's parasitics of the level, after checking that sign-off's
 ``layout/final.def`` is the level's DEF, and fail on a clock pin over its limit, on a clock pin
-judged against more than the constraints' clock-path limit, on constraints without that limit and
-on a line of the slew report that they cannot read. On the B0 layout of 3455f4c with sign-off's
+judged against more than the constraints' clock-path limit, on constraints without that limit, on
+a line of the slew report that they cannot read, and on a pin of a clock net that the report does
+not list. The last was seen to fail once on a copy of the check that kept the database's escapes
+in the pin names (11,211 of 12,829 clock pins not in the report, on B0 at func SS). On the B0 layout of 3455f4c with sign-off's
 parasitics of it the check failed at func SS and shift SS with 1 of 12,829 clock pins over,
 ``clkbuf_leaf_9__012452_/A`` at 50.04 ps. ``make clock_slew_fails`` runs it on
 ``tests/cases/clock_slew_long_leaf`` (a ``BUFx4f`` leaf driving one register through 600 ohm and
