@@ -103,8 +103,9 @@ other net held line for line). The C0 testbench was not run again: the RTL did n
 A fresh clone of 3a90e71 (whose one change after 799093e is a comment in ``flow/eco_b0.tcl``),
 with ``build/`` empty, rebuilt by ``make eco_c0`` A0's DEF (SHA-256 4629d104), B0's DEF and netlist
 (0ee2e198, 030a1bd4) and C0's DEF, netlist and SPEF (f5344cde, dd3465d3, f3054e37) byte for byte.
-``make eco_c0`` on the main build at 1f39053, after a comment change in ``flow/extract_vias.tcl``,
-rebuilt B0 and C0 to the same five files.
+``make eco_c0`` on the main build rebuilt B0 and C0 to the same five files at 1f39053, after a
+comment change in ``flow/extract_vias.tcl``, and at 8ba65d4, where that script reads the LEFs
+through ``flow/common.tcl``.
 
 The check
 ---------
