@@ -431,10 +431,9 @@ level, the steps are:
 In a fresh clone of commit 9c9d228 with an empty HOME and nothing running beside it, `.ci/run`
 passed its 27 steps in 18 minutes 44 seconds with its default 8 threads, 4 to each lane. The A0
 lane took 1,124 s and the other 1,015 s. The A0 lane's longest steps are the sign-off command's
-function checks on A0 (454 s) and the cover counts (253 s). In a fresh clone of fc14b02, which adds
-`make clock_slew_fails` to the self-test step, with an empty HOME and a build of A0 to C0 at 8
-threads running beside it for 12 of its minutes, it passed the same 27 steps in 21 minutes 16
-seconds.
+function checks on A0 (454 s) and the cover counts (253 s). In a fresh clone of commit 20ef5a6, which adds
+`make clock_slew_fails` to the self-test step, with an empty HOME and nothing running beside it,
+it passed the same 27 steps in 19 minutes 32 seconds (1,172 s).
 
 ## Tools
 
