@@ -134,7 +134,7 @@ Weaknesses that no check fails:
   ps against 80 ps.
 - B0's and C0's worst clock pins, `clockgate$_196/CLK` to `clockgate$_199/CLK`, are at 49.38 to
   49.71 ps against 50 ps at SS. Their driver, `clkbuf_leaf_11_core_clk`, is at the largest size
-  that B0's clock rounds take (`BUFx24`), and B0 keeps the tree's topology, so no ECO step can
+  that B0's clock rounds take (`BUFx24`), and B0 keeps the tree's topology, so those rounds cannot
   widen that margin.
 - Sign-off's electrical check on this machine judges clock pins against the data limit, so the
   constraints' 50 ps clock-path limit is judged by the project's own `make clock_slew_b0` and
