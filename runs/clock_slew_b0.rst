@@ -59,10 +59,11 @@ Mend
 
 ``make eco_b0`` at commit 799093e resized the same nine drivers before routing as before.
 The first routed round took ``clkbuf_leaf_0__012452_`` from ``BUFx16f`` to ``BUFx24``; the larger
-cell did not fit its place, so legalization put it in the next row, 1.7 um away, and the round
-routed its two nets again. The second round found only ``clkbuf_leaf_11_core_clk``, whose clock gate
-loads are within 2% of the limit, and that driver is already ``BUFx24``. The netlist differs from
-the B0 of 3455f4c in that one cell; ``make eco_b0_equiv`` proves it against the RTL (1,545 points).
+cell did not fit its place, so legalization put it six rows (1.62 um) north and 0.43 um east of
+it, 1.7 um away, and the round routed its two nets again. The second round found only
+``clkbuf_leaf_11_core_clk``, whose clock gate loads are within 2% of the limit, and that driver is
+already ``BUFx24``. The netlist differs from the B0 of 3455f4c in that one cell;
+``make eco_b0_equiv`` proves it against the RTL (1,545 points).
 ``make eco_b0_count``: 586 of 64,326 cells changed (0.91%), hold buffers 3.00% of cell area.
 Sign-off counts 587, since it takes the resized driver as moved as well.
 

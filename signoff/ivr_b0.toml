@@ -26,7 +26,7 @@ keep = ["logic", "pins", "outline", "ports", "pin_order", "clock_tree"]
 except = ["clkbuf_leaf_0__012452_", "clkbuf_leaf_10_core_clk", "clkbuf_leaf_11_core_clk", "clkbuf_leaf_16_core_clk",
           "clkbuf_leaf_19_core_clk", "clkbuf_leaf_31_core_clk", "clkbuf_leaf_33_core_clk", "clkbuf_leaf_6_core_clk",
           "clkbuf_leaf_9_core_clk"]
-reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers and gates may be resized for it; each keeps its driver and its loads, and its place or, where the larger size does not fit there, a place in the next row (clkbuf_leaf_0__012452_, 1.7 um)"
+reason = "B0 lowers the clock transition limit to 50 ps, and clock buffers and gates may be resized for it; each keeps its driver and its loads, and its place or, where the larger size does not fit there, a free place nearby (clkbuf_leaf_0__012452_, six rows and 1.7 um away)"
 
 # At most 4% of the standard cells of the routed A0 (64,326, as make eco_b0_count prints them) may be
 # added, resized, moved or removed.

@@ -165,8 +165,8 @@ clock-path limit is judged by the project's own check:
   (`flow/extract_vias.tcl`), takes the driver of any clock pin within 2% of its limit one size up
   and routes its nets again, in up to three rounds, and leaves no database if a clock pin is over
   its limit. Its repairs and views keep the router's extraction. On the build of 799093e that
-  round takes `clkbuf_leaf_0__012452_` from `BUFx16f` to `BUFx24`, one row from its place, and
-  routes its two nets again.
+  round takes `clkbuf_leaf_0__012452_` from `BUFx16f` to `BUFx24`, six rows (1.62 um)
+  north and 0.43 um east of its place, and routes its two nets again.
 
 On the build of 799093e, `make clock_slew_b0` and `make clock_slew_c0` pass with no clock pin over
 50 ps in any mode or corner: the worst is `clockgate$_197/CLK` at 49.71 ps at SS, and
